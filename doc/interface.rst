@@ -1,0 +1,470 @@
+Interface of goatsucker-srx
+===========================
+
+goatsucker-srx takes four links, each a stripe of up to 1,472 columns, and gives the panel
+side one raster stream of 4 pixels per ``pclk`` cycle. This document states what is seen at
+every port and register of the top (``srx_top``) and of the link partition (``srx_link``),
+fully enough to verify the design from it. Sizes and margins are derived in the
+specification.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``lclk<N>``
+     - in
+     - 1
+     - ---
+     - recovered word clock of link N, 37.5 MHz nominal, +/-300 ppm
+   * - ``link<N>_data``
+     - in
+     - 128
+     - ``lclk<N>``
+     - four lanes of 32 bits, lane k in bits ``[32k+31:32k]``
+   * - ``link<N>_ctrl``
+     - in
+     - 8
+     - ``lclk<N>``
+     - two control bits a lane, lane k in bits ``[2k+1:2k]``
+   * - ``link<N>_valid``
+     - in
+     - 1
+     - ``lclk<N>``
+     - the word on ``link<N>_data`` and ``link<N>_ctrl`` is valid
+   * - ``link<N>_lock``
+     - in
+     - 1
+     - async
+     - deserializer lock
+   * - ``pclk``
+     - in
+     - 1
+     - ---
+     - panel clock, 100 MHz
+   * - ``aclk``
+     - in
+     - 1
+     - ---
+     - register clock, ``pclk`` divided by 2 upstream, rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - chip reset, active low, asserted asynchronously
+   * - ``px_line_req``
+     - in
+     - 1
+     - ``pclk``
+     - line request, one cycle high per line
+   * - ``px_data``
+     - out
+     - 120
+     - ``pclk``
+     - four pixels, pixel j in bits ``[30j+29:30j]``, leftmost pixel is j = 0
+   * - ``px_valid``
+     - out
+     - 1
+     - ``pclk``
+     - ``px_data`` carries pixels of a line
+   * - ``px_line_start``
+     - out
+     - 1
+     - ``pclk``
+     - high with the first word of every line
+   * - ``px_frame_start``
+     - out
+     - 1
+     - ``pclk``
+     - high with the first word of line 0
+   * - ``px_frame_sync``
+     - out
+     - 1
+     - ``pclk``
+     - one cycle high: a new frame can be requested from line 0
+   * - ``s_axi_*``
+     - ---
+     - ---
+     - ``aclk``
+     - AXI4-Lite slave, 8-bit address, 32-bit data (below)
+   * - ``scan_en``
+     - in
+     - 1
+     - ---
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - ---
+     - test mode: lock forced high and the chip reset held inactive at every synchronizer
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 14
+     - ---
+     - scan chains: 3N to 3N+2 for partition N (lclk, lclk, pclk), 12 top pclk, 13 top aclk
+
+AXI4-Lite ports are ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[7:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. There is no ``prot`` signal.
+
+Link words
+----------
+
+Each lane carries one 34-bit symbol a word clock: 32 data bits and 2 control bits. A word is
+taken only in a cycle with ``link<N>_valid`` high. The transmitter sends the same kind of
+symbol on all four lanes in each of its words, and the lanes can arrive up to the tolerated
+skew apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - control bits
+     - symbol
+     - data bits
+   * - ``00``
+     - data
+     - a pixel in bits ``[29:0]`` (red ``[29:20]``, green ``[19:10]``, blue ``[9:0]``), bits ``[31:30]`` zero
+   * - ``01``
+     - idle
+     - ignored
+   * - ``10``
+     - alignment marker
+     - ignored
+   * - ``11``
+     - control
+     - lane 0 bits ``[31:24]`` hold the code, the rest is given below
+
+A line is sent as one header word, the payload words and one trailer word, all four lanes
+at once. Lane k of payload word w carries column ``4w + k`` of the stripe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - header
+     - ``8'h01``, 13 zero bits, line number ``[10:0]``
+     - zero
+     - zero
+     - zero
+   * - payload
+     - pixel ``4w``
+     - pixel ``4w+1``
+     - pixel ``4w+2``
+     - pixel ``4w+3``
+   * - trailer
+     - ``8'h02``, 24 zero bits
+     - CRC-32 of the line
+     - zero
+     - zero
+
+The CRC is CRC-32/ISO-HDLC (polynomial 0x04C11DB7, initial value and final XOR all ones,
+reflected in and out, check value 0xCBF43926 on ASCII "123456789") over the header and
+payload words. Each 128-bit word enters as 16 bytes, bits ``[7:0]`` first and bits
+``[127:120]`` last. The trailer carries the final value, after the XOR. Line number 0
+starts a frame.
+
+The transmitter sends one alignment marker word in every gap between lines, before the
+header, and fills the rest of each gap with idle words. Any other pattern is an error.
+
+Link partition behaviour
+------------------------
+
+Link state
+~~~~~~~~~~
+
+Each link is in one of four states, kept in ``lclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+     - left when
+   * - down
+     - chip reset, lock low, link reset set, or link clock enable low
+     - lock high, link reset clear and clock enable high: to search
+   * - search
+     - from down, or on lost alignment
+     - every lane shows an alignment marker at its FIFO head: to aligned
+   * - aligned
+     - lanes aligned
+     - a header with line number 0: to live
+   * - live
+     - a frame start
+     - lost alignment or four bad lines in a row: to search; down as above
+
+Alignment is lost when two markers in a row arrive on some lanes and not on others. A
+single bad marker is ignored. Words outside a line are discarded, and so is a line whose
+header was lost: the next header starts a new line. Only in live are lines written to the
+line store.
+
+A header that arrives inside a line ends that line as bad. A line is good when its CRC
+matches and it has at least ``ceil((TRIM + WIDTH) / 4)`` payload words. Extra words are
+discarded.
+
+Lane skew of up to ``DESKEW_DEPTH - 2`` words is aligned. With a skew of ``DESKEW_DEPTH``
+words or more the link stays in search and never writes a line. Skew of
+``DESKEW_DEPTH - 1`` words is not specified.
+
+Trim and repack
+~~~~~~~~~~~~~~~
+
+The writer drops the first ``TRIM`` columns (0 to 32) of every line and keeps the next
+``WIDTH`` columns, which it stores as ``WIDTH / 4`` words of four pixels. Output word j of a
+stripe holds stripe columns ``TRIM + 4j`` to ``TRIM + 4j + 3``. ``TRIM`` and ``WIDTH`` are
+taken at a link frame start (the header of line 0), so a frame never mixes settings. A new
+setting written while the link is not live is taken at once.
+
+Line handoff
+~~~~~~~~~~~~
+
+Every line that ends, good or bad, moves a Gray-coded count of ended lines and leaves a tag
+with its line number, a good flag and its ring start address. A bad line is rewound, so only
+good lines stay in the ring of 1,024 words. The count, the tags and the ring address are
+cleared only by the chip reset. The reader side in ``pclk`` copies each tag as the count
+moves.
+
+A panel line n is served from each stripe by number: line n where it is stored and good,
+else the newest good line before n in the same frame (line repeat), else the safe color.
+Only the two newest good lines of a link are read, since the third is being overwritten.
+A request whose line number has no tag at all, good or bad, in the current frame counts as a
+slip.
+
+Top behaviour
+-------------
+
+Frame start
+~~~~~~~~~~~
+
+``px_frame_sync`` is raised for one cycle when every live link holds the tag of line 0 of a
+new frame, good or bad. The wait is limited: ``FSYNC_WAIT`` cycles after the first link's
+line 0 tag, ``px_frame_sync`` is raised anyway. A link is then in the frame only if its line 0
+tag had arrived, and the others are filled for the whole frame. A live link is one whose
+state is live, with its link reset clear and clock enable set, as seen in ``pclk``.
+
+With no live link, ``px_frame_sync`` comes from a timer every ``FRAME_PERIOD`` cycles, and
+every stripe is filled. When a link holds line 0 while the timer runs, ``px_frame_sync`` is
+raised at once and the timer restarts, so the frame in which the first link returns ends
+early.
+
+A link that stops being live is filled from the next line served. It is taken back at the
+first ``px_frame_sync`` at which it holds line 0 of that frame.
+
+Line requests
+~~~~~~~~~~~~~
+
+The first request after ``px_frame_sync`` is line 0, and each later request is the next
+line, up to ``HEIGHT - 1``. Later requests are ignored until the next ``px_frame_sync``.
+A request is served with ``4 * WIDTH / 4`` words: the ``WIDTH / 4`` words of stripe 0, then
+stripe 1, 2 and 3, with ``px_valid`` high throughout and no gap. ``px_valid`` rises exactly
+8 cycles after the cycle in which ``px_line_req`` was high. A request that arrives while
+a line is still being served, that is fewer than ``WIDTH`` cycles after the last accepted
+request, is ignored and the line number does not move.
+
+While ``PANEL_EN`` is 0, ``px_data`` and the flags are 0, requests are ignored and
+``px_frame_sync`` still runs. A line being served when ``PANEL_EN`` falls is completed.
+After ``PANEL_EN`` rises, output starts with line 0 after the next ``px_frame_sync``.
+
+Registers
+---------
+
+All registers are 32 bits at word addresses. Reserved bits read 0, and writes to them are
+ignored. An unmapped address reads 0 and responds OKAY. ``wstrb`` is ignored: every write
+writes the whole register. A write and a read accepted in the same cycle are both served, and
+the read returns the value before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5352_5801
+     - identification
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0x0000_00F0
+     - ``[0]`` PANEL_EN, ``[7:4]`` link clock enable N, ``[11:8]`` link reset N
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - ---
+     - ``[3:0]`` lock N, ``[7:4]`` live N, ``[8]`` frame timer running
+   * - 0x0C
+     - ``WIDTH``
+     - RW
+     - 1440
+     - ``[10:2]`` columns per stripe, a multiple of 4 from 4 to 1,440
+   * - 0x10
+     - ``HEIGHT``
+     - RW
+     - 1080
+     - ``[10:0]`` lines per frame, 1 to 1,080
+   * - 0x14
+     - ``SAFE_COLOR``
+     - RW
+     - 0
+     - ``[29:0]`` fill pixel
+   * - 0x18
+     - ``FSYNC_WAIT``
+     - RW
+     - 700
+     - ``[15:0]`` cycles of ``pclk``
+   * - 0x1C
+     - ``FRAME_PERIOD``
+     - RW
+     - 1,666,667
+     - ``[23:0]`` cycles of ``pclk``
+   * - 0x20 + 4N
+     - ``TRIM<N>``
+     - RW
+     - 16
+     - ``[5:0]`` columns dropped at the start of each line of link N, 0 to 32
+   * - 0x30 + 4N
+     - ``LINE_ERR<N>``
+     - RW1C
+     - 0
+     - ``[15:0]`` bad lines of link N
+   * - 0x40 + 4N
+     - ``LOCK_LOSS<N>``
+     - RW1C
+     - 0
+     - ``[15:0]`` falling edges of lock N
+   * - 0x50 + 4N
+     - ``SLIP<N>``
+     - RW1C
+     - 0
+     - ``[15:0]`` requests of link N with no tag of their line
+
+Counters saturate at 0xFFFF. Any write to a counter clears it. An event in the same cycle
+as the clear is counted, so the counter then reads 1. Counters count in ``pclk``, so every
+event is counted whatever its phase against ``aclk``. Values written outside their range
+(``WIDTH`` 0 or over 1,440, ``HEIGHT`` 0 or over 1,080, ``TRIM`` over 32) are limited to the
+nearest legal value when they are used.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - clears
+     - minimum length
+   * - chip reset
+     - ``rst_n`` low
+     - every register of every domain, asynchronously; release is synchronized in each domain
+     - 200 ns
+   * - link reset N
+     - ``CTRL[8+N]``
+     - link N's ``lclk`` datapath, synchronously: the unfinished line is rewound and the link
+       goes down; the count, tags and ring address keep their values
+     - 8 ``aclk`` cycles set, then cleared by another write
+
+No port accepts a transfer while the logic behind it is in reset. During the chip reset and
+until each domain's release, the AXI ready signals are low, ``px_line_req`` is ignored, all
+``px_*`` outputs are 0 and link words are discarded. During a link reset that link's words
+are discarded and its stripe is filled. The first cycle after a release is an ordinary
+cycle: an AXI transfer or a line request in it is served.
+
+A link reset, lock loss or clock enable change of one link leaves the other stripes exactly
+as they would be without it. The stopped stripe is filled from the next line, and the link is
+live again by the second ``px_frame_sync`` after lock rises, the reset is cleared or the
+clock enable is set.
+
+Link partition ports
+--------------------
+
+The partition is placed four times as ``u_link0`` to ``u_link3``. Its north pins face the
+link, its south pins the top. All south signals other than ``rst_n`` are in ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``lclk``, ``link_data``, ``link_ctrl``, ``link_valid``, ``link_lock``
+     - in
+     - 1, 128, 8, 1, 1
+     - the link, as at the top
+   * - ``pclk``
+     - in
+     - 1
+     - ungated panel clock
+   * - ``rst_n``
+     - in
+     - 1
+     - chip reset, for the ``lclk`` reset synchronizer
+   * - ``pclk_rst_n``
+     - in
+     - 1
+     - ``pclk`` reset from the top's synchronizer
+   * - ``cfg_trim``, ``cfg_width``
+     - in
+     - 6, 9
+     - ``TRIM`` and ``WIDTH / 4`` from the registers, limited to their legal range
+   * - ``ctl_link_rst``, ``ctl_clk_en``
+     - in
+     - 1, 1
+     - link reset and link clock enable from ``CTRL``
+   * - ``ctl_rd_en``
+     - in
+     - 1
+     - enable of the partition's read datapath clock gate
+   * - ``ctl_frame``
+     - in
+     - 1
+     - one cycle high with ``px_frame_sync``: take the frame
+   * - ``ctl_clr_err``, ``ctl_clr_lock``, ``ctl_clr_slip``
+     - in
+     - 1, 1, 1
+     - one cycle high: clear that counter
+   * - ``rd_req``, ``rd_line``
+     - in
+     - 1, 11
+     - one cycle high with the panel line number of an accepted request
+   * - ``rd_go``
+     - in
+     - 1
+     - one cycle high: start streaming this stripe
+   * - ``rd_data``, ``rd_valid``, ``rd_fill``
+     - out
+     - 120, 1, 1
+     - read register output: four pixels, valid, and fill instead of the data
+   * - ``st_lock``, ``st_live``, ``st_frame_ready``
+     - out
+     - 1, 1, 1
+     - lock and live seen in ``pclk``, and line 0 of a new frame held
+   * - ``st_line_err``, ``st_lock_loss``, ``st_slip``
+     - out
+     - 16, 16, 16
+     - the counters
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 3, 3
+     - chains 0 and 1 in ``lclk``, chain 2 in ``pclk``
+
+``rd_req`` comes at least 2 cycles before ``rd_go``. After ``rd_go`` in cycle t, the words
+of the stripe leave the read register in cycles t + 3 to t + 2 + ``cfg_width`` with
+``rd_valid`` high, and ``rd_fill`` high where the stripe is filled.
