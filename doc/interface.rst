@@ -267,8 +267,8 @@ Line requests
 
 The first request after ``px_frame_sync`` is line 0, and each later request is the next
 line, up to ``HEIGHT - 1``. Later requests are ignored until the next ``px_frame_sync``.
-A request is served with ``4 * WIDTH / 4`` words: the ``WIDTH / 4`` words of stripe 0, then
-stripe 1, 2 and 3, with ``px_valid`` high throughout and no gap. ``px_valid`` rises exactly
+A request is served with ``WIDTH`` words: the ``WIDTH / 4`` words of stripe 0, then stripe
+1, 2 and 3, with ``px_valid`` high throughout and no gap. ``px_valid`` rises exactly
 8 cycles after the cycle in which ``px_line_req`` was high. A request that arrives while
 a line is still being served, that is fewer than ``WIDTH`` cycles after the last accepted
 request, is ignored and the line number does not move.
