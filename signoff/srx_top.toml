@@ -1,0 +1,36 @@
+# srx_top: the receiver top, with the four link partitions as hardened blocks
+include = "signoff/srx_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[vars]
+top = "build/top/results/ihp-sg13g2/srx_top/base"
+link = "build/link/results/ihp-sg13g2/srx_link/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srx_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "srx_link"
+lef = "$link/srx_link.lef"
+gds = "$link/6_final.gds"
+lib = { slow = "$link/srx_link_slow.lib", fast = "$link/srx_link_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are replaced by scan flops and stitched into chains 12 and 13 after global placement"
