@@ -1,0 +1,353 @@
+# Tests of the reference model
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import srx_ref as ref  # noqa: E402
+
+SEED = 0x0BADCAFE
+
+
+def frame_stream(link=0, height=4, columns=80, slot=40, blank=20, frames=1, corrupt=None, preamble=5):
+    tx = ref.Transmitter(SEED, link, height, columns, slot, blank, preamble)
+    return tx.stream(frames, corrupt)
+
+
+def expected_words(link, frame, line, trim, width):
+    return ref.stored_line(SEED, link, frame, line, trim, width)
+
+
+def committed(side):
+    return [(t.line, t.good) for t in side.tags]
+
+
+# CRC
+
+
+def test_crc_check_value():
+    assert ref.crc32(b"123456789") == 0xCBF43926
+
+
+def test_crc_empty_and_incremental():
+    assert ref.crc32(b"") == 0
+    data = bytes(range(40))
+    crc = ref.crc32_update(ref.MASK32, data[:13])
+    crc = ref.crc32_update(crc, data[13:])
+    assert crc ^ ref.MASK32 == ref.crc32(data)
+
+
+def test_line_crc_byte_order():
+    words = ref.line_words(SEED, 1, 2, 3, 16)
+    data = b"".join(ref.word_bytes(w.data) for w in words[:-1])
+    assert ref.word_bytes(words[0].data)[0] == 3
+    assert ref.word_bytes(words[0].data)[3] == ref.CODE_HEADER
+    assert words[-1].lane(1)[1] == ref.crc32(data)
+
+
+def test_bad_crc_is_detected_by_model():
+    words = ref.line_words(SEED, 0, 0, 0, 16)
+    flipped = ref.Word(words[2].ctrl, words[2].data ^ (1 << 77))
+    assert ref.line_crc([words[0], words[1], flipped, *words[3:-1]]) != words[-1].lane(1)[1]
+
+
+# Link words
+
+
+def test_line_word_format():
+    words = ref.line_words(SEED, 2, 5, 1079, 10)
+    assert words[0].ctrl == 0xFF and words[0].lane(0)[1] == (0x01 << 24) | 1079
+    assert all(words[0].lane(k)[1] == 0 for k in (1, 2, 3))
+    assert len(words) == 1 + 3 + 1
+    assert words[1].ctrl == 0x00
+    assert words[1].lane(3)[1] == ref.pixel(SEED, 2, 5, 1079, 3)
+    assert words[3].lane(2)[1] == 0
+    assert words[-1].lane(0)[1] == 0x02 << 24 and words[-1].lane(3)[1] == 0
+
+
+def test_pixel_is_30_bits_and_varies():
+    values = {ref.pixel(SEED, link, 0, line, col) for link in range(4) for line in range(4) for col in range(64)}
+    assert len(values) == 4 * 4 * 64
+    assert max(values) <= ref.MASK30
+
+
+# Deskew and framing
+
+
+@pytest.mark.parametrize("delays", [[0, 0, 0, 0], [6, 0, 0, 0], [0, 6, 3, 1], [2, 4, 6, 0], [5, 5, 0, 5]])
+def test_deskew_within_limit(delays):
+    words = ref.skew_lanes(frame_stream(frames=2), delays)
+    side = ref.run_link(words, trim=0, width=80)
+    assert committed(side) == [(n, True) for n in range(4)] * 2
+    assert side.tags[5].words == expected_words(0, 1, 1, 0, 80)
+
+
+@pytest.mark.parametrize("delays", [[8, 0, 0, 0], [0, 0, 9, 0], [0, 12, 0, 1]])
+def test_deskew_beyond_limit_never_live(delays):
+    words = ref.skew_lanes(frame_stream(frames=2), delays)
+    side = ref.run_link(words, trim=0, width=80)
+    assert side.tags == []
+    assert ref.LIVE not in side.states
+
+
+def test_live_only_from_line_zero():
+    stream = frame_stream(frames=2)
+    line_slot = 40
+    side = ref.run_link(stream[5 + line_slot + 10:], trim=0, width=80)
+    assert committed(side) == [(n, True) for n in range(4)]
+    assert side.tags[0].generation == 1
+
+
+def test_valid_low_words_are_not_taken():
+    stream = frame_stream()
+    valid = [True] * len(stream)
+    padded = []
+    flags = []
+    for t, word in enumerate(stream):
+        padded.append(word)
+        flags.append(True)
+        if t % 7 == 3:
+            padded.append(ref.uniform_word(ref.DATA, [0x1234, 0, 0, 0]))
+            flags.append(False)
+    side = ref.run_link(padded, trim=0, width=80, valid=flags)
+    assert committed(side) == [(n, True) for n in range(4)]
+    assert len(valid) == len(stream)
+
+
+def test_bad_crc_rewinds_the_line():
+    def corrupt(body):
+        body[3] = ref.Word(body[3].ctrl, body[3].data ^ 1)
+        return body
+
+    side = ref.run_link(frame_stream(corrupt={0: {1: corrupt}}), trim=0, width=80)
+    assert committed(side) == [(0, True), (1, False), (2, True), (3, True)]
+    assert side.tags[2].start == side.tags[1].start == side.tags[0].start + 20
+
+
+def test_short_line_is_bad():
+    words = frame_stream(columns=80)
+    side = ref.run_link(words, trim=4, width=80)
+    assert committed(side) == [(n, False) for n in range(4)]
+
+
+def test_destroyed_header_drops_only_that_line():
+    def destroy(body):
+        body[0] = ref.uniform_word(ref.DATA, [0, 0, 0, 0])
+        return body
+
+    side = ref.run_link(frame_stream(height=6, corrupt={0: {2: destroy}}), trim=0, width=80)
+    assert committed(side) == [(0, True), (1, True), (3, True), (4, True), (5, True)]
+
+
+def test_header_inside_line_ends_it_bad():
+    def cut(body):
+        return body[:6]
+
+    stream = frame_stream(height=4, corrupt={0: {1: cut}})
+    side = ref.run_link(stream, trim=0, width=80)
+    assert committed(side) == [(0, True), (1, False), (2, True), (3, True)]
+
+
+def test_four_bad_lines_lose_the_link():
+    def corrupt(body):
+        body[-1] = ref.trailer_word(body[-1].lane(1)[1] ^ 0x80)
+        return body
+
+    stream = frame_stream(height=8, frames=2, corrupt={0: {n: corrupt for n in range(1, 5)}})
+    side = ref.run_link(stream, trim=0, width=80)
+    lines = committed(side)
+    assert lines[:5] == [(0, True)] + [(n, False) for n in range(1, 5)]
+    assert lines[5:] == [(n, True) for n in range(8)]
+
+
+def lane_symbol(word, lane, symbol):
+    ctrl = (word.ctrl & ~(3 << (2 * lane))) | (symbol << (2 * lane))
+    return ref.Word(ctrl, word.data)
+
+
+def test_single_bad_marker_is_ignored():
+    stream = frame_stream(height=4)
+    marker_at = [t for t, w in enumerate(stream) if w == ref.MARKER_WORD][2]
+    stream[marker_at] = lane_symbol(stream[marker_at], 2, ref.DATA)
+    side = ref.run_link(stream, trim=0, width=80)
+    assert committed(side) == [(n, True) for n in range(4)]
+
+
+def test_two_bad_markers_in_a_row_lose_alignment():
+    stream = frame_stream(height=4, frames=2)
+    markers = [t for t, w in enumerate(stream) if w == ref.MARKER_WORD]
+    for t in markers[1:3]:
+        stream[t] = lane_symbol(stream[t], 1, ref.DATA)
+    side = ref.run_link(stream, trim=0, width=80)
+    assert committed(side)[:2] == [(0, True), (1, True)]
+    assert committed(side)[2:] == [(n, True) for n in range(4)]
+    assert side.tags[2].generation == 2
+
+
+@pytest.mark.parametrize("symbol", [ref.DATA, ref.MARKER, ref.CONTROL])
+@pytest.mark.parametrize("before_marker", [1, 3, 9])
+def test_corrupted_idle_costs_at_most_one_line(symbol, before_marker):
+    stream = frame_stream(height=4)
+    marker_at = [t for t, w in enumerate(stream) if w == ref.MARKER_WORD][2]
+    stream[marker_at - before_marker] = lane_symbol(stream[marker_at - before_marker], 3, symbol)
+    side = ref.run_link(stream, trim=0, width=80)
+    good = [line for line, ok in committed(side) if ok]
+    assert len(good) >= 3 and good[0] == 0 and good[-1] == 3
+
+
+def test_lane_that_lost_its_marker_is_realigned():
+    stream = frame_stream(height=4)
+    marker_at = [t for t, w in enumerate(stream) if w == ref.MARKER_WORD][1]
+    stream[marker_at] = lane_symbol(stream[marker_at], 0, ref.IDLE)
+    side = ref.run_link(stream, trim=0, width=80)
+    assert [line for line, ok in committed(side) if ok] == [0, 2, 3] or committed(side) == [(n, True) for n in range(4)]
+
+
+# Trim and repack
+
+
+@pytest.mark.parametrize("trim", [0, 1, 2, 3, 4, 5, 7, 16, 17, 30, 31, 32])
+def test_trim_offsets(trim):
+    side = ref.run_link(frame_stream(columns=32 + 64, slot=50), trim=trim, width=64)
+    assert committed(side) == [(n, True) for n in range(4)]
+    for tag in side.tags:
+        assert tag.words == expected_words(0, 0, tag.line, trim, 64)
+
+
+def test_settings_taken_at_frame_start():
+    words = frame_stream(columns=96, slot=50, frames=2)
+    side = ref.LinkSide(trim=0, width=64)
+    for t, word in enumerate(words):
+        if t == 120:
+            side.set_config(8, 64)
+        side.step(True, word)
+    assert [t.words == expected_words(0, 0, t.line, 0, 64) for t in side.tags[:4]] == [True] * 4
+    assert [t.words == expected_words(0, 1, t.line, 8, 64) for t in side.tags[4:]] == [True] * 4
+
+
+def test_ring_wraps():
+    side = ref.run_link(frame_stream(height=8, columns=1472, slot=380, frames=1), trim=16, width=1440)
+    assert [t.start for t in side.tags] == [(360 * n) % 1024 for n in range(8)]
+    assert side.tags[3].words == expected_words(0, 0, 3, 16, 1440)
+
+
+# Handoff, repeat, fill and frame start
+
+
+def panel_run(corrupt=None, requests_offset=60, request_period=150, height=4, lock_drop=None,
+              preambles=(5, 9, 14, 7), width=64, cycles=6000, line_zero_late=None):
+    commits = []
+    live = []
+    for link in range(4):
+        tx = ref.Transmitter(SEED, link, height, 32 + width, 50, 30, preambles[link])
+        stream = tx.stream(2, (corrupt or {}).get(link))
+        side = ref.LinkSide(trim=16, width=width)
+        changes = []
+        was_live = False
+        for t, word in enumerate(stream):
+            count = len(side.tags)
+            if lock_drop and lock_drop[0] == link and t == lock_drop[1]:
+                side.lock(False)
+            if lock_drop and lock_drop[0] == link and t == lock_drop[2]:
+                side.lock(True)
+            side.step(True, word)
+            cycle = int(t * 26.658 / 10) + 4
+            if (side.state == ref.LIVE) != was_live:
+                was_live = side.state == ref.LIVE
+                changes.append((cycle, was_live))
+            for tag in side.tags[count:]:
+                commits.append((cycle, link, tag))
+        live.append(changes)
+    panel = ref.PanelSide(width=width, height=height, safe_color=0x2AAAAAAA, fsync_wait=400)
+    syncs, _, _ = panel.run(cycles, commits, live, [])
+    requests = [s + requests_offset + n * request_period for s in syncs for n in range(height)]
+    return panel.run(cycles, commits, live, requests)
+
+
+def stripe(words, link, width):
+    return words[link * width // 4:(link + 1) * width // 4]
+
+
+def test_all_lines_exact():
+    syncs, served, slips = panel_run()
+    assert len(syncs) == 2 and slips == [0, 0, 0, 0]
+    for _, line, sources, words in served:
+        for link in range(4):
+            assert stripe(words, link, 64) == expected_words(link, 0 if _ < syncs[1] else 1, line, 16, 64)
+
+
+def test_bad_line_is_repeated():
+    def corrupt(body):
+        body[5] = ref.Word(body[5].ctrl, body[5].data ^ 4)
+        return body
+
+    syncs, served, slips = panel_run(corrupt={2: {0: {2: corrupt}}})
+    line2 = served[2][3]
+    assert stripe(line2, 2, 64) == expected_words(2, 0, 1, 16, 64)
+    assert stripe(line2, 1, 64) == expected_words(1, 0, 2, 16, 64)
+    assert slips == [0, 0, 0, 0]
+
+
+def test_bad_line_zero_is_filled_and_frame_starts():
+    def corrupt(body):
+        body[-1] = ref.trailer_word(0)
+        return body
+
+    syncs, served, slips = panel_run(corrupt={1: {0: {0: corrupt}}})
+    assert len(syncs) == 2
+    assert stripe(served[0][3], 1, 64) == [[0x2AAAAAAA] * 4] * 16
+    assert stripe(served[0][3], 0, 64) == expected_words(0, 0, 0, 16, 64)
+    assert stripe(served[1][3], 1, 64) == expected_words(1, 0, 1, 16, 64)
+
+
+def test_request_before_commit_slips_and_repeats():
+    syncs, served, slips = panel_run(requests_offset=1, request_period=70, cycles=4000)
+    assert slips[0] > 0
+    late = [s for s in served if s[2][0] is not None and s[2][0].line < s[1]]
+    assert late
+
+
+def test_lost_link_filled_and_taken_back_at_frame_start():
+    syncs, served, slips = panel_run(lock_drop=(3, 100, 130), cycles=7000)
+    assert len(syncs) == 2
+    first_frame = [s for s in served if s[0] < syncs[1]]
+    second_frame = [s for s in served if s[0] >= syncs[1]]
+    assert any(s[2][3] is None for s in first_frame)
+    assert all(s[2][3] is not None for s in second_frame)
+
+
+def test_frame_timer_without_live_link():
+    panel = ref.PanelSide(width=64, height=4, safe_color=5, frame_period=500)
+    syncs, served, _ = panel.run(2100, [], [[], [], [], []], [600, 700, 800])
+    assert syncs == [499, 999, 1499, 1999]
+    assert all(words == [[5] * 4] * 64 for _, _, _, words in served)
+
+
+def test_fsync_wait_limits_the_wait():
+    syncs, served, _ = panel_run(preambles=(5, 9, 14, 7 + 200))
+    assert len(syncs) >= 2
+    first = served[0]
+    assert first[2][3] is None and first[2][0] is not None
+
+
+def test_workload_case_is_exact():
+    streams, served, slips = ref.workload_expected()
+    assert slips == [0, 0, 0, 0]
+    assert len(served) == 12
+    case = ref.WORKLOAD
+    for index, (_, line, sources, words) in enumerate(served):
+        frame = index // case["height"]
+        for link in range(4):
+            assert stripe(words, link, 1440) == ref.stored_line(case["seed"], link, frame, line, 16, 1440)
+
+
+def test_case_files_are_current(tmp_path):
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "srx_ref.py"), "cases", "--out", str(tmp_path)],
+                   check=True)
+    for name in os.listdir(tmp_path):
+        with open(tmp_path / name) as fresh, open(os.path.join(ROOT, "tests", "cases", name)) as kept:
+            assert fresh.read().splitlines()[1:] == kept.read().splitlines()[1:], name
