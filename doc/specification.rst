@@ -1,0 +1,790 @@
+Specification of goatsucker-srx
+===============================
+
+goatsucker-srx is the stitching receiver of an automotive display timing controller. A head
+unit sends the four vertical stripes of a 5,760 x 1,080, 60 Hz cockpit panel over four links,
+each with its own recovered word clock, and the receiver hands the panel clock side one
+raster-ordered stream of 4 pixels a cycle. The process is IHP SG13G2. Each link lands in a
+hardened partition, ``srx_link``, which is placed four times as ``u_link0`` to ``u_link3``
+from west to east. The top, ``srx_top``, reads the four line stores in raster order and holds
+the registers, frame alignment, line repeat, safe-color fill and the per-link reset and clock
+controls.
+
+What is seen at the ports and registers is given in "Interface of goatsucker-srx". This
+document gives the units, clocks, resets, floorplan and scan, and derives the sizes and
+margins that the design and its tests rest on. The line handoff protocol and what its model
+check found are in "Line handoff model".
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - levels (module and sign-off configuration)
+     - ``srx_link``, ``srx_top``
+   * - partition instances
+     - ``u_link0`` to ``u_link3``, west to east
+   * - partition clocks (SDC name equals the port)
+     - ``lclk``, ``pclk``
+   * - top clocks (SDC name equals the port)
+     - ``lclk0`` to ``lclk3``, ``pclk``, ``aclk``
+   * - modes
+     - ``func``, ``shift``
+
+No other clock is created, and there is no virtual clock. Port budgets are set against the
+real clocks through ``at_mean_arrival``.
+
+Link partition
+--------------
+
+The partition has one ``lclk`` domain, the link side, and one ``pclk`` domain, the read side of
+the line store. Every asynchronous crossing of the design sits inside the partition at this
+boundary, so the top is synchronous in ``pclk`` and ``aclk`` apart from the chip reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - link control
+     - ``lclk``, ungated
+     - lock, link reset and clock enable synchronizers, ``lclk`` reset synchronizer, root
+       clock gate, link state (down, search, aligned, live)
+   * - lane deskew
+     - ``lclk``
+     - input register, one flop FIFO per lane of 34 bits by ``DESKEW_DEPTH`` words, alignment
+       on markers
+   * - framer
+     - ``lclk``
+     - line header, payload count and trailer
+   * - line CRC
+     - ``lclk``
+     - CRC-32/ISO-HDLC over 128 bits a cycle
+   * - trim and repack
+     - ``lclk``
+     - two-word window and pixel shifter, 4 pixels of 30 bits out
+   * - line writer
+     - ``lclk``
+     - ring address, commit or rewind at line end, Gray count of ended lines, tag table,
+       shadow copy of ``cfg_*``
+   * - line store
+     - ``lclk`` write, ``pclk`` read
+     - four two-port SRAMs (RM_IHPSG13_2P_1024x32_c2_bm_bist) behind ``srx_sram_2p``
+   * - line reader
+     - ``pclk``
+     - tracking on ungated ``pclk`` (Gray count synchronizer, tag copy, link status, event
+       counters), and the read address and read register behind the read datapath gate
+
+The input data register is loaded only for words that are not idle. Its enable is decoded at
+the port from ``link_valid`` and ``link_ctrl``, and the same enable is the one write enable of
+all four lane FIFOs, so the lanes are written together and an idle word costs no data clock.
+Alignment is checked again at every marker. The framer takes the line number from each
+header, so a lost marker or header costs only the lines that it touches.
+
+The CRC is CRC-32/ISO-HDLC as listed in the RevEng CRC catalogue (polynomial 0x04C11DB7,
+initial value and final XOR all ones, reflected in and out, check value 0xCBF43926 on ASCII
+"123456789"). The byte order over a 128-bit word is given in "Interface of goatsucker-srx",
+section "Link words".
+
+Settings reach the link clock through a stable copy in ``pclk``. The ``pclk`` side holds
+``cfg_trim`` and ``cfg_width`` still and toggles an update flag, which crosses to ``lclk``
+through a synchronizer. The link side loads its shadow copy at the next link frame start after
+the toggle has arrived, or at once while the link is not live, and returns an acknowledge.
+An AXI write never waits for the acknowledge, so a stopped link cannot hold up the register
+bus.
+
+The writer counts every line that ends, good or bad, in a Gray counter, and writes the
+line's tag (good flag, frame start, line number and ring start address) into a 4-entry flop
+table one cycle before the count moves. A bad line is rewound, so only good lines occupy the
+ring. The count, the tags and the ring address are cleared only by the chip reset, so they
+never move while the reader samples them.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - read sequencer
+     - ``pclk``
+     - frame start, line requests, ``rd_req`` and ``rd_go`` to each stripe in turn, slip count
+   * - read mux
+     - ``pclk``
+     - 4:1 mux of the partitions' read registers as a tree along the band (0 with 1 under
+       partition 1, 3 with 2 under partition 2, last stage at the centre), fill, output
+       register at the ``px_*`` pins
+   * - registers
+     - ``aclk``
+     - AXI4-Lite slave, configuration, ``CTRL``, reads of the ``pclk`` counters and status
+   * - reset and clock control
+     - ``pclk``, ``aclk``
+     - chip reset synchronizers for ``pclk`` and ``aclk``, ``pclk`` root clock gate
+
+Panel line n is served by number from every stripe: line n where it is stored and good, else
+the newest good line before it in the frame, else the safe color. The partition's reader
+picks the line and its ring start address in the two cycles between ``rd_req`` and ``rd_go``,
+and streams it after ``rd_go``. The event counters count in ``pclk`` and are carried to the
+west end of the band in ``pclk``, where the registers read them, so an event of one ``pclk``
+cycle is never missed by ``aclk``.
+
+Sizes and margins
+-----------------
+
+All times at full size use the fastest link clock, 37.5 MHz + 300 ppm, which is a word every
+26.658 ns. The panel line period is 1 / (60 Hz x 1,125 lines) = 14.815 us, which is 555.7 link
+words. A full link line is one header, 368 payload words (1,472 columns) and one trailer,
+370 words or 9.86 us, and the rest of the line period is the gap.
+
+Line store
+~~~~~~~~~~
+
+Each partition has four 1024x32 two-port SRAMs, one per pixel of a 4-pixel word. A pixel
+takes 30 bits of a memory word and 2 bits are spare. The store therefore holds 1,024 words of
+4 pixels, or 4,096 pixels of a stripe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WIDTH``
+     - words a line
+     - lines in the ring
+     - line n is overwritten from
+   * - 1,440
+     - 360
+     - 1,024 / 360 = 2.84
+     - word 1,024 - 2 x 360 = 304 of line n+2
+   * - 1,364
+     - 341
+     - 3.00
+     - word 1 of line n+3
+   * - 256
+     - 64
+     - 16
+     - word 0 of line n+16
+
+At full width, lines n and n+1 take 720 words, so line n+2 wraps onto line n after 304 words,
+long before line n+2 commits. While line n+2 is being written, lines n and n+1 are the two
+newest good lines, and the older of them is being overwritten from its first word. The reader
+reads only the two newest good lines, and the phase contract below keeps every read of line n
+ahead of the overwrite.
+
+Lane skew and deskew FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane FIFO of ``DESKEW_DEPTH`` words aligns up to ``DESKEW_DEPTH - 2`` words of lane skew. One
+entry covers the cycle between a marker's write and its appearance at the head, and one keeps
+the earliest lane from overrunning in the cycle in which alignment is detected. Each FIFO row
+holds 4 lanes of 34 bits, so the data flops are 136 x ``DESKEW_DEPTH``. The write pointer is
+shared and each lane has its own read pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESKEW_DEPTH``
+     - skew aligned (words)
+     - skew aligned (ns)
+     - data flops
+   * - 4
+     - 2
+     - 53.3
+     - 544
+   * - 5
+     - 3
+     - 80.0
+     - 680
+   * - 6
+     - 4
+     - 106.6
+     - 816
+   * - 7
+     - 5
+     - 133.3
+     - 952
+   * - 8
+     - 6
+     - 160.0
+     - 1,088
+   * - 9
+     - 7
+     - 186.6
+     - 1,224
+   * - 10
+     - 8
+     - 213.3
+     - 1,360
+   * - 11
+     - 9
+     - 239.9
+     - 1,496
+   * - 12
+     - 10
+     - 266.6
+     - 1,632
+
+The planned depth is 8, which takes 1,088 data flops and 15 pointer flops (five pointers of
+3 bits). As scan flops of 63.5 um2 that is about 70,000 um2, a fifth of the partition's
+standard-cell area. The depth changes area and tolerated skew, not throughput.
+
+Request-to-pixel latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``px_valid`` rises exactly 8 ``pclk`` cycles after the cycle in which ``px_line_req`` is high.
+The path has six register stages, and the two spare cycles sit between ``rd_req`` and
+``rd_go``, where the reader looks up its tags and loads the ring start address of the line it
+will serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - ``px_line_req`` high at the pin
+   * - 1
+     - request register
+   * - 2
+     - sequencer command register: ``rd_req`` and ``rd_line`` to all four partitions
+   * - 3
+     - spare: tag match in each reader
+   * - 4
+     - spare: start address loaded, ``rd_go`` to stripe 0
+   * - 5
+     - partition command and address register
+   * - 6
+     - SRAM access (``B_CLK`` to ``B_DOUT``)
+   * - 7
+     - partition read register
+   * - 8
+     - top mux and output register: ``px_valid`` and the first word
+
+Stripe k gets its ``rd_go`` k x ``WIDTH`` / 4 cycles after stripe 0, so at full width its first
+SRAM read is in cycle 6 + 360k and stripe 3 starts 10.86 us after the request. The SRAM read
+takes 7.5 ns of the 10 ns cycle at the slow corner, and with 5% derate, setup and 0.3 ns of
+uncertainty about 8.6 ns, so the read register must sit at the ``B_DOUT`` pins. The read
+register to the top's output register is one cycle across up to 1.5 mm inside the partition
+and 2.3 mm of top wire, budgeted at about 5.6 ns including 0.8 ns of skew.
+
+Frame phase contract
+~~~~~~~~~~~~~~~~~~~~
+
+The timing generator downstream starts its frame on ``px_frame_sync`` and then requests line n
+at its own line period. It must request line 0 inside a window after ``px_frame_sync``, so that
+for every link and every line of the frame the line is in the store when it is picked and is
+not yet overwritten when it is read. Let F be the cycle of ``px_frame_sync`` and R0 the request
+of line 0.
+
+For one link, line n's tag reaches ``pclk`` about 9.97 us after its header (370 words, plus
+about 0.11 us for the CRC check, the tag write and the Gray count synchronizer). Its first word
+is overwritten when word 304 of line n+2 is written, 2 x 14.815 + 309 x 0.026658 = 37.87 us
+after the header (header and 4 trimmed words come first). A line is therefore safe for
+37.87 - 9.97 = 27.90 us after its tag arrives. Stripe 3 is read 10.86 us after the request,
+so with the four links in phase and no drift the window is 27.90 - 10.86 = 17.0 us wide.
+
+Two effects take that window apart:
+
+* Skew between links. ``px_frame_sync`` follows the last live link's line 0 tag, which is at
+  most ``FSYNC_WAIT`` (700 cycles, 7.0 us) after the first one. The worst case is that stripe 3's
+  link is the earliest, 7.0 us before F.
+* Drift. A link may be 300 ppm fast or slow against the timing generator. Over the 1,079 line
+  periods from line 0 to line 1,079 that moves the link by 300 ppm x 1,079 x 14.815 us = 4.8 us.
+  A slow link's lines arrive later and later, which raises the early end of the window, and a
+  fast link's lines are overwritten earlier and earlier, which lowers the late end. The drift is
+  therefore taken off both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - condition
+     - full size
+   * - early
+     - stripe 0's link is the last to arrive and slow: R0 >= F + 4.8 us
+     - F + 4.8 us
+   * - late
+     - stripe 3's link arrives 7.0 us before F and is fast:
+       R0 < F - 7.0 + 27.90 - 10.86 - 4.8 us
+     - F + 5.24 us
+
+At full size line 0 must be requested between 4.8 us and 5.24 us after ``px_frame_sync``.
+We ask the timing generator for 5.0 us (500 ``pclk`` cycles), which leaves about 0.2 us at each
+end. The window is narrow because the default ``FSYNC_WAIT`` allows 7.0 us of skew between
+links. Every microsecond by which ``FSYNC_WAIT`` is lowered, for a head unit whose links are
+closer, widens the late end by a microsecond. A request before the window finds lines
+missing, which gives line repeats and counts slips. A request after it reads a line that is
+being overwritten, and nothing detects that.
+
+The timing generator's line period must be the panel line period, and the links must send
+their line 0 within ``FSYNC_WAIT`` of each other. Over a frame, each link's mean line period
+must match the timing generator's within 300 ppm.
+
+The register-set test frame uses the same rules at a small size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - ``WIDTH``, ``HEIGHT``, ``TRIM<N>``
+     - 256, 16, 16
+   * - link line
+     - 288 columns: header, 72 payload words and trailer, 74 words (1.97 us)
+   * - line period
+     - 320 ``pclk`` cycles (3.2 us, 120 link words)
+   * - ``FSYNC_WAIT``
+     - 100 (1.0 us)
+   * - ``FRAME_PERIOD``
+     - 6,400 (20 line periods)
+
+At 256 columns the ring holds 16 lines, so the bound on the late side is the two-newest rule.
+Line n is read only while line n+2 has not committed, which is 2 x 3.2 = 6.4 us after line n's
+tag. The reader applies the rule when it picks the line after ``rd_req``, but we bound it at
+each stripe's first read, which is later, so that the window holds wherever the choice is
+made. Stripe 3 is read 3 x 64 + 6 = 198 cycles (1.98 us) after the request.
+At 300 ppm, 15 line periods drift by 0.014 us, so line 0 must be requested between
+F + 0.02 us and F - 1.0 + 6.4 - 1.98 - 0.02 = F + 3.40 us.
+
+The drift run raises the link clock offset so that the 16-line frame drifts as far as a full
+frame does at 300 ppm. That is 0.324 line periods, or 1.04 us over 15 line periods of 3.2 us,
+an offset of about 21,600 ppm. The window is then F + 1.04 us to F + 2.38 us. A request of line
+0 at F + 1.5 us (150 cycles) lies inside both windows.
+
+Idle power
+~~~~~~~~~~
+
+The limit is idle standard-cell power (links sending idle words, panel output off) of at
+most 15% of full load. The figures below are an estimate from planned flop counts and the
+typical Liberty of the kit (1.2 V, 25 C), until the power run on the routed netlist measures
+both cases.
+
+We assume:
+
+* a flop that is clocked and holds its value costs 0.045 pJ a cycle (0.032 pJ internal from
+  the Liberty of ``sg13g2_dfrbpq_1``, its 2.8 fF clock pin, about 3 fF of leaf wire and a share
+  of its leaf buffer), and a flop whose output toggles costs 0.018 pJ more,
+* a logic cell output toggle costs 0.015 pJ, and a wire 0.2 fF/um,
+* every gated bank has its own clock gate (``sg13g2_slgcp_1`` behind ``srx_clock_gate``), so a
+  gated flop costs nothing while its gate is closed,
+* the deskew FIFO clocks one row of 136 flops for each word written, and the tag copies, event
+  counters and status carry are clocked only on events,
+* at full load a link carries line words in 64% of its cycles (370 of 555.7 words, on 1,080 of
+  1,125 lines), the panel side streams in 93% of its cycles, and data bits toggle with an
+  activity of 0.25 a cycle,
+* ``ctl_rd_en`` is high whenever the panel output is on, and only the stripe being read
+  toggles its data,
+* the ungated ``pclk`` trunk is about 6.9 mm of wire (4.5 mm in the top to the four partition
+  pins, 0.6 mm in each partition) with about 30 buffers, and each partition's ``lclk`` tree
+  above its bank gates costs about 1.5 pJ a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (all four links where it is in the partition)
+     - clock
+     - flops
+     - idle (uW)
+     - full load (uW)
+   * - link control, ungated
+     - ``lclk``
+     - 200
+     - 340
+     - 340
+   * - input data register, gated on idle words
+     - ``lclk``
+     - 512
+     - 0
+     - 610
+   * - deskew FIFO row written, pointers
+     - ``lclk``
+     - 604 of 4,412
+     - 0
+     - 720
+   * - framer, CRC, trim and repack, writer
+     - ``lclk``
+     - 2,800
+     - 0
+     - 3,320
+   * - ``lclk`` tree above the bank gates
+     - ``lclk``
+     - ---
+     - 230
+     - 230
+   * - link datapath logic (about 9,000 cells a link)
+     - ``lclk``
+     - ---
+     - 0
+     - 2,590
+   * - reader tracking, ungated
+     - ``pclk``
+     - 120
+     - 540
+     - 540
+   * - read datapath behind the ``ctl_rd_en`` gate
+     - ``pclk``
+     - 640
+     - 0
+     - 2,950
+   * - top, ungated (frame timer, frame start, reset synchronizer)
+     - ``pclk``
+     - 70
+     - 320
+     - 320
+   * - top read datapath behind the root gate
+     - ``pclk``
+     - 200
+     - 0
+     - 980
+   * - read data wires and mux tree
+     - ``pclk``
+     - ---
+     - 0
+     - 1,740
+   * - ungated ``pclk`` trunk
+     - ``pclk``
+     - ---
+     - 390
+     - 390
+   * - AXI interface, ungated
+     - ``aclk``
+     - 20
+     - 50
+     - 50
+   * - total
+     -
+     -
+     - 1,870
+     - 14,780
+
+The estimate gives 1,870 / 14,780 = 12.7%. Each of the three gates is needed to get there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gating in idle
+     - idle (uW)
+     - ratio
+   * - none: input register, FIFO rows and repack output clocked on idle words, read
+       datapaths clocked with the panel off
+     - 8,360
+     - 57%
+   * - input register and FIFO writes gated on idle words
+     - 5,650
+     - 38%
+   * - and the partitions' read datapath gates
+     - 2,770
+     - 19%
+   * - and the top's root gate
+     - 1,870
+     - 12.7%
+
+Idle power is then the link control bits, the reader tracking, the top's frame timing and
+the ungated trunks. The margin rests on the full-load activity: at half the assumed data
+activity the full load falls to about 12,300 uW and the ratio rises to 15.1%. The workload run
+gives the real activity, and the idle run gives the idle one.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The chip reset clears every register of every domain asynchronously, so it needs no clock to
+act. Its minimum length is set by the things that it must clear and that are not plain flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip reset must cover
+     - time
+   * - ``RESET_B`` pulse width at the slow corner (``sg13g2_dfrbpq_1``, 0.5 ns slew)
+     - 0.85 ns
+   * - reset tree from ``rst_n`` to every synchronizer and flop (estimate)
+     - 5 ns
+   * - clock gate latches, which have no reset and take the cleared enable in the next low
+       phase of their clock, at the slowest link clock
+     - 26.7 ns
+   * - total
+     - about 33 ns
+
+The specification's minimum is 200 ns, six times that, which also spans 7 cycles of the
+slowest link clock, 20 of ``pclk`` and 10 of ``aclk``. After release each domain leaves reset
+through its own synchronizer. A link whose clock is stopped stays in reset until its clock
+runs, which is harmless because its lock is low then.
+
+The link reset is a register bit that crosses to ``lclk`` through a synchronizer and then
+clears the link datapath synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link reset must cover
+     - time
+   * - ``CTRL`` write to ``ctl_link_rst`` in ``pclk``
+     - 10 ns
+   * - sampling uncertainty at the ``lclk`` synchronizer (slowest link clock)
+     - 26.7 ns
+   * - synchronizer second stage
+     - 26.7 ns
+   * - synchronous clear held for two ``lclk`` edges (link down and the unfinished line
+       rewound, then the link state cleared)
+     - 53.4 ns
+   * - total
+     - 116.8 ns
+
+The specification's minimum is 8 ``aclk`` cycles (160 ns), which leaves 43 ns. The reader sees
+``ctl_link_rst`` in ``pclk`` at once and fills the stripe from the next line. The Gray count,
+tags and ring address are untouched, so nothing that the reader samples moves.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - insertion target
+     - skew target
+     - root gate
+     - sinks
+   * - ``lclk<N>``
+     - 26.658 ns (37.5 MHz + 300 ppm)
+     - 2.7 ns from the partition pin
+     - 0.6 ns
+     - in the partition, near the ``lclk`` pin
+     - deskew, framer, CRC, trim, writer, SRAM A ports
+   * - ``pclk``
+     - 10 ns
+     - 5.1 ns from the block pin through a partition
+     - 0.8 ns over top and partitions
+     - in the top, near the ``pclk`` pin
+     - 16 SRAM B ports, readers, sequencer, mux, output register
+   * - ``aclk``
+     - 20 ns (``pclk`` / 2, rising edges aligned)
+     - 2.7 ns
+     - 0.6 ns
+     - register-bank gates
+     - registers, AXI slave
+
+Uncertainty is 3% of the period for setup and 50 ps for hold, in both modes. ``pclk`` and
+``aclk`` are timed together, and every ``lclk<N>`` is asynchronous to every other clock.
+
+There are three kinds of gate, all ``sg13g2_slgcp_1`` behind ``srx_clock_gate`` with the test
+enable on ``scan_en`` or ``test_mode``. The ``lclk`` root gate closes when the link clock enable
+falls, after the link side has gone down. The ``pclk`` root gate in the top closes only between
+lines with the flags low and cuts the sequencer datapath, the mux and the output register.
+Each partition has a read datapath gate on ``ctl_rd_en`` that cuts its SRAM B ports, read
+address and read register. The readers' tracking, the ``pclk`` reset synchronizer and the
+gates' own enables stay on an ungated branch, balanced with the rest. After the panel output
+is switched on again, every link is taken back at the next frame start.
+
+The ``pclk`` tree is the hard one. The top's trunk runs from the ``pclk`` pin along the band to
+the four partition pins and reaches them early by the partition's own insertion, and the top's
+flops are matched to the partitions' leaves. We split the 5.1 ns as about 2.6 ns from the pin
+to a partition pin and 2.5 ns from there to the leaves.
+
+The ``aclk`` tree is built near its 2.7 ns ceiling and the ``pclk`` tree as short as its skew
+target allows, so that the offset between them on the ``aclk`` to ``pclk`` paths stays about
+1 ns. That remainder is repaired as hold on the configuration and enable bits into ``pclk`` and
+is counted in the top's area. Insertion, skew, clock slew and utilization are measured by the
+project's own scripts on the flat design.
+
+Resets
+------
+
+The chip reset is the only asynchronous reset. Each clock domain has one synchronizer
+(``srx_reset_sync``), and no asynchronous reset is ever built from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - source
+     - acts on
+     - how
+   * - chip reset
+     - ``rst_n``
+     - every domain
+     - ``pclk`` synchronizer in the top on ungated ``pclk``, reaching the top and the four
+       partitions' ``pclk`` side in one cycle through ``pclk_rst_n``; ``aclk`` synchronizer in
+       the top; ``lclk`` synchronizer in each partition
+   * - link reset N
+     - ``CTRL[8+N]`` through ``ctl_link_rst``
+     - link N's ``lclk`` side and its reader
+     - synchronized into ``lclk``, synchronous clear of the datapath that rewinds the
+       unfinished line; the reader fills the stripe
+   * - lock loss
+     - ``link_lock`` low
+     - one link
+     - synchronized into ``lclk`` and ``pclk``; the link side goes down and rewinds
+   * - clock enable low
+     - ``CTRL[4+N]`` through ``ctl_clk_en``
+     - one link
+     - the link side goes down first and the root gate closes a few cycles later; opening
+       again is handled as lock rising
+
+Lock falls at least 8 ``lclk`` cycles before the clock stops, so the link side sees it
+through its synchronizer (3 cycles at most) and rewinds the unfinished line before the clock
+can stop. The reader stops trusting a link when its synchronized live flag falls or its link
+reset bit is set, fills that stripe from the next line, and takes the link back at a
+``px_frame_sync`` at which it holds line 0. The stripe is live again by the second frame start
+after lock rises.
+
+In test mode lock is forced high, and the chip reset is forced inactive at the input and the
+output of every reset synchronizer, so nothing in the chains can reset a domain while they
+shift.
+
+Floorplan
+---------
+
+The sizes are a first estimate, and follow the first synthesis.
+
+The partition is about 1,480 x 1,170 um. Its four SRAMs of 685.49 x 385.37 um sit in a 2 x 2 at
+the corners, flush with the core edges. The north pair is placed R0 with its pins down, and
+the south pair MX with its pins up, so that every pin edge faces a central channel of
+1,170 - 2 x 385.37 = 399 um. Between the north pair, a spine of 1,480 - 2 x 685.49 = 109 um
+carries the link pins down to the channel, and a south spine of the same width carries read
+data and the ``pclk`` side to the south pins. Halos are 40 um on the pin edges and 10 um on the
+edges that face the spines. Link pins are in the middle of the north edge and the panel-side
+pins in the middle of the south edge. Signals use Metal2 to Metal5. The grid is Metal5 straps
+crossing the SRAMs' Metal4 supply pins, with TopMetal1 straps as the partition's supply pins.
+
+Utilization is standard-cell area, without fill or decap, over the core less the SRAM
+footprints. The target is 52% on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - um2
+   * - core, 1,480 x 1,170
+     - 1,731,600
+   * - four SRAMs, 4 x 264,167
+     - 1,056,669
+   * - core less SRAMs
+     - 674,931
+   * - standard cells at 52%
+     - 350,964
+   * - four halos (40 um pin edge, 10 um spine edge, with the corner), 4 x 31,673
+     - 126,693
+   * - free rows
+     - 548,238
+
+The project's script also reports utilization over the free rows, which is 64.0% at the 52%
+target. Halos of 40 um on both inner edges would cost 44,434 um2 a memory and put the free rows
+at 70.6%, which is why the spine edges get only 10 um.
+
+The top is about 6,040 x 1,340 um. The four partitions sit in a row along the north edge,
+25 um apart (4 x 1,480 + 3 x 25 = 5,995 um, with 22.5 um at each end), with their link pins
+under the top's link ports. A strip of rows about 20 um high along the north edge holds the
+link port buffers. The top-logic band runs along the south edge, 150 um high: each link's
+reader control under its partition, the mux tree and output register at the centre next to
+the ``px_*`` pins, and the registers at the west end beside the ``s_axi_*`` pins. Signals go up
+to TopMetal1. TopMetal2 carries power only and joins the partitions' TopMetal1 pins. Where a
+TopMetal2 line is wider than 5 um and runs beside another for over 50 um, they are kept 5 um
+apart (the kit's TM2.bR), in straps and rings too.
+
+Static IR drop is at most 3% per rail, shared as 1.5% in the partition and 1.5% in the top,
+since their drops add.
+
+Scan
+----
+
+Every flop is replaced by its scan twin before the grid is built, and the chains are
+stitched by location after global placement. Chains never mix clock domains, so no lockup
+latch is needed. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - level
+   * - 3N, 3N+1
+     - ``lclk``
+     - partition N
+   * - 3N+2
+     - ``pclk``
+     - partition N
+   * - 12
+     - ``pclk``
+     - top
+   * - 13
+     - ``aclk``
+     - top
+
+In the shift mode every clock pin runs at 25 MHz. The clock gates are held open by their test
+enable, and lock and the resets are held by ``test_mode`` as above.
+
+Port budgets
+------------
+
+Every input is driven by ``sg13g2_buf_4`` and every clock port by ``sg13g2_buf_8``, which are
+the buffers that the neighbouring logic and the chip's clock tree would end in. Every output
+is loaded with 20 fF, a few gate inputs and some 100 um of wire on the receiving side. Budgets
+count from the mean clock arrival at the registers (``at_mean_arrival``) unless the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - min
+     - max
+     - reason
+   * - ``link<N>_data``, ``link<N>_ctrl``, ``link<N>_valid`` in
+     - 1.0 ns
+     - 10.7 ns
+     - the deserializer sits next to the block and uses 40% of the 26.658 ns word period, and
+       guarantees 1.0 ns of hold
+   * - ``px_line_req`` in
+     - 0.0 ns
+     - 5.0 ns
+     - the timing generator launches in ``pclk`` and takes half the cycle
+   * - ``px_*`` out
+     - 0.0 ns
+     - 4.5 ns
+     - panel processing samples the output register in ``pclk`` with 4.5 ns of its own
+   * - ``s_axi_*`` in and out
+     - 0.0 ns
+     - 10 ns
+     - half the 20 ns ``aclk`` period on each side
+
+The partition has its own sign-off configuration with these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - min
+     - max
+     - reason
+   * - ``link_data``, ``link_ctrl``, ``link_valid`` in
+     - 1.0 ns
+     - 10.7 ns
+     - the top's budget, passed through; set against the ``lclk`` pin because the top has no
+       ``lclk`` register, so hold is repaired inside the partition
+   * - ``cfg_*``, ``ctl_*``, ``rd_*`` in
+     - 0.2 ns
+     - 5.0 ns
+     - launched by the top's ``pclk`` registers in the band, which take half the cycle for
+       their clock-to-output and wire; 0.2 ns is the fastest such launch
+   * - ``rd_data``, ``rd_valid``, ``rd_fill`` out
+     - 0.0 ns
+     - 6.0 ns
+     - the top's wire, mux tree and output register setup
+   * - ``st_*`` out
+     - 0.0 ns
+     - 5.0 ns
+     - read by the top's ``pclk`` logic in the band, which takes half the cycle
+   * - ``rst_n``, ``link_lock`` in
+     - ---
+     - 10 ns
+     - asynchronous, taken only by synchronizers, so they are bounded with
+       ``set_max_delay -ignore_clock_latency`` and have ``set_false_path -hold``
+
+``pclk_rst_n`` is the release of the top's ``pclk`` synchronizer and is budgeted like the other
+``pclk``-side inputs, so that recovery and removal are checked inside the partition.
