@@ -1,9 +1,9 @@
 Design review of goatsucker-srx
 ===============================
 
-Before design work started, the plan was reviewed against the requirements by reviewers who
-had no part in it. They worked concrete cases through the plan and reported only faults that
-they could show. The plan was then fixed, and the fixes are part of "Specification of
+Before design work started, the plan went through an independent review against the
+requirements, which worked concrete cases through it and reported only faults that it could
+show with a failing case. The plan was then fixed, and the fixes are part of "Specification of
 goatsucker-srx" and "Interface of goatsucker-srx". Each finding is covered by a testbench run
 (``+test=...``) or by a flow or sign-off run. A run marked "not built yet" does not exist yet,
 and nothing in this table has been run so far.
@@ -130,8 +130,8 @@ First review
 Second review
 -------------
 
-The plan after the first round was reviewed again in the same way. The six cases below were
-found, and each is now answered in the specification and the interface.
+A second review of the fixed plan, done the same way, found the six cases below. Each is now
+answered in the specification and the interface.
 
 .. list-table::
    :header-rows: 1

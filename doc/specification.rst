@@ -182,7 +182,7 @@ A lane FIFO of ``DESKEW_DEPTH`` words aligns up to ``DESKEW_DEPTH - 2`` words of
 entry covers the cycle between a marker's write and its appearance at the head, and one keeps
 the earliest lane from overrunning in the cycle in which alignment is detected. Each FIFO row
 holds 4 lanes of 34 bits, so the data flops are 136 x ``DESKEW_DEPTH``. The write pointer is
-shared and each lane has its own read pointer.
+common to the four lanes and each lane has its own read pointer.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,8 @@ shared and each lane has its own read pointer.
      - 266.6
      - 1,632
 
-The planned depth is 8, which takes 1,088 data flops and 15 pointer flops (five pointers of
-3 bits). As scan flops of 63.5 um2 that is about 70,000 um2, a fifth of the partition's
+The planned depth is 8, which takes 1,088 data flops and about 30 pointer and fill-count
+flops. As scan flops of 63.5 um2 that is about 70,000 um2, a fifth of the partition's
 standard-cell area. The depth changes area and tolerated skew, not throughput.
 
 Request-to-pixel latency
@@ -287,7 +287,7 @@ after the header (header and 4 trimmed words come first). A line is therefore sa
 37.87 - 9.97 = 27.90 us after its tag arrives. Stripe 3 is read 10.86 us after the request,
 so with the four links in phase and no drift the window is 27.90 - 10.86 = 17.0 us wide.
 
-Two effects take that window apart:
+Two effects narrow that window:
 
 * Skew between links. ``px_frame_sync`` follows the last live link's line 0 tag, which is at
   most ``FSYNC_WAIT`` (700 cycles, 7.0 us) after the first one. The worst case is that stripe 3's
@@ -371,7 +371,8 @@ We assume:
 * a logic cell output toggle costs 0.015 pJ, and a wire 0.2 fF/um,
 * every gated bank has its own clock gate (``sg13g2_slgcp_1`` behind ``srx_clock_gate``), so a
   gated flop costs nothing while its gate is closed,
-* the deskew FIFO clocks one row of 136 flops for each word written, and the tag copies, event
+* the deskew FIFO clocks one row of 136 flops and its pointers for each word written, and the
+  tag copies, event
   counters and status carry are clocked only on events,
 * at full load a link carries line words in 64% of its cycles (370 of 555.7 words, on 1,080 of
   1,125 lines), the panel side streams in 93% of its cycles, and data bits toggle with an
@@ -402,9 +403,9 @@ We assume:
      - 610
    * - deskew FIFO row written, pointers
      - ``lclk``
-     - 604 of 4,412
+     - 664 of 4,472
      - 0
-     - 720
+     - 790
    * - framer, CRC, trim and repack, writer
      - ``lclk``
      - 2,800
@@ -459,9 +460,9 @@ We assume:
      -
      -
      - 1,870
-     - 14,780
+     - 14,850
 
-The estimate gives 1,870 / 14,780 = 12.7%. Each of the three gates is needed to get there:
+The estimate gives 1,870 / 14,850 = 12.6%. Each of the three gates is needed to get there:
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +472,7 @@ The estimate gives 1,870 / 14,780 = 12.7%. Each of the three gates is needed to 
      - ratio
    * - none: input register, FIFO rows and repack output clocked on idle words, read
        datapaths clocked with the panel off
-     - 8,360
+     - 8,450
      - 57%
    * - input register and FIFO writes gated on idle words
      - 5,650
@@ -481,11 +482,11 @@ The estimate gives 1,870 / 14,780 = 12.7%. Each of the three gates is needed to 
      - 19%
    * - and the top's root gate
      - 1,870
-     - 12.7%
+     - 12.6%
 
 Idle power is then the link control bits, the reader tracking, the top's frame timing and
 the ungated trunks. The margin rests on the full-load activity: at half the assumed data
-activity the full load falls to about 12,300 uW and the ratio rises to 15.1%. The workload run
+activity the full load falls to about 12,400 uW and the ratio rises to 15.1%. The workload run
 gives the real activity, and the idle run gives the idle one.
 
 Reset lengths
@@ -687,7 +688,7 @@ to TopMetal1. TopMetal2 carries power only and joins the partitions' TopMetal1 p
 TopMetal2 line is wider than 5 um and runs beside another for over 50 um, they are kept 5 um
 apart (the kit's TM2.bR), in straps and rings too.
 
-Static IR drop is at most 3% per rail, shared as 1.5% in the partition and 1.5% in the top,
+Static IR drop is at most 3% per rail, split as 1.5% in the partition and 1.5% in the top,
 since their drops add.
 
 Scan
