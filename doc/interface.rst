@@ -238,7 +238,9 @@ moves.
 
 A panel line n is served from each stripe by number: line n where it is stored and good,
 else the newest good line before n in the same frame (line repeat), else the safe color.
-Only the two newest good lines of a link are read, since the third is being overwritten.
+Only the two newest good lines of a link are read. At full width the older of the two is
+overwritten once the line being written passes 304 words, and the phase contract in the
+specification keeps every read ahead of that.
 A request whose line number has no tag at all, good or bad, in the current frame counts as a
 slip.
 
@@ -340,21 +342,21 @@ the read returns the value before the write.
      - ``[5:0]`` columns dropped at the start of each line of link N, 0 to 32
    * - 0x30 + 4N
      - ``LINE_ERR<N>``
-     - RW1C
+     - WC
      - 0
      - ``[15:0]`` bad lines of link N
    * - 0x40 + 4N
      - ``LOCK_LOSS<N>``
-     - RW1C
+     - WC
      - 0
      - ``[15:0]`` falling edges of lock N
    * - 0x50 + 4N
      - ``SLIP<N>``
-     - RW1C
+     - WC
      - 0
      - ``[15:0]`` requests of link N with no tag of their line
 
-Counters saturate at 0xFFFF. Any write to a counter clears it. An event in the same cycle
+Counters saturate at 0xFFFF. Any write to a counter clears it (WC). An event in the same cycle
 as the clear is counted, so the counter then reads 1. Counters count in ``pclk``, so every
 event is counted whatever its phase against ``aclk``. Values written outside their range
 (``WIDTH`` 0 or over 1,440, ``HEIGHT`` 0 or over 1,080, ``TRIM`` over 32) are limited to the
