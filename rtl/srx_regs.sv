@@ -228,11 +228,15 @@ module srx_regs (
 
   // read channel
   logic [5:0]  read_index;
+  logic [3:0]  read_group;
+  logic [1:0]  read_link;
   logic [31:0] read_value;
 
   assign s_axi_arready = aclk_rst_n & ~s_axi_rvalid;
   assign s_axi_rresp   = 2'b00;
   assign read_index    = s_axi_araddr[7:2];
+  assign read_group    = read_index[5:2];
+  assign read_link     = read_index[1:0];
 
   always_comb begin
     read_value = '0;
@@ -246,11 +250,11 @@ module srx_regs (
       ADDR_FSYNC_WAIT:   read_value = {16'd0, fsync_wait_value};
       ADDR_FRAME_PERIOD: read_value = {8'd0, frame_period_value};
       default: begin
-        case (read_index[5:2])
-          GROUP_TRIM:      read_value = {26'd0, trim_value[read_index[1:0]]};
-          GROUP_LINE_ERR:  read_value = {16'd0, line_err_stage2[read_index[1:0]]};
-          GROUP_LOCK_LOSS: read_value = {16'd0, lock_loss_stage2[read_index[1:0]]};
-          GROUP_SLIP:      read_value = {16'd0, slip_stage2[read_index[1:0]]};
+        case (read_group)
+          GROUP_TRIM:      read_value = {26'd0, trim_value[read_link]};
+          GROUP_LINE_ERR:  read_value = {16'd0, line_err_stage2[read_link]};
+          GROUP_LOCK_LOSS: read_value = {16'd0, lock_loss_stage2[read_link]};
+          GROUP_SLIP:      read_value = {16'd0, slip_stage2[read_link]};
           default:         read_value = '0;
         endcase
       end
