@@ -27,10 +27,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   # The flow leaves scan_en and test_mode free, so that shift paths get hold
-  # repair. Both are static in functional operation and are not timed from
-  # the port, because their paths into the lclk pins of the partitions would
-  # otherwise be timed against the unrelated pclk edges.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  # repair. Both are static in functional operation. They are bounded like
+  # the asynchronous inputs below rather than timed from a clock, because
+  # their paths into the lclk pins of the partitions would otherwise be timed
+  # against the unrelated pclk edges.
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+  # Hold is left out for the same reason, since both ports stay still.
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads

@@ -1,0 +1,41 @@
+# Antenna diodes at the partitions
+# The partition abstract carries no antenna values, so the router cannot see
+# what a long top net does to a gate inside it. We put an sg13g2_antennanp
+# beside every partition input, and beside every gate that a partition
+# output drives, before global routing.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set diode [$db findMaster sg13g2_antennanp]
+set index 0
+
+proc add_diode {net x y} {
+  upvar 1 block block diode diode index index
+  set inst [odb::dbInst_create $block $diode antenna_partition_$index]
+  incr index
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+foreach link [$block getInsts] {
+  if {[[$link getMaster] getName] ne "srx_link"} continue
+  foreach iterm [$link getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [[$sink getInst] getMaster] eq [$link getMaster]} continue
+        set sink_box [[$sink getInst] getBBox]
+        add_diode $net [$sink_box xMin] [$sink_box yMin]
+      }
+    }
+  }
+}
+puts "Added $index antenna diodes at the partition pins"
+
+global_connect
+detailed_placement
+check_placement -verbose

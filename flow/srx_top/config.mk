@@ -1,0 +1,76 @@
+# ORFS configuration of srx_top
+export TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+TOP_FLOW := $(TOP_ROOT)/flow/srx_top
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = srx_top
+export DESIGN_NICKNAME = srx_top
+
+# Partition views
+# The partition flow writes its build under build/link. Its abstract is one
+# Liberty file a corner, each written in a session of its own.
+LINK_RESULTS ?= $(TOP_ROOT)/build/link/results/ihp-sg13g2/srx_link/base
+export LINK_LEF = $(LINK_RESULTS)/srx_link.lef
+export ADDITIONAL_LEFS = $(LINK_LEF)
+export ADDITIONAL_SLOW_LIBS = $(LINK_RESULTS)/srx_link_slow.lib
+export ADDITIONAL_FAST_LIBS = $(LINK_RESULTS)/srx_link_fast.lib
+export ADDITIONAL_GDS = $(LINK_RESULTS)/6_final.gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Synthesis
+export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join('$(TOP_ROOT)/' + name for name in json.load(open('$(TOP_ROOT)/design.json'))['files']))")
+export SDC_FILE = $(TOP_ROOT)/constraints/srx_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export PLATFORM_TCL = $(TOP_ROOT)/flow/scripts/strict_sdc.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = srx_link
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The die is derived from the partition abstract: four partitions in a row
+# 25 um apart, a strip of rows along the north edge for the link port
+# buffers and a band of top logic along the south.
+LINK_SIZE := $(shell awk '/^MACRO srx_link/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(LINK_LEF) 2>/dev/null)
+export LINK_WIDTH = $(or $(word 1,$(LINK_SIZE)),1480)
+export LINK_HEIGHT = $(or $(word 2,$(LINK_SIZE)),1170)
+export LINK_SPACING = 25
+export SIDE_MARGIN = 22.5
+export NORTH_STRIP = 25
+export SOUTH_BAND = 150
+DIE_WIDTH := $(shell python3 -c "print(2 * $(SIDE_MARGIN) + 4 * $(LINK_WIDTH) + 3 * $(LINK_SPACING))")
+DIE_HEIGHT := $(shell python3 -c "print($(NORTH_STRIP) + $(LINK_HEIGHT) + $(SOUTH_BAND))")
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 2.4 3.78 $(shell python3 -c "print($(DIE_WIDTH) - 2.4, $(DIE_HEIGHT) - 3.78)")
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_cells.tcl
