@@ -178,8 +178,10 @@ module srx_line_reader (
     end
   end
 
-  // A new frame start drops the served frame when that frame is two link
-  // frames old, so the one-bit parity never takes an old frame for a new one.
+  // Anything whose parity differs from the link's frame at a frame start
+  // would become two frames old, and is dropped so that the one-bit parity
+  // never takes an old frame for the new one. This holds for the served frame
+  // and for every stored tag.
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       in_frame <= 1'b0;
@@ -187,7 +189,7 @@ module srx_line_reader (
     end else if (ctl_frame) begin
       in_frame <= st_frame_ready & live_now;
       served_parity <= frame_parity;
-    end else if (!live_now || (frame_start && parity_next == served_parity)) begin
+    end else if (!live_now || (frame_start && served_parity != frame_parity)) begin
       in_frame <= 1'b0;
     end
   end
@@ -204,10 +206,8 @@ module srx_line_reader (
   logic        newest_kept;
   logic        second_kept;
 
-  // Lines two link frames old are dropped at every frame start for the same
-  // reason as the served frame.
-  assign newest_kept = newest_valid & ~(frame_start & newest_parity == parity_next);
-  assign second_kept = second_valid & ~(frame_start & second_parity == parity_next);
+  assign newest_kept = newest_valid & ~(frame_start & newest_parity != frame_parity);
+  assign second_kept = second_valid & ~(frame_start & second_parity != frame_parity);
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
@@ -251,7 +251,7 @@ module srx_line_reader (
       table_parity[0] <= parity_next;
       table_line[0] <= tag_line;
       for (int entry = 1; entry < TABLE_SIZE; entry++) begin
-        table_valid[entry] <= table_valid[entry-1] & ~(frame_start & table_parity[entry-1] == parity_next);
+        table_valid[entry] <= table_valid[entry-1] & ~(frame_start & table_parity[entry-1] != frame_parity);
         table_parity[entry] <= table_parity[entry-1];
         table_line[entry] <= table_line[entry-1];
       end
