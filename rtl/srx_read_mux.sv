@@ -11,7 +11,6 @@ module srx_read_mux (
   input  logic [119:0] rd_data1,
   input  logic [119:0] rd_data2,
   input  logic [119:0] rd_data3,
-  input  logic [3:0]   rd_valid,
   input  logic [3:0]   rd_fill,
 
   input  logic [1:0]   sel,
@@ -27,11 +26,6 @@ module srx_read_mux (
   output logic         px_frame_start
 );
 
-  // A stripe that is not valid in its slot is filled as well
-  logic [3:0] rd_empty;
-
-  assign rd_empty = rd_fill | ~rd_valid;
-
   // west pair and east pair
   logic [119:0] data_west;
   logic [119:0] data_east;
@@ -39,9 +33,9 @@ module srx_read_mux (
   logic         fill_east;
 
   assign data_west = sel[0] ? rd_data1 : rd_data0;
-  assign fill_west = sel[0] ? rd_empty[1] : rd_empty[0];
+  assign fill_west = sel[0] ? rd_fill[1] : rd_fill[0];
   assign data_east = sel[0] ? rd_data3 : rd_data2;
-  assign fill_east = sel[0] ? rd_empty[3] : rd_empty[2];
+  assign fill_east = sel[0] ? rd_fill[3] : rd_fill[2];
 
   // centre stage and fill
   logic [119:0] data_line;

@@ -85,16 +85,17 @@ module srx_read_seq (
       frame_sync <= frame_start_now;
       timer_running <= ~any_live;
 
+      // Both counters saturate, so a long stretch without a frame start never wraps them
       if (frame_start_now) begin
         frame_count <= 24'd1;
-      end else if (frame_count != 24'hFF_FFFF) begin
-        frame_count <= frame_count + 24'd1;
+      end else begin
+        frame_count <= frame_count + {23'd0, ~&frame_count};
       end
 
       if (frame_start_now || !any_ready) begin
         wait_count <= '0;
-      end else if (wait_count != 16'hFFFF) begin
-        wait_count <= wait_count + 16'd1;
+      end else begin
+        wait_count <= wait_count + {15'd0, ~&wait_count};
       end
 
       if (frame_start_now) begin

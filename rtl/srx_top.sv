@@ -78,13 +78,13 @@ module srx_top (
   );
 
   // partition status and read data
+  // rd_valid stays open, because the sequencer times every stripe slot itself
   logic [3:0]       st_lock;
   logic [3:0]       st_live;
   logic [3:0]       st_frame_ready;
   logic [3:0][15:0] st_line_err;
   logic [3:0][15:0] st_lock_loss;
   logic [3:0][15:0] st_slip;
-  logic [3:0]       rd_valid;
   logic [3:0]       rd_fill;
   logic [119:0]     rd_data0;
   logic [119:0]     rd_data1;
@@ -198,7 +198,6 @@ module srx_top (
     .rd_data1       (rd_data1),
     .rd_data2       (rd_data2),
     .rd_data3       (rd_data3),
-    .rd_valid       (rd_valid),
     .rd_fill        (rd_fill),
     .sel            (mux_sel),
     .fill           (mux_fill),
@@ -238,7 +237,7 @@ module srx_top (
     .rd_line        (rd_line),
     .rd_go          (rd_go[0]),
     .rd_data        (rd_data0),
-    .rd_valid       (rd_valid[0]),
+    .rd_valid       (),
     .rd_fill        (rd_fill[0]),
     .st_lock        (st_lock[0]),
     .st_live        (st_live[0]),
@@ -275,7 +274,7 @@ module srx_top (
     .rd_line        (rd_line),
     .rd_go          (rd_go[1]),
     .rd_data        (rd_data1),
-    .rd_valid       (rd_valid[1]),
+    .rd_valid       (),
     .rd_fill        (rd_fill[1]),
     .st_lock        (st_lock[1]),
     .st_live        (st_live[1]),
@@ -312,7 +311,7 @@ module srx_top (
     .rd_line        (rd_line),
     .rd_go          (rd_go[2]),
     .rd_data        (rd_data2),
-    .rd_valid       (rd_valid[2]),
+    .rd_valid       (),
     .rd_fill        (rd_fill[2]),
     .st_lock        (st_lock[2]),
     .st_live        (st_live[2]),
@@ -349,7 +348,7 @@ module srx_top (
     .rd_line        (rd_line),
     .rd_go          (rd_go[3]),
     .rd_data        (rd_data3),
-    .rd_valid       (rd_valid[3]),
+    .rd_valid       (),
     .rd_fill        (rd_fill[3]),
     .st_lock        (st_lock[3]),
     .st_live        (st_live[3]),
