@@ -395,6 +395,7 @@ module srx_line_reader (
   // Read register at the SRAM outputs
   logic         fetch_valid;
   logic         fetch_fill;
+  logic         read_keep;
   logic [119:0] read_word;
 
   always_ff @(posedge mem_clk or negedge pclk_rst_n) begin
@@ -403,11 +404,13 @@ module srx_line_reader (
       fetch_fill <= 1'b0;
       rd_valid <= 1'b0;
       rd_fill <= 1'b0;
+      read_keep <= 1'b0;
     end else begin
       fetch_valid <= issue_valid;
       fetch_fill <= issue_fill;
       rd_valid <= fetch_valid;
       rd_fill <= fetch_valid & fetch_fill;
+      read_keep <= fetch_valid & ~fetch_fill;
     end
   end
 
@@ -415,7 +418,8 @@ module srx_line_reader (
     read_word <= mem_dout;
   end
 
-  // The fill mask sits after the read register to keep its D pins at DOUT.
-  assign rd_data = read_word & {120{rd_valid & ~rd_fill}};
+  // The mask sits after the read register, so that nothing stands between
+  // DOUT and the register's D pins in the SRAM read cycle.
+  assign rd_data = read_word & {120{read_keep}};
 
 endmodule
