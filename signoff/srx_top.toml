@@ -34,3 +34,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are replaced by scan flops and stitched into chains 12 and 13 after global placement"
+
+# Port drivers and loads
+[[timing.port]]
+name = ["lclk*", "pclk", "aclk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan ports take the budget of the functional ports of their clock
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.5]
+
+# Shift mode keeps the functional budgets
+[[timing.port]]
+name = ["link*_data", "link*_ctrl", "link*_valid"]
+modes = ["shift"]
+input_ns = [1.0, 10.7]
+
+[[timing.port]]
+name = ["px_line_req"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["px_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -20,7 +20,10 @@ export ADDITIONAL_GDS = $(LINK_RESULTS)/6_final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The SRAM Liberty is read in synthesis only, so that the partition RTL in
+# the file list elaborates while srx_link stays a black box.
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)
 
 # Synthesis
 export VERILOG_FILES = $(shell python3 -c "import json; print(' '.join('$(TOP_ROOT)/' + name for name in json.load(open('$(TOP_ROOT)/design.json'))['files']))")
@@ -29,6 +32,7 @@ export TOP_SDC = $(SDC_FILE)
 export PLATFORM_TCL = $(TOP_ROOT)/flow/scripts/strict_sdc.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = srx_link
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
