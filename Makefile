@@ -1,0 +1,121 @@
+# goatsucker-srx: build, test and sign off both levels
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export FLOW_HOME
+
+.DEFAULT_GOAL := help
+
+include flow/srx_link.mk
+
+# Top flow
+TOP_CORES ?= 4
+TOP_WORK = $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/srx_top/base
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/srx_top/config.mk WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_CORES) LINK_RESULTS=$(TOP_LINK_VIEWS)
+
+# Partition views at placement, written beside the top's own build
+ABSTRACT_WORK = $(TOP_WORK)/link_abstract
+ABSTRACT_RESULTS = $(ABSTRACT_WORK)/results/ihp-sg13g2/srx_link/base
+ABSTRACT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/srx_link/config.mk WORK_HOME=$(ABSTRACT_WORK) \
+  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=3_place
+
+# Until the partition has its own final views, the top reads the abstract of
+# the placed partition
+ifeq ($(wildcard $(SRX_LINK_RESULTS)/srx_link_slow.lib),)
+TOP_LINK_VIEWS = $(ABSTRACT_RESULTS)
+TOP_VIEWS = srx_top-placed-abstract
+else
+TOP_LINK_VIEWS = $(SRX_LINK_RESULTS)
+TOP_VIEWS =
+endif
+
+.PHONY: help test model synth place signoff \
+  srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
+  srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract \
+  srx_link-bench model-tests
+
+help:
+	@echo "make test     what CI runs: benches, partition placement and its checks, early runs"
+	@echo "make model    the Murphi models of the line handoff"
+	@echo "make synth    both levels to netlists"
+	@echo "make place    both levels to placed databases"
+	@echo "make signoff  both levels to GDS, then the signoff runs"
+
+# Every step runs, and the last line counts them
+TEST_STEPS = model-tests srx_link-bench srx_top-bench srx_link-place srx_link-check \
+  srx_link-check-negative srx_link-early srx_top-early
+
+test:
+	@mkdir -p build
+	@rm -f build/test_steps.log
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "step $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a build/test_steps.log; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee build/test_summary.txt; \
+	test $$failed -eq 0
+
+model-tests:
+	$(PYTHON) -m pytest -q tests
+
+srx_link-bench:
+	signoff run signoff/srx_link.toml --only lock,design,bench --out build/link/so_bench
+
+srx_top-bench:
+	signoff run signoff/srx_top.toml --only lock,design,bench --out $(TOP_WORK)/so_bench
+
+model:
+	@if [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; \
+	else echo "model/murphi has no Makefile yet"; exit 1; fi
+
+synth: srx_link-synth srx_top-synth
+
+place: srx_link-place srx_top-place
+
+signoff: srx_link-signoff srx_top-signoff
+
+# ORFS copies the SDC only when it synthesizes. A changed SDC is copied in
+# here, so that every stage from the netlist's database on reads it.
+srx_top-sdc:
+	@if [ -f $(TOP_RESULTS)/1_2_yosys.sdc ] && \
+	    ! cmp -s constraints/srx_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc; then \
+	  cp constraints/srx_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc; \
+	fi
+
+srx_top-synth:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
+srx_top-early: srx_top-synth
+	signoff run signoff/srx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/so_early
+
+# The top is placed against the partition abstract written from the placed
+# partition, one corner a session
+srx_top-placed-abstract: srx_link-place
+	mkdir -p $(ABSTRACT_RESULTS)
+	cp $(SRX_LINK_RESULTS)/3_place.odb $(SRX_LINK_RESULTS)/3_place.sdc $(ABSTRACT_RESULTS)/
+	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
+	$(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
+
+srx_top-floorplan: srx_top-synth srx_top-sdc $(TOP_VIEWS)
+	$(TOP_ORFS) floorplan
+
+srx_top-place: srx_top-floorplan
+	$(TOP_ORFS) place
+
+srx_top-cts: srx_top-place
+	$(TOP_ORFS) cts
+
+srx_top-route: srx_top-cts
+	$(TOP_ORFS) route
+
+srx_top-final: srx_top-route
+	$(TOP_ORFS) finish
+
+srx_top-signoff: srx_top-final
+	signoff run signoff/srx_top.toml --out $(TOP_WORK)/so_full
