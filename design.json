@@ -41,7 +41,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/srx_ref.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "srx_link"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/srx_top/config.mk", "sdc": ["constraints/srx_top_func.sdc"]},
   "goal": {"figure": "bench_pixels_per_pclk", "claimed": null},
