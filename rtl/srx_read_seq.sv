@@ -100,9 +100,15 @@ module srx_read_seq (
 
       if (frame_start_now) begin
         fresh <= '0;
-        in_frame <= ready_live;
       end else begin
         fresh <= fresh | ~ready;
+      end
+
+      // The frame is taken from the partition flags in the cycle of ctl_frame, which is
+      // what every reader samples, so the top and the readers agree on who is in the frame.
+      if (frame_sync) begin
+        in_frame <= st_frame_ready & st_live;
+      end else begin
         in_frame <= in_frame & live;
       end
     end
