@@ -35,9 +35,11 @@
     "top": "srx_tb",
     "files": ["tb/srx_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=link_stop", "+test=crc_errors", "+test=trim", "+test=skew",
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+5", "+test=axi", "+test=idle",
+                 "+test=panel_gate", "+test=drift", "+test=cfg_change", "+test=link_faults"]
   },
   "spec": "doc/specification.rst",
   "model": "model/srx_ref.py",
