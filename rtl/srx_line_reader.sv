@@ -3,7 +3,8 @@
 // two newest good lines, the last four tags and the link's frame, and counts
 // events. A request is looked up by line number in two stages, and rd_go then
 // streams the stripe through the read datapath, which shares the reader's own
-// clock gate with the SRAM read ports.
+// clock gate with the SRAM read ports. Tracking banks other than the
+// synchronizers and a few flags are clocked only on their events.
 module srx_line_reader (
   input  logic         pclk,
   input  logic         pclk_rst_n,
@@ -55,6 +56,10 @@ module srx_line_reader (
       counter_next = value;
     end
   endfunction
+
+  logic test_enable;
+
+  assign test_enable = scan_en | test_mode;
 
   // Link status
   logic live_sync;
@@ -116,23 +121,36 @@ module srx_line_reader (
   assign advance = seen_gray != count_sync;
   assign tag_in = tags[TAG_BITS*seen_count[1:0] +: TAG_BITS];
 
-  // The writer moves its count one lclk cycle after it writes the tag, and
-  // rewrites that slot only four lines later, so the slot is stable here.
+  logic copy_clk;
+
+  srx_clock_gate u_copy_gate (
+    .clk         (pclk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gclk        (copy_clk)
+  );
+
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      seen_count <= '0;
       tag_new <= 1'b0;
+    end else begin
+      tag_new <= advance;
+    end
+  end
+
+  // The writer moves its count one lclk cycle after it writes the tag, and
+  // rewrites that slot only four lines later, so the slot is stable here.
+  always_ff @(posedge copy_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      seen_count <= '0;
       tag_good <= 1'b0;
       tag_line <= '0;
       tag_addr <= '0;
     end else begin
-      tag_new <= advance;
-      if (advance) begin
-        seen_count <= seen_count + 4'd1;
-        tag_good <= tag_in[21];
-        tag_line <= tag_in[20:10];
-        tag_addr <= tag_in[9:0];
-      end
+      seen_count <= seen_count + 4'd1;
+      tag_good <= tag_in[21];
+      tag_line <= tag_in[20:10];
+      tag_addr <= tag_in[9:0];
     end
   end
 
@@ -153,7 +171,17 @@ module srx_line_reader (
   assign zero_dropped = tag_new & ~tag_zero & (zero_age == 2'd3);
   assign trusted = in_frame & live_now;
 
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+  // Tag bank, clocked once for every tag copied
+  logic track_clk;
+
+  srx_clock_gate u_track_gate (
+    .clk         (pclk),
+    .enable      (tag_new),
+    .test_enable (test_enable),
+    .gclk        (track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       frame_parity <= 1'b0;
       zero_age <= 2'd3;
@@ -161,7 +189,7 @@ module srx_line_reader (
       frame_parity <= parity_next;
       if (frame_start) begin
         zero_age <= 2'd0;
-      end else if (tag_new && zero_age != 2'd3) begin
+      end else if (zero_age != 2'd3) begin
         zero_age <= zero_age + 2'd1;
       end
     end
@@ -209,7 +237,7 @@ module srx_line_reader (
   assign newest_kept = newest_valid & ~(frame_start & newest_parity != frame_parity);
   assign second_kept = second_valid & ~(frame_start & second_parity != frame_parity);
 
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+  always_ff @(posedge track_clk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       newest_valid <= 1'b0;
       newest_parity <= 1'b0;
@@ -219,7 +247,7 @@ module srx_line_reader (
       second_parity <= 1'b0;
       second_line <= '0;
       second_addr <= '0;
-    end else if (tag_new && tag_good) begin
+    end else if (tag_good) begin
       newest_valid <= 1'b1;
       newest_parity <= parity_next;
       newest_line <= tag_line;
@@ -239,14 +267,14 @@ module srx_line_reader (
   logic [TABLE_SIZE-1:0] table_parity;
   logic [10:0]           table_line [TABLE_SIZE];
 
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+  always_ff @(posedge track_clk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       table_valid <= '0;
       table_parity <= '0;
       for (int entry = 0; entry < TABLE_SIZE; entry++) begin
         table_line[entry] <= '0;
       end
-    end else if (tag_new) begin
+    end else begin
       table_valid[0] <= 1'b1;
       table_parity[0] <= parity_next;
       table_line[0] <= tag_line;
@@ -280,9 +308,25 @@ module srx_line_reader (
     end
   end
 
+  logic                  request_clk;
+
+  srx_clock_gate u_request_gate (
+    .clk         (pclk),
+    .enable      (rd_req),
+    .test_enable (test_enable),
+    .gclk        (request_clk)
+  );
+
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       look_valid <= 1'b0;
+    end else begin
+      look_valid <= rd_req;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
       look_newest_hit <= 1'b0;
       look_newest_before <= 1'b0;
       look_second_hit <= 1'b0;
@@ -291,7 +335,6 @@ module srx_line_reader (
       look_newest_addr <= '0;
       look_second_addr <= '0;
     end else begin
-      look_valid <= rd_req;
       look_newest_hit <= newest_usable & (newest_line == rd_line);
       look_newest_before <= newest_usable & (newest_line < rd_line);
       look_second_hit <= second_usable & (second_line == rd_line);
@@ -306,31 +349,41 @@ module srx_line_reader (
   logic [9:0] pick_addr;
   logic       pick_fill;
   logic       slip_event;
+  logic       pick_clk;
+
+  srx_clock_gate u_pick_gate (
+    .clk         (pclk),
+    .enable      (look_valid),
+    .test_enable (test_enable),
+    .gclk        (pick_clk)
+  );
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      pick_addr <= '0;
-      pick_fill <= 1'b1;
       slip_event <= 1'b0;
     end else begin
       slip_event <= look_valid & trusted & ~look_seen;
-      if (look_valid) begin
-        if (look_newest_hit) begin
-          pick_addr <= look_newest_addr;
-          pick_fill <= ~trusted;
-        end else if (look_second_hit) begin
-          pick_addr <= look_second_addr;
-          pick_fill <= ~trusted;
-        end else if (look_newest_before) begin
-          pick_addr <= look_newest_addr;
-          pick_fill <= ~trusted;
-        end else if (look_second_before) begin
-          pick_addr <= look_second_addr;
-          pick_fill <= ~trusted;
-        end else begin
-          pick_fill <= 1'b1;
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge pick_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      pick_addr <= '0;
+      pick_fill <= 1'b1;
+    end else if (look_newest_hit) begin
+      pick_addr <= look_newest_addr;
+      pick_fill <= ~trusted;
+    end else if (look_second_hit) begin
+      pick_addr <= look_second_addr;
+      pick_fill <= ~trusted;
+    end else if (look_newest_before) begin
+      pick_addr <= look_newest_addr;
+      pick_fill <= ~trusted;
+    end else if (look_second_before) begin
+      pick_addr <= look_second_addr;
+      pick_fill <= ~trusted;
+    end else begin
+      pick_fill <= 1'b1;
     end
   end
 
@@ -338,10 +391,21 @@ module srx_line_reader (
   logic line_error;
   logic lock_loss;
 
+  logic count_enable;
+  logic count_clk;
+
   assign line_error = tag_new & ~tag_good;
   assign lock_loss = lock_last & ~lock_sync;
+  assign count_enable = line_error | lock_loss | slip_event | ctl_clr_err | ctl_clr_lock | ctl_clr_slip;
 
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+  srx_clock_gate u_count_gate (
+    .clk         (pclk),
+    .enable      (count_enable),
+    .test_enable (test_enable),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       st_line_err <= '0;
       st_lock_loss <= '0;
@@ -357,7 +421,7 @@ module srx_line_reader (
   srx_clock_gate u_read_gate (
     .clk         (pclk),
     .enable      (ctl_rd_en),
-    .test_enable (scan_en | test_mode),
+    .test_enable (test_enable),
     .gclk        (mem_clk)
   );
 
