@@ -298,6 +298,7 @@ module srx_line_reader (
   logic                  look_seen;
   logic [9:0]            look_newest_addr;
   logic [9:0]            look_second_addr;
+  logic                  request_clk;
 
   assign newest_usable = newest_valid & (newest_parity == served_parity);
   assign second_usable = second_valid & (second_parity == served_parity);
@@ -307,8 +308,6 @@ module srx_line_reader (
       table_match[entry] = table_valid[entry] & (table_parity[entry] == served_parity) & (table_line[entry] == rd_line);
     end
   end
-
-  logic                  request_clk;
 
   srx_clock_gate u_request_gate (
     .clk         (pclk),
@@ -346,10 +345,13 @@ module srx_line_reader (
   end
 
   // Lookup, second stage: line n, else the newest good line before it, else fill
+  logic       look_found;
   logic [9:0] pick_addr;
   logic       pick_fill;
   logic       slip_event;
   logic       pick_clk;
+
+  assign look_found = look_newest_hit | look_second_hit | look_newest_before | look_second_before;
 
   srx_clock_gate u_pick_gate (
     .clk         (pclk),
@@ -370,27 +372,23 @@ module srx_line_reader (
     if (!pclk_rst_n) begin
       pick_addr <= '0;
       pick_fill <= 1'b1;
-    end else if (look_newest_hit) begin
-      pick_addr <= look_newest_addr;
-      pick_fill <= ~trusted;
-    end else if (look_second_hit) begin
-      pick_addr <= look_second_addr;
-      pick_fill <= ~trusted;
-    end else if (look_newest_before) begin
-      pick_addr <= look_newest_addr;
-      pick_fill <= ~trusted;
-    end else if (look_second_before) begin
-      pick_addr <= look_second_addr;
-      pick_fill <= ~trusted;
     end else begin
-      pick_fill <= 1'b1;
+      pick_fill <= ~(trusted & look_found);
+      if (look_newest_hit) begin
+        pick_addr <= look_newest_addr;
+      end else if (look_second_hit) begin
+        pick_addr <= look_second_addr;
+      end else if (look_newest_before) begin
+        pick_addr <= look_newest_addr;
+      end else begin
+        pick_addr <= look_second_addr;
+      end
     end
   end
 
   // Event counters
   logic line_error;
   logic lock_loss;
-
   logic count_enable;
   logic count_clk;
 
