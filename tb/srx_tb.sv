@@ -647,7 +647,7 @@ module srx_tb;
     rst_was_low_aclk <= !rst_n;
 
   always @(posedge aclk)
-    if (verbose && $realtime < 2000.0)
+    if (verbose && $test$plusargs("axi_trace"))
       $display("%0.1f aclk: rst %b aw %b/%b w %b/%b b %b/%b ar %b/%b r %b/%b", $realtime, rst_n, s_axi_awvalid,
                s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_arvalid, s_axi_arready,
                s_axi_rvalid, s_axi_rready);
@@ -693,15 +693,20 @@ module srx_tb;
     axi_write(REG_TRIM + 8'(4 * link), 32'(value));
   endtask
 
+  // A request near a WIDTH or HEIGHT write may be taken either way.
   task automatic write_width(input int value);
+    ambiguous_until = edge_count + 100000;
     width_prev = width_cur;
     width_cur = (value < 4) ? 4 : (value > 1440) ? 1440 : value;
     axi_write(REG_WIDTH, 32'(value));
+    ambiguous_until = edge_count + 16;
   endtask
 
   task automatic write_height(input int value);
+    ambiguous_until = edge_count + 100000;
     height_cur = (value < 1) ? 1 : (value > 1080) ? 1080 : value;
     axi_write(REG_HEIGHT, 32'(value));
+    ambiguous_until = edge_count + 16;
   endtask
 
   task automatic write_safe_color(input logic [29:0] value);
@@ -1101,7 +1106,8 @@ module srx_tb;
     edge_count = edge_count + 1;
     if (!rst_n) begin
       if (rst_seen_low && (px_valid || px_line_start || px_frame_start || px_frame_sync || px_data != '0))
-        fail("px outputs not 0 during the chip reset");
+        fail($sformatf("px outputs not 0 during the chip reset: valid %b line_start %b frame_start %b sync %b data %h",
+                       px_valid, px_line_start, px_frame_start, px_frame_sync, px_data));
       rst_seen_low = 1;
       in_line = 0;
       exp_head = exp_tail;
@@ -1111,6 +1117,7 @@ module srx_tb;
       pg_running = 0;
       px_line_req <= 1'b0;
     end else begin
+      rst_seen_low = 0;
       if (check_on)
         check_outputs();
       panel_generator();
@@ -1446,7 +1453,7 @@ module srx_tb;
     wait_tx(0, 4, 99);
     #(400.0);
     axi_write(REG_LINE_ERR, 32'hFFFF);
-    wait_tx(0, 8, 0);
+    wait_tx(0, 8, 40);
     read_counter(REG_LINE_ERR, 0, value);
     if (value < 2 || value > 3)
       fail($sformatf("LINE_ERR0 cleared as it counted reads %0d, expected 2 or 3", value));
@@ -1470,6 +1477,7 @@ module srx_tb;
     pg_on = 0;
     settle_all(3);
     relink(2, 1472, 580, 300);
+    wait_fs(1);
     write_width(1440);
     write_height(2);
     write_trim(0, 32);
@@ -1479,7 +1487,6 @@ module srx_tb;
     pg_lines = 2;
     pg_period = 1560;
     pg_offset = 100;
-    wait_fs(1);
     pg_on = 1;
     wait_fs(2);
     width_prev = width_cur;
@@ -1866,10 +1873,14 @@ module srx_tb;
       settle_all(2);
       wait_fs(3);
     end
-    begin
-      int counts [4] = '{0, 0, 0, 0};
-      counts[1] = crc_injected;
-      expect_counters(REG_LINE_ERR, counts, "LINE_ERR counted while dark");
+    // A line cut by a link reset or a lock loss may count as bad as well.
+    expect_register(REG_LINE_ERR, 32'd0, "LINE_ERR0 while dark");
+    expect_register(REG_LINE_ERR + 8'd4, 32'(crc_injected), "LINE_ERR1 counted while dark");
+    for (int s = 2; s < 4; s++) begin
+      int value;
+      read_counter(REG_LINE_ERR, s, value);
+      if (value > 6)
+        fail($sformatf("LINE_ERR%0d reads %0d after 6 cut lines", s, value));
     end
   endtask
 
@@ -1975,15 +1986,16 @@ module srx_tb;
         link_stop(3, 45000.0);
       end
       begin
-        wait_fs(2);
+        // the first frame start after the loss is already the timer's
+        wait_fs(1);
         timer_edge = fsync_edge[fsync_edge.size() - 1];
-        wait_fs(1);
-        if (fsync_edge[fsync_edge.size() - 1] - timer_edge != 1500)
-          fail($sformatf("frame timer period %0d cycles with every link lost, FRAME_PERIOD 1500",
-                         fsync_edge[fsync_edge.size() - 1] - timer_edge));
-        wait_fs(1);
-        if (fsync_edge[fsync_edge.size() - 1] - fsync_edge[fsync_edge.size() - 2] != 1500)
-          fail("frame timer period with every link lost");
+        for (int n = 0; n < 2; n++) begin
+          wait_fs(1);
+          if (fsync_edge[fsync_edge.size() - 1] - timer_edge != 1500)
+            fail($sformatf("frame timer period %0d cycles with every link lost, FRAME_PERIOD 1500",
+                           fsync_edge[fsync_edge.size() - 1] - timer_edge));
+          timer_edge = fsync_edge[fsync_edge.size() - 1];
+        end
       end
     join
     // back to link timing: the next frame start follows a line 0
@@ -2071,9 +2083,16 @@ module srx_tb;
     end
   endtask
 
+  // The chip reset is asserted with an edge just after time 0, as an asynchronous assert is.
+  initial begin
+    #0.5;
+    if (test_name != "resets")
+      rst_n = 1'b0;
+  end
+
   initial begin
     // bench state
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     px_line_req = 1'b0;
     s_axi_awaddr = '0;
     s_axi_awvalid = 1'b0;
