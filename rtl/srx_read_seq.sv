@@ -136,7 +136,7 @@ module srx_read_seq (
       busy_count <= '0;
       flight_count <= '0;
       line_width <= 9'd360;
-      rd_enable <= 1'b0;
+      rd_enable <= 1'b1;
       rd_req <= 1'b0;
       rd_line <= '0;
       cmd_fill <= 4'hF;
@@ -166,7 +166,8 @@ module srx_read_seq (
       end
 
       // The read gates stay open until the last word and its flags have left the output
-      // register, two cycles after the last px_valid.
+      // register, two cycles after the last px_valid. They are also open in reset, so that
+      // the flops behind them see clock edges while the reset is applied.
       if (accept) begin
         flight_count <= line_cycles + 11'd8;
       end else if (flight_count != 11'd0) begin

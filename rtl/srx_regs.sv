@@ -1,4 +1,4 @@
-// AXI4-Lite register bank on aclk, with the pclk copies of its settings and status.
+// AXI4-Lite register bank on aclk, with the status pipeline and counter clears in pclk.
 // Address and data of a write are taken on their own channels and the write is done in the
 // cycle in which both are held. A read samples the registers at its address handshake, so a
 // read accepted with a write returns the old value. The write response waits two aclk
@@ -9,6 +9,8 @@ module srx_regs (
   input  logic              aclk_rst_n,
   input  logic              pclk,
   input  logic              pclk_rst_n,
+  input  logic              scan_en,
+  input  logic              test_mode,
 
   input  logic [7:0]        s_axi_awaddr,
   input  logic              s_axi_awvalid,
@@ -64,32 +66,32 @@ module srx_regs (
   localparam logic [3:0] GROUP_LOCK_LOSS   = 4'h4;
   localparam logic [3:0] GROUP_SLIP        = 4'h5;
 
-  // register storage (aclk)
-  logic             ctrl_panel_en;
-  logic [3:0]       ctrl_clk_en;
-  logic [3:0]       ctrl_link_rst;
-  logic [8:0]       width_words;
-  logic [10:0]      height_lines;
-  logic [29:0]      safe_value;
-  logic [15:0]      fsync_wait_value;
-  logic [23:0]      frame_period_value;
-  logic [3:0][5:0]  trim_value;
-  logic [3:0]       clr_err_toggle;
-  logic [3:0]       clr_lock_toggle;
-  logic [3:0]       clr_slip_toggle;
+  // Every gate in this bank is also open while its domain is in reset, so the flops behind
+  // it see clock edges then. A simulator that takes the asynchronous reset as an edge
+  // alone would otherwise leave them at their start values when rst_n starts low.
+  logic test_enable;
+  logic aclk_in_reset;
+  logic pclk_in_reset;
+
+  assign test_enable   = scan_en | test_mode;
+  assign aclk_in_reset = ~aclk_rst_n;
+  assign pclk_in_reset = ~pclk_rst_n;
 
   // write channel
-  logic             aw_full;
-  logic [7:0]       aw_addr;
-  logic             w_full;
-  logic [31:0]      w_data;
-  logic             write_busy;
-  logic [1:0]       resp_delay;
-  logic             aw_take;
-  logic             w_take;
-  logic             write_fire;
-  logic [5:0]       write_index;
-  logic [31:0]      write_data;
+  logic        aw_full;
+  logic [7:0]  aw_addr;
+  logic        w_full;
+  logic [31:0] w_data;
+  logic        write_busy;
+  logic [1:0]  resp_delay;
+  logic        aw_take;
+  logic        w_take;
+  logic        write_fire;
+  logic [5:0]  write_index;
+  logic [3:0]  write_group;
+  logic [1:0]  write_link;
+  logic [31:0] write_data;
+  logic        capture_clk;
 
   assign s_axi_awready = aclk_rst_n & ~aw_full & ~write_busy;
   assign s_axi_wready  = aclk_rst_n & ~w_full & ~write_busy;
@@ -99,32 +101,20 @@ module srx_regs (
   assign w_take      = s_axi_wvalid & s_axi_wready;
   assign write_fire  = (aw_full | aw_take) & (w_full | w_take);
   assign write_index = aw_full ? aw_addr[7:2] : s_axi_awaddr[7:2];
+  assign write_group = write_index[5:2];
+  assign write_link  = write_index[1:0];
   assign write_data  = w_full ? w_data : s_axi_wdata;
 
   always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       aw_full <= 1'b0;
-      aw_addr <= '0;
       w_full <= 1'b0;
-      w_data <= '0;
       write_busy <= 1'b0;
       resp_delay <= '0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      if (write_fire) begin
-        aw_full <= 1'b0;
-      end else if (aw_take) begin
-        aw_full <= 1'b1;
-        aw_addr <= s_axi_awaddr;
-      end
-
-      if (write_fire) begin
-        w_full <= 1'b0;
-      end else if (w_take) begin
-        w_full <= 1'b1;
-        w_data <= s_axi_wdata;
-      end
-
+      aw_full <= (aw_full | aw_take) & ~write_fire;
+      w_full <= (w_full | w_take) & ~write_fire;
       resp_delay <= {resp_delay[0], write_fire};
 
       if (write_fire) begin
@@ -141,39 +131,118 @@ module srx_regs (
     end
   end
 
-  // register writes
-  always_ff @(posedge aclk or negedge aclk_rst_n) begin
+  // address or data held until the other arrives
+  srx_clock_gate u_capture_gate (
+    .clk         (aclk),
+    .enable      (aw_take | w_take | aclk_in_reset),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
+      aw_addr <= '0;
+      w_data <= '0;
+    end else begin
+      if (aw_take) begin
+        aw_addr <= s_axi_awaddr;
+      end
+      if (w_take) begin
+        w_data <= s_axi_wdata;
+      end
+    end
+  end
+
+  // register bank, clocked only by a write
+  // The limited copies of WIDTH, HEIGHT and TRIM are computed here at the write, so the
+  // partitions and the sequencer read plain registers. Reads return the value as written.
+  logic             bank_clk;
+  logic             ctrl_panel_en;
+  logic [3:0]       ctrl_clk_en;
+  logic [3:0]       ctrl_link_rst;
+  logic [8:0]       width_words;
+  logic [10:0]      height_lines;
+  logic [29:0]      safe_value;
+  logic [15:0]      fsync_wait_value;
+  logic [23:0]      frame_period_value;
+  logic [3:0][5:0]  trim_value;
+  logic [8:0]       width_limited;
+  logic [10:0]      height_limited;
+  logic [3:0][5:0]  trim_limited;
+  logic [8:0]       width_written;
+  logic [10:0]      height_written;
+  logic [5:0]       trim_written;
+  logic [3:0]       clr_err_toggle;
+  logic [3:0]       clr_lock_toggle;
+  logic [3:0]       clr_slip_toggle;
+
+  srx_clock_gate u_bank_gate (
+    .clk         (aclk),
+    .enable      (write_fire | aclk_in_reset),
+    .test_enable (test_enable),
+    .gclk        (bank_clk)
+  );
+
+  assign width_written  = write_data[10:2];
+  assign height_written = write_data[10:0];
+  assign trim_written   = write_data[5:0];
+
+  always_ff @(posedge bank_clk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       ctrl_panel_en <= 1'b0;
       ctrl_clk_en <= 4'hF;
       ctrl_link_rst <= 4'h0;
       width_words <= 9'd360;
+      width_limited <= 9'd360;
       height_lines <= 11'd1080;
+      height_limited <= 11'd1080;
       safe_value <= '0;
       fsync_wait_value <= 16'd700;
       frame_period_value <= 24'd1666667;
       trim_value <= {4{6'd16}};
+      trim_limited <= {4{6'd16}};
       clr_err_toggle <= '0;
       clr_lock_toggle <= '0;
       clr_slip_toggle <= '0;
-    end else if (write_fire) begin
+    end else begin
       case (write_index)
         ADDR_CTRL: begin
           ctrl_panel_en <= write_data[0];
           ctrl_clk_en <= write_data[7:4];
           ctrl_link_rst <= write_data[11:8];
         end
-        ADDR_WIDTH:        width_words <= write_data[10:2];
-        ADDR_HEIGHT:       height_lines <= write_data[10:0];
+        ADDR_WIDTH: begin
+          width_words <= width_written;
+          if (width_written == 9'd0) begin
+            width_limited <= 9'd1;
+          end else if (width_written > 9'd360) begin
+            width_limited <= 9'd360;
+          end else begin
+            width_limited <= width_written;
+          end
+        end
+        ADDR_HEIGHT: begin
+          height_lines <= height_written;
+          if (height_written == 11'd0) begin
+            height_limited <= 11'd1;
+          end else if (height_written > 11'd1080) begin
+            height_limited <= 11'd1080;
+          end else begin
+            height_limited <= height_written;
+          end
+        end
         ADDR_SAFE_COLOR:   safe_value <= write_data[29:0];
         ADDR_FSYNC_WAIT:   fsync_wait_value <= write_data[15:0];
         ADDR_FRAME_PERIOD: frame_period_value <= write_data[23:0];
         default: begin
-          case (write_index[5:2])
-            GROUP_TRIM:      trim_value[write_index[1:0]] <= write_data[5:0];
-            GROUP_LINE_ERR:  clr_err_toggle[write_index[1:0]] <= ~clr_err_toggle[write_index[1:0]];
-            GROUP_LOCK_LOSS: clr_lock_toggle[write_index[1:0]] <= ~clr_lock_toggle[write_index[1:0]];
-            GROUP_SLIP:      clr_slip_toggle[write_index[1:0]] <= ~clr_slip_toggle[write_index[1:0]];
+          case (write_group)
+            GROUP_TRIM: begin
+              trim_value[write_link] <= trim_written;
+              trim_limited[write_link] <= (trim_written > 6'd32) ? 6'd32 : trim_written;
+            end
+            GROUP_LINE_ERR:  clr_err_toggle[write_link] <= ~clr_err_toggle[write_link];
+            GROUP_LOCK_LOSS: clr_lock_toggle[write_link] <= ~clr_lock_toggle[write_link];
+            GROUP_SLIP:      clr_slip_toggle[write_link] <= ~clr_slip_toggle[write_link];
             default: ;
           endcase
         end
@@ -181,49 +250,87 @@ module srx_regs (
     end
   end
 
+  // settings to pclk
+  // aclk is pclk / 2 with aligned edges, so these are plain timed paths.
+  assign panel_en     = ctrl_panel_en;
+  assign link_rst     = ctrl_link_rst;
+  assign clk_en       = ctrl_clk_en;
+  assign cfg_width    = width_limited;
+  assign cfg_height   = height_limited;
+  assign cfg_trim     = trim_limited;
+  assign safe_color   = safe_value;
+  assign fsync_wait   = fsync_wait_value;
+  assign frame_period = frame_period_value;
+
   // status pipeline from the partitions (pclk)
-  // Two stages carry the status along the band to the west end.
-  logic [3:0]       lock_stage1;
-  logic [3:0]       live_stage1;
-  logic [3:0][15:0] line_err_stage1;
-  logic [3:0][15:0] lock_loss_stage1;
-  logic [3:0][15:0] slip_stage1;
+  // Two stages carry the status along the band to the west end. Each link's stages are
+  // clocked only when their input differs from what they hold, so they cost no clock
+  // power while the status stands still.
+  logic [3:0][49:0] status_in;
+  logic [3:0][49:0] status_stage1;
+  logic [3:0][49:0] status_stage2;
+  logic [3:0]       stage1_clk;
+  logic [3:0]       stage2_clk;
   logic             timer_stage1;
-  logic [3:0]       lock_stage2;
-  logic [3:0]       live_stage2;
-  logic [3:0][15:0] line_err_stage2;
-  logic [3:0][15:0] lock_loss_stage2;
-  logic [3:0][15:0] slip_stage2;
   logic             timer_stage2;
+
+  for (genvar link = 0; link < 4; link++) begin : g_status
+    assign status_in[link] = {st_slip[link], st_lock_loss[link], st_line_err[link], st_live[link], st_lock[link]};
+
+    srx_clock_gate u_stage1_gate (
+      .clk         (pclk),
+      .enable      ((status_in[link] != status_stage1[link]) | pclk_in_reset),
+      .test_enable (test_enable),
+      .gclk        (stage1_clk[link])
+    );
+
+    srx_clock_gate u_stage2_gate (
+      .clk         (pclk),
+      .enable      ((status_stage1[link] != status_stage2[link]) | pclk_in_reset),
+      .test_enable (test_enable),
+      .gclk        (stage2_clk[link])
+    );
+
+    always_ff @(posedge stage1_clk[link] or negedge pclk_rst_n) begin
+      if (!pclk_rst_n) begin
+        status_stage1[link] <= '0;
+      end else begin
+        status_stage1[link] <= status_in[link];
+      end
+    end
+
+    always_ff @(posedge stage2_clk[link] or negedge pclk_rst_n) begin
+      if (!pclk_rst_n) begin
+        status_stage2[link] <= '0;
+      end else begin
+        status_stage2[link] <= status_stage1[link];
+      end
+    end
+  end
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      lock_stage1 <= '0;
-      live_stage1 <= '0;
-      line_err_stage1 <= '0;
-      lock_loss_stage1 <= '0;
-      slip_stage1 <= '0;
       timer_stage1 <= 1'b0;
-      lock_stage2 <= '0;
-      live_stage2 <= '0;
-      line_err_stage2 <= '0;
-      lock_loss_stage2 <= '0;
-      slip_stage2 <= '0;
       timer_stage2 <= 1'b0;
     end else begin
-      lock_stage1 <= st_lock;
-      live_stage1 <= st_live;
-      line_err_stage1 <= st_line_err;
-      lock_loss_stage1 <= st_lock_loss;
-      slip_stage1 <= st_slip;
       timer_stage1 <= timer_running;
-      lock_stage2 <= lock_stage1;
-      live_stage2 <= live_stage1 & ~link_rst & clk_en;
-      line_err_stage2 <= line_err_stage1;
-      lock_loss_stage2 <= lock_loss_stage1;
-      slip_stage2 <= slip_stage1;
       timer_stage2 <= timer_stage1;
     end
+  end
+
+  // status fields
+  logic [3:0]       lock_status;
+  logic [3:0]       live_status;
+  logic [3:0][15:0] line_err_status;
+  logic [3:0][15:0] lock_loss_status;
+  logic [3:0][15:0] slip_status;
+
+  for (genvar link = 0; link < 4; link++) begin : g_fields
+    assign lock_status[link]      = status_stage2[link][0];
+    assign live_status[link]      = status_stage2[link][1] & ~ctrl_link_rst[link] & ctrl_clk_en[link];
+    assign line_err_status[link]  = status_stage2[link][17:2];
+    assign lock_loss_status[link] = status_stage2[link][33:18];
+    assign slip_status[link]      = status_stage2[link][49:34];
   end
 
   // read channel
@@ -231,9 +338,12 @@ module srx_regs (
   logic [3:0]  read_group;
   logic [1:0]  read_link;
   logic [31:0] read_value;
+  logic        ar_take;
+  logic        read_clk;
 
   assign s_axi_arready = aclk_rst_n & ~s_axi_rvalid;
   assign s_axi_rresp   = 2'b00;
+  assign ar_take       = s_axi_arvalid & s_axi_arready;
   assign read_index    = s_axi_araddr[7:2];
   assign read_group    = read_index[5:2];
   assign read_link     = read_index[1:0];
@@ -243,7 +353,7 @@ module srx_regs (
     case (read_index)
       ADDR_ID:           read_value = ID_VALUE;
       ADDR_CTRL:         read_value = {20'd0, ctrl_link_rst, ctrl_clk_en, 3'd0, ctrl_panel_en};
-      ADDR_STATUS:       read_value = {23'd0, timer_stage2, live_stage2, lock_stage2};
+      ADDR_STATUS:       read_value = {23'd0, timer_stage2, live_status, lock_status};
       ADDR_WIDTH:        read_value = {21'd0, width_words, 2'd0};
       ADDR_HEIGHT:       read_value = {21'd0, height_lines};
       ADDR_SAFE_COLOR:   read_value = {2'd0, safe_value};
@@ -252,9 +362,9 @@ module srx_regs (
       default: begin
         case (read_group)
           GROUP_TRIM:      read_value = {26'd0, trim_value[read_link]};
-          GROUP_LINE_ERR:  read_value = {16'd0, line_err_stage2[read_link]};
-          GROUP_LOCK_LOSS: read_value = {16'd0, lock_loss_stage2[read_link]};
-          GROUP_SLIP:      read_value = {16'd0, slip_stage2[read_link]};
+          GROUP_LINE_ERR:  read_value = {16'd0, line_err_status[read_link]};
+          GROUP_LOCK_LOSS: read_value = {16'd0, lock_loss_status[read_link]};
+          GROUP_SLIP:      read_value = {16'd0, slip_status[read_link]};
           default:         read_value = '0;
         endcase
       end
@@ -264,92 +374,56 @@ module srx_regs (
   always_ff @(posedge aclk or negedge aclk_rst_n) begin
     if (!aclk_rst_n) begin
       s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_rvalid <= ar_take | (s_axi_rvalid & ~s_axi_rready);
+    end
+  end
+
+  // read data, clocked only by an address handshake
+  srx_clock_gate u_read_gate (
+    .clk         (aclk),
+    .enable      (ar_take | aclk_in_reset),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge aclk_rst_n) begin
+    if (!aclk_rst_n) begin
       s_axi_rdata <= '0;
     end else begin
-      if (s_axi_arvalid && s_axi_arready) begin
-        s_axi_rvalid <= 1'b1;
-        s_axi_rdata <= read_value;
-      end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
-      end
-    end
-  end
-
-  // settings into pclk, limited to their legal range
-  logic [8:0]      width_limited;
-  logic [10:0]     height_limited;
-  logic [3:0][5:0] trim_limited;
-
-  always_comb begin
-    if (width_words == 9'd0) begin
-      width_limited = 9'd1;
-    end else if (width_words > 9'd360) begin
-      width_limited = 9'd360;
-    end else begin
-      width_limited = width_words;
-    end
-
-    if (height_lines == 11'd0) begin
-      height_limited = 11'd1;
-    end else if (height_lines > 11'd1080) begin
-      height_limited = 11'd1080;
-    end else begin
-      height_limited = height_lines;
-    end
-
-    for (int link = 0; link < 4; link++) begin
-      trim_limited[link] = (trim_value[link] > 6'd32) ? 6'd32 : trim_value[link];
-    end
-  end
-
-  // aclk is pclk / 2 with aligned edges, so these are timed paths
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
-    if (!pclk_rst_n) begin
-      panel_en <= 1'b0;
-      link_rst <= 4'h0;
-      clk_en <= 4'hF;
-      cfg_width <= 9'd360;
-      cfg_height <= 11'd1080;
-      cfg_trim <= {4{6'd16}};
-      safe_color <= '0;
-      fsync_wait <= 16'd700;
-      frame_period <= 24'd1666667;
-    end else begin
-      panel_en <= ctrl_panel_en;
-      link_rst <= ctrl_link_rst;
-      clk_en <= ctrl_clk_en;
-      cfg_width <= width_limited;
-      cfg_height <= height_limited;
-      cfg_trim <= trim_limited;
-      safe_color <= safe_value;
-      fsync_wait <= fsync_wait_value;
-      frame_period <= frame_period_value;
+      s_axi_rdata <= read_value;
     end
   end
 
   // counter clears
   // Each clear write flips a toggle in aclk. One pclk edge sees the flip, which gives
   // exactly one pclk pulse although the toggle is held for two pclk cycles.
-  logic [3:0] clr_err_seen;
-  logic [3:0] clr_lock_seen;
-  logic [3:0] clr_slip_seen;
+  logic [11:0] clr_toggle;
+  logic [11:0] clr_seen;
+  logic [11:0] clr_pulse;
+  logic        clear_clk;
 
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+  assign clr_toggle = {clr_slip_toggle, clr_lock_toggle, clr_err_toggle};
+
+  srx_clock_gate u_clear_gate (
+    .clk         (pclk),
+    .enable      ((clr_toggle != clr_seen) | (clr_pulse != 12'd0) | pclk_in_reset),
+    .test_enable (test_enable),
+    .gclk        (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      clr_err_seen <= '0;
-      clr_lock_seen <= '0;
-      clr_slip_seen <= '0;
-      clr_err <= '0;
-      clr_lock <= '0;
-      clr_slip <= '0;
+      clr_seen <= '0;
+      clr_pulse <= '0;
     end else begin
-      clr_err_seen <= clr_err_toggle;
-      clr_lock_seen <= clr_lock_toggle;
-      clr_slip_seen <= clr_slip_toggle;
-      clr_err <= clr_err_toggle ^ clr_err_seen;
-      clr_lock <= clr_lock_toggle ^ clr_lock_seen;
-      clr_slip <= clr_slip_toggle ^ clr_slip_seen;
+      clr_seen <= clr_toggle;
+      clr_pulse <= clr_toggle ^ clr_seen;
     end
   end
+
+  assign clr_err  = clr_pulse[3:0];
+  assign clr_lock = clr_pulse[7:4];
+  assign clr_slip = clr_pulse[11:8];
 
 endmodule

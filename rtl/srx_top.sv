@@ -111,6 +111,8 @@ module srx_top (
     .aclk_rst_n    (aclk_rst_n),
     .pclk          (pclk),
     .pclk_rst_n    (pclk_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
