@@ -1,0 +1,72 @@
+# Link partition srx_link on ORFS, ihp-sg13g2
+
+export DESIGN_NAME = srx_link
+export DESIGN_NICKNAME = srx_link
+export PLATFORM = ihp-sg13g2
+
+SRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SRX_FLOW := $(SRX_ROOT)/flow/srx_link
+export SRX_SCRIPTS := $(SRX_ROOT)/flow/scripts
+
+# SRAM views, read in place from the PDK
+SRAM_NAME = RM_IHPSG13_2P_1024x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export LOAD_ADDITIONAL_FILES = 0
+
+# Both corners are loaded in every stage after synthesis
+export CORNERS = slow fast
+
+# Constraints
+# SDC_FILE is gone by the time POST_CTS_TCL runs, so the path is passed again
+# as SRX_SDC. SRX_MODE selects the flow's own mode of the SDC.
+export SDC_FILE = $(SRX_ROOT)/constraints/srx_link.sdc
+export SRX_SDC = $(SDC_FILE)
+export SRX_MODE = flow
+export PLATFORM_TCL = $(SRX_SCRIPTS)/strict_sdc.tcl
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(SRX_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(SRX_ROOT)/designs/srx_link.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The core is two SRAM widths plus the spine across, and two SRAM heights
+# plus the channel high, as derived in the specification's floorplan section.
+# A margin of one row keeps the edge rails inside the die.
+export DIE_AREA = 0 0 1495.20 1065.96
+export CORE_AREA = 1.92 3.78 1493.28 1062.18
+export MAKE_TRACKS = $(SRX_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(SRX_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(SRX_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SRX_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(SRX_FLOW)/tapcell.tcl
+export PDN_TCL = $(SRX_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SRX_FLOW)/post_pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SRX_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SRX_FLOW)/detail_place.tcl
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SRX_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 0
