@@ -738,6 +738,7 @@ module srx_tb;
   int  pg_line = 0;
   longint pg_next = 0;
   bit  pg_running = 0;
+  bit  pg_once = 0;
 
   // ---------------------------------------------------------------------------
   // Scoreboard
@@ -1099,6 +1100,10 @@ module srx_tb;
     end
     if (pg_free && (edge_count % pg_period) == 0)
       request = 1;
+    if (pg_once) begin
+      request = 1;
+      pg_once = 0;
+    end
     px_line_req <= request;
   endtask
 
@@ -1190,10 +1195,14 @@ module srx_tb;
     disturb_end(link);
   endtask
 
+  // A line request goes with the first pclk cycle after the release. No frame start has
+  // come since, so the checker expects it to be ignored.
   task automatic chip_reset(input real length_ns = 200.0);
     rst_n = 1'b0;
     #(length_ns);
+    @(negedge pclk);
     rst_n = 1'b1;
+    pg_once = 1;
     ctrl_value = 32'h0000_00F0;
     width_cur = 1440;
     width_prev = 1440;
