@@ -34,7 +34,7 @@ endif
 
 .PHONY: help test model synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
-  srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract \
+  srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing \
   srx_link-bench model-tests
 
 help:
@@ -107,6 +107,16 @@ srx_top-floorplan: srx_top-synth srx_top-sdc $(TOP_VIEWS)
 
 srx_top-place: srx_top-floorplan
 	$(TOP_ORFS) place
+
+# Placed timing by clock, at both corners
+TOP_TIMING = SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LINK_VIEWS)/srx_link_slow.lib" \
+  FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_LINK_VIEWS)/srx_link_fast.lib" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SDC=constraints/srx_top_func.sdc
+
+srx_top-place-timing: srx_top-place
+	$(TOP_TIMING) ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit flow/srx_top/report_timing.tcl \
+	  > $(TOP_WORK)/place_timing.rpt
+	head -n 13 $(TOP_WORK)/place_timing.rpt
 
 srx_top-cts: srx_top-place
 	$(TOP_ORFS) cts

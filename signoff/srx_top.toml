@@ -3,13 +3,15 @@ include = "signoff/srx_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# stage names the top database that is judged, link the partition views
 [vars]
 top = "build/top/results/ihp-sg13g2/srx_top/base"
+stage = "6_final"
 link = "build/link/results/ihp-sg13g2/srx_link/base"
 
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$top/6_final.odb"
+odb = "$top/$stage.odb"
 gds = "$top/6_final.gds"
 
 [[mode]]
