@@ -38,7 +38,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=link_stop", "+test=crc_errors", "+test=trim", "+test=skew",
-                 "+test=resets +verilator+rand+reset+2 +verilator+seed+5", "+test=axi", "+test=idle",
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+11", "+test=axi", "+test=idle",
                  "+test=panel_gate", "+test=drift", "+test=cfg_change", "+test=link_faults"]
   },
   "spec": "doc/specification.rst",

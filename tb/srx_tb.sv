@@ -642,9 +642,14 @@ module srx_tb;
   endtask
 
   // AXI protocol and reset checks
+  // Nothing is judged before a chip reset has acted, since a run may start from a random state.
   bit rst_was_low_aclk = 0;
-  always @(posedge aclk)
+  bit reset_acted = 0;
+  always @(posedge aclk) begin
+    if (!rst_n && rst_was_low_aclk)
+      reset_acted <= 1'b1;
     rst_was_low_aclk <= !rst_n;
+  end
 
   always @(posedge aclk)
     if (verbose && $test$plusargs("axi_trace"))
@@ -660,9 +665,9 @@ module srx_tb;
       if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
         fail("AXI ready or valid high during the chip reset");
     end
-    if (rst_n && b_held && !s_axi_bvalid)
+    if (reset_acted && rst_n && b_held && !s_axi_bvalid)
       fail("bvalid dropped before bready");
-    if (rst_n && r_held && (!s_axi_rvalid || s_axi_rdata != r_data_held))
+    if (reset_acted && rst_n && r_held && (!s_axi_rvalid || s_axi_rdata != r_data_held))
       fail("rvalid or rdata changed before rready");
     b_held <= s_axi_bvalid && !s_axi_bready && rst_n;
     r_held <= s_axi_rvalid && !s_axi_rready && rst_n;
@@ -1297,6 +1302,22 @@ module srx_tb;
     pg_on = 1;
   endtask
 
+  task automatic expect_reset_values(input string what);
+    expect_register(REG_ID, 32'h5352_5801, {"ID ", what});
+    expect_register(REG_CTRL, 32'h0000_00F0, {"CTRL ", what});
+    expect_register(REG_WIDTH, 32'd1440, {"WIDTH ", what});
+    expect_register(REG_HEIGHT, 32'd1080, {"HEIGHT ", what});
+    expect_register(REG_SAFE_COLOR, 32'd0, {"SAFE_COLOR ", what});
+    expect_register(REG_FSYNC_WAIT, 32'd700, {"FSYNC_WAIT ", what});
+    expect_register(REG_FRAME_PERIOD, 32'd1666667, {"FRAME_PERIOD ", what});
+    for (int s = 0; s < 4; s++) begin
+      expect_register(REG_TRIM + 8'(4 * s), 32'd16, $sformatf("TRIM%0d %s", s, what));
+      expect_register(REG_LINE_ERR + 8'(4 * s), 32'd0, $sformatf("LINE_ERR%0d %s", s, what));
+      expect_register(REG_LOCK_LOSS + 8'(4 * s), 32'd0, $sformatf("LOCK_LOSS%0d %s", s, what));
+      expect_register(REG_SLIP + 8'(4 * s), 32'd0, $sformatf("SLIP%0d %s", s, what));
+    end
+  endtask
+
   task automatic expect_counters(input logic [7:0] base, input int expected [4], input string what);
     for (int s = 0; s < 4; s++)
       expect_register(base + 8'(4 * s), 32'(expected[s]), $sformatf("%s of link %0d", what, s));
@@ -1549,12 +1570,11 @@ module srx_tb;
     // random start, then the chip reset at its minimum length
     check_on = 0;
     preset_short();
+    // random start, asserted before the first clock edge as at power-up
     rst_n = 1'b1;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 4; s++)
       link_lock[s] = 1'b1;
-      tx_on[s] = 1'b1;
-    end
-    #(100.0);
+    #(0.4);
     rst_n = 1'b0;
     #(200.0);
     check_on = 1;
@@ -1562,7 +1582,10 @@ module srx_tb;
     rst_n = 1'b1;
     axi_write(REG_SAFE_COLOR, 32'h0ABC_DEF0);
     expect_register(REG_SAFE_COLOR, 32'h0ABC_DEF0, "write in the first cycle after the chip reset");
-    expect_register(REG_ID, 32'h5352_5801, "ID");
+    axi_write(REG_SAFE_COLOR, 32'h0);
+    expect_reset_values("after the chip reset from a random start");
+    for (int s = 0; s < 4; s++)
+      tx_on[s] = 1'b1;
     write_width(64);
     write_height(4);
     write_safe_color(30'h0ABC_DEF0);
@@ -1575,17 +1598,7 @@ module srx_tb;
     // chip reset in mid-traffic: registers at reset, outputs quiet, traffic back
     wait_tx(1, 2, 20);
     chip_reset(200.0);
-    expect_register(REG_CTRL, 32'h0000_00F0, "CTRL after the chip reset");
-    expect_register(REG_WIDTH, 32'd1440, "WIDTH after the chip reset");
-    expect_register(REG_HEIGHT, 32'd1080, "HEIGHT after the chip reset");
-    expect_register(REG_SAFE_COLOR, 32'd0, "SAFE_COLOR after the chip reset");
-    expect_register(REG_FSYNC_WAIT, 32'd700, "FSYNC_WAIT after the chip reset");
-    expect_register(REG_FRAME_PERIOD, 32'd1666667, "FRAME_PERIOD after the chip reset");
-    for (int s = 0; s < 4; s++) begin
-      expect_register(REG_TRIM + 8'(4 * s), 32'd16, "TRIM after the chip reset");
-      expect_register(REG_LINE_ERR + 8'(4 * s), 32'd0, "LINE_ERR after the chip reset");
-      expect_register(REG_SLIP + 8'(4 * s), 32'd0, "SLIP after the chip reset");
-    end
+    expect_reset_values("after a chip reset in mid-traffic");
     write_width(64);
     write_height(4);
     write_safe_color(30'h0ABC_DEF0);
@@ -1674,20 +1687,7 @@ module srx_tb;
       @(posedge aclk);
     check_on = 1;
 
-    // reset values
-    expect_register(REG_ID, 32'h5352_5801, "ID");
-    expect_register(REG_CTRL, 32'h0000_00F0, "CTRL");
-    expect_register(REG_WIDTH, 32'd1440, "WIDTH");
-    expect_register(REG_HEIGHT, 32'd1080, "HEIGHT");
-    expect_register(REG_SAFE_COLOR, 32'd0, "SAFE_COLOR");
-    expect_register(REG_FSYNC_WAIT, 32'd700, "FSYNC_WAIT");
-    expect_register(REG_FRAME_PERIOD, 32'd1666667, "FRAME_PERIOD");
-    for (int s = 0; s < 4; s++) begin
-      expect_register(REG_TRIM + 8'(4 * s), 32'd16, "TRIM");
-      expect_register(REG_LINE_ERR + 8'(4 * s), 32'd0, "LINE_ERR");
-      expect_register(REG_LOCK_LOSS + 8'(4 * s), 32'd0, "LOCK_LOSS");
-      expect_register(REG_SLIP + 8'(4 * s), 32'd0, "SLIP");
-    end
+    expect_reset_values("after reset");
     axi_read(REG_STATUS, value);
     if (value != 32'h0000_0100)
       fail($sformatf("STATUS after reset with links unlocked reads 0x%08h", value));
