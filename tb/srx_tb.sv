@@ -1496,6 +1496,15 @@ module srx_tb;
     tx_gap_rate[1] = 9;
     start(4, 64, 16);
     wait_fs(2);
+
+    // a request while a line is served, and one past HEIGHT, are both ignored
+    repeat (pg_offset + pg_period + 30)
+      @(posedge pclk);
+    pg_once = 1;
+    pg_lines = 5;
+    wait_fs(1);
+    pg_lines = 4;
+    wait_fs(1);
     for (int p = 0; p < 3; p++) begin
       settle_all(2);
       for (int s = 0; s < 4; s++)
