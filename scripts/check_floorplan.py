@@ -34,6 +34,14 @@ EXPECTED = {
     "clock_gate": "sg13g2_slgcp_1",
 }
 
+VERBOSE = [True]
+
+
+def note(text):
+    if VERBOSE[0]:
+        print(text)
+
+
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -145,7 +153,7 @@ def check_settings(design, expected):
             if LAYER_ORDER.index(layer) > high:
                 faults.append(f"net {net.getName()} routed on {layer}")
                 break
-    print(f"  {wired} signal nets carry wiring")
+    note(f"  {wired} signal nets carry wiring")
     return faults
 
 
@@ -163,7 +171,7 @@ def check_utilization(design, expected):
     rows = 0
     for row in design.block.getRows():
         rows += row.getBBox().dx() * row.getBBox().dy()
-    print(f"  utilization {percent:.1f}% of the core less the SRAMs, "
+    note(f"  utilization {percent:.1f}% of the core less the SRAMs, "
           f"{100.0 * cells / rows:.1f}% of the rows; cells {cells / design.dbu ** 2:.0f} um2")
     faults = []
     if not expected["utilization_min_pct"] <= percent <= expected["utilization_max_pct"]:
@@ -404,7 +412,7 @@ def check_chains(design, expected):
         enables = {buffered_root(i.findITerm("SCE")) for i in chain}
         if enables != {expected["scan_enable"]}:
             faults.append(f"chain {scan_in} shifts on {sorted(map(str, enables))}, not {expected['scan_enable']}")
-        print(f"  {scan_in} -> {scan_out}: {len(chain)} flops on {clock}, last {chain[-1].getName()}")
+        note(f"  {scan_in} -> {scan_out}: {len(chain)} flops on {clock}, last {chain[-1].getName()}")
     missing = [i.getName() for i in flops if i.getName() not in seen]
     if missing:
         faults.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
@@ -416,7 +424,7 @@ def check_clock_gates(design, expected):
     cell = expected["clock_gate"]
     synthesized = len(re.findall(rf"^\s*{cell}\s", design.netlist, re.M))
     placed = sum(1 for i in design.block.getInsts() if i.getMaster().getName() == cell)
-    print(f"  clock gates: {placed} placed, {synthesized} synthesized")
+    note(f"  clock gates: {placed} placed, {synthesized} synthesized")
     if synthesized == 0:
         return [f"the synthesized netlist has no {cell}"]
     if placed != synthesized:
@@ -487,6 +495,7 @@ def main():
         expected = copy.deepcopy(EXPECTED)
         expected.update(change)
         print(f"self-test: {name} against {change}")
+        VERBOSE[0] = False
         failed = run(design, expected, quiet=True)
         if name not in failed:
             missed.append(name)
