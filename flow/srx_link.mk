@@ -12,7 +12,7 @@ SRX_LINK_CHECK = openroad -python -no_init -exit scripts/check_floorplan.py \
 
 .PHONY: srx_link-synth srx_link-floorplan srx_link-place srx_link-cts srx_link-route \
   srx_link-final srx_link-check srx_link-check-negative srx_link-early srx_link-ci \
-  srx_link-signoff srx_link-clean srx_link-sdc
+  srx_link-signoff srx_link-clean srx_link-sdc srx_link-place-report srx_link-image srx_link-crossings
 
 srx_link-synth:
 	$(SRX_LINK_ORFS) synth
@@ -40,6 +40,22 @@ srx_link-route: srx_link-cts
 srx_link-final: srx_link-route
 	$(SRX_LINK_ORFS) finish
 
+# Placed timing in the functional mode at both corners, and the picture
+SRX_LINK_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRX_LINK_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+srx_link-place-report: srx_link-place
+	SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_MODE=func SRX_ODB=$(SRX_LINK_RESULTS)/3_place.odb \
+	SRX_SDC=$(CURDIR)/constraints/srx_link.sdc PLATFORM_DIR=$(SRX_LINK_PLATFORM) \
+	SLOW_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRX_LINK_SRAM_LIB)_slow_1p08V_125C.lib" \
+	FAST_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRX_LINK_SRAM_LIB)_fast_1p32V_m55C.lib" \
+	openroad -no_init -threads $(SRX_LINK_CORES) -exit flow/scripts/report_timing.tcl \
+	  > $(SRX_LINK_WORK)/place_timing.log; status=$$?; cat $(SRX_LINK_WORK)/place_timing.log; exit $$status
+
+srx_link-image: srx_link-place
+	SRX_ODB=$(SRX_LINK_RESULTS)/3_place.odb SRX_IMAGE=runs/srx_link_place.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/scripts/save_layout_image.tcl
+
 # Floorplan and scan targets on the placed design
 srx_link-check: srx_link-place
 	$(SRX_LINK_CHECK)
@@ -51,8 +67,12 @@ srx_link-check-negative: srx_link-place
 srx_link-early: srx_link-place
 	signoff run signoff/srx_link.toml --early $(SRX_LINK_RESULTS)/3_place.odb --out $(SRX_LINK_WORK)/so_early
 
+# Crossings need no routing, so they are judged on the placed database
+srx_link-crossings: srx_link-place
+	signoff run signoff/srx_link.toml --only crossings -D stage=3_place --out $(SRX_LINK_WORK)/so_crossings
+
 # What CI runs at every landing for the partition
-srx_link-ci: srx_link-check srx_link-check-negative srx_link-early
+srx_link-ci: srx_link-check srx_link-check-negative srx_link-early srx_link-crossings
 
 srx_link-signoff: srx_link-final
 	signoff run signoff/srx_link.toml --out $(SRX_LINK_WORK)/so_full
