@@ -7,6 +7,8 @@ module srx_read_seq (
   input  logic        pclk,
   input  logic        rd_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        px_line_req,
   input  logic        panel_en,
@@ -61,6 +63,14 @@ module srx_read_seq (
   assign any_ready  = |ready_live;
   assign all_ready  = any_live & ~|(live & ~ready_live);
 
+  // Every gate in the sequencer is also open in reset, so that the flops behind it see clock
+  // edges while the reset is applied.
+  logic test_enable;
+  logic in_reset;
+
+  assign test_enable = scan_en | test_mode;
+  assign in_reset    = ~rst_n;
+
   // frame start
   logic [23:0] frame_count;
   logic [15:0] wait_count;
@@ -68,15 +78,33 @@ module srx_read_seq (
   logic        wait_done;
   logic        frame_start_now;
   logic [3:0]  in_frame;
+  logic        wait_clk;
 
   assign timer_done      = frame_count >= frame_period;
   assign wait_done       = any_ready & (wait_count >= fsync_wait);
   assign frame_start_now = any_live ? (all_ready | wait_done) : timer_done;
 
+  // The wait counter is clocked only while a link is ready or the count is not yet zero
+  srx_clock_gate u_wait_gate (
+    .clk         (pclk),
+    .enable      (any_ready | (wait_count != 16'd0) | in_reset),
+    .test_enable (test_enable),
+    .gclk        (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+    end else if (frame_start_now || !any_ready) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + {15'd0, ~&wait_count};
+    end
+  end
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-      wait_count <= '0;
       fresh <= '0;
       in_frame <= '0;
       frame_sync <= 1'b0;
@@ -90,12 +118,6 @@ module srx_read_seq (
         frame_count <= 24'd1;
       end else begin
         frame_count <= frame_count + {23'd0, ~&frame_count};
-      end
-
-      if (frame_start_now || !any_ready) begin
-        wait_count <= '0;
-      end else begin
-        wait_count <= wait_count + {15'd0, ~&wait_count};
       end
 
       if (frame_start_now) begin
@@ -124,6 +146,8 @@ module srx_read_seq (
   logic [10:0] line_cycles;
   logic [3:0]  cmd_fill;
   logic        cmd_first;
+  logic        command_on;
+  logic        command_clk;
 
   assign line_cycles = {line_width, 2'b00};
   assign accept      = request & armed & panel_en & (busy_count == 11'd0) & (line_next < cfg_height);
@@ -133,24 +157,54 @@ module srx_read_seq (
       request <= 1'b0;
       armed <= 1'b0;
       line_next <= '0;
-      busy_count <= '0;
-      flight_count <= '0;
       line_width <= 9'd360;
       rd_enable <= 1'b1;
-      rd_req <= 1'b0;
-      rd_line <= '0;
-      cmd_fill <= 4'hF;
-      cmd_first <= 1'b0;
+      command_on <= 1'b1;
     end else begin
       request <= px_line_req;
       armed <= panel_en & (armed | frame_sync);
-      rd_req <= accept;
 
       if (frame_sync) begin
         line_next <= '0;
       end else if (accept) begin
         line_next <= line_next + 11'd1;
       end
+
+      // The command gate opens on a request at the pin, a cycle ahead of the accept, and
+      // stays open until the line has left the partitions. The flight count outlasts the
+      // busy count, so it alone keeps the gate open after the accept.
+      command_on <= px_line_req | accept | (flight_count != 11'd0);
+
+      // The read gates stay open until the last word and its flags have left the output
+      // register, two cycles after the last px_valid. They are also open in reset.
+      rd_enable <= accept | (flight_count > 11'd1);
+
+      // The width moves only with no line in flight, so that partitions and sequencer
+      // count the same words in every line.
+      if (!accept && flight_count == 11'd0) begin
+        line_width <= cfg_width;
+      end
+    end
+  end
+
+  // command register and line counters (gated)
+  srx_clock_gate u_command_gate (
+    .clk         (pclk),
+    .enable      (command_on),
+    .test_enable (test_enable),
+    .gclk        (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_count <= '0;
+      flight_count <= '0;
+      rd_req <= 1'b0;
+      rd_line <= '0;
+      cmd_fill <= 4'hF;
+      cmd_first <= 1'b0;
+    end else begin
+      rd_req <= accept;
 
       if (accept) begin
         rd_line <= line_next;
@@ -165,20 +219,10 @@ module srx_read_seq (
         busy_count <= busy_count - 11'd1;
       end
 
-      // The read gates stay open until the last word and its flags have left the output
-      // register, two cycles after the last px_valid. They are also open in reset, so that
-      // the flops behind them see clock edges while the reset is applied.
       if (accept) begin
         flight_count <= line_cycles + 11'd8;
       end else if (flight_count != 11'd0) begin
         flight_count <= flight_count - 11'd1;
-      end
-      rd_enable <= accept | (flight_count > 11'd1);
-
-      // The width moves only with no line in flight, so that partitions and sequencer
-      // count the same words in every line.
-      if (!accept && flight_count == 11'd0) begin
-        line_width <= cfg_width;
       end
     end
   end

@@ -28,9 +28,11 @@ module srx_rst_ctrl (
   );
 
   // read datapath gate
+  // The gate is also open while the pclk reset is applied, so that the flops behind it are
+  // cleared at the first pclk edge even where a simulator sees the reset only as an edge.
   srx_clock_gate u_rd_gate (
     .clk         (pclk),
-    .enable      (rd_enable),
+    .enable      (rd_enable | ~pclk_rst_n),
     .test_enable (scan_en | test_mode),
     .gclk        (rd_clk)
   );

@@ -166,6 +166,8 @@ module srx_top (
     .pclk            (pclk),
     .rd_clk          (rd_clk),
     .rst_n           (pclk_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .px_line_req     (px_line_req),
     .panel_en        (panel_en),
     .cfg_width       (cfg_width),
