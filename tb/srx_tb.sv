@@ -253,7 +253,9 @@ module srx_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Link transmitters. Every line sits at the end of a slot of tx_slot words: idle
+  // Link transmitters. Link words and line requests change at the falling edge of their
+  // clock, so that a netlist without delays sees no race at the rising edge.
+  // Every line sits at the end of a slot of tx_slot words: idle
   // words, one marker, header, payload, trailer. A frame is tx_height slots and
   // tx_blank idle words. Lanes are delayed by tx_skew words.
 
@@ -270,6 +272,9 @@ module srx_tb;
   logic [31:0] tx_crc [4];
   logic [135:0] tx_history [4][16];
   bit  tx_file_mode = 0;
+  logic tx_out_valid [4];
+  logic [127:0] tx_out_data [4];
+  logic [7:0] tx_out_ctrl [4];
   int  tx_file_frames = 0;
 
   // what was sent, per link, frame slot (frame mod 4) and line
@@ -465,9 +470,9 @@ module srx_tb;
       if (tx_on[i] && tx_gap_rate[i] != 0 && tx_pos[i] >= 0 && tx_pos[i] / tx_slot[i] < tx_height[i]
           && q > tx_slot[i] - payload - 1 && q < tx_slot[i] - 1 && ($urandom % tx_gap_rate[i]) == 0) begin
         tx_debt[i]++;
-        link_valid[i] <= 1'b0;
-        link_data[i] <= {$urandom, $urandom, $urandom, $urandom};
-        link_ctrl[i] <= 8'($urandom);
+        tx_out_valid[i] = 1'b0;
+        tx_out_data[i] = {$urandom, $urandom, $urandom, $urandom};
+        tx_out_ctrl[i] = 8'($urandom);
       end else begin
         word = tx_next_word(i);
         for (int d = 15; d > 0; d--)
@@ -477,10 +482,16 @@ module srx_tb;
           skewed[128 + 2 * k +: 2] = tx_history[i][tx_skew[i][k]][128 + 2 * k +: 2];
           skewed[32 * k +: 32] = tx_history[i][tx_skew[i][k]][32 * k +: 32];
         end
-        link_valid[i] <= 1'b1;
-        link_data[i] <= skewed[127:0];
-        link_ctrl[i] <= skewed[135:128];
+        tx_out_valid[i] = 1'b1;
+        tx_out_data[i] = skewed[127:0];
+        tx_out_ctrl[i] = skewed[135:128];
       end
+    end
+
+    always @(negedge lclk_run[i]) begin
+      link_valid[i] = tx_out_valid[i];
+      link_data[i] = tx_out_data[i];
+      link_ctrl[i] = tx_out_ctrl[i];
     end
   end
 
@@ -744,6 +755,7 @@ module srx_tb;
   longint pg_next = 0;
   bit  pg_running = 0;
   bit  pg_once = 0;
+  logic request_next = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Scoreboard
@@ -1109,8 +1121,11 @@ module srx_tb;
       request = 1;
       pg_once = 0;
     end
-    px_line_req <= request;
+    request_next = request;
   endtask
+
+  always @(negedge pclk)
+    px_line_req = request_next;
 
   always @(posedge pclk) begin
     edge_count = edge_count + 1;
@@ -1125,7 +1140,7 @@ module srx_tb;
       panel_state = PANEL_OFF;
       fsync_previous = 0;
       pg_running = 0;
-      px_line_req <= 1'b0;
+      request_next = 1'b0;
     end else begin
       rst_seen_low = 0;
       if (check_on)
@@ -2128,6 +2143,9 @@ module srx_tb;
       link_data[i] = '0;
       link_ctrl[i] = 8'h55;
       link_valid[i] = 1'b0;
+      tx_out_data[i] = '0;
+      tx_out_ctrl[i] = 8'h55;
+      tx_out_valid[i] = 1'b0;
       link_lock[i] = 1'b0;
       lclk_period[i] = 26.658 * (1.0 + ((i == 0) ? 300.0 : (i == 1) ? -300.0 : (i == 2) ? 120.0 : -50.0) * 1.0e-6);
       lclk_offset[i] = 3.7 * i + 0.9;
