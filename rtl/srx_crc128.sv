@@ -1,7 +1,7 @@
 // Line CRC, CRC-32/ISO-HDLC over one 128-bit word a cycle. We build the XOR
 // matrix at elaboration by running the reflected bit-serial CRC on symbolic
-// inputs: bit i of the matrix row is set when state bit i (i < 32) or data bit
-// i - 32 reaches that state bit. Data enters as 16 bytes, bits [7:0] first.
+// inputs: bit i of row j is set when state bit i (i < 32) or data bit
+// i - 32 reaches state bit j. Data enters as 16 bytes, bits [7:0] first.
 module srx_crc128 (
   input  logic         clk,
   input  logic         test_enable,
@@ -15,9 +15,9 @@ module srx_crc128 (
   localparam int TERMS = 32 + WORD_BITS;
   localparam logic [31:0] POLY_REFLECTED = 32'hEDB88320;
 
-  function automatic logic [31:0][TERMS-1:0] crc_matrix();
-    logic [31:0][TERMS-1:0] state;
-    logic [TERMS-1:0]       feedback;
+  function automatic logic [TERMS-1:0] crc_row(input int out_bit);
+    logic [TERMS-1:0] state [32];
+    logic [TERMS-1:0] feedback;
 
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       state[bit_index] = TERMS'(1) << bit_index;
@@ -31,10 +31,8 @@ module srx_crc128 (
       state[31] = POLY_REFLECTED[31] ? feedback : '0;
     end
 
-    return state;
+    return state[out_bit];
   endfunction
-
-  localparam logic [31:0][TERMS-1:0] MATRIX = crc_matrix();
 
   logic [31:0]      state;
   logic [31:0]      state_in;
@@ -46,10 +44,10 @@ module srx_crc128 (
   assign state_in = start ? '1 : state;
   assign terms = {data, state_in};
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      state_next[bit_index] = ^(MATRIX[bit_index] & terms);
-    end
+  for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_row
+    localparam logic [TERMS-1:0] ROW = crc_row(out_bit);
+
+    assign state_next[out_bit] = ^(ROW & terms);
   end
 
   // State register
