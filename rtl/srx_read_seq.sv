@@ -190,7 +190,7 @@ module srx_read_seq (
   // command register and line counters (gated)
   srx_clock_gate u_command_gate (
     .clk         (pclk),
-    .enable      (command_on),
+    .enable      (command_on | in_reset),
     .test_enable (test_enable),
     .gclk        (command_clk)
   );
@@ -212,7 +212,7 @@ module srx_read_seq (
         cmd_first <= line_next == 11'd0;
       end
 
-      // Requests are ignored until the line is out of the partitions' way
+      // A request within WIDTH cycles of the last accepted one is ignored
       if (accept) begin
         busy_count <= line_cycles - 11'd1;
       end else if (busy_count != 11'd0) begin
