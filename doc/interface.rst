@@ -241,8 +241,8 @@ else the newest good line before n in the same frame (line repeat), else the saf
 Only the two newest good lines of a link are read. At full width the older of the two is
 overwritten once the line being written passes 304 words, and the phase contract in the
 specification keeps every read ahead of that.
-A request whose line number has no tag at all, good or bad, in the current frame counts as a
-slip.
+A request whose line number has no tag, good or bad, among the last four tags of the current
+frame counts as a slip, while the link is in the frame.
 
 Top behaviour
 -------------
@@ -358,7 +358,9 @@ the read returns the value before the write.
 
 Counters saturate at 0xFFFF. Any write to a counter clears it (WC). An event in the same cycle
 as the clear is counted, so the counter then reads 1. Counters count in ``pclk``, so every
-event is counted whatever its phase against ``aclk``. Values written outside their range
+event is counted whatever its phase against ``aclk``. ``FRAME_PERIOD`` 0 acts as 1. Transfers are served in the order they are accepted,
+so a read accepted after a write's response returns the written value. Values written outside
+their range
 (``WIDTH`` 0 or over 1,440, ``HEIGHT`` 0 or over 1,080, ``TRIM`` over 32) are limited to the
 nearest legal value when they are used.
 
@@ -386,7 +388,8 @@ No port accepts a transfer while the logic behind it is in reset. During the chi
 until each domain's release, the AXI ready signals are low, ``px_line_req`` is ignored, all
 ``px_*`` outputs are 0 and link words are discarded. During a link reset that link's words
 are discarded and its stripe is filled. The first cycle after a release is an ordinary
-cycle: an AXI transfer or a line request in it is served.
+cycle: an AXI transfer in it is served, and a line request in it follows the rules of "Line
+requests" (it is ignored, since no ``px_frame_sync`` has come yet).
 
 A link reset, lock loss or clock enable change of one link leaves the other stripes exactly
 as they would be without it. The stopped stripe is filled from the next line, and the link is
@@ -467,6 +470,7 @@ link, its south pins the top. All south signals other than ``rst_n`` are in ``pc
      - 1, 1, 3, 3
      - chains 0 and 1 in ``lclk``, chain 2 in ``pclk``
 
-``rd_req`` comes at least 2 cycles before ``rd_go``. After ``rd_go`` in cycle t, the words
+``rd_req`` comes at least 2 cycles before ``rd_go``, and ``rd_go`` belongs to the newest
+``rd_req`` at least 2 cycles before it. After ``rd_go`` in cycle t, the words
 of the stripe leave the read register in cycles t + 3 to t + 2 + ``cfg_width`` with
 ``rd_valid`` high, and ``rd_fill`` high where the stripe is filled.
