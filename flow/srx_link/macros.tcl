@@ -27,3 +27,17 @@ foreach {name corner orient} $places {
   }
   srx_place_corner_macro [lindex $match 1] $corner $orient 40.0 10.0
 }
+
+# Room in the north spine
+# Once the tree is built, every link input needs about 2.3 ns of hold delay
+# (three delay cells), placed between its pin and its input register at the
+# top of the spine. The placer is held to 45% there, so that those cells
+# find rows without moving far.
+set block [ord::get_db_block]
+set west [[[lindex [lsearch -inline -index 0 -glob $srams *u_sram0*] 1] getBBox] xMax]
+set east [[[lindex [lsearch -inline -index 0 -glob $srams *u_sram1*] 1] getBBox] xMin]
+set bottom [[[lindex [lsearch -inline -index 0 -glob $srams *u_sram0*] 1] getBBox] yMin]
+set top [[$block getCoreArea] yMax]
+set spine [odb::dbBlockage_create $block $west $bottom $east $top]
+$spine setMaxDensity 45
+puts "north spine held to 45% from ([expr {$west / 1000.0}] [expr {$bottom / 1000.0}]) to ([expr {$east / 1000.0}] [expr {$top / 1000.0}])"
