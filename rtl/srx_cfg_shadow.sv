@@ -3,7 +3,8 @@
 // request; lclk takes a staged copy when the request arrives and toggles the
 // acknowledge back. The active copy that trim uses is loaded from the staged
 // one at a frame start, or at once while the link is not live. The pclk side
-// never waits on lclk, so a stopped link only delays its own update.
+// never waits on lclk, so a stopped link only delays its own update. The
+// gates of the banks are open during reset, so the banks clear from any start.
 module srx_cfg_shadow (
   input  logic       pclk,
   input  logic       pclk_rst_n,
@@ -37,7 +38,7 @@ module srx_cfg_shadow (
 
   srx_clock_gate u_stable_gate (
     .clk         (pclk),
-    .enable      (load),
+    .enable      (load | ~pclk_rst_n),
     .test_enable (test_enable),
     .gclk        (stable_clk)
   );
@@ -72,7 +73,7 @@ module srx_cfg_shadow (
 
   srx_clock_gate u_staged_gate (
     .clk         (lclk),
-    .enable      (arrived),
+    .enable      (arrived | ~lclk_rst_n),
     .test_enable (test_enable),
     .gclk        (staged_clk)
   );
@@ -102,7 +103,7 @@ module srx_cfg_shadow (
 
   srx_clock_gate u_active_gate (
     .clk         (lclk),
-    .enable      (take),
+    .enable      (take | ~lclk_rst_n),
     .test_enable (test_enable),
     .gclk        (active_clk)
   );

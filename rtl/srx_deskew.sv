@@ -141,7 +141,7 @@ module srx_deskew #(
   assign align_lost = row_take & (|head_marker) & ~(&head_marker) & marker_miss;
 
   // Pointers and fill levels
-  assign control_enable = link_down | in_valid | (|pop);
+  assign control_enable = link_down | in_valid | (|pop) | ~rst_n;
 
   srx_clock_gate u_control_gate (
     .clk         (clk),

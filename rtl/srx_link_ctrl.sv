@@ -4,6 +4,8 @@
 // the partition comes straight from a flop. When the clock enable falls, the
 // root clock gate stays open for DRAIN_CYCLES more cycles, so the datapath can
 // end the open line as bad and the writer can rewind before the clock stops.
+// Every clock gate of the partition's lclk side is open while the lclk reset
+// is applied.
 module srx_link_ctrl (
   input  logic lclk,
   input  logic rst_n,
@@ -107,7 +109,9 @@ module srx_link_ctrl (
     end
   end
 
-  assign gate_enable = clk_en_sync | (drain != '0);
+  // The gate is also open while the reset is applied, so every flop of the
+  // datapath sees a clock edge during reset even from a random start.
+  assign gate_enable = clk_en_sync | (drain != '0) | ~lclk_rst_n;
 
   srx_clock_gate u_root_gate (
     .clk         (lclk),

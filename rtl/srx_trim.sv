@@ -40,6 +40,8 @@ module srx_trim (
   logic         abort;
   logic         count_enable;
   logic         count_clk;
+  logic         event_enable;
+  logic         event_clk;
   logic         window_clk;
   logic         start_clk;
   logic         word_clk;
@@ -68,7 +70,7 @@ module srx_trim (
   // Line counters
   assign emit = payload & (payload_count >= first_index) & (output_count < cfg_width);
   assign good_now = crc_ok & ~line_error & (payload_count >= needed);
-  assign count_enable = header | payload | word_error | link_down;
+  assign count_enable = header | payload | word_error | link_down | ~rst_n;
 
   srx_clock_gate u_count_gate (
     .clk         (clk),
@@ -126,8 +128,19 @@ module srx_trim (
     stage_line <= header_line;
   end
 
+  // Event flags, clocked only around line events so idle words cost no clock
+  assign event_enable = header | payload | trailer | cut | link_down | stage_start | stage_emit | stage_end
+                      | line_start | word_valid | line_end | ~rst_n;
+
+  srx_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (test_enable),
+    .gclk        (event_clk)
+  );
+
   // First stage events
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_start <= 1'b0;
       stage_emit <= 1'b0;
@@ -149,7 +162,7 @@ module srx_trim (
   assign next_end = abort ? (~stage_start & (line_open | stage_end)) : stage_end;
   assign next_good = ~abort & stage_good;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_start <= 1'b0;
       word_valid <= 1'b0;
