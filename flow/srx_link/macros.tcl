@@ -29,15 +29,17 @@ foreach {name corner orient} $places {
 }
 
 # Room in the north spine
-# Once the tree is built, every link input needs about 2.3 ns of hold delay
-# (three delay cells), placed between its pin and its input register at the
-# top of the spine. The placer is held to 45% there, so that those cells
-# find rows without moving far.
+# Once the tree is built, each of the 137 link inputs needs about 2.3 ns of
+# hold delay, three delay cells or some 6,700 um2 in all, between its pin and
+# its input register. A soft blockage keeps the placer out of the top 120 um
+# of the spine (about 12,000 um2 of rows), and the repair after the tree then
+# finds rows there, next to the pins.
 set block [ord::get_db_block]
 set west [[[lindex [lsearch -inline -index 0 -glob $srams *u_sram0*] 1] getBBox] xMax]
 set east [[[lindex [lsearch -inline -index 0 -glob $srams *u_sram1*] 1] getBBox] xMin]
-set bottom [[[lindex [lsearch -inline -index 0 -glob $srams *u_sram0*] 1] getBBox] yMin]
 set top [[$block getCoreArea] yMax]
-set spine [odb::dbBlockage_create $block $west $bottom $east $top]
-$spine setMaxDensity 45
-puts "north spine held to 45% from ([expr {$west / 1000.0}] [expr {$bottom / 1000.0}]) to ([expr {$east / 1000.0}] [expr {$top / 1000.0}])"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bottom [expr {$top - 120 * $dbu}]
+set reserve [odb::dbBlockage_create $block $west $bottom $east $top]
+$reserve setSoft
+puts "north spine reserved for hold delay from ([expr {$west / double($dbu)}] [expr {$bottom / double($dbu)}]) to ([expr {$east / double($dbu)}] [expr {$top / double($dbu)}])"
