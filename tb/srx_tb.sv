@@ -1482,6 +1482,14 @@ module srx_tb;
       fail("injected errors did not fall on both pclk phases against aclk");
     $display("errors on even pclk cycles %0d, odd %0d", phase_seen[0], phase_seen[1]);
     expect_counters(REG_LINE_ERR, injected, "LINE_ERR");
+    for (int s = 0; s < 4; s++) begin
+      axi_write(REG_SLIP + 8'(4 * s), 32'd0);
+      axi_write(REG_LOCK_LOSS + 8'(4 * s), 32'd0);
+      write_trim(s, 16);
+    end
+    axi_write(8'h60, 32'd0);
+    axi_write(8'h6C, 32'd0);
+    expect_counters(REG_LINE_ERR, injected, "LINE_ERR after writes to the other counters and TRIM");
     begin
       int none [4] = '{0, 0, 0, 0};
       expect_counters(REG_SLIP, none, "SLIP");
@@ -1549,6 +1557,8 @@ module srx_tb;
 
   task automatic run_skew();
     logic [31:0] status;
+    int errors_before;
+    int errors_after;
     int lanes [4][4] = '{'{0, 6, 3, 1}, '{6, 0, 0, 6}, '{8, 0, 0, 0}, '{0, 0, 0, 9}};
     preset_short();
     for (int i = 0; i < 4; i++)
@@ -1571,11 +1581,17 @@ module srx_tb;
     release_fs[3] = 2;
     wait_fs(4);
 
-    // a live link whose lanes move against each other
+    // A live link whose lanes move against each other. Alignment is lost at the second
+    // marker that some lanes miss, so at most the line under way and the next one end bad.
+    read_counter(REG_LINE_ERR, 0, errors_before);
     wait_tx(0, 2, 5);
     tx_skew[0][0] = 3; tx_skew[0][1] = 6; tx_skew[0][2] = 0; tx_skew[0][3] = 1;
     mode[0] = MODE_LOOSE;
     release_fs[0] = 3;
+    wait_fs(1);
+    read_counter(REG_LINE_ERR, 0, errors_after);
+    if (errors_after - errors_before > 2)
+      fail($sformatf("%0d bad lines counted after the lanes of link 0 moved", errors_after - errors_before));
     // far beyond the limit on a live link
     wait_tx(1, 1, 3);
     tx_skew[1][2] = 12;
@@ -2079,6 +2095,52 @@ module srx_tb;
       read_counter(REG_SLIP, s, value);
       if (value != slips[s] + 1)
         fail($sformatf("SLIP%0d moved by %0d for one destroyed header", s, value - slips[s]));
+    end
+
+    // Two-line frames: the tag of a lost line's number from the frame before last is
+    // still held and must not be served.
+    wait_fs(1);
+    write_height(2);
+    pg_lines = 2;
+    relink(2, 96, 40, 40);
+    wait_fs(3);
+    for (int s = 0; s < 4; s++)
+      read_counter(REG_SLIP, s, slips[s]);
+    add_fault(1, tx_frame[1] + 1, 1, FAULT_HEADER);
+    add_fault(2, tx_frame[2] + 2, 1, FAULT_HEADER);
+    wait_fs(5);
+    for (int s = 1; s <= 2; s++) begin
+      int value;
+      read_counter(REG_SLIP, s, value);
+      if (value != slips[s] + 1)
+        fail($sformatf("SLIP%0d moved by %0d for one destroyed header in two-line frames", s, value - slips[s]));
+    end
+
+    // 300 lines of 4 columns: line numbers past 255 through the header, tags and lookup,
+    // with a lost header on line 200 and a bad line 255
+    wait_fs(1);
+    write_width(4);
+    write_height(300);
+    relink(300, 36, 24, 40);
+    pg_lines = 300;
+    pg_period = 64;
+    pg_offset = 20;
+    width_prev = width_cur;
+    for (int s = 0; s < 4; s++)
+      read_counter(REG_SLIP, s, slips[s]);
+    add_fault(1, tx_frame[1], 200, FAULT_HEADER);
+    add_fault(3, tx_frame[3], 255, FAULT_CRC);
+    wait_fs(1);
+    begin
+      int target = lines_served + 300;
+      while (lines_served < target)
+        @(posedge pclk);
+    end
+    begin
+      int value;
+      read_counter(REG_SLIP, 1, value);
+      if (value != slips[1] + 1)
+        fail($sformatf("SLIP1 moved by %0d for a destroyed header on line 200", value - slips[1]));
     end
   endtask
 
