@@ -123,9 +123,11 @@ module srx_line_reader (
 
   logic copy_clk;
 
+  // Every gate is open while the reset is applied, so that the flops behind it
+  // are cleared at the first edge even when the reset was already low at start.
   srx_clock_gate u_copy_gate (
     .clk         (pclk),
-    .enable      (advance),
+    .enable      (advance | ~pclk_rst_n),
     .test_enable (test_enable),
     .gclk        (copy_clk)
   );
@@ -176,7 +178,7 @@ module srx_line_reader (
 
   srx_clock_gate u_track_gate (
     .clk         (pclk),
-    .enable      (tag_new),
+    .enable      (tag_new | ~pclk_rst_n),
     .test_enable (test_enable),
     .gclk        (track_clk)
   );
@@ -311,7 +313,7 @@ module srx_line_reader (
 
   srx_clock_gate u_request_gate (
     .clk         (pclk),
-    .enable      (rd_req),
+    .enable      (rd_req | ~pclk_rst_n),
     .test_enable (test_enable),
     .gclk        (request_clk)
   );
@@ -355,7 +357,7 @@ module srx_line_reader (
 
   srx_clock_gate u_pick_gate (
     .clk         (pclk),
-    .enable      (look_valid),
+    .enable      (look_valid | ~pclk_rst_n),
     .test_enable (test_enable),
     .gclk        (pick_clk)
   );
@@ -398,7 +400,7 @@ module srx_line_reader (
 
   srx_clock_gate u_count_gate (
     .clk         (pclk),
-    .enable      (count_enable),
+    .enable      (count_enable | ~pclk_rst_n),
     .test_enable (test_enable),
     .gclk        (count_clk)
   );
@@ -418,7 +420,7 @@ module srx_line_reader (
   // Read datapath clock gate, shared with the SRAM read ports
   srx_clock_gate u_read_gate (
     .clk         (pclk),
-    .enable      (ctl_rd_en),
+    .enable      (ctl_rd_en | ~pclk_rst_n),
     .test_enable (test_enable),
     .gclk        (mem_clk)
   );
