@@ -113,7 +113,7 @@ TOP_TIMING = SLOW_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slo
   FAST_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_LINK_VIEWS)/srx_link_fast.lib" \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SDC=constraints/srx_top_func.sdc
 
-srx_top-place-timing: srx_top-place
+srx_top-place-timing:
 	$(TOP_TIMING) ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit flow/srx_top/report_timing.tcl \
 	  > $(TOP_WORK)/place_timing.rpt
 	head -n 13 $(TOP_WORK)/place_timing.rpt

@@ -84,3 +84,13 @@ set_max_delay 10.0 -ignore_clock_latency -from $asynchronous
 # Hold is left out on these ports because the synchronizers take the
 # metastable window, and the 10 ns bound above keeps the path short.
 set_false_path -hold -from $asynchronous
+
+# Register bits into the link clocks
+set links [get_clocks {lclk0 lclk1 lclk2 lclk3}]
+# The link reset and link clock enable bits leave the aclk register bank and
+# are synchronized into lclk inside each partition. The path to the
+# partition pin is bounded to 10 ns, counted without clock latency.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks aclk] -to $links
+# Hold is left out on these bits because the synchronizer in the partition
+# takes the metastable window.
+set_false_path -hold -from [get_clocks aclk] -to $links

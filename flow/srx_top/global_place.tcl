@@ -1,5 +1,5 @@
 # Scan chains of the top's own flops, after global placement
-source $::env(TOP_ROOT)/flow/scripts/scan_stitch.tcl
+source $::env(TOP_ROOT)/flow/scripts/scan.tcl
 source $::env(TOP_ROOT)/flow/scripts/flow_checks.tcl
 
 # Chain 12 holds the pclk domain, gated read datapath included, in strips
@@ -13,5 +13,9 @@ srx_scan_stitch {
 
 estimate_parasitics -placement
 
+# Cells added since the grid was built need their supply pins joined.
+global_connect
+
 srx_check_macros placement
+srx_check_supplies placement 1
 srx_check_constrained placement

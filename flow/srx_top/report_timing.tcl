@@ -19,7 +19,7 @@ estimate_parasitics -placement
 
 # Worst slack of each clock
 puts "clock corner setup_ns hold_ns"
-foreach clock [lsort [get_object_name [all_clocks]]] {
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   foreach corner {slow fast} {
     set line "$clock $corner"
     foreach side {max min} {
@@ -35,7 +35,7 @@ foreach clock [lsort [get_object_name [all_clocks]]] {
 }
 
 # Worst paths of each clock
-foreach clock [lsort [get_object_name [all_clocks]]] {
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   puts "\nWorst setup path of $clock, slow corner"
   report_checks -path_group $clock -corner slow -path_delay max -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3

@@ -1,3 +1,3 @@
 # Scan flops for the top's own registers, before the power grid
-source $::env(TOP_ROOT)/flow/scripts/scan_replace.tcl
-srx_scan_replace scan_en
+source $::env(TOP_ROOT)/flow/scripts/scan.tcl
+srx_scan_replace scan_en $::env(TOP_SDC)
