@@ -101,6 +101,7 @@ srx_top-placed-abstract: srx_link-place
 	cp $(SRX_LINK_RESULTS)/3_place.odb $(SRX_LINK_RESULTS)/3_place.sdc $(ABSTRACT_RESULTS)/
 	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
 	$(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
+	$(ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
 
 srx_top-floorplan: srx_top-synth srx_top-sdc $(TOP_VIEWS)
 	$(TOP_ORFS) floorplan

@@ -29,7 +29,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 name = "srx_link"
 lef = "$link/srx_link.lef"
 gds = "$link/6_final.gds"
-lib = { slow = "$link/srx_link_slow.lib", fast = "$link/srx_link_fast.lib" }
+lib = { slow = "$link/srx_link_slow.lib", typical = "$link/srx_link_typ.lib", fast = "$link/srx_link_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
