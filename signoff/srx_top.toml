@@ -3,6 +3,9 @@ include = "signoff/srx_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# aclk is pclk divided by 2 upstream with its rising edges aligned
+related_clocks = [["aclk", "pclk"]]
+
 # stage names the top database that is judged, link the partition views
 [vars]
 top = "build/top/results/ihp-sg13g2/srx_top/base"
@@ -77,3 +80,29 @@ name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Asynchronous inputs and crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_ctrl.u_aclk_sync.stage1", "u_rst_ctrl.u_aclk_sync.stage2", "u_rst_ctrl.u_pclk_sync.stage1", "u_rst_ctrl.u_pclk_sync.stage2"]
+modes = ["func"]
+reason = "the chip reset, asserted asynchronously and released through one synchronizer for pclk and one for aclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_link*.rst_n"]
+reason = "the chip reset into each partition, released there by its own lclk reset synchronizer, which the partition's run checks"
+
+[[crossing]]
+scheme = "other"
+from = ["link*_lock"]
+to = ["u_link*.link_lock"]
+reason = "deserializer lock, asynchronous, synchronized into lclk and pclk inside the partition"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.link_rst", "u_regs.clk_en"]
+to = ["u_link*.ctl_link_rst", "u_link*.ctl_clk_en"]
+reason = "link reset and clock enable bits, which change only on a register write, synchronized into lclk inside the partition"
