@@ -366,6 +366,34 @@ def buffered_root(iterm):
     return None
 
 
+def shift_loads(net, scan_out):
+    """Scan flops whose SCD a net reaches through buffers and delay cells,
+    and whether it reaches the chain's scan_out port."""
+    reached = []
+    ends = False
+    pending = [net]
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in visited:
+            continue
+        visited.add(net.getName())
+        if any(b.getName() == scan_out for b in net.getBTerms()):
+            ends = True
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("sg13g2_sdf") and iterm.getMTerm().getName() == "SCD":
+                reached.append(inst)
+            elif re.match(r"sg13g2_(buf|dlygate)", master):
+                output = [i for i in inst.getITerms() if i.isOutputSignal()]
+                if output and output[0].getNet() is not None:
+                    pending.append(output[0].getNet())
+    return reached, ends
+
+
 # Chains traced from scan_in to scan_out: one clock domain each, every scan
 # flop in exactly one, none ending on a synchronizer's first stage
 def check_chains(design, expected):
@@ -387,14 +415,13 @@ def check_chains(design, expected):
             if net is None:
                 faults.append(f"chain {scan_in} breaks after {len(chain)} flops")
                 break
-            if any(b.getName() == scan_out for b in net.getBTerms()):
+            reached, ends = shift_loads(net, scan_out)
+            if ends:
                 break
-            following = [i for i in net.getITerms() if i.getMTerm().getName() == "SCD"
-                         and i.getInst().getMaster().getName().startswith("sg13g2_sdf")]
-            if len(following) != 1:
+            if len(reached) != 1:
                 faults.append(f"chain {scan_in} forks or ends after {len(chain)} flops, short of {scan_out}")
                 break
-            inst = following[0].getInst()
+            inst = reached[0]
             if inst.getName() in seen:
                 faults.append(f"{inst.getName()} is in {seen[inst.getName()]} and {scan_in}")
                 break

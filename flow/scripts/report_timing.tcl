@@ -1,6 +1,10 @@
 # Timing of a placed or routed database, per clock group and corner
-# Reads SRX_ODB and SRX_SDC, writes to stdout.
+# Reads SRX_ODB and SRX_SDC, writes to stdout. With SRX_TREE_BUILT set, the
+# clocks are propagated and the port budgets follow the tree.
 source $::env(SRX_SCRIPTS)/strict_sdc.tcl
+if {[info exists ::env(SRX_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 
 define_corners slow fast
 foreach corner {slow fast} {
