@@ -113,7 +113,7 @@ foreach pattern {rst_n aclk s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* scan_
   lappend west {*}[lsort -dictionary $group]
 }
 set pitch 1.26
-set y 10.0
+set y 10.08
 foreach port $west {
   place_pin -pin_name $port -layer Metal3 -location [list 0.0 $y] \
     -pin_size [lreverse [pin_size Metal3]] -force_to_die_boundary
