@@ -34,7 +34,7 @@ endif
 
 .PHONY: help test model synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
-  srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing \
+  srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
   srx_link-bench model-tests
 
 help:
@@ -78,7 +78,11 @@ synth: srx_link-synth srx_top-synth
 
 place: srx_link-place srx_top-place
 
-signoff: srx_link-signoff srx_top-signoff
+# Each level is started afresh, so the top picks up the partition's final views
+signoff:
+	$(MAKE) srx_link-signoff
+	$(MAKE) srx_top-link-views
+	$(MAKE) srx_top-signoff
 
 # ORFS copies the SDC only when it synthesizes. A changed SDC is copied in
 # here, so that every stage from the netlist's database on reads it.
@@ -102,6 +106,12 @@ srx_top-placed-abstract: srx_link-place
 	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
 	$(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
 	$(ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
+
+# The partition's final views, one corner a session
+srx_top-link-views: srx_link-final
+	$(SRX_LINK_ORFS) CORNERS=slow do-generate_abstract
+	$(SRX_LINK_ORFS) CORNERS=fast do-generate_abstract
+	$(SRX_LINK_ORFS) CORNERS=typ do-generate_abstract
 
 srx_top-floorplan: srx_top-synth srx_top-sdc $(TOP_VIEWS)
 	$(TOP_ORFS) floorplan
