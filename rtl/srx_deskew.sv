@@ -1,11 +1,11 @@
-// Lane deskew. A word that is not idle on every lane is written into all four
-// lane FIFOs at one common write pointer, and each lane has its own read
-// pointer. In search a lane drops its head until it shows an alignment marker
-// and then waits for the others; a waiting lane whose FIFO is full drops its
-// marker, so lanes more than DEPTH - 1 words apart never align. Once aligned
-// the lanes are read together, rows that are idle on every lane are dropped,
-// and two marker rows in a row that differ between lanes report a lost
-// alignment.
+// Lane deskew. Every word that is not idle on all lanes, and the DEPTH words
+// after it, is written into the four lane FIFOs at one common write pointer,
+// while each lane has its own read pointer. In search a lane drops its head
+// until it shows an alignment marker and waits there for the others, and a
+// waiting lane whose FIFO is full drops its marker, so lanes DEPTH or more
+// words apart never align. Once aligned the lanes are read together, rows that
+// are idle on every lane are dropped, and two marker rows in a row that differ
+// between lanes report a lost alignment.
 module srx_deskew #(
   parameter int DEPTH = 8
 ) (
@@ -28,6 +28,7 @@ module srx_deskew #(
   localparam int FILL_BITS = $clog2(DEPTH + 1);
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
   localparam logic [FILL_BITS-1:0] FULL = FILL_BITS'(DEPTH);
+  localparam logic [FILL_BITS-1:0] HOLD = FILL_BITS'(DEPTH);
   localparam logic [1:0] IDLE = 2'b01;
   localparam logic [1:0] MARKER = 2'b10;
 
@@ -37,6 +38,9 @@ module srx_deskew #(
   logic [127:0]            in_data;
   logic [7:0]              in_ctrl;
   logic                    in_valid;
+  logic [FILL_BITS-1:0]    hold;
+  logic                    accept_enable;
+  logic                    accept_clk;
   logic [135:0]            entry [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer [4];
@@ -62,7 +66,10 @@ module srx_deskew #(
     end
   end
 
-  assign in_enable = link_valid & ~port_idle & ~link_down;
+  // Idle words within DEPTH words of a non-idle one are written too. A word
+  // dropped there would be dropped on every lane at once while the lanes
+  // still show different words, which shifts the lanes against each other.
+  assign in_enable = link_valid & ~link_down & (~port_idle | (hold != '0));
 
   // Input register
   srx_clock_gate u_in_gate (
@@ -77,11 +84,29 @@ module srx_deskew #(
     in_ctrl <= link_ctrl;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign accept_enable = in_enable | in_valid | link_down | ~rst_n;
+
+  srx_clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept_enable),
+    .test_enable (test_enable),
+    .gclk        (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      hold <= '0;
+    end else if (link_down) begin
+      in_valid <= 1'b0;
+      hold <= '0;
     end else begin
       in_valid <= in_enable;
+      if (link_valid & ~port_idle) begin
+        hold <= HOLD;
+      end else if (link_valid & (hold != '0)) begin
+        hold <= hold - 1'b1;
+      end
     end
   end
 
