@@ -1,10 +1,9 @@
 // Trim and width settings carried from pclk into lclk. The pclk side keeps a
-// stable copy and loads it only while no update is in flight, then toggles a
-// request; lclk takes a staged copy when the request arrives and toggles the
-// acknowledge back. The active copy that trim uses is loaded from the staged
-// one at a frame start, or at once while the link is not live. The pclk side
-// never waits on lclk, so a stopped link only delays its own update. The
-// gates of the banks are open during reset, so the banks clear from any start.
+// stable copy, loads it only while no update is in flight and then toggles a
+// request, and lclk takes a staged copy when the request arrives and toggles
+// the acknowledge back. The active copy that trim uses is loaded from the
+// staged one at a frame start, or at once while the link is not live. The pclk
+// side never waits on lclk, so a stopped link only delays its own update.
 module srx_cfg_shadow (
   input  logic       pclk,
   input  logic       pclk_rst_n,
@@ -33,7 +32,8 @@ module srx_cfg_shadow (
   logic        take;
   logic        active_clk;
 
-  // Stable copy in pclk
+  // Stable copy in pclk. Every bank gate here is open during its reset, so
+  // the banks clear from any start.
   assign load = (request == acknowledge_sync) & ({cfg_trim, cfg_width} != stable);
 
   srx_clock_gate u_stable_gate (

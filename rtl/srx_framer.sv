@@ -1,10 +1,9 @@
-// Framer. We decode each deskewed row as header, payload, trailer or other,
-// and track whether a line is open. A header opens a line while the link is
-// live, or in aligned when it carries line 0 (the frame start that takes the
-// link live); a header that arrives inside a line cuts that line. The events
-// are combinational on the deskew output register, so the CRC and the trim
-// stage register them in the same cycle. Four bad lines in a row while live
-// send the link back to search.
+// Framer. We decode each deskewed row as header, payload, trailer or other and
+// track whether a line is open. A header opens a line while the link is live,
+// or in aligned when it carries line 0 (the frame start that takes the link
+// live), and a header inside a line cuts that line. The events are
+// combinational on the deskew output register, so the CRC and trim register
+// them in the same cycle.
 module srx_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -72,7 +71,7 @@ module srx_framer (
     end
   end
 
-  // Bad lines in a row
+  // Bad lines in a row, four while live take the link to search
   assign bad_limit = link_live & line_end & ~line_good & (bad_count == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin

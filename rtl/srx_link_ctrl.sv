@@ -1,11 +1,9 @@
-// Link control. We bring lock, link reset and clock enable into lclk, release
-// the chip reset through the lclk synchronizer and keep the link state (down,
-// search, aligned, live) as one flop per state, so every state bit that leaves
-// the partition comes straight from a flop. When the clock enable falls, the
-// root clock gate stays open for DRAIN_CYCLES more cycles, so the datapath can
-// end the open line as bad and the writer can rewind before the clock stops.
-// Every clock gate of the partition's lclk side is open while the lclk reset
-// is applied.
+// Link control. We bring lock, link reset and clock enable into lclk and keep
+// the link state (down, search, aligned, live) as one flop per state, so every
+// state bit that leaves the partition comes straight from a flop. When the
+// clock enable falls, the root clock gate stays open for DRAIN_CYCLES more
+// cycles, so the datapath can end the open line as bad and the writer can
+// rewind before the clock stops.
 module srx_link_ctrl (
   input  logic lclk,
   input  logic rst_n,

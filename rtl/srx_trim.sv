@@ -1,10 +1,10 @@
 // Trim and repack. Output word j of a line takes stripe columns TRIM + 4j to
-// TRIM + 4j + 3, so it comes from payload words TRIM / 4 + j and the next one,
-// shifted by TRIM mod 4 pixels. The first stage keeps the newest two payload
-// words and the line's events, the second stage shifts and drives the writer.
-// A cut line ends bad in place of the word that would have left with it,
-// which keeps line_end off the cycle of the next line_start; a line cut
-// before its line_start has left is dropped whole.
+// TRIM + 4j + 3, that is payload words TRIM / 4 + j and the next one shifted
+// by TRIM mod 4 pixels. The first stage keeps the newest two payload words and
+// the line's events, and the second stage shifts and drives the writer. A cut
+// line ends bad in the slot of the word that would have left with it, which
+// keeps line_end off the cycle of the next line_start, and a line cut before
+// its line_start has left is dropped whole.
 module srx_trim (
   input  logic         clk,
   input  logic         rst_n,
