@@ -47,7 +47,7 @@ module srx_trim (
   logic         word_clk;
   logic         number_clk;
   logic [119:0] current;
-  logic [119:0] previous;
+  logic [89:0]  previous;
   logic [1:0]   stage_shift;
   logic [10:0]  stage_line;
   logic         stage_start;
@@ -113,7 +113,7 @@ module srx_trim (
     for (int pixel = 0; pixel < 4; pixel++) begin
       current[30*pixel +: 30] <= payload_data[32*pixel +: 30];
     end
-    previous <= current;
+    previous <= current[119:30];
     stage_shift <= shift;
   end
 
@@ -182,13 +182,14 @@ module srx_trim (
     end
   end
 
-  // Pixel shifter
+  // Pixel shifter. Pixel 0 of the older word is never used, so only its
+  // pixels 1 to 3 are kept.
   always_comb begin
     case (stage_shift)
       2'd0: shifted = current;
-      2'd1: shifted = {current[29:0], previous[119:30]};
-      2'd2: shifted = {current[59:0], previous[119:60]};
-      default: shifted = {current[89:0], previous[119:90]};
+      2'd1: shifted = {current[29:0], previous};
+      2'd2: shifted = {current[59:0], previous[89:30]};
+      default: shifted = {current[89:0], previous[89:60]};
     endcase
   end
 
