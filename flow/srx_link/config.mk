@@ -62,9 +62,11 @@ export POST_DETAIL_PLACE_TCL = $(SRX_FLOW)/detail_place.tcl
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8.
 # Left to itself the tree builder took sg13g2_buf_16 throughout, 1,265 of
-# them and 57,000 um2, so it is given the two middle sizes.
+# them and 57,000 um2, so it is given the two middle sizes. Buffers 200 um
+# apart and clusters up to 150 um across took it from 1,107 to 742 buffers.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 150
+export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRX_FLOW)/post_cts.tcl

@@ -1,6 +1,9 @@
-# Scan chains of srx_link, after global placement
+# Ties and scan chains of srx_link, after global placement
 source $::env(SRX_SCRIPTS)/scan.tcl
+source $::env(SRX_SCRIPTS)/ties.tcl
 source $::env(SRX_SCRIPTS)/flow_checks.tcl
+
+srx_share_ties 20.0 8
 
 # Chains 0 and 1 split the lclk domain at its median x, chain 2 holds the
 # pclk domain. First stages of the synchronizers lead their chains.
