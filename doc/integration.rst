@@ -123,7 +123,7 @@ The block relies on each link's transmitter and deserializer for the following:
   planned depth of 8),
 * lock falls at least 8 ``lclk`` cycles before the clock stops,
 * the clock runs stable for at least 64 cycles before lock rises,
-* line 0 of the four links arrives within ``FSYNC_WAIT`` (700 ``pclk`` cycles by default) of
+* line 0 of the four links arrives within ``FSYNC_WAIT`` (300 ``pclk`` cycles by default) of
   each other,
 * over a frame, each link's mean line period is within 300 ppm of the timing generator's.
 

@@ -328,7 +328,7 @@ the read returns the value before the write.
    * - 0x18
      - ``FSYNC_WAIT``
      - RW
-     - 700
+     - 300
      - ``[15:0]`` cycles of ``pclk``
    * - 0x1C
      - ``FRAME_PERIOD``

@@ -290,8 +290,8 @@ so with the four links in phase and no drift the window is 27.90 - 10.86 = 17.0 
 Two effects narrow that window:
 
 * Skew between links. ``px_frame_sync`` follows the last live link's line 0 tag, which is at
-  most ``FSYNC_WAIT`` (700 cycles, 7.0 us) after the first one. The worst case is that stripe 3's
-  link is the earliest, 7.0 us before F.
+  most ``FSYNC_WAIT`` (300 cycles, 3.0 us) after the first one. The worst case is that stripe 3's
+  link is the earliest, 3.0 us before F.
 * Drift. A link may be 300 ppm fast or slow against the timing generator. Over the 1,079 line
   periods from line 0 to line 1,079 that moves the link by 300 ppm x 1,079 x 14.815 us = 4.8 us.
   A slow link's lines arrive later and later, which raises the early end of the window, and a
@@ -308,15 +308,16 @@ Two effects narrow that window:
      - stripe 0's link is the last to arrive and slow: R0 >= F + 4.8 us
      - F + 4.8 us
    * - late
-     - stripe 3's link arrives 7.0 us before F and is fast:
-       R0 < F - 7.0 + 27.90 - 10.86 - 4.8 us
-     - F + 5.24 us
+     - stripe 3's link arrives 3.0 us before F and is fast:
+       R0 < F - 3.0 + 27.90 - 10.86 - 4.8 us
+     - F + 9.24 us
 
-At full size line 0 must be requested between 4.8 us and 5.24 us after ``px_frame_sync``.
-We ask the timing generator for 5.0 us (500 ``pclk`` cycles), which leaves about 0.2 us at each
-end. The window is narrow because the default ``FSYNC_WAIT`` allows 7.0 us of skew between
-links. Every microsecond by which ``FSYNC_WAIT`` is lowered, for a head unit whose links are
-closer, widens the late end by a microsecond. A request before the window finds lines
+At full size line 0 must be requested between 4.8 us and 9.24 us after ``px_frame_sync``.
+We ask the timing generator for 7.0 us (700 ``pclk`` cycles), which leaves about 2.2 us at each
+end. The default ``FSYNC_WAIT`` of 300 cycles allows 3.0 us of skew between the links' frame
+starts. A head unit whose links are further apart needs a larger ``FSYNC_WAIT``, and every
+microsecond added narrows the late end by a microsecond, so the largest usable value is about
+740 cycles. A request before the window finds lines
 missing, which gives line repeats and counts slips. A request after it reads a line that is
 being overwritten, and nothing detects that.
 

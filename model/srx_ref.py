@@ -413,7 +413,7 @@ class PanelSide:
     live flag is given as a list of (cycle, live) changes.
     """
 
-    def __init__(self, width=1440, height=1080, safe_color=0, fsync_wait=700, frame_period=1666667):
+    def __init__(self, width=1440, height=1080, safe_color=0, fsync_wait=300, frame_period=1666667):
         self.width = width
         self.height = height
         self.safe_color = safe_color

@@ -197,7 +197,7 @@ module srx_regs (
       height_lines <= 11'd1080;
       height_limited <= 11'd1080;
       safe_value <= '0;
-      fsync_wait_value <= 16'd700;
+      fsync_wait_value <= 16'd300;
       frame_period_value <= 24'd1666667;
       trim_value <= {4{6'd16}};
       trim_limited <= {4{6'd16}};

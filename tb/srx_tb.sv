@@ -1323,7 +1323,7 @@ module srx_tb;
     expect_register(REG_WIDTH, 32'd1440, {"WIDTH ", what});
     expect_register(REG_HEIGHT, 32'd1080, {"HEIGHT ", what});
     expect_register(REG_SAFE_COLOR, 32'd0, {"SAFE_COLOR ", what});
-    expect_register(REG_FSYNC_WAIT, 32'd700, {"FSYNC_WAIT ", what});
+    expect_register(REG_FSYNC_WAIT, 32'd300, {"FSYNC_WAIT ", what});
     expect_register(REG_FRAME_PERIOD, 32'd1666667, {"FRAME_PERIOD ", what});
     for (int s = 0; s < 4; s++) begin
       expect_register(REG_TRIM + 8'(4 * s), 32'd16, $sformatf("TRIM%0d %s", s, what));
@@ -1559,7 +1559,7 @@ module srx_tb;
     logic [31:0] status;
     int errors_before;
     int errors_after;
-    int lanes [4][4] = '{'{0, 6, 3, 1}, '{6, 0, 0, 6}, '{8, 0, 0, 0}, '{0, 0, 0, 9}};
+    int lanes [4][4] = '{'{0, 10, 3, 1}, '{10, 0, 0, 10}, '{12, 0, 0, 0}, '{0, 0, 0, 13}};
     preset_short();
     for (int i = 0; i < 4; i++)
       for (int k = 0; k < 4; k++)
@@ -1570,10 +1570,10 @@ module srx_tb;
     wait_fs(3);
     axi_read(REG_STATUS, status);
     if (status[7:4] != 4'b0011)
-      fail($sformatf("live bits %b with lane skew 6, 6, 8 and 9", status[7:4]));
+      fail($sformatf("live bits %b with lane skew 10, 10, 12 and 13", status[7:4]));
 
     // within the limit again
-    tx_skew[2][0] = 0; tx_skew[2][1] = 2; tx_skew[2][2] = 6; tx_skew[2][3] = 4;
+    tx_skew[2][0] = 0; tx_skew[2][1] = 2; tx_skew[2][2] = 10; tx_skew[2][3] = 4;
     tx_skew[3][0] = 5; tx_skew[3][1] = 0; tx_skew[3][2] = 0; tx_skew[3][3] = 0;
     mode[2] = MODE_LOOSE;
     mode[3] = MODE_LOOSE;
@@ -1594,7 +1594,7 @@ module srx_tb;
       fail($sformatf("%0d bad lines counted after the lanes of link 0 moved", errors_after - errors_before));
     // far beyond the limit on a live link
     wait_tx(1, 1, 3);
-    tx_skew[1][2] = 12;
+    tx_skew[1][2] = 15;
     disturb_begin(1);
     wait_fs(2);
     tx_skew[1][2] = 0;
