@@ -212,7 +212,15 @@ line store.
 
 A header that arrives inside a line ends that line as bad. A line is good when its CRC
 matches and it has at least ``ceil((TRIM + WIDTH) / 4)`` payload words. Extra words are
-discarded.
+discarded. A line that is cut, by lost alignment, lock loss, a link reset or the clock
+enable falling, also ends as bad: it leaves a bad tag, moves the count and is counted in
+``LINE_ERR<N>``. Inside a line, a word that is neither payload (data on all four lanes) nor
+the trailer makes the line bad.
+
+The lanes share one write enable. A word in which any lane is not idle, and the
+``DESKEW_DEPTH`` words after it, are written to all four lane FIFOs, so that a corrupted idle
+symbol on one lane cannot shift that lane against the others. A word that is idle on every
+lane is dropped after deskew. The marker may sit anywhere in the gap between two lines.
 
 Lane skew of up to ``DESKEW_DEPTH - 2`` words is aligned. With a skew of ``DESKEW_DEPTH``
 words or more the link stays in search and never writes a line. Skew of
@@ -238,6 +246,8 @@ moves.
 
 A panel line n is served from each stripe by number: line n where it is stored and good,
 else the newest good line before n in the same frame (line repeat), else the safe color.
+A line that is good but no longer one of the two newest is not served, so a late request
+for it gets a repeat or the safe color.
 Only the two newest good lines of a link are read. At full width the older of the two is
 overwritten once the line being written passes 304 words, and the phase contract in the
 specification keeps every read ahead of that.
