@@ -33,6 +33,7 @@ name = "srx_link"
 lef = "$link/srx_link.lef"
 gds = "$link/6_final.gds"
 lib = { slow = "$link/srx_link_slow.lib", typical = "$link/srx_link_typ.lib", fast = "$link/srx_link_fast.lib" }
+report = "build/link/so_full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
