@@ -52,7 +52,9 @@
       "tb/srx_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_link0",
     "plusargs": [
@@ -61,7 +63,7 @@
       "+test=crc_errors",
       "+test=trim",
       "+test=skew",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=axi",
       "+test=idle",
       "+test=panel_gate",

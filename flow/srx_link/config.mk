@@ -41,8 +41,8 @@ export REMOVE_ABC_BUFFERS = 1
 # The core is two SRAM widths plus the spine across, and two SRAM heights
 # plus the channel high, as derived in the specification's floorplan section.
 # A margin of one row keeps the edge rails inside the die.
-export DIE_AREA = 0 0 1495.20 1065.96
-export CORE_AREA = 1.92 3.78 1493.28 1062.18
+export DIE_AREA = 0 0 1495.20 1137.78
+export CORE_AREA = 1.92 3.78 1493.28 1134.00
 export MAKE_TRACKS = $(SRX_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(SRX_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(SRX_FLOW)/floorplan.tcl
@@ -63,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(SRX_FLOW)/detail_place.tcl
 # The Liberty fanout limit of 8 binds the tree too, so leaf clusters stay at 8.
 # Left to itself the tree builder took sg13g2_buf_16 throughout, 1,265 of
 # them and 57,000 um2, so it is given the two middle sizes. Buffers 200 um
-# apart and clusters up to 150 um across took it from 1,107 to 742 buffers.
+# apart and clusters up to 150 um across took it from 1,277 to about 870.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_BUF_DISTANCE = 200
