@@ -5,39 +5,42 @@ Placement of srx_link
    :width: 480
 
 The partition was placed with ``make -f flow/srx_link.mk srx_link-place`` on
-four threads and taken on through the clock tree with ORFS ``cts``. The run
-read a clean export of commit 56f3c93 (partition RTL at 4f34166), so that
-RTL being edited in the working tree did not enter it. Timing was read with
-``flow/scripts/report_timing.tcl`` in the functional mode, with the slow
-(1.08 V, 125 C) and fast (1.32 V, -40 C) corners loaded, 5% derates and the
-specification's uncertainties.
+four threads, then taken on through the clock tree with ORFS ``cts`` to see
+the growth and the hold repair. The flow was that of commit 8e09b89. The
+partition RTL was that of 3f40fd8 with ``srx_link.sv`` (DESKEW_DEPTH 12) and
+``srx_line_writer.sv`` (the writer's event gates) as they stood in the
+working tree, since commit 9e95fa5 names both changes but holds neither file.
+Timing was read with ``flow/scripts/report_timing.tcl`` in the functional
+mode, with the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners loaded,
+5% derates and the specification's uncertainties.
 
 Floorplan
 ---------
 
-The core is 1,491.36 x 1,058.40 um inside a die of 1,495.20 x 1,065.96 um.
-The width is two SRAMs and a 120 um spine, wide enough for the 219 panel-side
-pins at 0.48 um. The height gives 52% utilization at the end of the flow for
-an estimate of 271,000 um2 of cells, which leaves a 288 um channel. The four
-SRAMs are flush with the core corners, R0 in the north and MX in the south.
-The hooks after the grid printed:
+The core is 1,491.36 x 1,130.22 um inside a die of 1,495.20 x 1,137.78 um.
+Two SRAM widths and a 120 um spine make the width, which takes the 219
+panel-side pins at 0.48 um. The height puts about 326,000 um2 of cells, the
+depth-8 run's growth scaled to the depth-12 netlist, at 52% of the core less
+the SRAMs, and leaves a 360 um channel. The four SRAMs are flush with the
+core corners, R0 in the north and MX in the south. The hooks after the grid
+printed:
 
 .. code-block:: text
 
    floorplan: 4 macros legal
    floorplan: supply pins connected, 448 macro supply ports landed on
-   floorplan: check_setup clean, 2544 endpoints bounded only by set_max_delay
+   floorplan: check_setup clean, 3106 endpoints bounded only by set_max_delay
 
-``check_power_grid`` passed on VDD and VSS, and every one of the 112 Metal4
-supply ports of each SRAM has a Via4 from a Metal5 strap. The floorplan check
-found no row, cell, blockage or supply wiring below Metal5 in the 40 um
-pin-edge halos.
+``check_power_grid`` passed on VDD and VSS, and each of the 112 Metal4
+supply ports of every SRAM has a Via4 from a Metal5 strap. The floorplan
+check found no row, cell, blockage or supply wiring below TopMetal1 in the
+40 um pin-edge halos.
 
 Results at placement
 --------------------
 
-Setup is met with margin in both clocks. Hold before the tree fails only on
-the SRAM write data (A_DIN), as the review expected.
+Setup is met with margin in both clocks. Before the tree, hold fails only on
+the SRAM write data (A_DIN).
 
 .. list-table::
    :header-rows: 1
@@ -49,40 +52,40 @@ the SRAM write data (A_DIN), as the review expected.
      - hold WNS (ns)
    * - lclk
      - slow
-     - +11.540
+     - +11.014
      - 0.000
-     - -0.603
+     - -0.583
    * - lclk
      - fast
-     - +13.749
+     - +13.440
      - 0.000
-     - -0.245
+     - -0.238
    * - pclk
      - slow
-     - +1.060
+     - +0.976
      - 0.000
-     - +0.064
+     - +0.216
    * - pclk
      - fast
-     - +2.622
+     - +2.597
      - 0.000
-     - +0.050
+     - +0.068
 
 .. code-block:: text
 
-   slow  setup lclk   WNS  11.540  worst link_ctrl[4] -> u_deskew.in_valid$_DFF_PN0_/D, 4 cells
-   slow  setup pclk   WNS   1.060  worst u_reader.read_word[118]$_DFF_P_/Q -> rd_data[118], 5 cells
-   slow  hold  lclk   WNS  -0.603  worst u_writer.mem_din[90]$_DFF_P_/Q -> u_store.u_sram3.u_macro/A_DIN[0], 0 cells
+   slow  setup lclk   WNS  11.014  worst link_ctrl[6] -> u_deskew.hold[0]$_DFFE_PN0P_/D, 6 cells
+   slow  setup pclk   WNS   0.976  worst u_reader.read_word[119]$_DFF_P_/Q -> rd_data[119], 5 cells
+   slow  hold  lclk   WNS  -0.583  worst u_writer.mem_din[28]$_DFF_P_/Q -> u_store.u_sram0.u_macro/A_DIN[28], 0 cells
 
 The worst pclk path runs from a read register at the north SRAMs' outputs
 through the fill mask and four buffers to the south pins, against the 6.0 ns
-output budget. The SRAM read itself (B_CLK to the read register) has 1.46 ns
-of slack. No path misses from RTL structure.
+output budget. The worst lclk path starts at the link pins with their
+10.7 ns. No path misses from RTL structure.
 
-Utilization is 45.3% of the core less the SRAMs (236,551 um2, 10,485 cells),
-or 60.6% of the rows. ``scripts/check_floorplan.py`` passed, and with
+Utilization is 45.6% of the core less the SRAMs (286,644 um2 in 12,910
+cells), or 57.6% of the rows. ``scripts/check_floorplan.py`` passed, and with
 ``--self-test`` each of its seven checks failed on its wrong expectation.
-The chains hold 1,060, 1,060 and 395 flops, and none ends on a synchronizer
+The chains hold 1,337, 1,336 and 395 flops, none ending on a synchronizer
 first stage. ``signoff run --early`` on ``3_place.odb`` passed lock,
 constrained, exceptions and sdc (SIGNOFF PARTIAL), and crossings passed
 10 of 10 on the same database.
@@ -90,14 +93,15 @@ constrained, exceptions and sdc (SIGNOFF PARTIAL), and crossings passed
 After the tree
 --------------
 
-The repair after the tree added 463 hold cells (link inputs and A_DIN), and
-utilization rose to 50.9% (265,550 um2).
+The repair after the tree added 429 hold cells (the link inputs and A_DIN)
+and every cell was legalized. Utilization rose to 51.5% (323,638 um2), of
+which the tree takes 1,241 sg13g2_buf_8 (29,300 um2).
 
 .. code-block:: text
 
-   slow  setup lclk   WNS  11.877    slow  hold  lclk   WNS  -0.004  link_data[121] -> u_deskew.in_data[121]
-   slow  setup pclk   WNS   1.040    slow  hold  pclk   WNS   0.230
-   fast  hold  lclk   WNS   0.030    fast  hold  pclk   WNS   0.062
+   slow  setup lclk  WNS 11.113    slow  hold  lclk  WNS 0.044
+   slow  setup pclk  WNS  0.967    slow  hold  pclk  WNS 0.210
+   fast  setup pclk  WNS  2.612    fast  hold  lclk  WNS 0.026
 
 Runs that changed the flow
 --------------------------
@@ -112,8 +116,8 @@ are unset before the swap and the SDC is read again after it.
 With the core at the die edge, pdngen could not join the rails at the south
 edge of the spine (PDN-0179), so the core sits one row inside the die.
 
-The first tree did not legalize: the link inputs' hold cells had no rows at
-the top of the north spine.
+In the depth-8 run the first tree did not legalize, because the link inputs'
+hold cells found no rows at the top of the north spine:
 
 .. code-block:: text
 
@@ -123,40 +127,49 @@ the top of the north spine.
 
 A partial blockage at 45% over the spine was taken as hard by detailed
 placement (118 cells unplaced). A soft blockage over the top 120 um of the
-spine keeps the placer out and leaves the rows to the repair.
+spine keeps the placer out and leaves those rows to the repair. The stock
+tree used sg13g2_buf_16 throughout, and repair_tie_fanout gave each of 3,028
+tied pins its own tie cell (every unreset flop has a reset pin). Ties of one
+kind within 20 um now share a cell, up to eight loads each.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - run (DESKEW_DEPTH)
      - clock buffers
      - hold cells
-     - unplaced after repair
+     - unplaced
      - cells after the tree (um2)
-   * - stock tree, no reserve
+     - utilization
+   * - stock tree, no reserve (8)
      - 1,265 sg13g2_buf_16
      - 711
      - 49
      - not written
-   * - reserve, sg13g2_buf_4 and buf_8, 100 um apart
+     - ---
+   * - reserve, buf_4 and buf_8 100 um apart (8)
      - 1,277 sg13g2_buf_8
      - 552
      - 0
      - 290,700
-   * - as above, 200 um apart, 150 um clusters, shared ties
+     - 55.7%
+   * - 200 um apart, 150 um clusters, shared ties (8)
      - 863 sg13g2_buf_8
      - 463
      - 0
      - 265,550
-
-repair_tie_fanout had given each of 3,028 tied pins its own tie cell
-(22,000 um2, every unreset flop has a reset pin). Ties of one kind within
-20 um are now merged up to eight loads each, which left 1,010.
+     - 50.9%
+   * - the same on the taller core (12)
+     - 1,241 sg13g2_buf_8
+     - 429
+     - 0
+     - 323,638
+     - 51.5%
 
 Open
 ----
 
 Nothing was routed, so congestion, IR drop and antennas are unchecked. The
-clock tree still takes 863 buffers for about 2,560 sinks, and its skew and
-insertion were not measured. Hold at the slow corner misses by 4 ps on one
-link input after the tree.
+tree takes about one buffer for every three sinks, and its skew and
+insertion were not measured. The fast corner's lclk hold margin after the
+tree is 26 ps, below the flow's 30 ps margin.

@@ -60,7 +60,10 @@ at 8.
      - 222,800
 
 Even the largest accepted depth, 12, stays 4,500 cells short of 14,000.
-The floorplan was sized from the default depth, as the next record says.
+The RTL default has since been raised to 12, and the writer's banks went
+behind event clock gates. That netlist has 9,792 logic cells, 3,068 flops
+and 225,500 um2 of standard cells, and the floorplan is sized from it, as the
+placement record says.
 
 Not checked here
 ----------------

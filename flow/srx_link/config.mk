@@ -38,9 +38,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The core is two SRAM widths plus the spine across, and two SRAM heights
-# plus the channel high, as derived in the specification's floorplan section.
-# A margin of one row keeps the edge rails inside the die.
+# The core is two SRAM widths and a 120 um spine across, which takes the 219
+# panel-side pins at 0.48 um. Its height puts the cells expected after the
+# tree (about 326,000 um2 at DESKEW_DEPTH 12) at the specification's 52% of
+# the core less the SRAMs, which leaves a 360 um channel. A margin of one row
+# keeps the edge rails inside the die.
 export DIE_AREA = 0 0 1495.20 1137.78
 export CORE_AREA = 1.92 3.78 1493.28 1134.00
 export MAKE_TRACKS = $(SRX_FLOW)/tracks.tcl
