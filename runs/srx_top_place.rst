@@ -165,5 +165,16 @@ insertion. Both partition views carry the library name ``srx_link``, and
 OpenSTA warns (STA-1140) when the fast one is read into the same session; the
 sign-off runs read one corner a session. ``signoff run --early`` on
 ``3_place.odb`` passed sdc, constrained and exceptions, and
-``--only crossings`` passed on it. Clock tree, routing and the sign-off run
-of the top were not run.
+``--only crossings`` passed on it. Routing and the sign-off run of the top
+were not run.
+
+A first clock tree was built on the same database to see what comes next.
+With propagated clocks and the SDC read again after the tree, pclk fell to
+-0.703 ns at the slow corner and aclk hold to -0.112 ns at the fast corner.
+The tree builder put 23 sg13g2_buf_16 delay buffers ahead of the top's pclk
+registers, so their mean arrival moved to about 3.8 ns while the partition
+pins, which the placed abstract gives almost no insertion, stayed near
+0.7 ns. The pclk budget of ``scan_in[11]`` counts from that mean and misses.
+The tree is now limited to sg13g2_buf_4 and sg13g2_buf_8, as in the
+partition, and the top's registers have to be balanced against the
+partition's real insertion once its routed views exist.
