@@ -1,10 +1,5 @@
-# Floorplan and scan targets of srx_link, held against its placed database.
-#
-# Run under OpenROAD's Python:
-#   openroad -python -no_init -exit scripts/check_floorplan.py --odb 3_place.odb \
-#     --netlist 1_2_yosys.v --config flow/srx_link/config.mk [--self-test]
-# With --self-test each check is run again against one wrong expectation and
-# must fail then; the script passes only if every one does.
+# Floorplan and scan targets of srx_link, held against its placed database
+# openroad -python -no_init -exit scripts/check_floorplan.py --odb ODB --netlist V --config MK [--self-test]
 
 import argparse
 import copy

@@ -1,4 +1,4 @@
-# Floorplan helpers: pin rows and corner macros
+# Floorplan helpers for pin rows and corner macros
 
 # Ports whose names match any pattern, by pattern and then in bus bit order
 proc srx_ports {patterns} {

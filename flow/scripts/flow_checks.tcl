@@ -1,4 +1,4 @@
-# Flow checks that stop the run: constraints, macros and supplies
+# Flow checks that stop the run on constraints, macros and supplies
 
 # Every endpoint constrained, every register clocked, no loop. An endpoint
 # that only an asynchronous input reaches counts as constrained when a

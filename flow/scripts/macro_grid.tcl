@@ -1,4 +1,4 @@
-# Macro grid: Metal5 straps across a macro's upright Metal4 supply pins
+# Macro grid of Metal5 straps across the upright Metal4 supply pins of a macro
 
 # The straps run across the whole macro and are joined down to its Metal4
 # pins and up to the partition's TopMetal1 straps. The pattern is centred on

@@ -1,4 +1,4 @@
-# Layout picture of a database: cells and macros, without the power grid
+# Layout picture of a database, cells and macros without the power grid
 # Reads SRX_ODB and writes SRX_IMAGE.
 read_db $::env(SRX_ODB)
 save_image -width 640 \

@@ -1,4 +1,4 @@
-# Scan: flops replaced before the grid, chains stitched by location per clock domain
+# Scan flops replaced before the grid, and chains stitched by location one clock domain each
 
 # A flop's Q net, made if Q was left open
 proc srx_q_net {inst} {
@@ -109,8 +109,8 @@ proc srx_scan_order {flops strips} {
   return $ordered
 }
 
-# Hang an output port on a new driver net; a tie cell left driving nothing
-# goes too
+# An output port moved onto a new driver net, with the tie cell that drove
+# it when nothing else uses it
 proc srx_move_output {bterm net} {
   set old [$bterm getNet]
   $bterm disconnect
