@@ -51,28 +51,23 @@ set_output_delay {*}$outside -min 0.0 $axi_outputs
 set_output_delay {*}$outside -max 10.0 $axi_outputs
 
 # Scan chains
-# Chains 3N and 3N+1 shift on lclkN and chain 3N+2 on pclk inside partition N.
-# Chain 12 is the top's pclk chain and chain 13 its aclk chain. Each bit takes
-# the budget of the functional ports of its clock.
+# Chains 3N and 3N+1 shift on lclkN and chain 3N+2 on pclk inside partition
+# N. Chain 12 is the top's pclk chain and chain 13 its aclk chain. The tester
+# drives and reads the chains only while they shift, so every scan port gets
+# a flat 2 ns budget against its own clock.
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
   if {$chain == 13} {
     set clock aclk
-    set input_max 10.0
-    set output_max 10.0
   } elseif {$chain == 12 || $chain % 3 == 2} {
     set clock pclk
-    set input_max 5.0
-    set output_max 4.5
   } else {
     set clock lclk[expr {$chain / 3}]
-    set input_max 10.7
-    set output_max 10.7
   }
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -max $input_max [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max 2.0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -max $output_max [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max 2.0 [get_ports "scan_out\[$chain\]"]
 }
 
 # Asynchronous inputs

@@ -38,9 +38,9 @@ estimate, and the die follows from it:
      - 25 um from the die edge to the partitions
    * - south band (top logic)
      - 150 um
-   * - placed instances
+   * - placed instances (first placement)
      - 7,060, of which 4 partitions, 2,296 buffers, 967 scan flops, 15 clock gates
-   * - standard-cell area
+   * - standard-cell area (first placement)
      - 114,616 um2
 
 The floorplan and grid checks of the flow passed. From the logs:
@@ -59,6 +59,9 @@ bounds by ``set_max_delay`` because it leaves both controls free.
 Timing at placement
 -------------------
 
+The table is the second placement, with the scan budgets below, on the RTL
+of the same afternoon (7,087 instances, 2,323 buffers, 114,850 um2).
+
 .. list-table::
    :header-rows: 1
 
@@ -69,70 +72,70 @@ Timing at placement
      - hold, fast (ns)
      - target
    * - pclk
-     - +1.320
-     - +2.527
-     - +0.387
-     - +0.131
+     - +2.515
+     - +4.313
+     - +0.393
+     - +0.133
      - WNS at least -0.5
    * - aclk
-     - +0.793
-     - +5.798
-     - +0.217
-     - +0.057
+     - +1.046
+     - +5.919
+     - +0.223
+     - +0.059
      - WNS at least -1.0
    * - lclk0
-     - +11.652
+     - +11.651
      - +13.783
-     - +1.540
-     - +0.627
+     - +1.535
+     - +0.625
      - ---
    * - lclk1
-     - +11.653
-     - +13.783
-     - +1.838
-     - +0.943
+     - +11.650
+     - +13.782
+     - +1.771
+     - +0.926
      - ---
    * - lclk2
-     - +11.648
-     - +12.522
-     - +2.956
-     - +1.521
+     - +11.647
+     - +13.781
+     - +2.965
+     - +1.520
      - ---
    * - lclk3
-     - +10.580
-     - +11.589
-     - +4.559
-     - +2.239
+     - +11.645
+     - +13.780
+     - +4.260
+     - +2.115
      - ---
 
 TNS is 0. ``report_check_types`` found no slew, capacitance or fanout
 violation.
 
-The worst pclk setup path is the scan input of the partition's pclk chain,
-``scan_in[11]`` to ``u_link3/scan_in[2]``, with 1.320 ns: the 5.0 ns input
-budget plus about 2.6 ns of buffered wire from the west edge. The worst
-functional pclk path runs from the sequencer's mux select across the band
-into the output register:
+The worst pclk path runs from the sequencer's mux select across the band into
+the output register. The select fans out to all 120 bits of the tree, and the
+placer's buffers carry it about 3 mm:
 
 .. code-block:: text
 
    Startpoint: u_read_seq.mux_sel[0]$_DFFE_PN0P_
-   Endpoint: u_read_mux.px_data[35]$_DFF_PN0_
-      0.949    0.949 v u_read_seq.mux_sel[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
-      1.150    2.099 ^ _4221_/Y (sg13g2_inv_1)
+   Endpoint: u_read_mux.px_data[105]$_DFF_PN0_
+      0.357    0.357 v u_read_seq.mux_sel[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+      0.607    0.964 ^ _4221_/Y (sg13g2_inv_1)
+      0.518    1.482 ^ place4297/X (sg13g2_buf_8)
+      1.195    2.678 ^ place4278/X (sg13g2_buf_2)
+      1.727    4.405 v _4373_/Y (sg13g2_nand2b_1)
       ...
-      0.135    7.379 v _5015_/Y (sg13g2_a21oi_1)
-               9.305   data required time
-               1.925   slack (MET)
+               9.312   data required time
+               2.515   slack (MET)
 
 The worst aclk path is the AXI read data, ``s_axi_araddr[2]`` to
-``u_regs.s_axi_rdata[10]``, with 0.793 ns: the 10 ns input budget leaves
+``u_regs.s_axi_rdata[4]``, with 1.046 ns: the 10 ns input budget leaves
 about 8 ns for the address decode and the read mux of the register bank. The
-smallest hold slacks are the sequencer's command gate enable (+0.131 ns,
-pclk) and ``scan_in[13]`` into the aclk reset synchronizer (+0.057 ns).
+smallest hold slacks are the sequencer's command gate enable (+0.133 ns,
+pclk) and ``scan_in[13]`` into the aclk reset synchronizer (+0.059 ns).
 
-Cause and fix of the first reading
-----------------------------------
+Cause and fix of the first readings
+-----------------------------------
 
 The first report showed an aclk to lclk0 path, ``u_regs.clk_en[0]`` into
 ``u_link0``, timed against an arbitrary pair of edges (OpenSTA:
@@ -142,18 +145,31 @@ both bits go into lclk synchronizers inside the partition. Both SDCs now
 bound aclk to lclk by ``set_max_delay -ignore_clock_latency`` of 10 ns with
 ``set_false_path -hold``.
 
+The worst pclk path of the first placement was ``scan_in[11]`` into
+``u_link3/scan_in[2]`` (+1.320 ns), with the scan port carrying the 5.0 ns
+budget of the pclk ports and 2.6 ns of buffered wire from the west edge. The
+tester drives the chains only while they shift, so every scan port now has a
+flat 2 ns budget, in the SDCs and in the signoff configuration.
+
 .. list-table::
    :header-rows: 1
 
    * - reading
      - lclk0 setup, slow (ns)
-     - worst lclk0 endpoint
-   * - before
+     - pclk setup, slow (ns)
+     - worst pclk endpoint
+   * - first placement, first SDC
      - +2.286 (unrelated edges)
-     - ``u_link0`` from ``u_regs.clk_en[0]``
-   * - after
+     - +1.320
+     - ``u_link3/scan_in[2]``
+   * - first placement, aclk to lclk bounded
      - +11.652
-     - ``u_link0`` link inputs
+     - +1.320
+     - ``u_link3/scan_in[2]``
+   * - second placement, 2 ns scan budgets
+     - +11.651
+     - +2.515
+     - ``u_read_mux.px_data[105]``
 
 What this leaves open
 ---------------------

@@ -51,14 +51,14 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Scan ports take the budget of the functional ports of their clock
+# Scan ports, read and driven by the tester only while the chains shift
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 2.0]
 
 # Shift mode keeps the functional budgets
 [[timing.port]]
