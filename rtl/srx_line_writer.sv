@@ -6,6 +6,7 @@
 module srx_line_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         line_start,
   input  logic [10:0]  line_number,
   input  logic         word_valid,
@@ -32,8 +33,39 @@ module srx_line_writer (
   // link reset only ends the open line as bad, so the panel side never sees
   // them jump while it samples them.
 
+  // Bank clock gates
+  logic control_enable;
+  logic control_clk;
+  logic word_clk;
+  logic tag_clk;
+
+  // The gates are open while the reset is applied, so that the flops behind
+  // them clear at the first edge even when the reset was low from the start.
+  assign control_enable = line_start | word_valid | line_end | commit | mem_wen | ~rst_n;
+
+  srx_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
+  srx_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  srx_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (line_end | ~rst_n),
+    .test_enable (test_enable),
+    .gclk        (tag_clk)
+  );
+
   // Ring address
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_addr <= '0;
     end else if (line_end && !line_good) begin
@@ -44,7 +76,7 @@ module srx_line_writer (
   end
 
   // Open line
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_addr <= '0;
       open_line <= '0;
@@ -55,7 +87,7 @@ module srx_line_writer (
   end
 
   // Store write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wen <= 1'b0;
       mem_addr <= '0;
@@ -65,13 +97,13 @@ module srx_line_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     mem_din <= word;
   end
 
   // Tag table, one slot per ended line modulo 4
   for (genvar slot = 0; slot < 4; slot++) begin : g_tag
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tag_clk or negedge rst_n) begin
       if (!rst_n) begin
         tags[TAG_BITS*slot +: TAG_BITS] <= '0;
       end else if (line_end && count[1:0] == slot) begin
@@ -83,7 +115,7 @@ module srx_line_writer (
   // Ended-line count, one cycle behind its tag
   assign count_next = count + 4'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       commit <= 1'b0;
       count <= '0;

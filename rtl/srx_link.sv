@@ -1,6 +1,6 @@
 // Link partition: lclk front end and line writer, line store, pclk line reader
 module srx_link #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 12
 ) (
   input  logic         lclk,
   input  logic [127:0] link_data,
@@ -192,6 +192,7 @@ module srx_link #(
   srx_line_writer u_writer (
     .clk         (gclk),
     .rst_n       (lclk_rst_n),
+    .test_enable (test_enable),
     .line_start  (line_start),
     .line_number (line_number),
     .word_valid  (word_valid),
