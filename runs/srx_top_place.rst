@@ -190,7 +190,8 @@ With propagated clocks and the SDC read again after the tree, pclk fell to
 The tree builder put 23 sg13g2_buf_16 delay buffers ahead of the top's pclk
 registers, so their mean arrival moved to about 3.8 ns while the partition
 pins, which the placed abstract gives almost no insertion, stayed near
-0.7 ns. The pclk budget of ``scan_in[11]`` counts from that mean and misses.
+0.7 ns. The pclk budget of ``scan_in[11]``, still 5.0 ns in that run, counts
+from that mean and misses.
 The tree is now limited to sg13g2_buf_4 and sg13g2_buf_8, as in the
 partition, and the top's registers have to be balanced against the
 partition's real insertion once its routed views exist.
