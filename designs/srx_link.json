@@ -19,14 +19,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "lclk",
-      "period_ns": 26.658,
-      "target_ns": 26.658
-    },
-    {
       "port": "pclk",
       "period_ns": 10.0,
       "target_ns": 10.0
+    },
+    {
+      "port": "lclk",
+      "period_ns": 26.658,
+      "target_ns": 26.658
     }
   ],
   "reset": {
