@@ -410,7 +410,10 @@ Link partition ports
 --------------------
 
 The partition is placed four times as ``u_link0`` to ``u_link3``. Its north pins face the
-link, its south pins the top. All south signals other than ``rst_n`` are in ``pclk``.
+link, its south pins the top. The south signals are in ``pclk``, except ``rst_n`` and the
+register bits ``cfg_*``, ``ctl_link_rst`` and ``ctl_clk_en``, which come from ``aclk``
+registers (``aclk`` is timed with ``pclk``). The partition synchronizes ``ctl_link_rst`` and
+``ctl_clk_en`` into ``lclk`` and takes ``cfg_*`` through its shadow copy.
 
 .. list-table::
    :header-rows: 1
