@@ -1,13 +1,9 @@
 #!/usr/bin/env python3
-"""Reference model of the goatsucker-srx receiver.
+"""Reference model of the goatsucker-srx receiver, and the generator of tests/cases.
 
-The model follows the interface contract (document "Interface of goatsucker-srx").
-The link side is exact at the word level: deskew on alignment markers, framing,
-the line CRC, trimming and repacking, the line ring with its tags. The panel side
-is cycle based in pclk and takes each committed tag a fixed latency after its
-trailer, so it is exact wherever requests keep clear of the commit times, which
-the testbench's panel timing generator does. Run as a script it writes the vector
-files that the testbench reads from tests/cases.
+We follow "Interface of goatsucker-srx". The link side is exact at the word level,
+and the panel side counts pclk cycles but takes each tag a fixed latency after its
+trailer, so it is exact where requests keep clear of the commit times.
 """
 
 import argparse
@@ -35,7 +31,7 @@ ALIGNED = "aligned"
 LIVE = "live"
 
 RING_WORDS = 1024
-DESKEW_DEPTH = 8
+DESKEW_DEPTH = 12
 PANEL_LATENCY = 8
 
 # CRC-32/ISO-HDLC, from the CRC catalogue ("Calcul de CRC (CRC-8, CRC-16, CRC-32)",
@@ -154,7 +150,7 @@ def stored_line(seed, link, frame, line, trim, width):
 class Transmitter:
     """Word stream of one link: per line a gap of idle words, one marker, then the line."""
 
-    def __init__(self, seed, link, height, columns, slot_words, blank_words, preamble_words=0):
+    def __init__(self, seed, link, height, columns, slot_words, blank_words, preamble_words=0, marker_lead=0):
         self.seed = seed
         self.link = link
         self.height = height
@@ -162,20 +158,25 @@ class Transmitter:
         self.slot_words = slot_words
         self.blank_words = blank_words
         self.preamble_words = preamble_words
+        self.marker_lead = marker_lead
         self.line_length = math.ceil(columns / 4) + 2
-        if slot_words < self.line_length + 1:
+        if slot_words < self.line_length + 1 + marker_lead:
             raise ValueError("line slot too short for the line and its marker")
 
     def frame_words(self, frame, corrupt=None):
-        """Words of one frame; corrupt maps a line to a function that edits its word list."""
+        """Words of one frame; corrupt maps a line to a function that edits its word list.
+
+        The marker sits marker_lead idle words ahead of the header.
+        """
         words = []
         gap = self.slot_words - self.line_length
         for line in range(self.height):
             body = line_words(self.seed, self.link, frame, line, self.columns)
             if corrupt and line in corrupt:
                 body = corrupt[line](list(body))
-            words.extend([IDLE_WORD] * (gap - 1))
+            words.extend([IDLE_WORD] * (gap - 1 - self.marker_lead))
             words.append(MARKER_WORD)
+            words.extend([IDLE_WORD] * self.marker_lead)
             words.extend(body)
         words.extend([IDLE_WORD] * self.blank_words)
         return words
@@ -231,20 +232,43 @@ class LinkSide:
         self.generation = 0
         self.cycle = 0
         self.states = []
-        self.reset_link()
+        self.in_line = False
+        self.lock_high = True
+        self.reset_set = False
+        self.enable_set = True
+        self.go_down()
         self.state = SEARCH
 
-    def reset_link(self):
+    # Down: lock low, link reset set or clock enable low. An open line ends bad.
+    def go_down(self):
+        self.cut_line()
         self.state = DOWN
         self.fifos = [deque() for _ in range(4)]
-        self.bad_markers = 0
-        self.in_line = False
+        self.hold = 0
+        self.marker_miss = False
         self.bad_run = 0
-        self.rewind()
 
-    def rewind(self):
-        self.in_line = False
-        self.line_buffer = []
+    def controls(self, lock=None, reset=None, enable=None):
+        if lock is not None:
+            self.lock_high = lock
+        if reset is not None:
+            self.reset_set = reset
+        if enable is not None:
+            self.enable_set = enable
+        if not self.lock_high or self.reset_set or not self.enable_set:
+            if self.state != DOWN:
+                self.go_down()
+        elif self.state == DOWN:
+            self.state = SEARCH
+
+    def lock(self, high):
+        self.controls(lock=high)
+
+    def link_reset(self, asserted):
+        self.controls(reset=asserted)
+
+    def clock_enable(self, high):
+        self.controls(enable=high)
 
     def set_config(self, trim, width):
         self.cfg_trim = min(trim, 32)
@@ -253,85 +277,82 @@ class LinkSide:
             self.trim = self.cfg_trim
             self.width = self.cfg_width
 
-    def lock(self, high):
-        if not high:
-            self.reset_link()
-        elif self.state == DOWN:
-            self.state = SEARCH
+    def cut_line(self):
+        if self.in_line:
+            self.end_line(False)
+        self.rewind()
+
+    def rewind(self):
+        self.in_line = False
+        self.line_buffer = []
+
+    def lose_alignment(self):
+        self.cut_line()
+        self.state = SEARCH
+        self.marker_miss = False
+        self.bad_run = 0
 
     def step(self, valid, word):
-        """One lclk cycle: write the lanes, then read one word if every lane has one."""
+        """One lclk cycle: pop the lane heads, then write the word to every lane."""
         self.cycle += 1
         if self.state == DOWN:
             return
+
+        # Common write enable: a word not idle on every lane, and DESKEW_DEPTH words after it
+        written = False
         if valid:
-            for k in range(4):
-                symbol, value = word.lane(k)
-                if symbol != IDLE:
-                    self.fifos[k].append((symbol, value))
-            if any(len(f) > self.deskew_depth - 1 for f in self.fifos):
-                self.lose_alignment(flush=True)
-                return
+            idle = all(word.lane(k)[0] == IDLE for k in range(4))
+            written = not idle or self.hold > 0
+            if not idle:
+                self.hold = self.deskew_depth
+            elif self.hold > 0:
+                self.hold -= 1
+
         if self.state == SEARCH:
-            self.search()
+            self.search(written)
         else:
             self.read()
 
-    def lose_alignment(self, flush):
-        self.rewind()
-        self.state = SEARCH
-        self.bad_markers = 0
-        if flush:
-            self.fifos = [deque() for _ in range(4)]
+        if written:
+            for k in range(4):
+                self.fifos[k].append(word.lane(k))
+                if len(self.fifos[k]) > self.deskew_depth:
+                    raise RuntimeError("lane %d FIFO over DESKEW_DEPTH" % k)
 
-    def search(self):
+    def search(self, written):
+        # A lane drops every head but a marker, and a waiting marker when its full
+        # FIFO takes a write, so lanes DESKEW_DEPTH apart never align.
         heads = [f[0][0] if f else None for f in self.fifos]
-        if all(h == MARKER for h in heads):
-            for f in self.fifos:
-                f.popleft()
+        aligned = all(h == MARKER for h in heads)
+        for k, fifo in enumerate(self.fifos):
+            full = written and len(fifo) == self.deskew_depth
+            if fifo and (heads[k] != MARKER or aligned or full):
+                fifo.popleft()
+        if aligned:
             self.state = ALIGNED
-            self.bad_markers = 0
-            return
-        for f in self.fifos:
-            if f and f[0][0] != MARKER:
-                f.popleft()
+            self.marker_miss = False
 
     def read(self):
         if not all(self.fifos):
             return
-        heads = [f[0][0] for f in self.fifos]
-        if MARKER in heads and not all(h == MARKER for h in heads):
-            if any(len(f) < 2 for f in self.fifos):
-                return
-            marked = [k for k in range(4) if heads[k] == MARKER]
-            others = [k for k in range(4) if heads[k] != MARKER]
-            # A lane that gained a symbol (a corrupted idle) shows the marker one word
-            # late, and a lane that lost one shows the next word early. Either is
-            # realigned by dropping one word on the lanes that are behind. Anything
-            # else is a bad marker word, dropped on every lane.
-            if all(self.fifos[k][1][0] == MARKER for k in others):
-                for k in others:
-                    self.fifos[k].popleft()
-                return
-            if all(self.fifos[k][1][0] == heads[others[0]] for k in marked):
-                for k in marked:
-                    self.fifos[k].popleft()
-                return
-            for f in self.fifos:
-                f.popleft()
-            self.bad_markers += 1
-            if self.bad_markers >= 2:
-                self.lose_alignment(flush=False)
-            return
         lanes = [f.popleft() for f in self.fifos]
         symbols = [s for s, _ in lanes]
         values = [v for _, v in lanes]
-        if all(s == MARKER for s in symbols):
-            self.bad_markers = 0
+        if all(s == IDLE for s in symbols):
             return
-        word = uniform_word(0, [0, 0, 0, 0])
-        word.ctrl = sum(s << (2 * k) for k, s in enumerate(symbols))
-        word.data = sum(v << (32 * k) for k, v in enumerate(values))
+
+        # Marker check: two marker rows in a row that differ between lanes
+        markers = [s == MARKER for s in symbols]
+        if all(markers):
+            self.marker_miss = False
+        elif any(markers):
+            if self.marker_miss:
+                self.lose_alignment()
+                return
+            self.marker_miss = True
+
+        word = Word(sum(s << (2 * k) for k, s in enumerate(symbols)),
+                    sum(v << (32 * k) for k, v in enumerate(values)))
         if all(s == CONTROL for s in symbols):
             code = values[0] >> 24
             if code == CODE_HEADER:
@@ -348,12 +369,16 @@ class LinkSide:
             self.line_corrupt = True
 
     def header(self, word, line):
-        if self.in_line and self.state == LIVE:
+        accepted = self.state == LIVE or (self.state == ALIGNED and line == 0)
+        if self.in_line:
             self.end_line(False)
-        if self.state == ALIGNED and line == 0:
+        if not accepted:
+            self.rewind()
+            return
+        if self.state == ALIGNED:
             self.state = LIVE
             self.bad_run = 0
-        if self.state == LIVE and line == 0:
+        if line == 0:
             self.trim = self.cfg_trim
             self.width = self.cfg_width
         self.in_line = True
@@ -362,14 +387,17 @@ class LinkSide:
         self.line_header = word
         self.line_buffer = []
 
+        # The line it cut was the fourth bad one, and the search that follows cuts this one too
+        if self.state == SEARCH:
+            self.end_line(False)
+
     def trailer(self, crc):
         if not self.in_line:
             return
         good = (not self.line_corrupt
                 and line_crc([self.line_header] + self.line_buffer) == crc
                 and len(self.line_buffer) >= math.ceil((self.trim + self.width) / 4))
-        if self.state == LIVE:
-            self.end_line(good)
+        self.end_line(good)
         self.rewind()
 
     def repack(self):
@@ -380,6 +408,7 @@ class LinkSide:
         return [kept[4 * j:4 * j + 4] for j in range(self.width // 4)]
 
     def end_line(self, good):
+        """Every line that ends leaves a tag and moves the count; a bad one is rewound."""
         words = self.repack() if good else []
         start = self.ring_address
         if good:
@@ -387,15 +416,16 @@ class LinkSide:
                 self.ring[(start + j) % RING_WORDS] = stored
             self.ring_address = (start + len(words)) % RING_WORDS
             self.bad_run = 0
-        else:
+        elif self.state == LIVE:
             self.bad_run += 1
         if self.line_number == 0:
             self.generation += 1
         self.count += 1
         self.tags.append(Tag(self.line_number, good, start, self.count, words, self.cycle, self.generation))
         self.in_line = False
-        if self.bad_run >= 4:
-            self.lose_alignment(flush=False)
+        self.line_buffer = []
+        if self.bad_run >= 4 and self.state == LIVE:
+            self.lose_alignment()
 
 
 def run_link(words, trim=16, width=1440, deskew_depth=DESKEW_DEPTH, valid=None):
@@ -419,6 +449,7 @@ class PanelSide:
         self.safe_color = safe_color
         self.fsync_wait = fsync_wait
         self.frame_period = frame_period
+        self.line_errors = [0] * 4
 
     def run(self, cycles, commits, live_changes, requests):
         commits_at = {}
@@ -432,9 +463,10 @@ class PanelSide:
         live = [False] * 4
         held = [[] for _ in range(4)]
         ready = [False] * 4
+        since_zero = [4] * 4
         in_frame = [False] * 4
         taken = [None] * 4
-        first_ready = None
+        wait_start = None
         timer = 0
         have_frame = False
         next_line = 0
@@ -442,31 +474,47 @@ class PanelSide:
         syncs = []
         served = []
         slips = [0] * 4
+        self.line_errors = [0] * 4
         for cycle in range(cycles):
             for link, value in live_at.get(cycle, []):
                 live[link] = value
                 if not value:
                     in_frame[link] = False
                     ready[link] = False
+
+            # Tags. Line 0 is held while it is among the last four tags, and a link
+            # whose next frame starts before its last one was taken leaves the frame.
             for link, tag in commits_at.get(cycle, []):
                 held[link].append(tag)
+                if not tag.good:
+                    self.line_errors[link] += 1
                 if tag.line == 0:
-                    ready[link] = True
-                    if first_ready is None:
-                        first_ready = cycle
+                    ready[link] = live[link]
+                    since_zero[link] = 0
+                    if in_frame[link] and taken[link] != tag.generation - 1:
+                        in_frame[link] = False
+                else:
+                    since_zero[link] = min(since_zero[link] + 1, 4)
+                    if since_zero[link] == 4:
+                        ready[link] = False
 
             # Frame start
             sync = False
             live_links = [k for k in range(4) if live[k]]
+            any_ready = any(ready[k] for k in live_links)
+            if not any_ready:
+                wait_start = None
+            elif wait_start is None:
+                wait_start = cycle
             if live_links:
                 timer = 0
                 if all(ready[k] for k in live_links):
                     sync = True
-                elif first_ready is not None and cycle - first_ready >= self.fsync_wait:
+                elif any_ready and cycle - wait_start >= self.fsync_wait:
                     sync = True
             else:
                 timer += 1
-                if any(ready) or timer >= self.frame_period:
+                if any(ready) or timer >= max(self.frame_period, 1):
                     sync = True
             if sync:
                 timer = 0
@@ -475,7 +523,7 @@ class PanelSide:
                     in_frame[k] = ready[k] and live[k]
                     taken[k] = held[k][-1].generation if in_frame[k] else None
                     ready[k] = False
-                first_ready = None
+                wait_start = None
                 have_frame = True
                 next_line = 0
 
@@ -500,17 +548,14 @@ class PanelSide:
 
     @staticmethod
     def choose(link, line, generation, held, slips):
-        frame = [t for t in held if t.generation == generation]
-        if not any(t.line == line for t in frame):
+        """Line n, else the newest good line before it, from the two newest good lines."""
+        if not any(t.line == line and t.generation == generation for t in held[-4:]):
             slips[link] += 1
-        candidates = [t for t in frame if t.good and t.line <= line]
+        newest_two = [t for t in held if t.good][-2:]
+        candidates = [t for t in newest_two if t.generation == generation and t.line <= line]
         if not candidates:
             return None
-        newest = max(candidates, key=lambda t: t.line)
-        # Only the two newest good lines can be read; older ones are being overwritten.
-        if newest not in [t for t in held if t.good][-2:]:
-            return None
-        return newest
+        return max(candidates, key=lambda t: t.line)
 
 
 # Cases written for the testbench

@@ -13,8 +13,8 @@ import srx_ref as ref  # noqa: E402
 SEED = 0x0BADCAFE
 
 
-def frame_stream(link=0, height=4, columns=80, slot=40, blank=20, frames=1, corrupt=None, preamble=5):
-    tx = ref.Transmitter(SEED, link, height, columns, slot, blank, preamble)
+def frame_stream(link=0, height=4, columns=80, slot=40, blank=20, frames=1, corrupt=None, preamble=5, marker_lead=0):
+    tx = ref.Transmitter(SEED, link, height, columns, slot, blank, preamble, marker_lead)
     return tx.stream(frames, corrupt)
 
 
@@ -78,7 +78,8 @@ def test_pixel_is_30_bits_and_varies():
 # Deskew and framing
 
 
-@pytest.mark.parametrize("delays", [[0, 0, 0, 0], [6, 0, 0, 0], [0, 6, 3, 1], [2, 4, 6, 0], [5, 5, 0, 5]])
+@pytest.mark.parametrize("delays", [[0, 0, 0, 0], [6, 0, 0, 0], [0, 6, 3, 1], [2, 4, 6, 0], [5, 5, 0, 5],
+                                    [10, 0, 0, 0], [0, 10, 10, 3], [0, 0, 0, 10]])
 def test_deskew_within_limit(delays):
     words = ref.skew_lanes(frame_stream(frames=2), delays)
     side = ref.run_link(words, trim=0, width=80)
@@ -86,7 +87,7 @@ def test_deskew_within_limit(delays):
     assert side.tags[5].words == expected_words(0, 1, 1, 0, 80)
 
 
-@pytest.mark.parametrize("delays", [[8, 0, 0, 0], [0, 0, 9, 0], [0, 12, 0, 1]])
+@pytest.mark.parametrize("delays", [[12, 0, 0, 0], [0, 0, 13, 0], [0, 15, 0, 1], [0, 12, 12, 0]])
 def test_deskew_beyond_limit_never_live(delays):
     words = ref.skew_lanes(frame_stream(frames=2), delays)
     side = ref.run_link(words, trim=0, width=80)
@@ -188,23 +189,89 @@ def test_two_bad_markers_in_a_row_lose_alignment():
     assert side.tags[2].generation == 2
 
 
+# The lanes share one write enable, so a corrupted idle is written on every lane
+# and shifts none of them.
 @pytest.mark.parametrize("symbol", [ref.DATA, ref.MARKER, ref.CONTROL])
-@pytest.mark.parametrize("before_marker", [1, 3, 9])
-def test_corrupted_idle_costs_at_most_one_line(symbol, before_marker):
+@pytest.mark.parametrize("before_marker", [1, 3, 9, 14])
+@pytest.mark.parametrize("delays", [[0, 0, 0, 0], [0, 3, 7, 10]])
+def test_corrupted_idle_costs_no_line(symbol, before_marker, delays):
     stream = frame_stream(height=4)
     marker_at = [t for t, w in enumerate(stream) if w == ref.MARKER_WORD][2]
     stream[marker_at - before_marker] = lane_symbol(stream[marker_at - before_marker], 3, symbol)
-    side = ref.run_link(stream, trim=0, width=80)
-    good = [line for line, ok in committed(side) if ok]
-    assert len(good) >= 3 and good[0] == 0 and good[-1] == 3
+    side = ref.run_link(ref.skew_lanes(stream, delays), trim=0, width=80)
+    assert committed(side) == [(n, True) for n in range(4)]
 
 
-def test_lane_that_lost_its_marker_is_realigned():
+def test_lane_that_lost_its_marker_loses_no_line():
     stream = frame_stream(height=4)
     marker_at = [t for t, w in enumerate(stream) if w == ref.MARKER_WORD][1]
     stream[marker_at] = lane_symbol(stream[marker_at], 0, ref.IDLE)
     side = ref.run_link(stream, trim=0, width=80)
-    assert [line for line, ok in committed(side) if ok] == [0, 2, 3] or committed(side) == [(n, True) for n in range(4)]
+    assert committed(side) == [(n, True) for n in range(4)]
+
+
+def test_idle_symbol_inside_a_line_costs_that_line():
+    def idle_lane(body):
+        body[4] = lane_symbol(body[4], 2, ref.IDLE)
+        return body
+
+    stream = ref.skew_lanes(frame_stream(height=4, corrupt={0: {1: idle_lane}}), [0, 4, 0, 9])
+    side = ref.run_link(stream, trim=0, width=80)
+    assert committed(side) == [(0, True), (1, False), (2, True), (3, True)]
+    assert side.tags[2].words == expected_words(0, 0, 2, 0, 80)
+
+
+@pytest.mark.parametrize("lead", [0, 1, 5, 12, 16])
+@pytest.mark.parametrize("delays", [[0, 0, 0, 0], [0, 10, 2, 0], [7, 0, 0, 10]])
+def test_marker_anywhere_in_the_gap(lead, delays):
+    stream = ref.skew_lanes(frame_stream(slot=40, frames=2, marker_lead=lead), delays)
+    side = ref.run_link(stream, trim=0, width=80)
+    assert committed(side) == [(n, True) for n in range(4)] * 2
+    assert side.tags[6].words == expected_words(0, 1, 2, 0, 80)
+
+
+def test_idle_words_are_dropped_after_deskew():
+    side = ref.run_link(frame_stream(height=2, frames=1), trim=0, width=80)
+    assert committed(side) == [(0, True), (1, True)]
+    assert all(not f for f in side.fifos)
+    assert side.hold == 0
+
+
+# Lines cut by lost alignment, lock loss, link reset or the clock enable end bad
+def test_lanes_that_move_in_a_line_cut_it_bad():
+    stream = frame_stream(height=4, frames=2)
+    moved = ref.skew_lanes(stream, [0, 3, 0, 0])
+    at = 5 + 40 + 16 + 5
+    side = ref.run_link(stream[:at] + moved[at:], trim=0, width=80)
+    assert committed(side) == [(0, True), (1, False)] + [(n, True) for n in range(4)]
+    assert side.tags[2].generation == 2
+
+
+@pytest.mark.parametrize("control", ["lock", "link_reset", "clock_enable"])
+def test_link_down_in_a_line_ends_it_bad(control):
+    stream = frame_stream(height=4, frames=2)
+    side = ref.LinkSide(trim=0, width=80)
+    down_at = 5 + 40 + 16 + 8
+    for t, word in enumerate(stream):
+        if t == down_at:
+            getattr(side, control)(control == "link_reset")
+        if t == down_at + 20:
+            getattr(side, control)(control != "link_reset")
+        side.step(True, word)
+    assert committed(side) == [(0, True), (1, False)] + [(n, True) for n in range(4)]
+    assert side.tags[1].start == side.tags[2].start == side.tags[0].start + 20
+
+
+def test_link_down_between_lines_leaves_no_tag():
+    stream = frame_stream(height=4, frames=2)
+    side = ref.LinkSide(trim=0, width=80)
+    for t, word in enumerate(stream):
+        if t == 5 + 40 + 3:
+            side.lock(False)
+        if t == 5 + 40 + 10:
+            side.lock(True)
+        side.step(True, word)
+    assert committed(side) == [(0, True)] + [(n, True) for n in range(4)]
 
 
 # Trim and repack
@@ -239,7 +306,7 @@ def test_ring_wraps():
 
 
 def panel_run(corrupt=None, requests_offset=60, request_period=150, height=4, lock_drop=None,
-              preambles=(5, 9, 14, 7), width=64, cycles=6000, line_zero_late=None):
+              preambles=(5, 9, 14, 7), width=64, cycles=6000, control="lock"):
     commits = []
     live = []
     for link in range(4):
@@ -251,9 +318,9 @@ def panel_run(corrupt=None, requests_offset=60, request_period=150, height=4, lo
         for t, word in enumerate(stream):
             count = len(side.tags)
             if lock_drop and lock_drop[0] == link and t == lock_drop[1]:
-                side.lock(False)
+                getattr(side, control)(control == "link_reset")
             if lock_drop and lock_drop[0] == link and t == lock_drop[2]:
-                side.lock(True)
+                getattr(side, control)(control != "link_reset")
             side.step(True, word)
             cycle = int(t * 26.658 / 10) + 4
             if (side.state == ref.LIVE) != was_live:
@@ -265,7 +332,9 @@ def panel_run(corrupt=None, requests_offset=60, request_period=150, height=4, lo
     panel = ref.PanelSide(width=width, height=height, safe_color=0x2AAAAAAA, fsync_wait=400)
     syncs, _, _ = panel.run(cycles, commits, live, [])
     requests = [s + requests_offset + n * request_period for s in syncs for n in range(height)]
-    return panel.run(cycles, commits, live, requests)
+    syncs, served, slips = panel.run(cycles, commits, live, requests)
+    panel_run.line_errors = panel.line_errors
+    return syncs, served, slips
 
 
 def stripe(words, link, width):
@@ -311,13 +380,16 @@ def test_request_before_commit_slips_and_repeats():
     assert late
 
 
-def test_lost_link_filled_and_taken_back_at_frame_start():
-    syncs, served, slips = panel_run(lock_drop=(3, 100, 130), cycles=7000)
+@pytest.mark.parametrize("control", ["lock", "link_reset", "clock_enable"])
+def test_lost_link_filled_and_taken_back_at_frame_start(control):
+    # down in the payload of line 1, so that line ends bad and counts in LINE_ERR
+    syncs, served, slips = panel_run(lock_drop=(3, 100, 130), cycles=7000, control=control)
     assert len(syncs) == 2
     first_frame = [s for s in served if s[0] < syncs[1]]
     second_frame = [s for s in served if s[0] >= syncs[1]]
     assert any(s[2][3] is None for s in first_frame)
     assert all(s[2][3] is not None for s in second_frame)
+    assert panel_run.line_errors == [0, 0, 0, 1]
 
 
 def test_frame_timer_without_live_link():
@@ -332,6 +404,58 @@ def test_fsync_wait_limits_the_wait():
     assert len(syncs) >= 2
     first = served[0]
     assert first[2][3] is None and first[2][0] is not None
+
+
+def tag(line, good, generation, words=None):
+    return ref.Tag(line, good, 0, 0, words or [[line] * 4], 0, generation)
+
+
+def test_late_requests_slip_only_past_the_last_four_tags():
+    # Link 0 alone is live, lines 0 to 5 with line 3 bad, all committed before the first request.
+    # The last four tags are 2 to 5, the two newest good lines 4 and 5.
+    lines = [(0, True), (1, True), (2, True), (3, False), (4, True), (5, True)]
+    commits = [(10 + 10 * n, 0, tag(n, good, 1)) for n, good in lines]
+    panel = ref.PanelSide(width=4, height=6, safe_color=7)
+    syncs, served, slips = panel.run(300, commits, [[(0, True)], [], [], []], [100 + 10 * n for n in range(6)])
+    assert syncs == [10]
+    assert [None if s[2][0] is None else s[2][0].line for s in served] == [None, None, None, None, 4, 5]
+    assert served[0][3][0] == [7] * 4 and served[5][3][0] == [5] * 4
+    assert slips == [2, 0, 0, 0]
+    assert panel.line_errors == [1, 0, 0, 0]
+
+
+def test_late_request_repeats_the_older_of_the_two_newest():
+    lines = [(0, True), (1, True), (2, True), (3, False), (4, True)]
+    commits = [(10 + 10 * n, 0, tag(n, good, 1)) for n, good in lines]
+    panel = ref.PanelSide(width=4, height=5)
+    syncs, served, slips = panel.run(300, commits, [[(0, True)], [], [], []], [100 + 10 * n for n in range(5)])
+    assert [None if s[2][0] is None else s[2][0].line for s in served] == [None, None, 2, 2, 4]
+    assert slips == [1, 0, 0, 0]
+
+
+def test_no_slip_outside_the_frame():
+    # link 1 is live but its line 0 comes after the frame start, so it is filled and never slips
+    commits = [(10, 0, tag(0, True, 1)), (20, 0, tag(1, True, 1)), (40, 1, tag(1, True, 0))]
+    panel = ref.PanelSide(width=4, height=2, fsync_wait=5)
+    syncs, served, slips = panel.run(200, commits, [[(0, True)], [(0, True)], [], []], [100, 110])
+    assert syncs == [15]
+    assert [s[2][1] for s in served] == [None, None]
+    assert slips == [0, 0, 0, 0]
+
+
+def test_fsync_wait_resets_to_300_cycles():
+    commits = [(100, 0, tag(0, True, 1)), (1000, 1, tag(0, True, 1))]
+    panel = ref.PanelSide(width=4, height=2)
+    syncs, _, _ = panel.run(1400, commits, [[(0, True)], [(0, True)], [], []], [])
+    assert syncs == [400, 1300]
+
+
+@pytest.mark.parametrize("later_tags, syncs", [(3, [500]), (4, [])])
+def test_line_zero_held_while_among_the_last_four_tags(later_tags, syncs):
+    # link 1 shows its line 0 after link 0 has shown line 0 and some later tags
+    commits = [(100 + 10 * n, 0, tag(n, True, 1)) for n in range(1 + later_tags)] + [(500, 1, tag(0, True, 1))]
+    panel = ref.PanelSide(width=4, height=2, fsync_wait=1000)
+    assert panel.run(600, commits, [[(0, True)], [(0, True)], [], []], [])[0] == syncs
 
 
 def test_workload_case_is_exact():
