@@ -254,6 +254,11 @@ specification keeps every read ahead of that.
 A request whose line number has no tag, good or bad, among the last four tags of the current
 frame counts as a slip, while the link is in the frame.
 
+Each tag held on the reader side carries the parity of the link frame it belongs to. When a
+new line 0 arrives, held lines of an older frame are dropped, so a one-bit parity never takes a
+line from two frames back for one of the current frame. A line is looked up only among the
+tags of the frame that was taken.
+
 Top behaviour
 -------------
 
@@ -273,6 +278,11 @@ early.
 
 A link that stops being live is filled from the next line served. It is taken back at the
 first ``px_frame_sync`` at which it holds line 0 of that frame.
+
+Every link's line 0 flag is cleared at every ``px_frame_sync``, taken or not, so a link is
+taken only with line 0 of a frame that began after the previous ``px_frame_sync``. The
+links' frame starts must lie within ``FSYNC_WAIT`` of each other, and ``FSYNC_WAIT`` must be
+shorter than one line period, so that a wait never spans two source frames.
 
 Line requests
 ~~~~~~~~~~~~~
