@@ -32,7 +32,7 @@ TOP_LINK_VIEWS = $(SRX_LINK_RESULTS)
 TOP_VIEWS =
 endif
 
-.PHONY: help test model synth place signoff \
+.PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
   srx_link-bench model-tests
@@ -70,9 +70,12 @@ srx_link-bench:
 srx_top-bench:
 	signoff run signoff/srx_top.toml --only lock,design,bench --out $(TOP_WORK)/so_bench
 
+# The line handoff models, outside CI (Debian package rumur)
 model:
-	@if [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; \
-	else echo "model/murphi has no Makefile yet"; exit 1; fi
+	$(MAKE) -C model model
+
+model-faults:
+	$(MAKE) -C model faults
 
 synth: srx_link-synth srx_top-synth
 
