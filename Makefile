@@ -6,6 +6,7 @@ export FLOW_HOME
 .DEFAULT_GOAL := help
 
 include flow/srx_link.mk
+include scripts/signoff.mk
 
 # Top flow
 TOP_CORES ?= 4

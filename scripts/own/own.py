@@ -102,15 +102,19 @@ def table(rows, header):
 
 def main(name, body):
     """Run a check body, which returns its summary and verdict (True passes)."""
+    # Exit 1 is a measured failure and 2 a check that could not run, so
+    # that a negative case counts only the first.
     out = folder(name)
+    status = 0
     try:
         summary, passed = body(out)
+        status = 0 if passed else 1
     except CheckFailed as error:
-        summary, passed = f"{name}: cannot run: {error}", False
-    except Exception as error:  # a crash of the check itself is a failure too
-        summary, passed = f"{name}: crashed: {error!r}", False
-    verdict = f"OWN {name} {'PASS' if passed else 'FAIL'}"
+        summary, status = f"{name}: cannot run: {error}", 2
+    except Exception as error:
+        summary, status = f"{name}: crashed: {error!r}", 2
+    verdict = f"OWN {name} {['PASS', 'FAIL', 'FAIL (cannot run)'][status]}"
     (out / "summary.txt").write_text(summary + "\n" + verdict + "\n")
     print(summary)
     print(verdict)
-    sys.exit(0 if passed else 1)
+    sys.exit(status)

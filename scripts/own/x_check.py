@@ -17,6 +17,7 @@ def arguments():
     parser.add_argument("--netlists", nargs=2, metavar=("TOP", "LINK"), type=Path,
                         default=[own.TOP_OUT / "layout/final.v", own.LINK_OUT / "layout/final.v"])
     parser.add_argument("--negative", action="store_true", help="leave the chip reset off (+no_reset)")
+    parser.add_argument("--rtl-only", action="store_true", help="leave out the netlist")
     parser.add_argument("--tag", default="")
     return parser.parse_args()
 
@@ -45,10 +46,14 @@ def body(args, out):
     rtl = [own.ROOT / path for path in design["files"]]
     rows = [simulate("rtl", rtl, out, plusargs)]
     top, link = args.netlists
+    if args.rtl_only:
+        return ("x_check: srx_top RTL alone, reset left off\n" if args.negative else "x_check: srx_top RTL alone\n") \
+            + own.table(rows, ["design", "pclk samples", "unknown bits", "unknown outputs (first 40 reports)", "verdict"]), \
+            rows[0][-1] == "pass"
     try:
         rows.append(simulate("netlist", [top, link], out, plusargs))
     except own.CheckFailed as error:
-        rows.append(["netlist", "-", "-", f"cannot run: {error}", "FAIL"])
+        raise own.CheckFailed(f"{error} (the RTL run gave {rows[0][2]} unknown bits: {rows[0][-1]})")
     summary = (f"x_check: srx_top RTL and the netlists {top} and {link}, reset 300 ns, then 4 us of idle links"
                f"{' with the reset left off' if args.negative else ''}\n"
                + own.table(rows, ["design", "pclk samples", "unknown bits", "unknown outputs (first 40 reports)", "verdict"]))

@@ -1,0 +1,115 @@
+# The project's own sign-off checks, beside the signoff command
+
+OWN = scripts/own
+OWN_PYTHON ?= python3
+OWN_KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+# Where the checks take their inputs while trying them on an earlier
+# database, e.g. OWN_STA_INPUTS="--netlists TOP.v LINK.v"
+OWN_STA_INPUTS ?=
+OWN_LINK_ODB ?= build/link/results/ihp-sg13g2/srx_link/base/6_final.odb
+OWN_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/base/6_final.gds
+OWN_TIMEOUT = timeout 14400
+
+OWN_CHECKS = own-flat-timing own-clock-tree own-reset-timing own-clock-slew own-utilization \
+  own-scan-shift own-x-check own-idle-power own-tm2-spacing
+OWN_NEGATIVES = $(addsuffix -negative,$(OWN_CHECKS))
+
+.PHONY: own-checks own-checks-negative $(OWN_CHECKS) $(OWN_NEGATIVES)
+
+# Every check runs, and the last line counts them
+own-checks:
+	@mkdir -p build/own
+	@rm -f build/own/checks.log
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "check $$check $$result" | tee -a build/own/checks.log; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed" | tee -a build/own/checks.log; \
+	test $$failed -eq 0
+
+# Each negative target passes only when its check fails by measurement on
+# the bad input (exit 1). A check that cannot run (exit 2), times out or
+# passes leaves it failed.
+own-checks-negative:
+	@mkdir -p build/own
+	@rm -f build/own/negatives.log
+	@shown=0; missed=0; \
+	for check in $(OWN_NEGATIVES); do \
+	  if $(MAKE) --no-print-directory $$check; then result="failed as it must"; shown=$$((shown + 1)); \
+	  else result="NOT SHOWN"; missed=$$((missed + 1)); fi; \
+	  echo "negative $$check $$result" | tee -a build/own/negatives.log; \
+	done; \
+	echo "own negatives: $$shown shown, $$missed not shown" | tee -a build/own/negatives.log; \
+	test $$missed -eq 0
+
+# Flat timing, clock tree, resets and clock slew of srx_top with its four
+# partitions, both modes at both corners
+own-flat-timing:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py flat_timing $(OWN_STA_INPUTS)
+
+own-clock-tree:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_tree $(OWN_STA_INPUTS)
+
+own-reset-timing:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py reset_timing $(OWN_STA_INPUTS)
+
+own-clock-slew:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_slew $(OWN_STA_INPUTS)
+
+own-utilization:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/utilization.py --odb $(OWN_LINK_ODB)
+
+own-scan-shift:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/scan_shift.py
+
+own-x-check:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/x_check.py
+
+own-idle-power:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/idle_power.py
+
+own-tm2-spacing:
+	$(OWN_TIMEOUT) $(OWN_KLAYOUT_PYTHON) $(OWN)/tm2_spacing.py --gds $(OWN_TOP_GDS)
+
+# Negative cases, on the partition alone where a database is needed
+own-flat-timing-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py flat_timing --level link --modes func $(OWN_STA_INPUTS) \
+	  --extra-sdc $(OWN)/negative/derate.sdc --tag _negative; \
+	  test $$? -eq 1
+
+own-clock-tree-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_tree --level link --modes func $(OWN_STA_INPUTS) \
+	  --extra-sdc $(OWN)/negative/slow_clock_cells.sdc --tag _negative; \
+	  test $$? -eq 1
+
+own-reset-timing-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py reset_timing --level link --modes func $(OWN_STA_INPUTS) \
+	  --extra-sdc $(OWN)/negative/derate.sdc --tag _negative; \
+	  test $$? -eq 1
+
+own-clock-slew-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_slew --level link --modes func $(OWN_STA_INPUTS) \
+	  --sdc-dir $(OWN)/negative/slew --tag _negative; \
+	  test $$? -eq 1
+
+own-utilization-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/utilization.py --odb $(OWN_LINK_ODB) --target 40 --tag _negative; \
+	  test $$? -eq 1
+
+own-scan-shift-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/scan_shift.py --level link --negative --tag _negative; \
+	  test $$? -eq 1
+
+own-x-check-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/x_check.py --negative --rtl-only --tag _negative; \
+	  test $$? -eq 1
+
+own-idle-power-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/idle_power.py --negative --tag _negative; \
+	  test $$? -eq 1
+
+own-tm2-spacing-negative:
+	$(OWN_TIMEOUT) $(OWN_KLAYOUT_PYTHON) $(OWN)/tm2_spacing.py --negative --tag _negative; \
+	  test $$? -eq 1
