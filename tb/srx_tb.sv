@@ -32,6 +32,8 @@ module srx_tb;
   localparam int FAULT_HEADER = 2;
   localparam int FAULT_IDLE   = 3;
   localparam int FAULT_SHORT  = 4;
+  localparam int FAULT_PAUSE  = 5;
+  localparam int FAULT_MARKER = 6;
 
   // stripe check modes
   localparam int MODE_STRICT = 0;
@@ -55,6 +57,10 @@ module srx_tb;
   // Commit latency bounds, from the last lane's trailer at the pins to the tag in pclk.
   // A request later than LATENCY_MAX after it must be served that line.
   localparam real LATENCY_MAX_NS = 560.0;
+
+  // First lclk edge after the chip reset at which a link takes a word: two edges of the reset
+  // synchronizer, two of the lock synchronizer, one to leave down, one into the input register.
+  localparam int LINK_FIRST_EDGE = 6;
 
   // ---------------------------------------------------------------------------
   // DUT
@@ -92,6 +98,7 @@ module srx_tb;
   logic         s_axi_rvalid;
   logic         s_axi_rready;
   logic [13:0]  scan_out;
+  logic         test_mode_pin;
 
   srx_top dut (
     .lclk0          (lclk_pin[0]),
@@ -141,7 +148,7 @@ module srx_tb;
     .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode_pin),
     .scan_in        (14'd0),
     .scan_out       (scan_out)
   );
@@ -269,6 +276,8 @@ module srx_tb;
   int  tx_skew [4][4];
   int  tx_gap_rate [4];
   int  tx_debt [4];
+  int  tx_pause [4];
+  bit  tx_marker_bad [4];
   logic [31:0] tx_crc [4];
   logic [135:0] tx_history [4][16];
   bit  tx_file_mode = 0;
@@ -287,7 +296,7 @@ module srx_tb;
   real tx_line0_time [4];
   real tx_line0_header_time [4];
 
-  // injected faults: frame, line, kind, lane, position, symbol
+  // injected faults: frame, line, kind, lane, position, symbol (for a pause, its length in words)
   int  fault_count [4];
   int  fault_frame [4][32];
   int  fault_line [4][32];
@@ -389,12 +398,31 @@ module srx_tb;
             line_fault[i] = fault_kind[i][n];
             line_fault_index[i] = n;
           end
+        tx_pause[i] = (line_fault[i] == FAULT_PAUSE) ? fault_symbol[i][line_fault_index[i]] : 0;
+      end
+
+      // A pause sends words idle on every lane inside the payload, and the gap after pays them back
+      if (tx_pause[i] > 0 && q == gap + 1 + fault_position[i][line_fault_index[i]]) begin
+        tx_pause[i]--;
+        tx_debt[i]++;
+        return word;
       end
       if (q < gap - 1) begin
         if (line_fault[i] == FAULT_IDLE && gap - 1 - q == fault_position[i][line_fault_index[i]])
           word = set_lane_symbol(word, fault_lane[i][line_fault_index[i]], fault_symbol[i][line_fault_index[i]]);
       end else if (q == gap - 1) begin
         word = uniform_word(SYM_MARKER, 32'd0, 32'd0, 32'd0, 32'd0);
+        // The second marker in a row that one lane misses loses the alignment, so the link
+        // leaves live there and its stripe is filled until it is back.
+        if (line_fault[i] == FAULT_MARKER) begin
+          word = set_lane_symbol(word, fault_lane[i][line_fault_index[i]], fault_symbol[i][line_fault_index[i]]);
+          if (tx_marker_bad[i]) begin
+            mode[i] = MODE_DOWN;
+            down_time[i] = $realtime + (1 + max_skew(i)) * period;
+            release_fs[i] = 2;
+          end
+        end
+        tx_marker_bad[i] = (line_fault[i] == FAULT_MARKER);
       end else if (q == gap) begin
         word = header_word(line);
         tx_crc[i] = crc_word(32'hFFFFFFFF, word[127:0]);
@@ -772,6 +800,7 @@ module srx_tb;
   bit  fsync_previous = 0;
 
   int  exp_frame [4];
+  int  line_frame [4];
   int  mode [4];
   int  release_fs [4];
   real down_time [4];
@@ -848,8 +877,8 @@ module srx_tb;
       if (t == 1 && trims[1] == trims[0])
         break;
       for (int m = line; m >= 0; m--)
-        if (line_buffer[first][29:0] == pixel_value(pix_seed, link, exp_frame[link], m, trims[t])
-            && stripe_matches(first, count, link, exp_frame[link], m, trims[t])) begin
+        if (line_buffer[first][29:0] == pixel_value(pix_seed, link, line_frame[link], m, trims[t])
+            && stripe_matches(first, count, link, line_frame[link], m, trims[t])) begin
           source = m;
           trim_used = trims[t];
           return (m == line) ? CLASS_EXACT : CLASS_REPEAT;
@@ -857,7 +886,7 @@ module srx_tb;
     end
     for (int back = 1; back <= 3; back++)
       for (int m = line + 2; m >= 0; m--)
-        if (line_buffer[first][29:0] == pixel_value(pix_seed, link, exp_frame[link] - back, m, trims[0])) begin
+        if (line_buffer[first][29:0] == pixel_value(pix_seed, link, line_frame[link] - back, m, trims[0])) begin
           source = m;
           return CLASS_STALE;
         end
@@ -870,12 +899,12 @@ module srx_tb;
                                output int sure, output int maybe, output bit slip, output bit slip_possible);
     int slot;
     real sent;
-    slot = exp_frame[link] % 4;
+    slot = line_frame[link] % 4;
     sure = -1;
     maybe = -2;
     slip = 0;
     slip_possible = 0;
-    if (tx_slot_frame[link][slot] != exp_frame[link]) begin
+    if (tx_slot_frame[link][slot] != line_frame[link]) begin
       slip = 1;
       return;
     end
@@ -1069,6 +1098,9 @@ module srx_tb;
           line_count = 1;
           line_buffer[0] = px_data;
           line_request_time = exp_time[exp_head % 16];
+          // a frame start while the line is served does not move the line's frame
+          for (int s = 0; s < 4; s++)
+            line_frame[s] = exp_frame[s];
           if (exp_ambiguous[exp_head % 16]) begin
             line_number = next_line;
             next_line++;
@@ -1129,7 +1161,7 @@ module srx_tb;
 
   always @(posedge pclk) begin
     edge_count = edge_count + 1;
-    if (!rst_n) begin
+    if (!rst_n && !test_mode_pin) begin
       if (rst_seen_low && (px_valid || px_line_start || px_frame_start || px_frame_sync || px_data != '0))
         fail($sformatf("px outputs not 0 during the chip reset: valid %b line_start %b frame_start %b sync %b data %h",
                        px_valid, px_line_start, px_frame_start, px_frame_sync, px_data));
@@ -1698,6 +1730,53 @@ module srx_tb;
       expect_register(REG_LINE_ERR, 32'd0, $sformatf("LINE_ERR0 after a chip reset %0d cycles into a commit", k));
     end
 
+    // Test mode: lock forced high and the chip reset held inactive at every synchronizer.
+    // Outputs and AXI handshakes are not judged while the chip reset is low in test mode.
+    begin
+      logic [31:0] status;
+      check_on = 0;
+      axi_check = 0;
+      axi_write(REG_SAFE_COLOR, 32'h0246_8ACE);
+      for (int s = 0; s < 4; s++)
+        link_lock[s] = 1'b0;
+      #(300.0);
+      axi_read(REG_STATUS, status);
+      if (status[3:0] != 4'h0)
+        fail($sformatf("STATUS lock bits %b with every lock low", status[3:0]));
+      test_mode_pin = 1'b1;
+      #(300.0);
+      axi_read(REG_STATUS, status);
+      if (status[3:0] != 4'hF)
+        fail($sformatf("STATUS lock bits %b in test mode with every lock low", status[3:0]));
+      rst_n = 1'b0;
+      #(250.0);
+      axi_read(REG_SAFE_COLOR, status);
+      if (status != 32'h0246_8ACE)
+        fail($sformatf("SAFE_COLOR reads 0x%08h with the chip reset low in test mode", status));
+      rst_n = 1'b1;
+      expect_register(REG_SAFE_COLOR, 32'h0246_8ACE, "SAFE_COLOR after a chip reset in test mode");
+      test_mode_pin = 1'b0;
+      for (int s = 0; s < 4; s++)
+        link_lock[s] = 1'b1;
+      chip_reset(200.0);
+      axi_check = 1;
+      check_on = 1;
+      expect_reset_values("after test mode and a chip reset");
+    end
+
+    // Link words in the first lclk cycles after the chip reset
+    begin
+      first_link_word(LINK_FIRST_EDGE - 1);
+      first_link_word(LINK_FIRST_EDGE);
+      // link 2 back to its place behind link 0, in their blanks, and a chip reset, since the
+      // links went live on WIDTH 1440 there and their lines were bad
+      wait_tx(0, tx_height[0], 20);
+      @(negedge lclk_run[2]);
+      tx_frame[2] = tx_frame[0];
+      tx_pos[2] = tx_pos[0] - 10;
+      chip_reset(200.0);
+    end
+
     // everything back
     write_width(64);
     write_height(4);
@@ -1709,6 +1788,41 @@ module srx_tb;
       int none [4] = '{0, 0, 0, 0};
       expect_counters(REG_LINE_ERR, none, "LINE_ERR at the end");
     end
+  endtask
+
+  // The chip reset is released just after an edge of lclk2, and link 2's first marker reaches
+  // the pins at the given lclk2 edge after the release, with its line 0 behind it. Link 2 is
+  // live in that frame only if the marker was taken.
+  task automatic first_link_word(input int edge_index);
+    logic [31:0] status;
+    int gap;
+    gap = tx_slot[2] - (tx_columns[2] + 3) / 4 - 2;
+    tx_on[2] = 1'b0;
+    rst_n = 1'b0;
+    #(200.0);
+    @(posedge lclk_run[2]);
+    #(3.0);
+    rst_n = 1'b1;
+    tx_frame[2] = tx_frame[2] + 1;
+    tx_pos[2] = gap + 1 - edge_index;
+    tx_on[2] = 1'b1;
+    ctrl_value = 32'h0000_00F0;
+    width_cur = 1440;
+    width_prev = 1440;
+    height_cur = 1080;
+    safe_color = 0;
+    for (int s = 0; s < 4; s++) begin
+      trim_cur[s] = 16;
+      trim_prev[s] = 16;
+      mode[s] = MODE_IGNORE;
+      release_fs[s] = -1;
+    end
+    wait_tx(2, 1, 20);
+    axi_read(REG_STATUS, status);
+    $display("first marker at lclk2 edge %0d after the chip reset: live %b", edge_index, status[6]);
+    if (status[6] != (edge_index >= LINK_FIRST_EDGE))
+      fail($sformatf("link 2 live %b with its first marker at lclk edge %0d after the chip reset, first word taken at edge %0d",
+                     status[6], edge_index, LINK_FIRST_EDGE));
   endtask
 
   task automatic run_axi();
@@ -2009,6 +2123,18 @@ module srx_tb;
     wait_fs(3);
   endtask
 
+  // one line request, LATENCY_MAX after the trailer of the given line and frame left the link
+  task automatic request_after_trailer(input int link, input int frame, input int line);
+    real due;
+    while (tx_slot_frame[link][frame % 4] != frame || tx_trailer_time[link][frame % 4][line] < 0.0)
+      @(posedge pclk);
+    due = tx_trailer_time[link][frame % 4][line] + LATENCY_MAX_NS + 40.0;
+    if (due > $realtime)
+      #(due - $realtime);
+    @(negedge pclk);
+    pg_once = 1;
+  endtask
+
   task automatic run_link_faults();
     int slips [4];
     real return_time;
@@ -2078,6 +2204,37 @@ module srx_tb;
     for (int s = 0; s < 4; s++)
       budget[s] = 0;
 
+    // Words idle on every lane inside a line are dropped after deskew, so the line stays good
+    begin
+      int f = tx_frame[0] + 2;
+      int errors_before [4];
+      int after;
+      for (int s = 0; s < 4; s++)
+        read_counter(REG_LINE_ERR, s, errors_before[s]);
+      add_fault(0, f, 1, FAULT_PAUSE, 0, 3, 1);
+      add_fault(0, f + 1, 3, FAULT_PAUSE, 0, 24, 2);
+      add_fault(1, f, 2, FAULT_PAUSE, 0, 10, 3);
+      add_fault(2, f, 0, FAULT_PAUSE, 0, 0, 2);
+      add_fault(3, f, 3, FAULT_PAUSE, 0, 23, 4);
+      wait_fs(4);
+      for (int s = 0; s < 4; s++) begin
+        read_counter(REG_LINE_ERR, s, after);
+        if (after != errors_before[s])
+          fail($sformatf("LINE_ERR%0d moved by %0d for lines with idle words inside", s, after - errors_before[s]));
+      end
+    end
+
+    // Two markers in a row that one lane misses lose the alignment at the second, so the
+    // link leaves live there and its stripe is filled until a frame start takes it back.
+    begin
+      int f = tx_frame[2] + 2;
+      add_fault(2, f, 1, FAULT_MARKER, 3, 0, SYM_IDLE);
+      add_fault(2, f, 2, FAULT_MARKER, 0, 0, SYM_DATA);
+      add_fault(1, f + 1, 2, FAULT_MARKER, 1, 0, SYM_CONTROL);
+      add_fault(1, f + 1, 3, FAULT_MARKER, 1, 0, SYM_DATA);
+    end
+    wait_fs(6);
+
     // destroyed headers: the line is dropped and later lines keep their numbers
     for (int s = 0; s < 4; s++)
       read_counter(REG_SLIP, s, slips[s]);
@@ -2108,6 +2265,9 @@ module srx_tb;
       read_counter(REG_SLIP, s, slips[s]);
     add_fault(1, tx_frame[1] + 1, 1, FAULT_HEADER);
     add_fault(2, tx_frame[2] + 2, 1, FAULT_HEADER);
+    // a bad line 1 after a good frame is a repeat of line 0, never line 1 of the frame before
+    add_fault(0, tx_frame[0] + 4, 1, FAULT_CRC);
+    add_fault(2, tx_frame[2] + 4, 1, FAULT_CRC);
     wait_fs(5);
     for (int s = 1; s <= 2; s++) begin
       int value;
@@ -2115,6 +2275,37 @@ module srx_tb;
       if (value != slips[s] + 1)
         fail($sformatf("SLIP%0d moved by %0d for one destroyed header in two-line frames", s, value - slips[s]));
     end
+
+    // Late requests. Link 2 runs 36 words ahead of the others, and each line is requested
+    // once link 2 has sent the line after it, so link 2 serves it as the older of its two
+    // newest good lines, the last line of a frame after its next line 0. No slip is counted.
+    pg_on = 0;
+    axi_write(REG_FSYNC_WAIT, 32'd700);
+    wait_tx(2, 2, 1);
+    @(negedge lclk_run[2]);
+    tx_pos[2] = tx_pos[2] + 36;
+    wait_fs(2);
+    for (int s = 0; s < 4; s++)
+      read_counter(REG_SLIP, s, slips[s]);
+    for (int k = 0; k < 3; k++) begin
+      int f;
+      wait_fs(1);
+      f = exp_frame[2];
+      request_after_trailer(2, f, 1);
+      request_after_trailer(2, f + 1, 0);
+    end
+    wait_fs(1);
+    for (int s = 0; s < 4; s++) begin
+      int value;
+      read_counter(REG_SLIP, s, value);
+      if (value != slips[s])
+        fail($sformatf("SLIP%0d moved by %0d for late requests inside the window", s, value - slips[s]));
+    end
+    wait_tx(2, 2, 37);
+    @(negedge lclk_run[2]);
+    tx_pos[2] = tx_pos[2] - 36;
+    axi_write(REG_FSYNC_WAIT, 32'd50);
+    pg_on = 1;
 
     // 300 lines of 4 columns: line numbers past 255 through the header, tags and lookup,
     // with a lost header on line 200 and a bad line 255
@@ -2199,6 +2390,7 @@ module srx_tb;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
     b_held = 1'b0;
+    test_mode_pin = 1'b0;
     r_held = 1'b0;
     r_data_held = '0;
     for (int i = 0; i < 4; i++) begin
@@ -2221,6 +2413,8 @@ module srx_tb;
       tx_pos[i] = -(3 + 5 * i);
       tx_gap_rate[i] = 0;
       tx_debt[i] = 0;
+      tx_pause[i] = 0;
+      tx_marker_bad[i] = 0;
       tx_crc[i] = '0;
       tx_cycle[i] = 0;
       payload_first[i] = 0;
@@ -2247,6 +2441,7 @@ module srx_tb;
       trim_prev[i] = 16;
       trim_write_time[i] = -1.0e9;
       exp_frame[i] = 0;
+      line_frame[i] = 0;
       mode[i] = MODE_IGNORE;
       release_fs[i] = -1;
       down_time[i] = 0.0;
