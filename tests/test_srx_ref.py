@@ -221,6 +221,17 @@ def test_idle_symbol_inside_a_line_costs_that_line():
     assert side.tags[2].words == expected_words(0, 0, 2, 0, 80)
 
 
+@pytest.mark.parametrize("position, length", [(1, 1), (4, 3), (20, 12), (21, 2)])
+def test_idle_words_inside_a_line_are_dropped(position, length):
+    def pause(body):
+        return body[:position] + [ref.IDLE_WORD] * length + body[position:]
+
+    stream = ref.skew_lanes(frame_stream(height=4, slot=60, corrupt={0: {2: pause}}), [0, 10, 4, 0])
+    side = ref.run_link(stream, trim=0, width=80)
+    assert committed(side) == [(n, True) for n in range(4)]
+    assert side.tags[2].words == expected_words(0, 0, 2, 0, 80)
+
+
 @pytest.mark.parametrize("lead", [0, 1, 5, 12, 16])
 @pytest.mark.parametrize("delays", [[0, 0, 0, 0], [0, 10, 2, 0], [7, 0, 0, 10]])
 def test_marker_anywhere_in_the_gap(lead, delays):
