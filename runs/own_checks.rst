@@ -1,0 +1,194 @@
+Own sign-off checks
+===================
+
+The signoff command times each level on its own and reads a partition
+through its Liberty view. The scripts in ``scripts/own/`` cover what it does
+not measure: timing across the hierarchy, the clock targets, reset recovery
+and removal by domain, utilization, scan shift, a four-state run after reset,
+idle power, TopMetal2 spacing and clock slew. ``make own-checks`` runs them
+all and ``make own-checks-negative`` runs each on a bad input, which it must
+fail by measurement. A check that cannot run (a missing file or tool, an
+unparsed line, a crash or a time-out) exits 2 and never passes, and the
+negative target does not count it either.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - checks
+     - reads
+   * - ``own-flat-timing``
+     - ``flat_sta.py flat_timing``
+     - setup and hold WNS and TNS of ``srx_top`` with its four partitions, func and shift, slow and fast; fails on a negative slack
+     - both levels' ``layout/final.v`` and ``parasitics/CORNER.spef`` from signoff's whole runs (``build/top/so_full``, ``build/link/so_full``), the partition SPEF by ``read_spef -path u_linkN``, the top's SDC of the mode
+   * - ``own-clock-tree``
+     - ``flat_sta.py clock_tree``
+     - skew and insertion of every clock at every register and SRAM clock pin: lclk 0.6 and 2.7 ns from the partition pin, aclk 0.6 and 2.7 ns, pclk 0.8 ns over top and partitions and 5.1 ns from the block pin
+     - as above
+   * - ``own-reset-timing``
+     - ``flat_sta.py reset_timing``
+     - worst recovery and removal per clock domain on every ``RESET_B`` and ``SET_B`` pin; a reset pin with no check must be tied or held by case analysis
+     - as above
+   * - ``own-clock-slew``
+     - ``flat_sta.py clock_slew``
+     - slew at every pin of each clock tree against ``set_max_transition -clock_path``, if an SDC in ``constraints/`` sets it
+     - the SDCs, then the flat design
+   * - ``own-utilization``
+     - ``utilization.py``
+     - partition standard-cell area (fill and decap left out) over the core less the 4 SRAMs, 52% +/- 3 points, and over the free rows outside the halos (reported)
+     - ``srx_link`` ``6_final.odb``
+   * - ``own-scan-shift``
+     - ``scan_shift.py``
+     - all 14 chains shifted at once in Icarus with ``scan_en`` and ``test_mode`` high, first with ``rst_n`` high and then held low; ones through every bit, then an LFSR stream that must come out exactly one chain length later
+     - both final netlists, the kit's cell models with 0.1 ns on flop outputs (a run-time copy under ``build/own``), the kit's SRAM model
+   * - ``own-x-check``
+     - ``x_check.py``
+     - four-state Icarus run of ``srx_top`` with its own bench (``reset_x_tb.sv``): no control output unknown on any ``pclk`` edge from 50 ns into the reset to 4 us after it
+     - RTL of ``design.json`` and the final netlists, the SRAM model with ``-DFUNCTIONAL``, the kit's cell models
+   * - ``own-idle-power``
+     - ``idle_power.py``
+     - idle over full-load standard-cell power, at most 15%
+     - not written yet (see below)
+   * - ``own-tm2-spacing``
+     - ``tm2_spacing.py``
+     - 5 um between TopMetal2 shapes where one is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR)
+     - the top's ``6_final.gds`` in klayout
+
+The partition's own SDC stops at its pins, so flat timing would see the
+lclk to pclk crossings inside each copy as unconstrained paths between
+unrelated clocks. ``flat_load.tcl`` therefore reads the crossing section of
+the partition's SDC again in every copy, with cell and port names taken
+relative to ``u_linkN``. The two bounds on the ``ctl_link_rst`` and
+``ctl_clk_en`` ports match no start point there (STA-1554), which is
+expected, since the top's SDC bounds the same paths from the aclk register
+bank.
+
+Skew is the spread of the late arrivals at one corner, and insertion the
+latest arrival less the arrival at the block pin, or for lclk at the first
+pin inside the partition.
+
+Runs so far
+-----------
+
+No level is routed yet, so no check has run on its sign-off inputs. Every
+script was tried at commit 72fc002 on what existed. The sta checks ran on
+netlists written by ``write_verilog`` at 07:54 from the two ``4_cts.odb``
+databases of 07:33 (top) and 07:34 (partition), without parasitics. Those
+figures show that the scripts work, and they are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ran on
+     - figure
+     - verdict
+   * - flat timing
+     - flat top with four partitions, CTS netlists, no parasitics
+     - setup +1.438 ns (func slow), hold -1.008 ns with 842 endpoints (func slow), -0.494 ns (func fast); worst hold at ``u_link0/u_store.u_sram3.u_macro/A_ADDR[0]`` -0.69 and ``u_regs.s_axi_bvalid`` -0.54
+     - FAIL (hold not yet repaired at that stage)
+   * - clock tree
+     - same
+     - slow: lclk skew 0.774, insertion 2.283; pclk skew 1.550, insertion 3.600; aclk skew 0.873, insertion 2.978. Fast: all within
+     - FAIL at slow
+   * - reset timing
+     - same
+     - worst removal +0.224 ns (pclk, fast), recovery +5.851 ns (pclk, slow); 10,120 of 13,239 reset pins tied in func, all held in shift, none untimed
+     - pass
+   * - clock slew
+     - ``constraints/*.sdc``
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization
+     - partition ``4_cts.odb`` of 07:34
+     - 51.5% over the core less SRAMs (323,615 of 628,896 um2), 65.1% over the free rows (497,227 um2)
+     - pass, but not the final layout
+   * - scan shift
+     - CTS netlists, top with four partitions
+     - chains of 1,337, 1,336 and 395 flops in each partition, 718 (top pclk) and 249 (top aclk); 25,093 bits checked in each run, no error with ``rst_n`` high or low
+     - pass
+   * - x check
+     - RTL; CTS netlists
+     - RTL: no unknown in 425 samples. Netlist: ``scan_out`` of the 8 lclk chains unknown throughout
+     - RTL pass, netlist FAIL
+   * - TopMetal2 spacing
+     - DEF of the top's ``4_cts.odb`` read with its LEFs
+     - 54 TopMetal2 shapes, none wider than 5 um
+     - pass
+
+The unknown ``scan_out`` bits on the netlist come from the last flop of each
+lclk chain. It has no reset and sits behind the lclk root gate, which stays
+closed while the link is down, so in functional mode it is never loaded.
+Either the chains end on a flop with a reset, or ``scan_out`` is gated with
+``scan_en``. Which one is for the partition's owners to decide.
+
+Negative cases
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - result when tried
+   * - ``own-flat-timing-negative``
+     - ``negative/derate.sdc``: data 20 times slower late, no delay early
+     - fails, setup -139.407 ns and hold -1.383 ns (partition CTS netlist)
+   * - ``own-clock-tree-negative``
+     - ``negative/slow_clock_cells.sdc``: clock cells 3 times slower late
+     - fails, lclk skew 2.212 ns and insertion 6.534 ns at slow
+   * - ``own-reset-timing-negative``
+     - ``negative/derate.sdc``
+     - fails, recovery -17.557 ns (pclk) and -16.944 ns (lclk) at slow
+   * - ``own-clock-slew-negative``
+     - ``negative/slew/clock_slew.sdc``: a 1 ps limit on every clock
+     - fails, worst 0.121 ns at ``u_link_ctrl.u_root_gate.u_cell/GCLK``
+   * - ``own-utilization-negative``
+     - a 40% target in place of 52%
+     - fails at 51.5%
+   * - ``own-scan-shift-negative``
+     - every chain expected one flop longer than traced
+     - fails, 1,053 bit errors in each run
+   * - ``own-x-check-negative``
+     - the chip reset left off (``+no_reset``), RTL
+     - fails, 2,975 unknown bits
+   * - ``own-tm2-spacing-negative``
+     - a drawn layout with two 8 um straps 4 um apart over 60 um
+     - fails, one place at 4.00 um
+   * - ``own-idle-power-negative``
+     - none yet
+     - not shown
+
+The negative targets of the sta checks, utilization and scan shift read
+the partition's final database, so ``make own-checks-negative`` cannot show
+them until the partition is routed. The results above came from the same
+scripts pointed at the CTS netlists (``OWN_STA_INPUTS="--netlists ..."`` and
+``--link-netlist``, ``--odb``).
+
+What could not run
+------------------
+
+- Flat timing, clock tree, reset timing and clock slew on routed levels:
+  missing ``build/link/so_full/layout/final.v`` and the SPEF of both levels.
+- Scan shift and the x check on the final netlists: missing
+  ``build/top/so_full/layout/final.v``.
+- Utilization on the final layout: missing
+  ``build/link/results/ihp-sg13g2/srx_link/base/6_final.odb``.
+- TopMetal2 spacing on the GDS: missing
+  ``build/top/results/ihp-sg13g2/srx_top/base/6_final.gds``.
+- Idle power: ``idle_power.py`` is not written, so ``own-idle-power``
+  fails. Activity from the RTL testbench does not name the netlist's clock
+  tree nets, and OpenSTA clocks an unannotated tree at the SDC's rate, which
+  hides exactly the gating that the 15% limit depends on. The check needs
+  the testbench's ``+test=idle`` and ``+test=workload`` runs on the final
+  netlist with tracing, so that every net, the gated trees included, carries
+  its own activity.
+
+``make signoff`` does not run these checks yet. Its recipe ends with the
+top's signoff run, and a prerequisite would run them before the levels are
+rebuilt. One more line at the end of that recipe, ``$(MAKE) own-checks``,
+is needed.
