@@ -87,6 +87,8 @@ signoff:
 	$(MAKE) srx_link-signoff
 	$(MAKE) srx_top-link-views
 	$(MAKE) srx_top-signoff
+	$(MAKE) own-checks
+	$(MAKE) own-checks-negative
 
 # ORFS copies the SDC only when it synthesizes. A changed SDC is copied in
 # here, so that every stage from the netlist's database on reads it.
