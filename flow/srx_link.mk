@@ -1,6 +1,6 @@
 # srx_link targets, included by the top-level Makefile
 
-SRX_LINK_CORES ?= 4
+SRX_LINK_CORES ?= 8
 SRX_LINK_WORK ?= $(CURDIR)/build/link
 SRX_LINK_RESULTS = $(SRX_LINK_WORK)/results/ihp-sg13g2/srx_link/base
 SRX_LINK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -12,7 +12,8 @@ SRX_LINK_CHECK = openroad -python -no_init -exit scripts/check_floorplan.py \
 
 .PHONY: srx_link-synth srx_link-floorplan srx_link-place srx_link-cts srx_link-route \
   srx_link-final srx_link-check srx_link-check-negative srx_link-early srx_link-ci \
-  srx_link-signoff srx_link-clean srx_link-sdc srx_link-place-report srx_link-image srx_link-crossings
+  srx_link-signoff srx_link-clean srx_link-sdc srx_link-place-report srx_link-image srx_link-crossings \
+  srx_link-clocks srx_link-views srx_link-route-image
 
 srx_link-synth:
 	$(SRX_LINK_ORFS) synth
@@ -56,6 +57,10 @@ srx_link-image: srx_link-place
 	SRX_ODB=$(SRX_LINK_RESULTS)/3_place.odb SRX_IMAGE=runs/srx_link_place.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/scripts/save_layout_image.tcl
 
+srx_link-route-image: srx_link-final
+	SRX_ODB=$(SRX_LINK_RESULTS)/6_final.odb SRX_IMAGE=runs/srx_link_route.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/scripts/save_layout_image.tcl
+
 # Floorplan and scan targets on the placed design
 srx_link-check: srx_link-place
 	$(SRX_LINK_CHECK)
@@ -75,7 +80,57 @@ srx_link-crossings: srx_link-place
 srx_link-ci: srx_link-check srx_link-check-negative srx_link-early srx_link-crossings
 
 srx_link-signoff: srx_link-final
-	signoff run signoff/srx_link.toml --out $(SRX_LINK_WORK)/so_full
+	signoff run signoff/srx_link.toml -j $(SRX_LINK_CORES) --out $(SRX_LINK_WORK)/so_full
 
 srx_link-clean:
 	$(SRX_LINK_ORFS) clean_all
+
+# Clock skew and insertion at both corners, on the tree (SRX_CLOCK_STAGE=4_cts)
+# or on the extracted final layout (6_final, with its SPEF)
+SRX_CLOCK_STAGE ?= 6_final
+SRX_CLOCK_REPORT = SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_MODE=func SRX_SDC=$(CURDIR)/constraints/srx_link.sdc \
+  SRX_ODB=$(SRX_LINK_RESULTS)/$(SRX_CLOCK_STAGE).odb PLATFORM_DIR=$(SRX_LINK_PLATFORM) \
+  $(if $(filter 6_final,$(SRX_CLOCK_STAGE)),SRX_PARASITICS=spef SRX_SPEF=$(SRX_LINK_RESULTS)/6_final.spef)
+
+srx_link-clocks:
+	$(SRX_CLOCK_REPORT) SRX_CORNER=slow \
+	SRX_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRX_LINK_SRAM_LIB)_slow_1p08V_125C.lib" \
+	openroad -no_init -threads $(SRX_LINK_CORES) -exit flow/scripts/clock_report.tcl \
+	  > $(SRX_LINK_WORK)/clocks_$(SRX_CLOCK_STAGE)_slow.log
+	$(SRX_CLOCK_REPORT) SRX_CORNER=fast \
+	SRX_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRX_LINK_SRAM_LIB)_fast_1p32V_m55C.lib" \
+	openroad -no_init -threads $(SRX_LINK_CORES) -exit flow/scripts/clock_report.tcl \
+	  > $(SRX_LINK_WORK)/clocks_$(SRX_CLOCK_STAGE)_fast.log
+	grep -h -A2 "insertion" $(SRX_LINK_WORK)/clocks_$(SRX_CLOCK_STAGE)_slow.log $(SRX_LINK_WORK)/clocks_$(SRX_CLOCK_STAGE)_fast.log
+
+# Hand-off views at stable paths for the top, each timing view written in a
+# session of its own, since with several corners loaded the fast view gets
+# the slow clock-to-output
+SRX_LINK_VIEWS = $(SRX_LINK_WORK)/views
+SRX_VIEWS_WORK = $(SRX_LINK_WORK)/views_work
+SRX_VIEWS_RESULTS = $(SRX_VIEWS_WORK)/results/ihp-sg13g2/srx_link/base
+SRX_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/srx_link/config.mk WORK_HOME=$(SRX_VIEWS_WORK) \
+  NUM_CORES=$(SRX_LINK_CORES)
+SRX_MODE_SDC = SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_SDC=$(CURDIR)/constraints/srx_link.sdc \
+  SRX_ODB=$(SRX_LINK_RESULTS)/6_final.odb \
+  SRX_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRX_LINK_SRAM_LIB)_typ_1p20V_25C.lib"
+
+srx_link-views: srx_link-final
+	rm -rf $(SRX_VIEWS_RESULTS) $(SRX_LINK_VIEWS)
+	mkdir -p $(SRX_VIEWS_RESULTS) $(SRX_LINK_VIEWS)
+	cp $(SRX_LINK_RESULTS)/6_final.odb $(SRX_LINK_RESULTS)/6_final.spef $(SRX_VIEWS_RESULTS)/
+	cp flow/srx_link/views.sdc $(SRX_VIEWS_RESULTS)/6_final.sdc
+	$(SRX_VIEWS_ORFS) CORNERS=fast do-generate_abstract
+	$(SRX_VIEWS_ORFS) CORNERS=typ do-generate_abstract
+	$(SRX_VIEWS_ORFS) CORNERS=slow do-generate_abstract
+	cp $(SRX_VIEWS_RESULTS)/srx_link.lef $(SRX_VIEWS_RESULTS)/srx_link_fast.lib \
+	  $(SRX_VIEWS_RESULTS)/srx_link_typ.lib $(SRX_VIEWS_RESULTS)/srx_link_slow.lib $(SRX_LINK_VIEWS)/
+	cp $(SRX_LINK_RESULTS)/6_final.gds $(SRX_LINK_VIEWS)/srx_link.gds
+	cp $(SRX_LINK_RESULTS)/6_final.v $(SRX_LINK_VIEWS)/srx_link.v
+	cp $(SRX_LINK_RESULTS)/6_final.spef $(SRX_LINK_VIEWS)/srx_link.spef
+	$(SRX_MODE_SDC) SIGNOFF_MODE=func SRX_OUT=$(SRX_LINK_VIEWS)/srx_link_func.sdc \
+	  openroad -no_init -exit flow/scripts/write_mode_sdc.tcl > $(SRX_VIEWS_WORK)/sdc_func.log
+	$(SRX_MODE_SDC) SIGNOFF_MODE=shift SRX_OUT=$(SRX_LINK_VIEWS)/srx_link_shift.sdc \
+	  openroad -no_init -exit flow/scripts/write_mode_sdc.tcl > $(SRX_VIEWS_WORK)/sdc_shift.log
+	ls -l $(SRX_LINK_VIEWS)

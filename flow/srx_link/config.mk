@@ -70,6 +70,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export PRE_CTS_TCL = $(SRX_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRX_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -77,3 +78,8 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Finishing
+# Decap cells in the fill break the kit's M1.b beside routed wires, so only
+# plain fill is placed after detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -43,3 +43,29 @@ set bottom [expr {$top - 120 * $dbu}]
 set reserve [odb::dbBlockage_create $block $west $bottom $east $top]
 $reserve setSoft
 puts "north spine reserved for hold delay from ([expr {$west / double($dbu)}] [expr {$bottom / double($dbu)}]) to ([expr {$east / double($dbu)}] [expr {$top / double($dbu)}])"
+
+# Room in front of the south pins
+# The first run's output buffers sat in the two rows next to the 219 south
+# pins, and the Metal4 pins' vias down to them left 38 Metal2 spacing
+# markers at the pin ends that detailed routing did not clear. A hard
+# blockage over the two rows in front of the pin row keeps the cells one
+# row away, so every pin leaves on its own layer.
+set south_x {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] <= [[$block getDieArea] yMin]} {
+      lappend south_x [$box xMin] [$box xMax]
+    }
+  }
+}
+if {![llength $south_x]} {
+  error "no pins found on the south edge"
+}
+set south_x [lsort -integer $south_x]
+set core [$block getCoreArea]
+set rows_height [expr {round(7.56 * $dbu)}]
+set margin [expr {round(5.0 * $dbu)}]
+set keepout [odb::dbBlockage_create $block [expr {[lindex $south_x 0] - $margin}] [$core yMin] \
+  [expr {[lindex $south_x end] + $margin}] [expr {[$core yMin] + $rows_height}]]
+puts "south pin rows kept clear from [expr {([lindex $south_x 0] - $margin) / double($dbu)}] to [expr {([lindex $south_x end] + $margin) / double($dbu)}] um"
