@@ -14,28 +14,33 @@ TOP_WORK = $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/srx_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/srx_top/config.mk WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=$(TOP_CORES) LINK_RESULTS=$(TOP_LINK_VIEWS)
+  NUM_CORES=$(TOP_CORES) LINK_RESULTS=$(TOP_LINK_VIEWS) LINK_GDS=$(TOP_LINK_GDS)
 
-# Partition views at placement, written beside the top's own build
+# Partition abstract with its clock tree, written beside the top's own build
 ABSTRACT_WORK = $(TOP_WORK)/link_abstract
 ABSTRACT_RESULTS = $(ABSTRACT_WORK)/results/ihp-sg13g2/srx_link/base
 ABSTRACT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/srx_link/config.mk WORK_HOME=$(ABSTRACT_WORK) \
-  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=3_place
+  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=4_cts
 
-# Until the partition has its own final views, the top reads the abstract of
-# the placed partition
-ifeq ($(wildcard $(SRX_LINK_RESULTS)/srx_link_slow.lib),)
+# The top reads the partition's hand-off views once they exist. Until then
+# it reads the abstract of the partition after its clock tree, whose clock
+# pins carry the partition's own insertion for the top's tree to balance.
+LINK_VIEWS = $(SRX_LINK_WORK)/views
+ifeq ($(wildcard $(LINK_VIEWS)/srx_link_slow.lib),)
 TOP_LINK_VIEWS = $(ABSTRACT_RESULTS)
-TOP_VIEWS = srx_top-placed-abstract
+TOP_LINK_GDS = $(SRX_LINK_RESULTS)/6_final.gds
+TOP_VIEWS = $(ABSTRACT_RESULTS)/srx_link_slow.lib
 else
-TOP_LINK_VIEWS = $(SRX_LINK_RESULTS)
+TOP_LINK_VIEWS = $(LINK_VIEWS)
+TOP_LINK_GDS = $(LINK_VIEWS)/srx_link.gds
 TOP_VIEWS =
 endif
 
 .PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
+  srx_top-clocks srx_top-tm2 \
   srx_link-bench model-tests
 
 help:
@@ -104,20 +109,19 @@ srx_top-synth:
 srx_top-early: srx_top-synth
 	signoff run signoff/srx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/so_early
 
-# The top is placed against the partition abstract written from the placed
-# partition, one corner a session
-srx_top-placed-abstract: srx_link-place
+# The abstract of the partition after its clock tree, one corner a session
+$(ABSTRACT_RESULTS)/srx_link_slow.lib: $(SRX_LINK_RESULTS)/4_cts.odb
 	mkdir -p $(ABSTRACT_RESULTS)
-	cp $(SRX_LINK_RESULTS)/3_place.odb $(SRX_LINK_RESULTS)/3_place.sdc $(ABSTRACT_RESULTS)/
-	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
+	cp $(SRX_LINK_RESULTS)/4_cts.odb $(SRX_LINK_RESULTS)/4_cts.sdc $(ABSTRACT_RESULTS)/
 	$(ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
 	$(ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
+	$(ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
 
-# The partition's final views, one corner a session
-srx_top-link-views: srx_link-final
-	$(SRX_LINK_ORFS) CORNERS=slow do-generate_abstract
-	$(SRX_LINK_ORFS) CORNERS=fast do-generate_abstract
-	$(SRX_LINK_ORFS) CORNERS=typ do-generate_abstract
+srx_top-placed-abstract: $(ABSTRACT_RESULTS)/srx_link_slow.lib
+
+# The partition's hand-off views
+srx_top-link-views:
+	$(MAKE) srx_link-views
 
 srx_top-floorplan: srx_top-synth srx_top-sdc $(TOP_VIEWS)
 	$(TOP_ORFS) floorplan
@@ -134,6 +138,28 @@ srx_top-place-timing:
 	$(TOP_TIMING) ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit flow/srx_top/report_timing.tcl \
 	  > $(TOP_WORK)/place_timing.rpt
 	head -n 13 $(TOP_WORK)/place_timing.rpt
+
+# Clock insertion and skew over top and partitions, one corner a session, on
+# the tree (TOP_CLOCK_STAGE=4_cts) or on the extracted final layout
+TOP_CLOCK_STAGE ?= 6_final
+TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_CLOCKS = TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb SDC=constraints/srx_top_func.sdc \
+  PLATFORM_DIR=$(TOP_PLATFORM) $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),SPEF=$(TOP_RESULTS)/6_final.spef)
+
+srx_top-clocks:
+	$(TOP_CLOCKS) CORNER=slow LINK_LIB=$(TOP_LINK_VIEWS)/srx_link_slow.lib \
+	LIB_FILES="$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LINK_VIEWS)/srx_link_slow.lib" \
+	openroad -no_init -exit flow/srx_top/clock_report.tcl > $(TOP_WORK)/clocks_$(TOP_CLOCK_STAGE)_slow.log
+	$(TOP_CLOCKS) CORNER=fast LINK_LIB=$(TOP_LINK_VIEWS)/srx_link_fast.lib \
+	LIB_FILES="$(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_LINK_VIEWS)/srx_link_fast.lib" \
+	openroad -no_init -exit flow/srx_top/clock_report.tcl > $(TOP_WORK)/clocks_$(TOP_CLOCK_STAGE)_fast.log
+	grep -h " max \|port registers" $(TOP_WORK)/clocks_$(TOP_CLOCK_STAGE)_slow.log $(TOP_WORK)/clocks_$(TOP_CLOCK_STAGE)_fast.log
+
+# TopMetal2 wide-line spacing on the final layout, after the check has been
+# seen to fail on its own bad cases
+srx_top-tm2:
+	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --self-test
+	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --odb $(TOP_RESULTS)/6_final.odb
 
 srx_top-cts: srx_top-place
 	$(TOP_ORFS) cts

@@ -7,14 +7,16 @@ export DESIGN_NAME = srx_top
 export DESIGN_NICKNAME = srx_top
 
 # Partition views
-# The partition flow writes its build under build/link. Its abstract is one
-# Liberty file a corner, each written in a session of its own.
-LINK_RESULTS ?= $(TOP_ROOT)/build/link/results/ihp-sg13g2/srx_link/base
+# The partition writes its hand-off views under build/link/views, one
+# Liberty file a corner, each in a session of its own. The Makefile names
+# the folder that the top reads.
+LINK_RESULTS ?= $(TOP_ROOT)/build/link/views
+LINK_GDS ?= $(LINK_RESULTS)/srx_link.gds
 export LINK_LEF = $(LINK_RESULTS)/srx_link.lef
 export ADDITIONAL_LEFS = $(LINK_LEF)
 export ADDITIONAL_SLOW_LIBS = $(LINK_RESULTS)/srx_link_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LINK_RESULTS)/srx_link_fast.lib
-export ADDITIONAL_GDS = $(LINK_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(LINK_GDS)
 
 # Corners
 export CORNERS = slow fast
@@ -65,10 +67,14 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# The kit's fanout limit of 8 holds on clock nets too.
+# The kit's fanout limit of 8 holds on clock nets too. The trunks run up to
+# 3 mm along the band to the partition pins and the register bank, and
+# buffers every 100 um made each a chain of up to 20 stages: pclk reached
+# the partitions at 1.7 ns and aclk its registers at 3.7. With 300 um
+# between buffers they come in at 1.4 and 2.7 ns (slow corner).
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 300
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
@@ -78,4 +84,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antenna_cells.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
+# Finishing
+# Decap cells in the fill break the kit's M1.b beside routed wires, so only
+# plain fill is placed after detailed routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
