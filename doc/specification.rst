@@ -79,11 +79,19 @@ boundary, so the top is synchronous in ``pclk`` and ``aclk`` apart from the chip
      - tracking on ungated ``pclk`` (Gray count synchronizer, tag copy, link status, event
        counters), and the read address and read register behind the read datapath gate
 
-The input data register is loaded only for words that are not idle. Its enable is decoded at
-the port from ``link_valid`` and ``link_ctrl``, and the same enable is the one write enable of
-all four lane FIFOs, so the lanes are written together and an idle word costs no data clock.
-Alignment is checked again at every marker. The framer takes the line number from each
-header, so a lost marker or header costs only the lines that it touches.
+The lanes share one write enable, decoded at the port from ``link_valid`` and ``link_ctrl``. A
+word in which any lane is not idle, and the ``DESKEW_DEPTH`` words after it, are loaded into
+the input register and written into all four lane FIFOs at one common write pointer. We keep
+writing for those ``DESKEW_DEPTH`` words because the lanes are still skewed there. Dropping an
+idle word at the port while another lane shows data would drop it on every lane at once and
+shift the lanes against each other, and a corrupted idle symbol on one lane would do the same.
+A word that is idle on every lane is dropped after deskew, so idle words inside a line cost
+nothing, and the marker may sit anywhere in the gap between two lines. A link that sends only
+idle words clocks neither the input register nor the FIFOs.
+
+Alignment is checked again at every marker. Two marker rows in a row that differ between lanes
+take the link back to search, and a single bad marker is ignored. The framer takes the line
+number from each header, so a lost marker or header costs only the lines that it touches.
 
 The CRC is CRC-32/ISO-HDLC as listed in the RevEng CRC catalogue (polynomial 0x04C11DB7,
 initial value and final XOR all ones, reflected in and out, check value 0xCBF43926 on ASCII
@@ -98,10 +106,17 @@ An AXI write never waits for the acknowledge, so a stopped link cannot hold up t
 bus.
 
 The writer counts every line that ends, good or bad, in a Gray counter, and writes the
-line's tag (good flag, frame start, line number and ring start address) into a 4-entry flop
-table one cycle before the count moves. A bad line is rewound, so only good lines occupy the
-ring. The count, the tags and the ring address are cleared only by the chip reset, so they
-never move while the reader samples them.
+line's tag (good flag, line number and ring start address) into a 4-entry flop table one cycle
+before the count moves. A bad line is rewound, so only good lines occupy the ring. A line that
+is cut by lost alignment, lock loss, a link reset or the clock enable falling ends as bad in
+the same way: it leaves a bad tag, moves the count and is counted in ``LINE_ERR<N>``. The
+count, the tags and the ring address are cleared only by the chip reset, so they never move
+while the reader samples them.
+
+The reader labels every tag that it copies with the parity of its link frame, which flips at
+each line 0 tag. When a new line 0 arrives, held lines of an older frame are dropped, and a
+lookup uses only tags of the frame that was taken, so the one-bit parity never takes a line
+from two frames back for one of the current frame.
 
 Top
 ---
@@ -180,9 +195,11 @@ Lane skew and deskew FIFO
 
 A lane FIFO of ``DESKEW_DEPTH`` words aligns up to ``DESKEW_DEPTH - 2`` words of lane skew. One
 entry covers the cycle between a marker's write and its appearance at the head, and one keeps
-the earliest lane from overrunning in the cycle in which alignment is detected. Each FIFO row
-holds 4 lanes of 34 bits, so the data flops are 136 x ``DESKEW_DEPTH``. The write pointer is
-common to the four lanes and each lane has its own read pointer.
+the earliest lane from overrunning in the cycle in which alignment is detected. A lane that
+waits at its marker while its FIFO is full drops the marker, so lanes ``DESKEW_DEPTH`` or more
+words apart never align and the link stays in search. Each FIFO row holds 4 lanes of 34 bits,
+so the data flops are 136 x ``DESKEW_DEPTH``. The write pointer is common to the four lanes and
+each lane has its own read pointer and fill count.
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +245,17 @@ common to the four lanes and each lane has its own read pointer.
      - 266.6
      - 1,632
 
-The planned depth is 8, which takes 1,088 data flops and about 30 pointer and fill-count
-flops. As scan flops of 63.5 um2 that is about 70,000 um2, a fifth of the partition's
-standard-cell area. The depth changes area and tolerated skew, not throughput.
+The depth changes area and tolerated skew, not throughput. The plan asked for 8 words and a
+partition of about 14,000 cells. The synthesis sweep in the run record "Synthesis of srx_link"
+gave 7,817 logic cells at depth 8 and 9,475 at depth 12, so even the deepest accepted FIFO
+leaves the partition about 4,500 cells short of the plan. We took 12, the accepted depth
+nearest the planned size, and added no logic to reach a size. ``DESKEW_DEPTH`` is therefore 12,
+the default in ``srx_link``. The link aligns lane skew of up to 10 words (266.6 ns), and with
+12 words or more it never aligns. Skew of 11 words is not specified.
+
+At depth 12 the FIFOs hold 136 x 12 = 1,632 data flops, and the pointers, fill counts and
+write hold count add 42. As scan flops of 63.5 um2 that is about 106,000 um2, a third of the
+partition's standard-cell area after the clock tree.
 
 Request-to-pixel latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,18 +337,45 @@ Two effects narrow that window:
        R0 < F - 3.0 + 27.90 - 10.86 - 4.8 us
      - F + 9.24 us
 
-At full size line 0 must be requested between 4.8 us and 9.24 us after ``px_frame_sync``.
-We ask the timing generator for 7.0 us (700 ``pclk`` cycles), which leaves about 2.2 us at each
-end. The default ``FSYNC_WAIT`` of 300 cycles allows 3.0 us of skew between the links' frame
-starts. A head unit whose links are further apart needs a larger ``FSYNC_WAIT``, and every
-microsecond added narrows the late end by a microsecond, so the largest usable value is about
-740 cycles. A request before the window finds lines
-missing, which gives line repeats and counts slips. A request after it reads a line that is
-being overwritten, and nothing detects that.
+At full size line 0 must therefore be requested between 4.8 us and 9.24 us after
+``px_frame_sync``. We ask the timing generator for 7.0 us (700 ``pclk`` cycles), which leaves
+about 2.2 us at each end. A request before the window finds lines missing, which gives line
+repeats and counts slips. A request after it reads a line that is being overwritten, and
+nothing detects that.
 
-The timing generator's line period must be the panel line period, and the links must send
-their line 0 within ``FSYNC_WAIT`` of each other. Over a frame, each link's mean line period
-must match the timing generator's within 300 ppm.
+The default ``FSYNC_WAIT`` of 300 cycles allows 3.0 us of skew between the links' frame starts.
+A head unit whose links are further apart needs a larger ``FSYNC_WAIT``. Every microsecond added
+narrows the window by a microsecond at its late end, so the largest usable value at full size
+is about 740 cycles (7.4 us).
+
+The timing generator's line period must be the panel line period, and over a frame each link's
+mean line period must match it within 300 ppm.
+
+The model check of the line handoff ("Line handoff model", sections "Rules the specification
+must state" and "Counterexamples") showed that the window alone is not enough. The design is
+built to these rules, and the counterexamples named here are given there step by step:
+
+* Held tags carry the parity of their link frame, and held lines of an older frame are dropped
+  when a new line 0 arrives, as described under "Link partition". Without the drop, a frame
+  whose line 0 is bad and whose line 1 is lost serves line 0 of two frames back, which has the
+  same parity (CX-1).
+* Every link's line 0 flag (``st_frame_ready``) is cleared at every ``px_frame_sync``, whether
+  the link was taken or not, so a line 0 tag can start one frame only.
+* The links' line 0 tags must arrive within ``FSYNC_WAIT`` of each other, and ``FSYNC_WAIT``
+  must be shorter than one line period. Otherwise a wait can outlive a line and take one link
+  with one source frame and another with the next (CX-5), and a returning link about a line
+  behind the others can be taken with the wrong frame (CX-4). The default of 3.0 us against
+  the 14.815 us line period meets this at full size.
+* ``rd_req`` for line n must come at least 4 ``pclk`` cycles after line n's count moves (two
+  synchronizer flops, the tag copy and the lookup register), or the lookup serves the line
+  before (CX-2). The early end of the window gives this. ``px_frame_sync`` itself comes about
+  6 cycles after the last link's line 0 count moves, the early end absorbs a slow link's whole
+  drift, and ``rd_req`` follows ``px_line_req`` by 2 cycles, so every line's ``rd_req`` comes at
+  least 8 cycles after its count moves.
+
+The late end of the window is the model's rule that the stream of line n leaves the ring before
+the writer reaches word 304 of line n+2, and that line 0 is requested before any taken link
+starts line 2 of its frame (CX-3, CX-6).
 
 The register-set test frame uses the same rules at a small size.
 
@@ -351,38 +403,49 @@ made. Stripe 3 is read 3 x 64 + 6 = 198 cycles (1.98 us) after the request.
 At 300 ppm, 15 line periods drift by 0.014 us, so line 0 must be requested between
 F + 0.02 us and F - 1.0 + 6.4 - 1.98 - 0.02 = F + 3.40 us.
 
-The drift run raises the link clock offset so that the 16-line frame drifts as far as a full
-frame does at 300 ppm. That is 0.324 line periods, or 1.04 us over 15 line periods of 3.2 us,
-an offset of about 21,600 ppm. The window is then F + 1.04 us to F + 2.38 us. A request of line
-0 at F + 1.5 us (150 cycles) lies inside both windows.
+The drift run (``+test=drift``) sets every link 2% slow (20,000 ppm), so that the 16-line
+frame drifts about 0.3 line periods, close to the 0.324 line periods of a full frame at
+300 ppm, and requests line 0 near the late end of the window. It then sets every link 2% fast
+and requests line 0 near the early end. No slip may be counted in either part. Last, it
+requests lines faster than slow links send them, outside the window on purpose, and the slips
+must be counted.
 
 Idle power
 ~~~~~~~~~~
 
 The limit is idle standard-cell power (links sending idle words, panel output off) of at
-most 15% of full load. The figures below are an estimate from planned flop counts and the
-typical Liberty of the kit (1.2 V, 25 C), until the power run on the routed netlist measures
-both cases.
+most 15% of full load. The figures below are an estimate from the typical Liberty of the kit
+(1.2 V, 25 C) and from flop counts. We counted the flops bank by bank in the RTL, by the clock
+that each bank sees, and checked the totals against the scan chains of the placed partition
+(1,337 + 1,336 ``lclk`` and 395 ``pclk`` flops, run record "Placement of srx_link"). No power
+run has measured either case yet.
 
 We assume:
 
 * a flop that is clocked and holds its value costs 0.045 pJ a cycle (0.032 pJ internal from
   the Liberty of ``sg13g2_dfrbpq_1``, its 2.8 fF clock pin, about 3 fF of leaf wire and a share
   of its leaf buffer), and a flop whose output toggles costs 0.018 pJ more,
+* a clock gate cell costs 0.025 pJ a cycle whether it is open or not (0.015 pJ internal on the
+  clock pin of ``sg13g2_slgcp_1``, its 5 fF pin and some wire), and a flop behind a closed gate
+  costs nothing,
 * a logic cell output toggle costs 0.015 pJ, and a wire 0.2 fF/um,
-* every gated bank has its own clock gate (``sg13g2_slgcp_1`` behind ``srx_clock_gate``), so a
-  gated flop costs nothing while its gate is closed,
-* the deskew FIFO clocks one row of 136 flops and its pointers for each word written, and the
-  tag copies, event
-  counters and status carry are clocked only on events,
+* the deskew FIFO clocks one row of 136 flops and its 42 control flops for each word written,
+  and the reader's tag copy, tag bank, lookup stages and counters, the settings copies and the
+  top's status stages are clocked only on their events, which is negligible here,
 * at full load a link carries line words in 64% of its cycles (370 of 555.7 words, on 1,080 of
-  1,125 lines), the panel side streams in 93% of its cycles, and data bits toggle with an
-  activity of 0.25 a cycle,
-* ``ctl_rd_en`` is high whenever the panel output is on, and only the stripe being read
-  toggles its data,
+  1,125 lines), its FIFOs are written in 66% (the 12 words after each line as well), the panel
+  side streams in 93% of its cycles, and data bits toggle with an activity of 0.25 a cycle,
+* the read datapath gates (``ctl_rd_en`` in each partition and the top's root gate) are open
+  from a request's accept until its line has left the output register, and only the stripe
+  being read toggles its data,
 * the ungated ``pclk`` trunk is about 6.9 mm of wire (4.5 mm in the top to the four partition
   pins, 0.6 mm in each partition) with about 30 buffers, and each partition's ``lclk`` tree
   above its bank gates costs about 1.5 pJ a cycle.
+
+Every register bank with an enable is behind its own gate. Each partition has 36 gates (29 on
+``lclk``, 7 on ``pclk``) and the top has 15 (12 on ``pclk``, 3 on ``aclk``). In idle, only the
+flops on a root clock without a bank gate are clocked: 23 a link in ``lclk`` and 22 a partition
+in ``pclk``, 70 in the top's ``pclk`` and 9 in ``aclk``.
 
 .. list-table::
    :header-rows: 1
@@ -392,24 +455,24 @@ We assume:
      - flops
      - idle (uW)
      - full load (uW)
-   * - link control, ungated
+   * - link control, synchronizers, link state, framer and row flags, settings request
      - ``lclk``
-     - 200
-     - 340
-     - 340
-   * - input data register, gated on idle words
+     - 92
+     - 155
+     - 155
+   * - input data register, written on the shared write enable
      - ``lclk``
-     - 512
+     - 544
      - 0
-     - 610
-   * - deskew FIFO row written, pointers
+     - 670
+   * - deskew FIFO row written, pointers and fill counts
      - ``lclk``
-     - 664 of 4,472
+     - 712 of 6,696
      - 0
-     - 790
-   * - framer, CRC, trim and repack, writer
+     - 870
+   * - output row, CRC, trim and repack, writer
      - ``lclk``
-     - 2,800
+     - 2,800 of 3,400
      - 0
      - 3,320
    * - ``lclk`` tree above the bank gates
@@ -417,22 +480,27 @@ We assume:
      - ---
      - 230
      - 230
-   * - link datapath logic (about 9,000 cells a link)
+   * - clock gate cells (116 on ``lclk``, 40 on ``pclk``, 3 on ``aclk``)
+     - all
+     - ---
+     - 210
+     - 210
+   * - link datapath logic (about 6,000 cells a link)
      - ``lclk``
      - ---
      - 0
-     - 2,590
-   * - reader tracking, ungated
+     - 1,730
+   * - reader synchronizers, status and frame flags, lookup valid, settings acknowledge
      - ``pclk``
-     - 120
-     - 540
-     - 540
+     - 88
+     - 400
+     - 400
    * - read datapath behind the ``ctl_rd_en`` gate
      - ``pclk``
-     - 640
+     - 588
      - 0
-     - 2,950
-   * - top, ungated (frame timer, frame start, reset synchronizer)
+     - 2,710
+   * - top, ungated (frame start, frame timer, line requests, reset synchronizer)
      - ``pclk``
      - 70
      - 320
@@ -452,18 +520,20 @@ We assume:
      - ---
      - 390
      - 390
-   * - AXI interface, ungated
+   * - AXI handshake and ``aclk`` reset synchronizer
      - ``aclk``
+     - 9
      - 20
-     - 50
-     - 50
+     - 20
    * - total
      -
      -
-     - 1,870
-     - 14,850
+     - 1,725
+     - 13,745
 
-The estimate gives 1,870 / 14,850 = 12.6%. Each of the three gates is needed to get there:
+The estimate gives 1,725 / 13,745 = 12.6%. The bank gates of the writer and the datapath are
+assumed in every row of the next table, which shows what each of the three idle gates adds at
+the same full load:
 
 .. list-table::
    :header-rows: 1
@@ -471,24 +541,26 @@ The estimate gives 1,870 / 14,850 = 12.6%. Each of the three gates is needed to 
    * - clock gating in idle
      - idle (uW)
      - ratio
-   * - none: input register, FIFO rows and repack output clocked on idle words, read
-       datapaths clocked with the panel off
-     - 8,450
-     - 57%
+   * - none: input register and FIFO rows clocked on idle words, read datapaths clocked with
+       the panel off
+     - 7,390
+     - 53.8%
    * - input register and FIFO writes gated on idle words
-     - 5,650
-     - 38%
+     - 5,270
+     - 38.3%
    * - and the partitions' read datapath gates
-     - 2,770
-     - 19%
+     - 2,625
+     - 19.1%
    * - and the top's root gate
-     - 1,870
+     - 1,725
      - 12.6%
 
-Idle power is then the link control bits, the reader tracking, the top's frame timing and
-the ungated trunks. The margin rests on the full-load activity: at half the assumed data
-activity the full load falls to about 12,400 uW and the ratio rises to 15.1%. The workload run
-gives the real activity, and the idle run gives the idle one.
+Idle power is then mostly the synchronizers and link state, the gate cells, the top's frame
+timing and the ungated trunks. The margin rests on the full-load activity. At half the assumed
+data activity the full load falls to about 11,600 uW and the ratio rises to 14.8%. A
+transmitter that keeps sending one marker a line period while idle writes 13 words into the
+FIFOs each time, which adds about 50 uW (12.9%). The workload run gives the real activity, and
+the idle run gives the idle one.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -505,8 +577,8 @@ act. Its minimum length is set by the things that it must clear and that are not
      - 0.85 ns
    * - reset tree from ``rst_n`` to every synchronizer and flop (estimate)
      - 5 ns
-   * - clock gate latches, which have no reset and take the cleared enable in the next low
-       phase of their clock, at the slowest link clock
+   * - clock gate latches, which have no reset and take their enable, held open by the reset,
+       in the next low phase of their clock, at the slowest link clock
      - 26.7 ns
    * - total
      - about 33 ns
@@ -524,8 +596,8 @@ clears the link datapath synchronously.
 
    * - link reset must cover
      - time
-   * - ``CTRL`` write to ``ctl_link_rst`` in ``pclk``
-     - 10 ns
+   * - ``CTRL`` write to ``ctl_link_rst`` in ``aclk``
+     - 20 ns
    * - sampling uncertainty at the ``lclk`` synchronizer (slowest link clock)
      - 26.7 ns
    * - synchronizer second stage
@@ -534,9 +606,9 @@ clears the link datapath synchronously.
        rewound, then the link state cleared)
      - 53.4 ns
    * - total
-     - 116.8 ns
+     - 126.8 ns
 
-The specification's minimum is 8 ``aclk`` cycles (160 ns), which leaves 43 ns. The reader sees
+The specification's minimum is 8 ``aclk`` cycles (160 ns), which leaves 33 ns. The reader sees
 ``ctl_link_rst`` in ``pclk`` at once and fills the stripe from the next line. The Gray count,
 tags and ring address are untouched, so nothing that the reader samples moves.
 
@@ -574,14 +646,26 @@ Clocks
 Uncertainty is 3% of the period for setup and 50 ps for hold, in both modes. ``pclk`` and
 ``aclk`` are timed together, and every ``lclk<N>`` is asynchronous to every other clock.
 
-There are three kinds of gate, all ``sg13g2_slgcp_1`` behind ``srx_clock_gate`` with the test
-enable on ``scan_en`` or ``test_mode``. The ``lclk`` root gate closes when the link clock enable
-falls, after the link side has gone down. The ``pclk`` root gate in the top closes only between
-lines with the flags low and cuts the sequencer datapath, the mux and the output register.
-Each partition has a read datapath gate on ``ctl_rd_en`` that cuts its SRAM B ports, read
-address and read register. The readers' tracking, the ``pclk`` reset synchronizer and the
-gates' own enables stay on an ungated branch, balanced with the rest. After the panel output
-is switched on again, every link is taken back at the next frame start.
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``srx_clock_gate``, with the test enable on
+``scan_en`` or ``test_mode``, and every register bank with an enable is behind one. The
+``lclk`` root gate in ``srx_link_ctrl`` closes 8 cycles after the synchronized link clock
+enable falls, after the link side has gone down and rewound its line. Behind it, bank gates
+clock the input register, each FIFO entry, the FIFO control and output row, the CRC, the trim
+and repack stages, and the writer's control, word and tag banks only on their events. On
+``pclk``, the partition gates the stable settings copy, the reader's tag copy, tag bank, both
+lookup stages and counters on their events, and its read datapath (read address, read register
+and SRAM B ports) on ``ctl_rd_en``. The top gates its register bank, AXI capture and read data
+on ``aclk`` writes and reads, its status stages on a change of their input, its counter clears,
+the sequencer's command path and wait counter, and its read datapath (sequencer stripe starts,
+mux control, mux and output register) behind the root gate in ``srx_rst_ctrl``.
+
+The sequencer opens the root gate and every partition's ``ctl_rd_en`` at a request's accept and
+closes them two cycles after the line's last ``px_valid``, so they act only between lines with
+the flags low, and they stay closed while ``PANEL_EN`` is 0. The readers' tracking, the
+reset synchronizers and the gates' own enables stay on ungated branches, balanced with the
+rest. Every gate is also open while its domain's reset is applied, so that every flop behind it
+sees a clock edge during reset even from a random start. After the panel output is switched on
+again, every link is taken back at the next frame start.
 
 The ``pclk`` tree is the hard one. The top's trunk runs from the ``pclk`` pin along the band to
 the four partition pins and reaches them early by the partition's own insertion, and the top's
@@ -642,17 +726,22 @@ shift.
 Floorplan
 ---------
 
-The sizes are a first estimate, and follow the first synthesis.
+The partition die is 1,495.20 x 1,137.78 um, and its core sits one row inside it
+(1,491.36 x 1,130.22 um), because the grid could not join the rails at the die edge. The four
+SRAMs of 685.49 x 385.37 um sit in a 2 x 2, flush with the core corners. The north pair is
+placed R0 with its pins down, and the south pair MX with its pins up, so that every pin edge
+faces a central channel of 1,130.22 - 2 x 385.37 = 359.5 um. Between the north pair, a spine
+of 1,491.36 - 2 x 685.49 = 120.4 um carries the link pins down to the channel, and the south
+spine of the same width carries read data and the ``pclk`` side to the south pins. The spine
+width is set by the 219 panel-side pins at a pitch of 0.48 um (105 um), and the height puts the
+cells expected after the clock tree at 52% of the core less the SRAMs.
 
-The partition is about 1,480 x 1,170 um. Its four SRAMs of 685.49 x 385.37 um sit in a 2 x 2 at
-the corners, flush with the core edges. The north pair is placed R0 with its pins down, and
-the south pair MX with its pins up, so that every pin edge faces a central channel of
-1,170 - 2 x 385.37 = 399 um. Between the north pair, a spine of 1,480 - 2 x 685.49 = 109 um
-carries the link pins down to the channel, and a south spine of the same width carries read
-data and the ``pclk`` side to the south pins. Halos are 40 um on the pin edges and 10 um on the
-edges that face the spines. Link pins are in the middle of the north edge and the panel-side
-pins in the middle of the south edge. Signals use Metal2 to Metal5. The grid is Metal5 straps
-crossing the SRAMs' Metal4 supply pins, with TopMetal1 straps as the partition's supply pins.
+Halos are 40 um on the SRAM pin edges and 10 um on the edges that face the spines. A soft
+blockage over the top 120 um of the north spine keeps the placer out, so that the hold cells
+of the link inputs find rows near the north pins after the clock tree. Link pins are in the
+middle of the north edge and the panel-side pins in the middle of the south edge, on Metal2
+and Metal4 in turn. Signals use Metal2 to Metal5. The grid is Metal5 straps crossing the SRAMs'
+Metal4 supply pins, with TopMetal1 straps as the partition's supply pins.
 
 Utilization is standard-cell area, without fill or decap, over the core less the SRAM
 footprints. The target is 52% on the final layout.
@@ -662,32 +751,64 @@ footprints. The target is 52% on the final layout.
 
    * - area
      - um2
-   * - core, 1,480 x 1,170
-     - 1,731,600
+   * - core, 1,491.36 x 1,130.22
+     - 1,685,565
    * - four SRAMs, 4 x 264,167
      - 1,056,669
    * - core less SRAMs
-     - 674,931
+     - 628,896
    * - standard cells at 52%
-     - 350,964
-   * - four halos (40 um pin edge, 10 um spine edge, with the corner), 4 x 31,673
-     - 126,693
-   * - free rows
-     - 548,238
+     - 327,026
+   * - free rows outside the halos (utilization check)
+     - 497,227
 
-The project's script also reports utilization over the free rows, which is 64.0% at the 52%
-target. Halos of 40 um on both inner edges would cost 44,434 um2 a memory and put the free rows
-at 70.6%, which is why the spine edges get only 10 um.
+The project's script also reports utilization over the free rows, which is 65.8% at the 52%
+target. Halos of 40 um on the spine edges as well would take 4 x 30 x 425 = 51,000 um2 more of
+rows and put the free rows at 73%, which is why the spine edges get only 10 um.
 
-The top is about 6,040 x 1,340 um. The four partitions sit in a row along the north edge,
-25 um apart (4 x 1,480 + 3 x 25 = 5,995 um, with 22.5 um at each end), with their link pins
-under the top's link ports. A strip of rows about 20 um high along the north edge holds the
-link port buffers. The top-logic band runs along the south edge, 150 um high: each link's
-reader control under its partition, the mux tree and output register at the centre next to
-the ``px_*`` pins, and the registers at the west end beside the ``s_axi_*`` pins. Signals go up
-to TopMetal1. TopMetal2 carries power only and joins the partitions' TopMetal1 pins. Where a
-TopMetal2 line is wider than 5 um and runs beside another for over 50 um, they are kept 5 um
-apart (the kit's TM2.bR), in straps and rings too.
+.. list-table::
+   :header-rows: 1
+
+   * - partition state
+     - cells (um2)
+     - core less SRAMs
+     - free rows
+     - record
+   * - placed (12,910 cells)
+     - 286,644
+     - 45.6%
+     - 57.6%
+     - "Placement of srx_link"
+   * - after the clock tree and hold repair
+     - 323,638
+     - 51.5%
+     - ---
+     - "Placement of srx_link"
+   * - after the clock tree, measured by the utilization check
+     - 323,615
+     - 51.5%
+     - 65.1%
+     - "Own sign-off checks"
+
+No routed partition exists yet, so the 52% on the final layout is not measured.
+
+The top's die follows from the partition abstract. Across, it is four partition widths, three
+channels of 24.96 um (25 um on the track grid) and margins of 22.08 and 22.56 um, which is
+6,100.8 um. Up, it is a 150 um south band for the top logic, the partition height and a 25 um
+north strip of rows for the link port buffers. The first top placement (run record "First
+placement of srx_top") read a placed partition 1,054.62 um high and got a die of
+6,100.8 x 1,229.62 um, with 114,850 um2 of standard cells at its second placement. The
+partition as now built gives 6,100.8 x 1,312.78 um, which has not been placed yet.
+
+The partitions sit in a row along the north edge, ``u_link0`` to ``u_link3`` from west to east,
+with their link pins under the top's link ports. In the south band each link's reader control
+sits under its partition, the mux tree and output register at the centre next to the ``px_*``
+pins, and the registers at the west end beside the ``s_axi_*`` pins. Signals go up to
+TopMetal1. TopMetal2 carries power only and joins the partitions' TopMetal1 pins. Its straps are
+4 um wide, in pairs 5 um apart at a 50 um pitch over the band and the partitions. The pair in
+the north strip, which is only about 17 um high above the partition halo, is 2.5 um apart.
+Since no TopMetal2 line is wider than 5 um, the kit's TM2.bR does not apply to them, and the
+project's own check measures it on the GDS.
 
 Static IR drop is at most 3% per rail, split as 1.5% in the partition and 1.5% in the top,
 since their drops add.
@@ -697,7 +818,9 @@ Scan
 
 Every flop is replaced by its scan twin before the grid is built, and the chains are
 stitched by location after global placement. Chains never mix clock domains, so no lockup
-latch is needed. No chain ends on a synchronizer's first stage.
+latch is needed. Synchronizer first stages are placed at the head of their chains, so no chain
+ends on one. The lengths below are those of the placed partition and the placed top (run
+records "Placement of srx_link" and "First placement of srx_top").
 
 .. list-table::
    :header-rows: 1
@@ -705,18 +828,23 @@ latch is needed. No chain ends on a synchronizer's first stage.
    * - chains
      - clock
      - level
+     - flops
    * - 3N, 3N+1
      - ``lclk``
      - partition N
+     - 1,337 and 1,336
    * - 3N+2
      - ``pclk``
      - partition N
+     - 395
    * - 12
      - ``pclk``
      - top
+     - 718
    * - 13
      - ``aclk``
      - top
+     - 249
 
 In the shift mode every clock pin runs at 25 MHz. The clock gates are held open by their test
 enable, and lock and the resets are held by ``test_mode`` as above.
