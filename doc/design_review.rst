@@ -5,8 +5,12 @@ Before design work started, the plan went through an independent review against 
 requirements, which worked concrete cases through it and reported only faults that it could
 show with a failing case. The plan was then fixed, and the fixes are part of "Specification of
 goatsucker-srx" and "Interface of goatsucker-srx". Each finding is covered by a testbench run
-(``+test=...``) or by a flow or sign-off run. A run marked "not built yet" does not exist yet,
-and nothing in this table has been run so far.
+(``+test=...``) or by a flow or sign-off run, and the last column says what that run checks.
+
+All twelve testbench runs pass on the RTL. ``signoff run --only design,bench`` passed 20 of 20
+items on ``srx_top`` and 16 of 16 on ``srx_link``, where the partitions are tested through the
+top. Flow and sign-off runs name their run record. None of them has run on a routed level, so
+"not run yet" marks every check that needs one.
 
 First review
 ------------
@@ -27,8 +31,10 @@ First review
      - serious
      - Tags carry the line number and ring start address, and panel line n is served by
        number from every stripe (line n, else the newest good line before it, else fill).
-     - ``+test=workload`` with full-width lines and the request swept across a link line
-       period (not built yet)
+     - ``+test=workload``, passes: two frames of six full-width lines (1,472 link columns,
+       ``WIDTH`` 1,440) on four links at -300 to +300 ppm, with requests every 1,681 cycles
+       against a link line of 1,546, so the request moves across the link line; every word is
+       compared with the reference model's vectors
    * - DR-2
      - With the links up and sending idle words, the input register, deskew writes and
        repack output still clocked about 450 flops a link, which put idle power near 27% of
@@ -36,8 +42,10 @@ First review
      - serious
      - The input data register and the deskew writes are gated on idle words by an enable
        decoded from ``link_ctrl`` and ``link_valid``; the specification derives the ratio.
-     - power on the routed netlist with the ``+test=idle`` and ``+test=workload`` activity
-       (not built yet)
+     - own idle power check on the routed netlist with the ``+test=idle`` and
+       ``+test=workload`` activity: not run yet (run record "Own sign-off checks" lists the
+       script as not written). The specification's estimate is 12.6%. ``+test=idle`` passes:
+       idle links give no ``px_*`` output and no ``px_frame_sync``, with lock set and live clear
    * - DR-3
      - With the ``pclk`` root gate freezing the readers for a dark frame, the reader's 4-bit
        count wraps while the writer moves 704 words, and the reader stays 128 words ahead of
@@ -46,7 +54,10 @@ First review
      - Reader tracking stays on ungated ``pclk``, tags carry the ring address, the gate acts
        only between lines with the flags low, and every link is taken back at the next frame
        start after the gate opens.
-     - ``+test=panel_gate`` (not built yet)
+     - ``+test=panel_gate``, passes: the panel is switched off for 1 to 3 frames, six times,
+       with a CRC error, a link reset and a lock loss while dark, and on again at six offsets
+       within a line; the stripes must be exact again and ``LINE_ERR`` must count the dark CRC
+       errors
    * - DR-4
      - A per-link asynchronous reset that clears the Gray count mid-line lets the reader
        sample a half-cleared count, step through phantom lines and never match the writer's
@@ -55,7 +66,12 @@ First review
      - The chip reset is the only asynchronous reset. The link reset is a synchronous clear
        through a synchronizer that rewinds the line, and the count, tags and ring address are
        cleared only by the chip reset.
-     - ``+test=link_stop`` and the four-state check after chip reset (not built yet)
+     - ``+test=link_stop``, passes: a link reset at 40 word positions of a line slot, one
+       link a frame, with the other stripes exact and every stripe back afterwards.
+       ``+test=resets`` passes: chip and link resets alone, together and in mid-traffic. Own
+       four-state check (run record "Own sign-off checks"): passes on the RTL, fails on the
+       netlists after the clock tree (``scan_out`` of the ``lclk`` chains unknown), not run
+       yet on the final netlists
    * - DR-5
      - A link reset built from a register bit in the ``aclk`` chain is toggled by the data
        shifting through that chain, which clears a partition's synchronizers and corrupts its
@@ -63,7 +79,10 @@ First review
      - serious
      - No asynchronous reset is built from a register, and test mode holds the chip reset
        inactive at every synchronizer's input and output.
-     - scan shift simulation with every chain shifting together (not built yet)
+     - own scan shift check (run record "Own sign-off checks"): all 14 chains shifted
+       together on the netlists after the clock tree with ``rst_n`` high and then low, no error
+       in 25,093 bits; not run yet on the final netlists. ``+test=resets`` also runs test mode
+       with the chip reset low
    * - DR-6
      - At 300 ppm the lag from commit to read moves about 5 us a frame against a window of
        one line, so at some line every stripe shows the previous line twice and nothing
@@ -71,7 +90,9 @@ First review
      - serious
      - Serving by number widens the window to about 17 us, ``px_frame_sync`` comes with a
        stated phase contract for line 0's request, and slips are counted.
-     - ``+test=drift`` at both ends of the contract (not built yet)
+     - ``+test=drift``, passes: links 2% slow with line 0 requested near the late end and 2%
+       fast near the early end, no slip counted; then requests outside the window, with the
+       slips counted within the expected range
    * - DR-7
      - The link inputs miss hold at the top by about 1.3 ns, because the 1.0 ns minimum counts
        from the ``lclk`` pin while the partition had repaired hold against its register clock
@@ -79,38 +100,47 @@ First review
      - serious
      - The partition budgets its link ports against the ``lclk`` pin, so hold is repaired
        inside it, and the top keeps a row strip on its north edge for the port buffers only.
-     - top sign-off timing and flat timing at both corners through ``u_link*/link_*``
-       (not built yet)
+     - top sign-off timing: not run yet. Partition after its clock tree (run record
+       "Placement of srx_link"): 429 hold cells on the link inputs and ``A_DIN``, ``lclk``
+       hold +0.044 ns slow and +0.026 ns fast. Own flat timing on the netlists after the trees
+       without parasitics (run record "Own sign-off checks"): fails, hold -1.008 ns before the
+       top's repair; not run yet on the routed levels
    * - DR-8
      - An event pulse of one ``pclk`` cycle that falls between two ``aclk`` edges is never
        counted.
      - minor
      - The event counters count in ``pclk`` and are read from ``aclk``.
-     - ``+test=crc_errors`` with errors on both ``pclk`` phases against ``aclk``
-       (not built yet)
+     - ``+test=crc_errors``, passes: 15 bad lines whose trailers fall on both ``pclk``
+       phases against ``aclk``, ``LINE_ERR`` equal to the number injected, and a clear
+       while the counter counts
    * - DR-9
      - With ``pclk`` leaves near 5.1 ns and ``aclk`` at 2.7 ns, the safe-color bit into the
        output register needs about 2.8 ns of hold delay and has 1.8 ns.
      - minor
      - ``aclk`` is built near its ceiling and ``pclk`` as short as its skew target allows,
        status reaches the west end in ``pclk``, and the hold cells are counted in the top.
-     - top sign-off timing at both corners with every ``aclk`` and ``pclk`` path and the hold
-       cell count (not built yet)
+     - top sign-off timing: not run yet. At placement with ideal clocks (run record "First
+       placement of srx_top") the worst ``aclk`` hold is +0.059 ns fast, and a first tree
+       gave -0.112 ns; the hold cell count is not known yet
    * - DR-10
      - At the slow corner a register beside the SRAM gives about 0.35 ns of hold, while
        ``A_DIN`` needs 0.9 to 1.0 ns and ``B_ADDR`` 0.8 to 0.9 ns.
      - minor
      - About 300 to 450 delay cells a partition are counted in its area, or the registers
        are placed so that the wire gives the delay.
-     - partition sign-off timing, hold on the SRAM input pins at both corners (not built yet)
+     - partition sign-off timing: not run yet. Run record "Placement of srx_link": ``A_DIN``
+       hold -0.583 ns slow before the tree, met after the tree's repair (``lclk`` hold
+       +0.044 ns slow, +0.026 ns fast, ``pclk`` hold +0.210 ns slow)
    * - DR-11
      - With 40 um halos on every inner SRAM edge, each memory loses about 44,400 um2 and the
        free rows reach 71% density at 52% utilization.
      - minor
      - Halos are 40 um on pin edges and 10 um on spine edges, and utilization is reported
        both ways (64% over the free rows).
-     - first partition floorplan to global route with the overflow read in the channel and
-       spines, and the floorplan check in CI (not built yet)
+     - floorplan check in CI, passes on the placed partition (run record "Placement of
+       srx_link"): no row or cell in the 40 um halos, 45.6% of the core less the SRAMs and
+       57.6% of the rows; own utilization check after the tree 51.5% and 65.1% (run record
+       "Own sign-off checks"). Global route overflow in the channel and spines: not run yet
    * - DR-12
      - A trim offset written from 7 to 8 mid-line can be sampled by ``lclk`` as 15 for one
        cycle, shifting the rest of a line that the CRC, which sits ahead of trim, passes as
@@ -118,20 +148,24 @@ First review
      - minor
      - The link side loads a shadow copy at a link frame start, through a synchronized update
        from a stable ``pclk`` copy.
-     - ``+test=cfg_change`` (not built yet)
+     - ``+test=cfg_change``, passes: 80 ``TRIM`` writes, each link in turn at another word
+       of a line, and 8 ``WIDTH`` writes, with every served line checked against the settings
+       of its link frame
    * - DR-13
      - Clearing a link's clock enable with lock high leaves its live flag set after the gate
        closes, so every request re-reads its last good line.
      - minor
      - The enable falling takes the link down and rewinds before the gate closes, and opening
        again is handled as lock rising.
-     - ``+test=link_stop`` (not built yet)
+     - ``+test=link_stop``, passes: the clock enable cleared for 300 to 460 ns at 40 word
+       positions of a line slot, and lock loss with the clock stopped at 8 points of a frame;
+       the stripe is filled, the others stay exact and every stripe is back afterwards
 
 Second review
 -------------
 
-A second review of the fixed plan, done the same way, found the six cases below. Each is now
-answered in the specification and the interface.
+A second review of the fixed plan, done the same way, found the six cases below. Each is
+answered in the specification and the interface, and each covering run passes.
 
 .. list-table::
    :header-rows: 1
@@ -147,36 +181,45 @@ answered in the specification and the interface.
        all four stripes.
      - Line 0 counts as arrived when its tag arrives, good or bad, and the wait is limited
        to ``FSYNC_WAIT`` from the first link's line 0.
-     - fixed in the specification, to be tested
-     - ``+test=crc_errors`` (not built yet)
+     - fixed, tested
+     - ``+test=crc_errors``: a bad line 0 on one link must not delay the frame start.
+       ``+test=link_faults``: a destroyed header on line 0 of one link, with
+       ``FSYNC_WAIT`` 50
    * - 2
      - With every link lost, nothing defines when a frame starts.
      - A ``FRAME_PERIOD`` timer raises ``px_frame_sync``, and the first link back returns it
        to link timing at its own frame start.
-     - fixed in the specification, to be tested
-     - ``+test=link_faults`` (not built yet)
+     - fixed, tested
+     - ``+test=link_faults``: every link lost, the timer must give ``px_frame_sync`` every
+       ``FRAME_PERIOD`` (1,500 cycles) with every stripe filled, and the next frame start after
+       the links return must follow a line 0
    * - 3
      - The partition needs both gated and ungated ``pclk``, but has one clock port.
      - Ungated ``pclk`` at the port, a read datapath clock gate inside each partition enabled
        through ``ctl_rd_en``, and the tracking left ungated.
-     - fixed in the specification, to be tested
-     - ``+test=panel_gate`` and ``+test=idle`` (not built yet)
+     - fixed, tested
+     - ``+test=panel_gate``, as for DR-3
    * - 4
      - The link clock can load a configuration that ``aclk`` is halfway through changing.
      - A stable ``pclk`` copy, an update toggle through a synchronizer with an acknowledge,
        and the link side loading only after the toggle has arrived. AXI writes never wait
        for a stopped link.
-     - fixed in the specification, to be tested
-     - ``+test=cfg_change`` (not built yet)
+     - fixed, tested
+     - ``+test=cfg_change``, as for DR-12
    * - 5
      - A single corrupted idle word can write one lane and not the others and so shift that
        lane for good.
      - One write enable for all four lanes, and alignment checked again at every marker.
-     - fixed in the specification, to be tested
-     - ``+test=link_faults`` (not built yet)
+     - fixed, tested
+     - ``+test=link_faults``: one corrupted idle symbol on one lane, six times, costs at most
+       its budget of lines, and two missed markers in a row lose alignment.
+       ``+test=skew``: lane skew of 10 words aligns, 12 and 13 never go live, and lanes that
+       move on a live link cost at most two lines
    * - 6
      - A lost line marker gives the rest of the stripe wrong line numbers.
      - The line number is in each line's header and covered by the CRC, so a gap only
        loses the missing lines.
-     - fixed in the specification, to be tested
-     - ``+test=link_faults`` (not built yet)
+     - fixed, tested
+     - ``+test=link_faults``: destroyed headers in 4-line and 2-line frames and on line 200
+       of a 300-line frame; the line is dropped, one slip is counted and the later lines keep
+       their numbers
