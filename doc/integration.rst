@@ -12,37 +12,71 @@ goatsucker-srx", and the sizes, budgets and margins quoted here are derived in
 Hand-off views
 --------------
 
-None of these views has been built yet. The repository's build writes them from its own
-checkout.
+Every view is built from the repository's own checkout with the installed tools. ``make
+signoff`` builds both levels to GDS in order, writes the partition's views for the top, runs
+the sign-off of each level and then the project's own checks and their negative cases. The
+targets below build the views one level at a time.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
-     - notes
-   * - GDS
-     - ``srx_top`` with its partitions, ``srx_link``
-     - IHP SG13G2, signals up to TopMetal1, TopMetal2 for power only
-   * - LEF
-     - ``srx_top``, ``srx_link``
-     - abstract with pins and obstructions
-   * - Liberty
-     - ``srx_top``, ``srx_link``
-     - one file per corner: slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
-       -40 C), each written in a session with that corner alone
-   * - netlist
-     - ``srx_top``, ``srx_link``
-     - final netlist with scan inserted
-   * - SPEF
-     - ``srx_top``, ``srx_link``
-     - one per corner, from the final layout
-   * - SDC
-     - ``srx_top``, ``srx_link``
-     - two modes, ``func`` and ``shift``
-   * - partition abstract
+     - level
+     - make target
+     - written to
+   * - GDS, netlist, SPEF
      - ``srx_link``
-     - LEF and the three Liberty views, which the top is timed against
+     - ``srx_link-views`` (runs the partition flow through ``srx_link-final``)
+     - ``build/link/views``: ``srx_link.gds``, ``srx_link.v``, ``srx_link.spef``
+   * - LEF and Liberty
+     - ``srx_link``
+     - ``srx_link-views``
+     - ``srx_link.lef`` and ``srx_link_slow.lib``, ``srx_link_typ.lib``, ``srx_link_fast.lib``
+       in the same folder, each Liberty view written in a session with its corner alone
+   * - SDC
+     - ``srx_link``
+     - ``srx_link-views``
+     - ``srx_link_func.sdc`` and ``srx_link_shift.sdc``, written from the partition's
+       constraints in each mode
+   * - GDS, netlist, SPEF
+     - ``srx_top``
+     - ``srx_top-final``
+     - ``build/top/results/ihp-sg13g2/srx_top/base``: ``6_final.gds``, ``6_final.v``,
+       ``6_final.spef``
+   * - SDC
+     - ``srx_top``
+     - none, the sources are the views
+     - the top's functional and shift constraints in ``constraints/``
+
+The top reads the partition through the views in ``build/link/views`` once they exist. Until
+then it reads an abstract of the partition after its clock tree (``srx_top-placed-abstract``),
+whose clock pins carry the partition's own insertion. There is no make target yet for a LEF or
+Liberty view of ``srx_top`` itself.
+
+The Liberty corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+-40 C). The GDS uses signals up to TopMetal1 and TopMetal2 for power only.
+
+Partition pins
+--------------
+
+The pins of ``srx_link`` sit in one row in the middle of each long edge, at a pitch of 0.48 um
+and on Metal2 and Metal4 in turn. The north edge holds 139 pins and the south edge 219.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - order from west to east
+   * - north
+     - ``link_data``, ``link_ctrl``, ``link_valid``, ``lclk``, ``link_lock``
+   * - south
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``pclk_rst_n``, ``cfg_*``, ``ctl_*``,
+       ``rd_req``, ``rd_line``, ``rd_go``, ``pclk``, ``rd_valid``, ``rd_fill``, ``rd_data``,
+       ``st_*``, ``scan_out``
+
+The partition die is 1,495.20 x 1,137.78 um, and the top places the four copies R0 in a row,
+24.96 um apart. The top's die follows from the partition's LEF, as the specification derives
+in section "Floorplan".
 
 Clocks
 ------
@@ -56,7 +90,7 @@ Clocks
      - driver assumed at the pin
    * - ``lclk0`` to ``lclk3``
      - 37.5 MHz, +/-300 ppm
-     - asynchronous to each other and to ``pclk`` and ``aclk``; may stop
+     - asynchronous to each other and to ``pclk`` and ``aclk``, and may stop
      - ``sg13g2_buf_8``
    * - ``pclk``
      - 100 MHz
@@ -64,15 +98,16 @@ Clocks
      - ``sg13g2_buf_8``
    * - ``aclk``
      - 50 MHz
-     - ``pclk`` divided by 2 upstream, rising edges aligned; paths between ``pclk`` and
-       ``aclk`` are timed, so the chip must keep the two edge-aligned at the block pins
+     - ``pclk`` divided by 2 upstream, rising edges aligned
      - ``sg13g2_buf_8``
 
-In the shift mode every clock pin runs at 25 MHz. Inputs are expected to be driven by
-``sg13g2_buf_4`` and outputs to see about 20 fF. The port budgets are given in the
-specification, section "Port budgets", and count from the mean clock arrival at the block's
-registers. The link inputs are timed against each link's own ``lclk``, which the deserializer
-forwards with its data.
+Paths between ``pclk`` and ``aclk`` are timed, so the chip must keep the two clocks
+edge-aligned at the block pins. In the shift mode every clock pin runs at 25 MHz. Inputs are
+expected to be driven by ``sg13g2_buf_4`` and outputs to see about 20 fF. The port budgets are
+given in the specification, section "Port budgets", and count from the mean clock arrival at
+the block's registers. The scan ports have a flat 2 ns budget, because the tester uses them
+only while the chains shift. The link inputs are timed against each link's own ``lclk``, which
+the deserializer forwards with its data.
 
 Reset and clock stop
 --------------------
@@ -87,28 +122,32 @@ A single link is stopped and restarted by software or by the link itself:
 
 * ``CTRL`` link reset N, held for at least 8 ``aclk`` cycles and then cleared by another
   write, clears that link's datapath and fills its stripe,
-* ``CTRL`` link clock enable N, when cleared, takes the link down and then closes its clock
-  gate, and when set again is handled as lock rising,
+* ``CTRL`` link clock enable N, when cleared, takes the link down and closes its clock gate
+  8 link clock cycles later, and when set again is handled as lock rising,
 * a falling ``link<N>_lock`` takes the link down, and the link's clock may then stop.
 
 In every case the other stripes are not disturbed, the stopped stripe is filled with
 ``SAFE_COLOR`` from the next line, and the link is live again by the second ``px_frame_sync``
-after it returns. ``PANEL_EN`` in ``CTRL`` switches the panel output and its clock gate. It acts
-only between lines, and output starts again with line 0 after the next ``px_frame_sync``.
+after it returns. A line cut by any of these ends as bad and is counted in ``LINE_ERR<N>``.
+``PANEL_EN`` in ``CTRL`` switches the panel output. The read clock gates open only for each
+accepted line, so they stay closed while ``PANEL_EN`` is 0, and output starts again with line 0
+after the next ``px_frame_sync``.
 
-Recovery and removal on the reset pins of every domain have not been measured yet. They will
-be added here from the routed block at the slow and fast corners.
+Recovery and removal have been measured only on the netlists after the clock trees, without
+parasitics (run record "Own sign-off checks"): the worst removal was +0.224 ns (``pclk``, fast)
+and the worst recovery +5.851 ns (``pclk``, slow). The figures of the routed block at the slow
+and fast corners will replace them here.
 
 Timing generator
 ----------------
 
 The timing generator starts its frame on ``px_frame_sync`` and must request line 0 of the frame
-500 ``pclk`` cycles (5.0 us) after it, inside the window that the specification derives in
-section "Frame phase contract". After line 0 it requests one line each panel line period, and
-each request is one cycle of ``px_line_req``. Requests must be at least ``WIDTH`` cycles apart.
-``px_valid`` rises exactly 8 cycles after the request and stays high for ``WIDTH`` cycles.
-``px_frame_sync`` keeps running while ``PANEL_EN`` is 0, and from the ``FRAME_PERIOD`` timer while
-no link is live.
+inside the window that the specification derives in section "Frame phase contract", which is
+4.8 us to 9.24 us after ``px_frame_sync`` at full size. We ask for 700 ``pclk`` cycles
+(7.0 us). After line 0 it requests one line each panel line period, and each request is one
+cycle of ``px_line_req``. Requests must be at least ``WIDTH`` cycles apart. ``px_valid`` rises
+exactly 8 cycles after the request and stays high for ``WIDTH`` cycles. ``px_frame_sync`` keeps
+running while ``PANEL_EN`` is 0, and from the ``FRAME_PERIOD`` timer while no link is live.
 
 Link transmitter
 ----------------
@@ -117,48 +156,65 @@ The block relies on each link's transmitter and deserializer for the following:
 
 * every line is sent as a header, payload and trailer on all four lanes at once, with the
   same kind of symbol on every lane of a word,
-* every gap between lines holds exactly one alignment marker word, before the next header,
-  and idle words elsewhere,
-* lane skew at the block pins is at most ``DESKEW_DEPTH - 2`` words (6 words, 160 ns, at the
-  planned depth of 8),
+* every gap between lines holds exactly one alignment marker word, anywhere in the gap before
+  the next header, and idle words elsewhere,
+* lane skew at the block pins is at most ``DESKEW_DEPTH - 2`` words, which is 10 words
+  (266.6 ns) at the built depth of 12; a link with 12 words of skew or more never goes live,
 * lock falls at least 8 ``lclk`` cycles before the clock stops,
 * the clock runs stable for at least 64 cycles before lock rises,
 * line 0 of the four links arrives within ``FSYNC_WAIT`` (300 ``pclk`` cycles by default) of
-  each other,
+  each other, and ``FSYNC_WAIT`` stays shorter than one line period,
 * over a frame, each link's mean line period is within 300 ppm of the timing generator's.
 
 Test mode and scan
 ------------------
 
 The block has 14 scan chains on ``scan_in[13:0]`` and ``scan_out[13:0]``, with ``scan_en`` and
-``test_mode``. Each chain stays in one clock domain, so no chain has a lockup latch:
+``test_mode``. Each chain stays in one clock domain, so no chain has a lockup latch. The
+lengths are those of the placed levels.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - domain
+     - flops
    * - 3N, 3N+1
      - ``lclk<N>`` in partition N
+     - 1,337 and 1,336
    * - 3N+2
      - ``pclk`` in partition N
+     - 395
    * - 12
      - ``pclk`` in the top
+     - 718
    * - 13
      - ``aclk`` in the top
+     - 249
 
 ``test_mode`` forces lock high and holds the chip reset inactive at the input and output of
 every reset synchronizer, so nothing shifting through the chains can reset a domain. The clock
-gates are held open by ``scan_en`` or ``test_mode``. The SRAMs are not in the chains, and their
-BIST ports are tied off, so the line store has no memory test access of its own.
+gates are held open by ``scan_en`` or ``test_mode``. Synchronizer first stages lead their chains.
+The SRAMs are not in the chains, and their BIST ports are tied off, so the line store has no
+memory test access of its own.
 
-Not done yet
-------------
+In functional mode the ``scan_out`` bits of the ``lclk`` chains are unknown after reset on the
+netlist, because the last flop of each has no reset and sits behind a root gate that stays
+closed while the link is down. The chip must not use those outputs outside test.
 
-* No hand-off view has been built, and no layout exists.
-* The testbench runs and the sign-off runs have not been run, so no figure of the block is
-  measured. The idle power ratio, the clock insertion split and the SRAM hold cell count in
-  the specification are estimates.
-* Recovery and removal results, port timing at the corners and static IR drop are not yet
-  measured.
-* The scan shift simulation through every chain has not been written.
+Open items
+----------
+
+* Neither level has a run record of its routing or a sign-off run, so no hand-off view has been
+  released. The top has not been placed with the partition as now built.
+* The idle power check is not written. The specification's estimate of 12.6% of full load is
+  the only figure.
+* Flat timing, clock skew and insertion, and recovery and removal have run only on netlists
+  after the clock trees without parasitics. There the clock tree check failed at the slow
+  corner (``pclk`` skew 1.550 ns against 0.8 ns, ``aclk`` 0.873 ns and ``lclk`` 0.774 ns against
+  0.6 ns), and flat hold failed before the top's hold repair.
+* After its clock tree the partition's fast-corner ``lclk`` hold margin is 26 ps, below the
+  flow's 30 ps margin.
+* Static IR drop, antennas, DRC and LVS have not been run on either level.
+* The partition has 9,792 logic cells against the planned 14,000, and the top 3,855 against
+  10,000 (run records "Synthesis of srx_link" and "First synthesis of srx_top").
