@@ -76,8 +76,9 @@ boundary, so the top is synchronous in ``pclk`` and ``aclk`` apart from the chip
      - four two-port SRAMs (RM_IHPSG13_2P_1024x32_c2_bm_bist) behind ``srx_sram_2p``
    * - line reader
      - ``pclk``
-     - tracking on ungated ``pclk`` (Gray count synchronizer, tag copy, link status, event
-       counters), and the read address and read register behind the read datapath gate
+     - tracking outside the read gate (Gray count and status synchronizers on ungated
+       ``pclk``, tag copy, tag bank, lookup and event counters on their event gates), and the
+       read address and read register behind the read datapath gate
 
 The lanes share one write enable, decoded at the port from ``link_valid`` and ``link_ctrl``. A
 word in which any lane is not idle, and the ``DESKEW_DEPTH`` words after it, are loaded into
@@ -98,9 +99,9 @@ initial value and final XOR all ones, reflected in and out, check value 0xCBF439
 "123456789"). The byte order over a 128-bit word is given in "Interface of goatsucker-srx",
 section "Link words".
 
-Settings reach the link clock through a stable copy in ``pclk``. The ``pclk`` side holds
-``cfg_trim`` and ``cfg_width`` still and toggles an update flag, which crosses to ``lclk``
-through a synchronizer. The link side loads its shadow copy at the next link frame start after
+The registers drive ``cfg_trim`` and ``cfg_width`` from ``aclk``. The partition takes them into
+a stable copy in ``pclk``, holds that copy still and toggles an update flag, which crosses to
+``lclk`` through a synchronizer. The link side loads its shadow copy at the next link frame start after
 the toggle has arrived, or at once while the link is not live, and returns an acknowledge.
 An AXI write never waits for the acknowledge, so a stopped link cannot hold up the register
 bus.
@@ -129,7 +130,8 @@ Top
      - contents
    * - read sequencer
      - ``pclk``
-     - frame start, line requests, ``rd_req`` and ``rd_go`` to each stripe in turn, slip count
+     - frame start, line requests, ``rd_req`` and ``rd_go`` to each stripe in turn, mux
+       selects
    * - read mux
      - ``pclk``
      - 4:1 mux of the partitions' read registers as a tree along the band (0 with 1 under
@@ -368,9 +370,9 @@ built to these rules, and the counterexamples named here are given there step by
   the 14.815 us line period meets this at full size.
 * ``rd_req`` for line n must come at least 4 ``pclk`` cycles after line n's count moves (two
   synchronizer flops, the tag copy and the lookup register), or the lookup serves the line
-  before (CX-2). The early end of the window gives this. ``px_frame_sync`` itself comes about
-  6 cycles after the last link's line 0 count moves, the early end absorbs a slow link's whole
-  drift, and ``rd_req`` follows ``px_line_req`` by 2 cycles, so every line's ``rd_req`` comes at
+  before (CX-2). The early end of the window gives this. ``px_frame_sync`` comes about
+  6 cycles after the line 0 count of every taken link has moved, the early end absorbs a slow
+  link's whole drift, and ``rd_req`` follows ``px_line_req`` by 2 cycles, so every line's ``rd_req`` comes at
   least 8 cycles after its count moves.
 
 The late end of the window is the model's rule that the stream of line n leaves the ring before
@@ -738,7 +740,9 @@ cells expected after the clock tree at 52% of the core less the SRAMs.
 
 Halos are 40 um on the SRAM pin edges and 10 um on the edges that face the spines. A soft
 blockage over the top 120 um of the north spine keeps the placer out, so that the hold cells
-of the link inputs find rows near the north pins after the clock tree. Link pins are in the
+of the link inputs find rows near the north pins after the clock tree. A hard blockage over the
+two rows in front of the south pins keeps cells one row away from them, so that every pin leaves
+on its own layer. Link pins are in the
 middle of the north edge and the panel-side pins in the middle of the south edge, on Metal2
 and Metal4 in turn. Signals use Metal2 to Metal5. The grid is Metal5 straps crossing the SRAMs'
 Metal4 supply pins, with TopMetal1 straps as the partition's supply pins.
