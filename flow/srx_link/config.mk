@@ -73,7 +73,9 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export PRE_CTS_TCL = $(SRX_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SRX_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# The margin of 0.03 ns left one A_DIN path 64 ps short of hold once the
+# layout was extracted, so the repair keeps 0.08 ns.
+export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
