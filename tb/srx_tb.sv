@@ -2245,6 +2245,7 @@ module srx_tb;
       add_fault(1, f, 3, FAULT_HEADER);
       add_fault(2, f, 1, FAULT_HEADER);
       add_fault(3, f + 1, 0, FAULT_HEADER);
+      add_fault(0, f + 2, 0, FAULT_HEADER);
     end
     wait_fs(5);
     for (int s = 1; s <= 2; s++) begin
@@ -2252,6 +2253,13 @@ module srx_tb;
       read_counter(REG_SLIP, s, value);
       if (value != slips[s] + 1)
         fail($sformatf("SLIP%0d moved by %0d for one destroyed header", s, value - slips[s]));
+    end
+    // a link that lost its line 0 is out of that frame, so its requests count no slip
+    for (int s = 0; s < 4; s += 3) begin
+      int value;
+      read_counter(REG_SLIP, s, value);
+      if (value != slips[s])
+        fail($sformatf("SLIP%0d moved by %0d in a frame without its line 0", s, value - slips[s]));
     end
 
     // Two-line frames: the tag of a lost line's number from the frame before last is
@@ -2276,34 +2284,37 @@ module srx_tb;
         fail($sformatf("SLIP%0d moved by %0d for one destroyed header in two-line frames", s, value - slips[s]));
     end
 
-    // Late requests. Link 2 runs 36 words ahead of the others, and each line is requested
-    // once link 2 has sent the line after it, so link 2 serves it as the older of its two
-    // newest good lines, the last line of a frame after its next line 0. No slip is counted.
+    // Late requests. One link at a time runs 36 words ahead of the others, and each line is
+    // requested once that link has sent the line after it, so it serves the line as the older
+    // of its two newest good lines, the last line of a frame after its next line 0. No slip
+    // is counted.
     pg_on = 0;
     axi_write(REG_FSYNC_WAIT, 32'd700);
-    wait_tx(2, 2, 1);
-    @(negedge lclk_run[2]);
-    tx_pos[2] = tx_pos[2] + 36;
-    wait_fs(2);
-    for (int s = 0; s < 4; s++)
-      read_counter(REG_SLIP, s, slips[s]);
-    for (int k = 0; k < 3; k++) begin
-      int f;
+    for (int lead = 0; lead < 4; lead++) begin
+      wait_tx(lead, 2, 1);
+      @(negedge lclk_run[lead]);
+      tx_pos[lead] = tx_pos[lead] + 36;
+      wait_fs(2);
+      for (int s = 0; s < 4; s++)
+        read_counter(REG_SLIP, s, slips[s]);
+      for (int k = 0; k < 2; k++) begin
+        int f;
+        wait_fs(1);
+        f = exp_frame[lead];
+        request_after_trailer(lead, f, 1);
+        request_after_trailer(lead, f + 1, 0);
+      end
       wait_fs(1);
-      f = exp_frame[2];
-      request_after_trailer(2, f, 1);
-      request_after_trailer(2, f + 1, 0);
+      for (int s = 0; s < 4; s++) begin
+        int value;
+        read_counter(REG_SLIP, s, value);
+        if (value != slips[s])
+          fail($sformatf("SLIP%0d moved by %0d for late requests with link %0d ahead", s, value - slips[s], lead));
+      end
+      wait_tx(lead, 2, 37);
+      @(negedge lclk_run[lead]);
+      tx_pos[lead] = tx_pos[lead] - 36;
     end
-    wait_fs(1);
-    for (int s = 0; s < 4; s++) begin
-      int value;
-      read_counter(REG_SLIP, s, value);
-      if (value != slips[s])
-        fail($sformatf("SLIP%0d moved by %0d for late requests inside the window", s, value - slips[s]));
-    end
-    wait_tx(2, 2, 37);
-    @(negedge lclk_run[2]);
-    tx_pos[2] = tx_pos[2] - 36;
     axi_write(REG_FSYNC_WAIT, 32'd50);
     pg_on = 1;
 
@@ -2332,6 +2343,24 @@ module srx_tb;
       read_counter(REG_SLIP, 1, value);
       if (value != slips[1] + 1)
         fail($sformatf("SLIP1 moved by %0d for a destroyed header on line 200", value - slips[1]));
+    end
+
+    // Link 0 loses line 0 and line 200 of the next frame, so it is out of that frame and
+    // line 200, which has no tag among the last four, counts no slip either.
+    read_counter(REG_SLIP, 0, slips[0]);
+    add_fault(0, tx_frame[0] + 1, 0, FAULT_HEADER);
+    add_fault(0, tx_frame[0] + 1, 200, FAULT_HEADER);
+    wait_fs(1);
+    begin
+      int target = lines_served + 300;
+      while (lines_served < target)
+        @(posedge pclk);
+    end
+    begin
+      int value;
+      read_counter(REG_SLIP, 0, value);
+      if (value != slips[0])
+        fail($sformatf("SLIP0 moved by %0d in a frame without its line 0", value - slips[0]));
     end
   endtask
 
