@@ -40,7 +40,7 @@ endif
 .PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
-  srx_top-clocks srx_top-tm2 \
+  srx_top-clocks srx_top-tm2 srx_top-image \
   srx_link-bench model-tests
 
 help:
@@ -160,6 +160,11 @@ srx_top-clocks:
 srx_top-tm2:
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --self-test
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --odb $(TOP_RESULTS)/6_final.odb
+
+# Picture of the routed top for its run record
+srx_top-image:
+	SRX_ODB=$(TOP_RESULTS)/6_final.odb SRX_IMAGE=runs/srx_top_route.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/scripts/save_layout_image.tcl
 
 srx_top-cts: srx_top-place
 	$(TOP_ORFS) cts

@@ -6,11 +6,13 @@ patience = 3
 # aclk is pclk divided by 2 upstream with its rising edges aligned
 related_clocks = [["aclk", "pclk"]]
 
-# stage names the top database that is judged, link the partition views
+# stage names the top database that is judged, link the partition's
+# hand-off views and link_gds its layout
 [vars]
 top = "build/top/results/ihp-sg13g2/srx_top/base"
 stage = "6_final"
-link = "build/link/results/ihp-sg13g2/srx_link/base"
+link = "build/link/views"
+link_gds = "build/link/views/srx_link.gds"
 
 [files]
 synth = "$top/1_2_yosys.v"
@@ -31,7 +33,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "srx_link"
 lef = "$link/srx_link.lef"
-gds = "$link/6_final.gds"
+gds = "$link_gds"
 lib = { slow = "$link/srx_link_slow.lib", typical = "$link/srx_link_typ.lib", fast = "$link/srx_link_fast.lib" }
 report = "build/link/so_full/report.json"
 
