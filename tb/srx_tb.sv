@@ -2123,6 +2123,16 @@ module srx_tb;
     wait_fs(3);
   endtask
 
+  // A line older than the two newest good lines of a link is filled, which the strict
+  // check does not model, so every stripe is only held to known data for a frame.
+  task automatic loose_frame(input bit loose);
+    for (int s = 0; s < 4; s++)
+      if (loose && mode[s] == MODE_STRICT)
+        mode[s] = MODE_LOOSE;
+      else if (!loose && mode[s] == MODE_LOOSE)
+        mode[s] = MODE_STRICT;
+  endtask
+
   // one line request, LATENCY_MAX after the trailer of the given line and frame left the link
   task automatic request_after_trailer(input int link, input int frame, input int line);
     real due;
@@ -2235,6 +2245,43 @@ module srx_tb;
     end
     wait_fs(6);
 
+    // Very late requests. One link at a time runs 36 words ahead, line 0 is requested as usual
+    // and line 1 once the lead link's next line 0 has arrived. Line 1 is then the fourth newest
+    // tag and not one of the two newest good lines, so it is filled there, and no slip is counted.
+    pg_on = 0;
+    axi_write(REG_FSYNC_WAIT, 32'd700);
+    for (int lead = 0; lead < 4; lead++) begin
+      wait_tx(lead, 4, 1);
+      @(negedge lclk_run[lead]);
+      tx_pos[lead] = tx_pos[lead] + 36;
+      wait_fs(2);
+      for (int s = 0; s < 4; s++)
+        read_counter(REG_SLIP, s, slips[s]);
+      wait_fs(1);
+      loose_frame(1);
+      repeat (pg_offset)
+        @(posedge pclk);
+      pg_once = 1;
+      request_after_trailer(lead, exp_frame[lead] + 1, 0);
+      wait_fs(1);
+      repeat (8)
+        @(posedge pclk);
+      while (in_line)
+        @(posedge pclk);
+      loose_frame(0);
+      for (int s = 0; s < 4; s++) begin
+        int value;
+        read_counter(REG_SLIP, s, value);
+        if (value != slips[s])
+          fail($sformatf("SLIP%0d moved by %0d for a request three lines late, link %0d ahead", s, value - slips[s], lead));
+      end
+      wait_tx(lead, 4, 37);
+      @(negedge lclk_run[lead]);
+      tx_pos[lead] = tx_pos[lead] - 36;
+    end
+    pg_on = 1;
+    wait_fs(2);
+
     // destroyed headers: the line is dropped and later lines keep their numbers
     for (int s = 0; s < 4; s++)
       read_counter(REG_SLIP, s, slips[s]);
@@ -2304,7 +2351,16 @@ module srx_tb;
         request_after_trailer(lead, f, 1);
         request_after_trailer(lead, f + 1, 0);
       end
+      // line 0 once the next line 0 has arrived: the third newest tag, filled on the lead link
       wait_fs(1);
+      loose_frame(1);
+      request_after_trailer(lead, exp_frame[lead] + 1, 0);
+      wait_fs(1);
+      repeat (8)
+        @(posedge pclk);
+      while (in_line)
+        @(posedge pclk);
+      loose_frame(0);
       for (int s = 0; s < 4; s++) begin
         int value;
         read_counter(REG_SLIP, s, value);
