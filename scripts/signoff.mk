@@ -6,6 +6,9 @@ OWN_KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 # Where the checks take their inputs while trying them on an earlier
 # database, e.g. OWN_STA_INPUTS="--netlists TOP.v LINK.v"
 OWN_STA_INPUTS ?=
+# Likewise for the idle power check, e.g. OWN_POWER_INPUTS="--top-netlist
+# TOP.v --link-netlist LINK.v --no-parasitics"
+OWN_POWER_INPUTS ?=
 OWN_LINK_ODB ?= build/link/results/ihp-sg13g2/srx_link/base/6_final.odb
 OWN_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/base/6_final.gds
 OWN_TIMEOUT = timeout 14400
@@ -68,7 +71,7 @@ own-x-check:
 	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/x_check.py
 
 own-idle-power:
-	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/idle_power.py
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/idle_power.py $(OWN_POWER_INPUTS)
 
 own-tm2-spacing:
 	$(OWN_TIMEOUT) $(OWN_KLAYOUT_PYTHON) $(OWN)/tm2_spacing.py --gds $(OWN_TOP_GDS)
@@ -106,8 +109,9 @@ own-x-check-negative:
 	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/x_check.py --negative --rtl-only --tag _negative; \
 	  test $$? -eq 1
 
+# The workload's activity stands for idle too, so the ratio is 100%
 own-idle-power-negative:
-	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/idle_power.py --negative --tag _negative; \
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/idle_power.py $(OWN_POWER_INPUTS) --negative --tag _negative; \
 	  test $$? -eq 1
 
 own-tm2-spacing-negative:
