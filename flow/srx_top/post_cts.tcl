@@ -20,9 +20,9 @@ foreach iterm [$block getITerms] {
 }
 
 # aclk root
-# aclk comes out about 1.4 ns ahead of pclk, which would all be hold delay
-# on the register bits into pclk. Four buffers at the root move the whole
-# aclk tree later, towards its 2.7 ns ceiling.
+# aclk comes out well ahead of pclk, and all of that offset would be hold
+# delay on the register bits into pclk. A buffer at the root moves the
+# whole aclk tree later, towards its 2.7 ns ceiling.
 set root [$block findNet aclk]
 set loads {}
 foreach iterm [$root getITerms] {
@@ -31,12 +31,9 @@ foreach iterm [$root getITerms] {
   }
 }
 set port_box [[lindex [[$block findBTerm aclk] getBPins] 0] getBBox]
-foreach stage {1 2 3 4} {
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-    -location [list [expr {[ord::dbu_to_microns [$port_box xMax]] + 10.0}] [ord::dbu_to_microns [$port_box yMin]]] \
-    -buffer_name clock_delay_aclk_$stage -net_name clock_delay_aclk_$stage
-  set loads [get_pins clock_delay_aclk_$stage/A]
-}
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+  -location [list [expr {[ord::dbu_to_microns [$port_box xMax]] + 10.0}] [ord::dbu_to_microns [$port_box yMin]]] \
+  -buffer_name clock_delay_aclk_ -net_name clock_delay_aclk_
 detailed_placement
 
 # The SDC is read again now that the tree is built, so the port budgets count
