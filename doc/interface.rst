@@ -210,7 +210,9 @@ single bad marker is ignored. Words outside a line are discarded, and so is a li
 header was lost: the next header starts a new line. Only in live are lines written to the
 line store.
 
-A header that arrives inside a line ends that line as bad. A line is good when its CRC
+A header that arrives inside a line ends that line as bad. A header right after a header
+is the exception: the first line, which holds no word at all, is dropped with no tag, so
+that empty lines cannot end faster than the reader copies their tags. A line is good when its CRC
 matches and it has at least ``ceil((TRIM + WIDTH) / 4)`` payload words. Extra words are
 discarded. A line that is cut, by lost alignment, lock loss, a link reset or the clock
 enable falling, also ends as bad: it leaves a bad tag, moves the count and is counted in
@@ -279,7 +281,8 @@ early.
 A link that stops being live is filled from the next line served. It is taken back at the
 first ``px_frame_sync`` at which it holds line 0 of that frame.
 
-Every link's line 0 flag is cleared at every ``px_frame_sync``, taken or not, so a link is
+A link holds line 0 while its tag is among the link's last four tags. Every link's line 0
+flag is cleared at every ``px_frame_sync``, taken or not, so a link is
 taken only with line 0 of a frame that began after the previous ``px_frame_sync``. The
 links' frame starts must lie within ``FSYNC_WAIT`` of each other, and ``FSYNC_WAIT`` must be
 shorter than one line period, so that a wait never spans two source frames.
@@ -406,7 +409,9 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. During the chip reset and
 until each domain's release, the AXI ready signals are low, ``px_line_req`` is ignored, all
-``px_*`` outputs are 0 and link words are discarded. During a link reset that link's words
+``px_*`` outputs are 0 and link words are discarded. A link takes its first word at the sixth
+``lclk`` edge after ``rst_n`` rises (two reset synchronizer stages, two lock synchronizer
+stages, leaving down, the input register). During a link reset that link's words
 are discarded and its stripe is filled. The first cycle after a release is an ordinary
 cycle: an AXI transfer in it is served, and a line request in it follows the rules of "Line
 requests" (it is ignored, since no ``px_frame_sync`` has come yet).

@@ -370,6 +370,9 @@ class LinkSide:
 
     def header(self, word, line):
         accepted = self.state == LIVE or (self.state == ALIGNED and line == 0)
+        if self.in_line and not self.line_buffer and not self.line_corrupt:
+            # a header right after a header: the empty line leaves no tag
+            self.in_line = False
         if self.in_line:
             self.end_line(False)
         if not accepted:
