@@ -59,6 +59,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(SRX_FLOW)/global_place.tcl
+export PRE_RESIZE_TCL = $(SRX_FLOW)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SRX_FLOW)/detail_place.tcl
 
 # Clock tree
@@ -79,7 +80,13 @@ export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
+# that the flow estimates from, and a deskew gate enable came out 61 ps over
+# its 2.507 ns slew limit. The repairs keep 20% of slew and capacitance in
+# hand.
 export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Finishing
 # Decap cells in the fill break the kit's M1.b beside routed wires, so only

@@ -2,7 +2,6 @@
 source $::env(SRX_SCRIPTS)/scan.tcl
 source $::env(SRX_SCRIPTS)/ties.tcl
 source $::env(SRX_SCRIPTS)/flow_checks.tcl
-source $::env(SRX_SCRIPTS)/port_buffers.tcl
 
 srx_share_ties 20.0 8
 
@@ -13,7 +12,6 @@ srx_scan_stitch {
   {scan_in[1] scan_out[1] lclk 1 2 4}
   {scan_in[2] scan_out[2] pclk 0 1 6}
 } {*stage1*}
-srx_buffer_ports {scan_in* scan_out*} sg13g2_buf_2
 
 estimate_parasitics -placement
 
