@@ -774,6 +774,8 @@ module srx_tb;
   bit  pg_on = 0;
   bit  pg_free = 0;
   int  pg_offset = 100;
+  // FSYNC_WAIT must stay below one line period (interface, "Frame start")
+  int  fsync_wait = 700;
   int  pg_period = 267;
   int  pg_lines = 16;
   int  pg_offsets [8];
@@ -1310,6 +1312,7 @@ module srx_tb;
   // Short frames: 4 lines of 64 columns, 40-word slots (1.07 us), 5.3 us a frame
   task automatic preset_short();
     set_links(4, 96, 40, 40);
+    fsync_wait = 50;
     pg_lines = 4;
     pg_period = 107;
     pg_offset = 90;
@@ -1318,6 +1321,7 @@ module srx_tb;
   // The register-set frame: 16 lines of 256 columns, 100-word slots (2.67 us), 48 us a frame
   task automatic preset_frame16();
     set_links(16, 288, 100, 200);
+    fsync_wait = 100;
     pg_lines = 16;
     pg_period = 267;
     pg_offset = 100;
@@ -1336,7 +1340,7 @@ module srx_tb;
     for (int s = 0; s < 4; s++)
       write_trim(s, trim);
     write_safe_color(30'h1555_AAAA);
-    axi_write(REG_FSYNC_WAIT, 32'd700);
+    axi_write(REG_FSYNC_WAIT, 32'(fsync_wait));
     write_ctrl(32'h0000_00F0);
     if (panel)
       set_panel(1);
@@ -1572,6 +1576,7 @@ module srx_tb;
     settle_all(3);
     relink(2, 1472, 580, 300);
     wait_fs(1);
+    axi_write(REG_FSYNC_WAIT, 32'd700);
     write_width(1440);
     write_height(2);
     write_trim(0, 32);
@@ -1661,7 +1666,7 @@ module srx_tb;
     write_width(64);
     write_height(4);
     write_safe_color(30'h0ABC_DEF0);
-    axi_write(REG_FSYNC_WAIT, 32'd700);
+    axi_write(REG_FSYNC_WAIT, 32'(fsync_wait));
     set_panel(1);
     settle_all(2);
     pg_on = 1;
