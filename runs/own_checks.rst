@@ -51,8 +51,8 @@ Checks
      - RTL of ``design.json`` and the final netlists, the SRAM model with ``-DFUNCTIONAL``, the kit's cell models
    * - ``own-idle-power``
      - ``idle_power.py``
-     - idle over full-load standard-cell power, at most 15%
-     - not written yet (see below)
+     - idle over full-load standard-cell power, at most 15%, with each level's own figures; every pin of every standard cell must carry activity from the run
+     - both levels' ``layout/final.v`` and ``parasitics/typ_1p20V_25C.spef``, the testbench's ``+test=idle`` and ``+test=workload`` runs on those netlists in Verilator with SAIF tracing, cell models made from the typical Liberty, the kit's SRAM model
    * - ``own-tm2-spacing``
      - ``tm2_spacing.py``
      - 5 um between TopMetal2 shapes where one is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR)
@@ -160,14 +160,93 @@ Negative cases
      - a drawn layout with two 8 um straps 4 um apart over 60 um
      - fails, one place at 4.00 um
    * - ``own-idle-power-negative``
-     - none yet
-     - not shown
+     - the workload's activity used for idle as well
+     - fails at 100.0% on the final netlists, every level 100.0%
 
 The negative targets of the sta checks, utilization and scan shift read
 the partition's final database, so ``make own-checks-negative`` cannot show
 them until the partition is routed. The results above came from the same
 scripts pointed at the CTS netlists (``OWN_STA_INPUTS="--netlists ..."`` and
 ``--link-netlist``, ``--odb``).
+
+Idle power
+----------
+
+``idle_power.py`` builds the testbench with Verilator on both final
+netlists. The cell models are made from the typical Liberty of the kit (a
+run-time file under ``build/power``), and the SRAMs use the kit's model. The
+build traces every net of ``dut`` to SAIF, the bench itself not at all. Each
+run counts whole, from time 0 to the bench's ``$finish``, and must end with
+``BENCH PASS``. sta then reads the two netlists, the typical SPEF of the top
+and of the partition in each copy (``read_spef -path u_linkN``), the func
+SDC and the SAIF, and lists the power of every leaf cell. We sum those by
+level and leave the 16 SRAMs out. The check fails when a standard cell pin
+has no activity from the run, when the SAIF's ``pclk`` or ``aclk`` rate is
+more than 1% off the bench's clock, or when the ratio is over the limit.
+
+Whole runs lean towards a higher ratio. The idle run includes the chip
+reset and lock rising, and the workload includes the link alignment before
+the first line is served. We did not open the SAIF later, because
+Verilator's SAIF writer counts duration and low time from time 0 even then,
+which dilutes every rate by the unseen part of the run.
+
+The run of 09:34 read ``build/top/so_full`` and ``build/link/so_full`` as
+signoff's whole runs had left them at 09:26 and 09:29. Both gate-level runs
+passed (idle 60.4 us, workload 240.2 us). 229,939 pins were annotated. The
+6,080 pins without activity are all on the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells
+     - idle (mW)
+     - full load (mW)
+     - idle / full
+   * - top
+     - 9,236
+     - 2.317
+     - 5.289
+     - 43.8%
+   * - ``u_link0``
+     - 15,150
+     - 0.990
+     - 5.942
+     - 16.7%
+   * - ``u_link1``
+     - 15,150
+     - 0.990
+     - 5.881
+     - 16.8%
+   * - ``u_link2``
+     - 15,150
+     - 0.989
+     - 5.883
+     - 16.8%
+   * - ``u_link3``
+     - 15,150
+     - 0.989
+     - 5.979
+     - 16.5%
+   * - all levels
+     - 69,836
+     - 6.275
+     - 28.974
+     - 21.7%, FAIL
+
+Idle power is mostly clock. sta puts 5.33 of the 6.29 mW of idle (SRAMs
+included) in its clock group. The largest part is the delay buffers that
+clock tree synthesis put on the ungated trunks to balance insertion
+(``delaybuf_*_lclk`` and ``delaybuf_*_pclk``, 556 cells). They take
+3.14 mW in idle and 3.27 mW at full load, since no gate sits ahead of them.
+Without them the ratio would be about 12.2%. That figure is our own estimate
+from the same per-cell listing, and no layout was built that way. Moving the
+balancing delay below the root gates, or building the trees without it,
+is the fix to try. That is the clock tree owners' choice.
+
+sta warns that ``rd_valid`` in the partition SPEF is not connected to
+``u_linkN/rd_valid`` (8 warnings), so those 4 port nets have pin loads
+only. Their share of the total is small, but it is not measured.
 
 What could not run
 ------------------
@@ -180,13 +259,10 @@ What could not run
   ``build/link/results/ihp-sg13g2/srx_link/base/6_final.odb``.
 - TopMetal2 spacing on the GDS: missing
   ``build/top/results/ihp-sg13g2/srx_top/base/6_final.gds``.
-- Idle power: ``idle_power.py`` is not written, so ``own-idle-power``
-  fails. Activity from the RTL testbench does not name the netlist's clock
-  tree nets, and OpenSTA clocks an unannotated tree at the SDC's rate, which
-  hides exactly the gating that the 15% limit depends on. The check needs
-  the testbench's ``+test=idle`` and ``+test=workload`` runs on the final
-  netlist with tracing, so that every net, the gated trees included, carries
-  its own activity.
+- Idle power ran on the routed levels and fails at 21.7% (see below).
+  The SRAM pins carry no activity, since the SRAM model is not traced. This
+  leaves the macros' own power out, as the target asks, and no standard
+  cell pin is affected.
 
 ``make signoff`` does not run these checks yet. Its recipe ends with the
 top's signoff run, and a prerequisite would run them before the levels are

@@ -3,9 +3,9 @@
 
 We run the testbench's idle and workload runs on the final netlists in
 Verilator, with cell models made from the typical Liberty, and write the
-activity of every net inside a window of each run to SAIF. OpenROAD then
-reads both levels' netlists and typical SPEF with that activity and gives
-the power of each leaf cell, which we sum by level without the SRAMs."""
+activity of every net of the design to SAIF. sta then reads both levels'
+netlists and typical SPEF with that activity and gives the power of each
+leaf cell, which we sum by level without the SRAMs."""
 import argparse
 import hashlib
 import json
@@ -304,7 +304,7 @@ def simulate(binary, name, run, out):
     log = out / f"{name}_run.log"
     text = own.run([binary, *run, f"+power_saif={saif}", "+period_ns=10"],
                    log, timeout=7200, cwd=own.ROOT)
-    if "BENCH PASS" not in text.splitlines()[-20:] and not re.search(r"^BENCH PASS$", text, re.M):
+    if not re.search(r"^BENCH PASS$", text, re.M):
         raise own.CheckFailed(f"the {name} run on the netlists did not pass; see {log}")
     if re.search(r"^BENCH FAIL", text, re.M):
         raise own.CheckFailed(f"the {name} run on the netlists failed; see {log}")
@@ -366,23 +366,33 @@ def power(args, name, saif, out):
     if "instances" not in found:
         raise own.CheckFailed(f"no instance count in {log}")
     annotated, unannotated = annotation(out / f"{name}_instances.txt.unannotated")
-    if unannotated:
-        raise own.CheckFailed(f"{len(unannotated)} of {annotated + len(unannotated)} pins have no activity from the {name} run, "
-                              f"e.g. {' '.join(unannotated[:5])}; see {out / f'{name}_instances.txt.unannotated'}")
-    return levels(out / f"{name}_instances.txt", int(own.number(found["instances"][0], "instance count")))
+    sums, macros, masters = levels(out / f"{name}_instances.txt", int(own.number(found["instances"][0], "instance count")))
+    # The SRAM models are not traced, and their power is left out
+    cells = [pin for pin in unannotated if masters.get(pin.rsplit("/", 1)[0]) != own.SRAM]
+    if cells:
+        raise own.CheckFailed(f"{len(cells)} cell pins have no activity from the {name} run, "
+                              f"e.g. {' '.join(cells[:5])}; see {out / f'{name}_instances.txt.unannotated'}")
+    return sums, macros, (annotated, len(unannotated))
 
 
 def annotation(report):
     """Annotated pin count and unannotated pins of report_activity_annotation."""
     text = own.need(report).read_text()
-    print(text[:3000])
-    raise own.CheckFailed("annotation format not known yet")
+    annotated = re.findall(r"^saif\s+(\d+)$", text, re.M)
+    unannotated = re.findall(r"^unannotated\s+(\d+)$", text, re.M)
+    if len(annotated) != 1 or len(unannotated) != 1:
+        raise own.CheckFailed(f"no annotation counts in {report}")
+    pins = [line.strip() for line in text.split("Unannotated pins:", 1)[-1].splitlines() if line.strip()]
+    if len(pins) != int(unannotated[0]):
+        raise own.CheckFailed(f"{report} counts {unannotated[0]} unannotated pins and lists {len(pins)}")
+    return int(annotated[0]), pins
 
 
 def levels(report, expected):
     """Standard-cell power by level from the per-instance listing, SRAMs apart."""
     sums = {level: [0.0, 0.0, 0.0, 0] for level in ["top"] + LINKS}
     macros = [0.0, 0]
+    masters = {}
     count = 0
     for line in own.need(report).read_text().splitlines():
         fields = line.split()
@@ -390,6 +400,7 @@ def levels(report, expected):
             raise own.CheckFailed(f"unparsed line in {report}: {line!r}")
         _, instance, master, internal, switching, leakage = fields
         values = [own.number(value, "power") for value in (internal, switching, leakage)]
+        masters[instance] = master
         count += 1
         if master == own.SRAM:
             macros[0] += sum(values)
@@ -405,7 +416,7 @@ def levels(report, expected):
         raise own.CheckFailed(f"{macros[1]} SRAMs found, not 16")
     if any(sums[level][3] == 0 for level in sums):
         raise own.CheckFailed("a level holds no standard cell")
-    return sums, macros
+    return sums, macros, masters
 
 
 def arguments():
@@ -460,6 +471,7 @@ def body(args, out):
         cells = [sum(results[name][0][level][index] for level in results[name][0]) * 1e3 for index in range(3)]
         split.append(f"{name}: internal {cells[0]:.3f}, switching {cells[1]:.3f}, leakage {cells[2]:.3f} mW; "
                      f"16 SRAMs {results[name][1][0] * 1e3:.3f} mW left out; "
+                     f"{results[name][2][0]} pins annotated, {results[name][2][1]} SRAM pins not; "
                      f"window {windows[name][0] / 1e3:.1f} to {windows[name][1] / 1e3:.1f} us")
     source = (f"netlists {args.top_netlist} and {args.link_netlist} without parasitics (not a sign-off figure)"
               if args.no_parasitics else f"{args.top_netlist} and {args.link_netlist} with {TYPICAL} SPEF")
