@@ -40,7 +40,7 @@ endif
 .PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
-  srx_top-clocks srx_top-tm2 srx_top-image \
+  srx_top-clocks srx_top-tm2 srx_top-image srx_top-eco \
   srx_link-bench model-tests
 
 help:
@@ -160,6 +160,24 @@ srx_top-clocks:
 srx_top-tm2:
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --self-test
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --odb $(TOP_RESULTS)/6_final.odb
+
+# Post-route round on the extraction of the last sign-off run: clock pins
+# over the slew limit at the typical corner get buffers of their own, hold
+# and slew are repaired, the changed nets routed again, then the final
+# layout and its GDS written afresh. The rounds of the run record each
+# started from the previous round's sign-off extraction.
+TOP_SPEF ?= $(TOP_WORK)/so_full/parasitics
+srx_top-eco:
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/5_route_before_eco.odb
+	TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/srx_top_func.sdc \
+	TYP_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_LINK_VIEWS)/srx_link_typ.lib" \
+	SPEF_TYP=$(TOP_SPEF)/typ_1p20V_25C.spef CLOCK_PINS=$(TOP_WORK)/clock_pins.txt \
+	openroad -no_init -exit flow/srx_top/clock_slew.tcl > $(TOP_WORK)/clock_slew.log
+	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_WORK)/5_route_before_eco.odb \
+	SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
+	CLOCK_PINS=$(TOP_WORK)/clock_pins.txt REPORT_DIR=$(TOP_WORK) OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+	openroad -no_init -threads $(TOP_CORES) -exit flow/srx_top/eco_repair.tcl > $(TOP_WORK)/eco.log
+	$(TOP_ORFS) do-finish do-gds
 
 # Picture of the routed top for its run record
 srx_top-image:

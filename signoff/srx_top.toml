@@ -109,3 +109,14 @@ scheme = "other"
 from = ["u_regs.link_rst", "u_regs.clk_en"]
 to = ["u_link*.ctl_link_rst", "u_link*.ctl_clk_en"]
 reason = "link reset and clock enable bits, which change only on a register write, synchronized into lclk inside the partition"
+
+# Ports that the register bank does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the registers sit at word addresses, every write writes the whole register whatever wstrb says, and no register holds bits 31 and 30"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp", "s_axi_rdata[31]"]
+reason = "every transfer responds OKAY, and no register holds bit 31"
