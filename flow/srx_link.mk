@@ -13,7 +13,7 @@ SRX_LINK_CHECK = openroad -python -no_init -exit scripts/check_floorplan.py \
 .PHONY: srx_link-synth srx_link-floorplan srx_link-place srx_link-cts srx_link-route \
   srx_link-final srx_link-check srx_link-check-negative srx_link-early srx_link-ci \
   srx_link-signoff srx_link-clean srx_link-sdc srx_link-place-report srx_link-image srx_link-crossings \
-  srx_link-clocks srx_link-views srx_link-route-image
+  srx_link-clocks srx_link-views srx_link-route-image srx_link-eco
 
 srx_link-synth:
 	$(SRX_LINK_ORFS) synth
@@ -57,8 +57,8 @@ srx_link-image: srx_link-place
 	SRX_ODB=$(SRX_LINK_RESULTS)/3_place.odb SRX_IMAGE=runs/srx_link_place.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/scripts/save_layout_image.tcl
 
-srx_link-route-image: srx_link-final
-	SRX_ODB=$(SRX_LINK_RESULTS)/6_final.odb SRX_IMAGE=runs/srx_link_route.png QT_QPA_PLATFORM=offscreen \
+srx_link-route-image: srx_link-eco
+	SRX_ODB=$(SRX_LINK_FINAL)/6_final.odb SRX_IMAGE=runs/srx_link_route.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/scripts/save_layout_image.tcl
 
 # Floorplan and scan targets on the placed design
@@ -74,13 +74,35 @@ srx_link-early: srx_link-place
 
 # Crossings need no routing, so they are judged on the placed database
 srx_link-crossings: srx_link-place
-	signoff run signoff/srx_link.toml --only crossings -D stage=3_place --out $(SRX_LINK_WORK)/so_crossings
+	signoff run signoff/srx_link.toml --only crossings -D final=build/link/results/ihp-sg13g2/srx_link/base -D stage=3_place --out $(SRX_LINK_WORK)/so_crossings
 
 # What CI runs at every landing for the partition
 srx_link-ci: srx_link-check srx_link-check-negative srx_link-early srx_link-crossings
 
-srx_link-signoff: srx_link-final
+srx_link-signoff: srx_link-eco
 	signoff run signoff/srx_link.toml -j $(SRX_LINK_CORES) --out $(SRX_LINK_WORK)/so_full
+
+# ECO on the routed database, as its own flow variant, then the finishing
+# steps and the GDS of ORFS on it
+SRX_LINK_FINAL = $(SRX_LINK_WORK)/results/ihp-sg13g2/srx_link/eco
+SRX_ECO_REPORTS = $(SRX_LINK_WORK)/reports/ihp-sg13g2/srx_link/eco
+
+srx_link-eco: srx_link-final
+	$(MAKE) --no-print-directory $(SRX_LINK_FINAL)/6_final.gds
+
+$(SRX_LINK_FINAL)/6_final.gds: $(SRX_LINK_RESULTS)/5_route.odb flow/srx_link/eco.tcl
+	rm -rf $(SRX_LINK_FINAL)
+	mkdir -p $(SRX_LINK_FINAL) $(SRX_ECO_REPORTS)
+	SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_FLOW=$(CURDIR)/flow/srx_link SRX_MODE=flow \
+	SRX_SDC=$(CURDIR)/constraints/srx_link.sdc PLATFORM_DIR=$(SRX_LINK_PLATFORM) \
+	SLOW_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRX_LINK_SRAM_LIB)_slow_1p08V_125C.lib" \
+	FAST_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRX_LINK_SRAM_LIB)_fast_1p32V_m55C.lib" \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	SRX_ECO_IN=$(SRX_LINK_RESULTS)/5_route.odb SRX_ECO_OUT=$(SRX_LINK_FINAL)/5_route.odb SRX_ECO_REPORTS=$(SRX_ECO_REPORTS) \
+	openroad -no_init -threads $(SRX_LINK_CORES) -exit flow/srx_link/eco.tcl > $(SRX_ECO_REPORTS)/eco.log
+	cp $(SRX_LINK_RESULTS)/5_route.sdc $(SRX_LINK_FINAL)/5_route.sdc
+	$(SRX_LINK_ORFS) FLOW_VARIANT=eco do-finish
+	$(SRX_LINK_ORFS) FLOW_VARIANT=eco do-gds
 
 srx_link-clean:
 	$(SRX_LINK_ORFS) clean_all
@@ -89,8 +111,9 @@ srx_link-clean:
 # or on the extracted final layout (6_final, with its SPEF)
 SRX_CLOCK_STAGE ?= 6_final
 SRX_CLOCK_REPORT = SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_MODE=func SRX_SDC=$(CURDIR)/constraints/srx_link.sdc \
-  SRX_ODB=$(SRX_LINK_RESULTS)/$(SRX_CLOCK_STAGE).odb PLATFORM_DIR=$(SRX_LINK_PLATFORM) \
-  $(if $(filter 6_final,$(SRX_CLOCK_STAGE)),SRX_PARASITICS=spef SRX_SPEF=$(SRX_LINK_RESULTS)/6_final.spef)
+  SRX_ODB=$(if $(filter 6_final,$(SRX_CLOCK_STAGE)),$(SRX_LINK_FINAL),$(SRX_LINK_RESULTS))/$(SRX_CLOCK_STAGE).odb \
+  PLATFORM_DIR=$(SRX_LINK_PLATFORM) \
+  $(if $(filter 6_final,$(SRX_CLOCK_STAGE)),SRX_PARASITICS=spef SRX_SPEF=$(SRX_LINK_FINAL)/6_final.spef)
 
 srx_link-clocks:
 	$(SRX_CLOCK_REPORT) SRX_CORNER=slow \
@@ -113,22 +136,22 @@ SRX_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/srx_link/config.mk WORK_HOME=$(SRX_VIEWS_WORK) \
   NUM_CORES=$(SRX_LINK_CORES)
 SRX_MODE_SDC = SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_SDC=$(CURDIR)/constraints/srx_link.sdc \
-  SRX_ODB=$(SRX_LINK_RESULTS)/6_final.odb \
+  SRX_ODB=$(SRX_LINK_FINAL)/6_final.odb \
   SRX_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRX_LINK_SRAM_LIB)_typ_1p20V_25C.lib"
 
-srx_link-views: srx_link-final
+srx_link-views: srx_link-eco
 	rm -rf $(SRX_VIEWS_RESULTS) $(SRX_LINK_VIEWS)
 	mkdir -p $(SRX_VIEWS_RESULTS) $(SRX_LINK_VIEWS)
-	cp $(SRX_LINK_RESULTS)/6_final.odb $(SRX_LINK_RESULTS)/6_final.spef $(SRX_VIEWS_RESULTS)/
+	cp $(SRX_LINK_FINAL)/6_final.odb $(SRX_LINK_FINAL)/6_final.spef $(SRX_VIEWS_RESULTS)/
 	cp flow/srx_link/views.sdc $(SRX_VIEWS_RESULTS)/6_final.sdc
 	$(SRX_VIEWS_ORFS) CORNERS=fast do-generate_abstract
 	$(SRX_VIEWS_ORFS) CORNERS=typ do-generate_abstract
 	$(SRX_VIEWS_ORFS) CORNERS=slow do-generate_abstract
 	cp $(SRX_VIEWS_RESULTS)/srx_link.lef $(SRX_VIEWS_RESULTS)/srx_link_fast.lib \
 	  $(SRX_VIEWS_RESULTS)/srx_link_typ.lib $(SRX_VIEWS_RESULTS)/srx_link_slow.lib $(SRX_LINK_VIEWS)/
-	cp $(SRX_LINK_RESULTS)/6_final.gds $(SRX_LINK_VIEWS)/srx_link.gds
-	cp $(SRX_LINK_RESULTS)/6_final.v $(SRX_LINK_VIEWS)/srx_link.v
-	cp $(SRX_LINK_RESULTS)/6_final.spef $(SRX_LINK_VIEWS)/srx_link.spef
+	cp $(SRX_LINK_FINAL)/6_final.gds $(SRX_LINK_VIEWS)/srx_link.gds
+	cp $(SRX_LINK_FINAL)/6_final.v $(SRX_LINK_VIEWS)/srx_link.v
+	cp $(SRX_LINK_FINAL)/6_final.spef $(SRX_LINK_VIEWS)/srx_link.spef
 	$(SRX_MODE_SDC) SIGNOFF_MODE=func SRX_OUT=$(SRX_LINK_VIEWS)/srx_link_func.sdc \
 	  openroad -no_init -exit flow/scripts/write_mode_sdc.tcl > $(SRX_VIEWS_WORK)/sdc_func.log
 	$(SRX_MODE_SDC) SIGNOFF_MODE=shift SRX_OUT=$(SRX_LINK_VIEWS)/srx_link_shift.sdc \

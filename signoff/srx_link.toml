@@ -4,14 +4,16 @@ design = "designs/srx_link.json"
 
 [vars]
 link = "build/link/results/ihp-sg13g2/srx_link/base"
-# Stage whose database is judged; an earlier one (-D stage=3_place) serves
-# the checks that need no routing, such as crossings.
+# The judged database is the ECO's, a flow variant of its own. An earlier
+# stage of the base build (-D final=$link -D stage=3_place) serves the
+# checks that need no routing, such as crossings.
+final = "build/link/results/ihp-sg13g2/srx_link/eco"
 stage = "6_final"
 
 [files]
 synth = "$link/1_2_yosys.v"
-odb = "$link/$stage.odb"
-gds = "$link/6_final.gds"
+odb = "$final/$stage.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
