@@ -109,6 +109,15 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental
 set_routing_layers -signal Metal2-TopMetal1
 detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1
+
+# Rerouted nets can break the antenna rules again, so diodes are repaired
+# and routed until the check is clean, at most three times.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1
+  incr rounds
+}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
