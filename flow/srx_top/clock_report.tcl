@@ -40,6 +40,11 @@ proc link_insertion {lib_file pin_name} {
 
 set link_lib $::env(LINK_LIB)
 set failures 0
+
+# The specification's targets: skew and insertion (ns), pclk over top and
+# partitions
+set targets {pclk {0.8 5.1} aclk {0.6 2.7}}
+set misses {}
 puts "clock corner side   sinks   min    mean   max    spread (ns)"
 foreach clock {pclk aclk} {
   set registers {}
@@ -95,9 +100,18 @@ foreach clock {pclk aclk} {
       foreach value $values {
         set total [expr {$total + $value}]
       }
+      set spread [expr {[lindex $values end] - [lindex $values 0]}]
       puts [format "%-5s %-5s %-4s %-10s %5d %6.3f %6.3f %6.3f %6.3f" $clock $corner $side $label \
-        [llength $values] [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end] \
-        [expr {[lindex $values end] - [lindex $values 0]}]]
+        [llength $values] [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end] $spread]
+      if {$label eq "all" && $side eq "max"} {
+        lassign [dict get $targets $clock] skew_target insertion_target
+        if {$spread > $skew_target} {
+          lappend misses [format "%s skew %.3f ns over %.1f" $clock $spread $skew_target]
+        }
+        if {[lindex $values end] > $insertion_target} {
+          lappend misses [format "%s insertion %.3f ns over %.1f" $clock [lindex $values end] $insertion_target]
+        }
+      }
     }
   }
 }
@@ -156,3 +170,7 @@ foreach {clock pattern} {pclk {px_*} aclk {s_axi_*}} {
 if {$failures} {
   error "$failures clock pins could not be measured"
 }
+if {[llength $misses]} {
+  error "clock targets missed at the $corner corner: [join $misses {, }]"
+}
+puts "clock targets met at the $corner corner"
