@@ -1,0 +1,140 @@
+Runs of goatsucker-srx
+======================
+
+One row per run that decided something. WNS and TNS are setup at the slow corner in the
+functional mode, hold is the worst hold slack over the corners, and area is standard-cell
+area without fill. Figures before the final rows are the flow's own estimates (placement
+parasitics, ideal clocks before the tree). The final rows are sign-off's, on its own
+extraction. Each row's record gives the tool's lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC markers
+     - area (um2)
+     - record
+   * - ``srx_link``, first synthesis
+     - synthesis
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 7,987 logic cells
+     - ``srx_link_synth.rst``
+   * - ``srx_link``, DESKEW_DEPTH 12
+     - placement
+     - +0.976
+     - 0
+     - -0.583 (before the tree)
+     - ---
+     - ---
+     - 286,644
+     - ``srx_link_place.rst``
+   * - ``srx_link``, run A
+     - detailed routing, stopped
+     - ---
+     - ---
+     - ---
+     - 0
+     - 31 router markers
+     - ---
+     - ``srx_link_route.rst``
+   * - ``srx_link``, run B
+     - final, whole sign-off
+     - +0.958
+     - 0
+     - -0.064
+     - 0
+     - 0
+     - 324,778
+     - ``srx_link_signoff.rst``
+   * - ``srx_link``, run C
+     - final, sign-off stopped after timing
+     - ---
+     - ---
+     - ---
+     - 0
+     - 0
+     - ---
+     - ``srx_link_signoff.rst``
+   * - ``srx_link``, run D
+     - final, whole sign-off
+     - +0.868
+     - 0
+     - -0.034
+     - 0
+     - 0
+     - 327,398
+     - ``srx_link_signoff.rst``
+   * - ``srx_link``, run E (ECO on run D)
+     - final, SIGNOFF PASS
+     - +0.872
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 327,454
+     - ``srx_link_signoff.rst``
+   * - ``srx_top``, first synthesis
+     - synthesis
+     - ---
+     - ---
+     - ---
+     - ---
+     - ---
+     - 3,855 logic cells
+     - ``srx_top_synth.rst``
+   * - ``srx_top``, placed partition abstract
+     - placement
+     - +1.046
+     - 0
+     - +0.059
+     - ---
+     - ---
+     - 114,850
+     - ``srx_top_place.rst``
+   * - ``srx_top``, first tree on the placed abstract
+     - clock tree
+     - -0.703
+     - ---
+     - -0.112
+     - ---
+     - ---
+     - ---
+     - ``srx_top_place.rst``
+   * - ``srx_top``, partition hand-off views
+     - clock tree
+     - +1.870
+     - 0
+     - -0.023
+     - ---
+     - ---
+     - 137,887
+     - ``srx_top_route.rst``
+   * - ``srx_top``, partition hand-off views
+     - global route
+     - +1.876
+     - 0
+     - +0.056
+     - 0
+     - ---
+     - 144,677
+     - ``srx_top_route.rst``
+   * - ``srx_top``, after the post-route rounds
+     - final, whole sign-off (power, IR, DRC, LVS not run)
+     - +0.384
+     - 0
+     - +0.090
+     - 0
+     - 0 router markers
+     - 146,920
+     - ``srx_top_signoff.rst``
+
+The project's own checks and the idle power figure are in ``own_checks.rst``.
