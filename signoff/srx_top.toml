@@ -7,12 +7,13 @@ patience = 3
 related_clocks = [["aclk", "pclk"]]
 
 # stage names the top database that is judged, link the partition's
-# hand-off views and link_gds its layout
+# hand-off views, link_gds its layout and partition_report its whole run
 [vars]
 top = "build/top/results/ihp-sg13g2/srx_top/base"
 stage = "6_final"
 link = "build/link/views"
 link_gds = "build/link/views/srx_link.gds"
+partition_report = "build/link/so_full/report.json"
 
 [files]
 synth = "$top/1_2_yosys.v"
@@ -35,7 +36,7 @@ name = "srx_link"
 lef = "$link/srx_link.lef"
 gds = "$link_gds"
 lib = { slow = "$link/srx_link_slow.lib", typical = "$link/srx_link_typ.lib", fast = "$link/srx_link_fast.lib" }
-report = "build/link/so_full/report.json"
+report = "$partition_report"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
