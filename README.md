@@ -64,10 +64,10 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the reference model's pytest, `signoff run --only lock,design,bench,mutants` on both
-levels, the partition's flow through placement with the floorplan and scan checks (and
-their negative case), and `signoff run --early` on both levels. It takes about 20 minutes on
-15 cores. `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
+It runs the reference model's pytest, `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, the partition's flow through placement with the floorplan and scan checks
+(and their negative case), and `signoff run --early` on both levels. From a clean clone of
+commit 1c66d53 with an empty HOME, `.ci/run` took 894 s for `make test` on this machine. `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
 `signoff` on each, and then the project's own checks (`scripts/own/`, "Own sign-off checks"
 in `runs/own_checks.rst`). `make model` runs the Murphi models of the line handoff outside
 CI ("Line handoff model" in `doc/handoff_model.rst`).
