@@ -7,11 +7,14 @@ The top was taken from its placement to GDS with the ORFS stages of
 ``make srx_top-final`` (``do-cts``, ``do-5_1_grt``, ``do-5_2_route``,
 ``do-finish`` and ``do-gds``) on four threads, both corners loaded. The
 partitions are read through the partition's hand-off views (LEF, Liberty
-slow, typical and fast, GDS), which we copied to ``build/top/link_views``
-once they had been written again after the partition's second routing, so
-that the top's layout and its sign-off run read one set. The abstract of the
-tree-built partition (``ABSTRACT_SOURCE=4_cts``), which the first trees below
-were built against, has the same LEF as the hand-off views.
+slow, typical and fast, GDS), copied to ``build/top/link_views`` so that
+the top's layout and its sign-off run read one set. The top was routed on
+the views of the partition's second routing. The partition was routed
+twice more while the top was finished, and the final GDS merges the views
+of its last routing, on which its own whole run passes. The LEF of every
+one of these, and of the tree-built abstract (``ABSTRACT_SOURCE=4_cts``)
+that the first trees below were built against, is the same, and the top's
+slack read the same on the last two sets of views.
 
 Timing at the stages before the final layout was read with
 ``flow/srx_top/report_timing.tcl`` (functional mode, parasitics estimated
