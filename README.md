@@ -14,7 +14,7 @@ The design is **not signed off**. The open items are listed in `signoff/pending`
 ## Targets and results
 
 Figures come from the runs named beside them, on the RTL frozen at commit 31a9c1e and the
-flow of commit bc439ff (partition) and 64afb5d (top); each run record in `runs/` gives its
+flow of commit bc439ff (partition) and dc45454 (top); each run record in `runs/` gives its
 tool lines. `runs/index.rst` is the table of all runs.
 
 | target (specification) | measured | run |
@@ -27,10 +27,10 @@ tool lines. `runs/index.rst` is the table of all runs.
 | aclk skew 0.6 ns, insertion 2.7 ns | 0.653 ns (tree report) or 0.823 ns (own script), 2.269 ns (slow): skew missed | `runs/srx_top_route.rst` |
 | recovery and removal on every asynchronous reset pin | partition: signoff slack passes (worst recovery +0.872 ns); flat, by domain: tried on tree-stage netlists only | `runs/srx_link_signoff.rst`, `runs/own_checks.rst` |
 | idle standard-cell power at most 15% of full load | 21.7% (top 43.8%, partitions 16.7%): missed | `runs/own_checks.rst`, idle power |
-| static IR drop 1.5% per level | partition 0.07%; top not run | `runs/srx_link_signoff.rst` |
+| static IR drop 1.5% per level | partition 0.07%, top 0.08% (VDD) | `runs/srx_link_signoff.rst`, the top's second whole run |
 | partition utilization 52% | 52.1% | `runs/srx_link_route.rst` |
 | link stop and restart at any point | passes on the RTL and, within the partition's run, on its synthesized and final netlists (gatesim) | testbench `+test=link_stop`, `runs/srx_link_signoff.rst` |
-| DRC and LVS with no waiver | partition: pass; top: not run | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
+| DRC and LVS with no waiver | partition: both pass; top: LVS passes, the DRC deck with its extra rules had not finished when this landed | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
 | partition 14,000 cells, top 10,000 of its own | 9,788 and 3,855 logic cells (no logic is added to reach a size) | `runs/srx_link_synth.rst`, `runs/srx_top_synth.rst` |
 
 
@@ -38,15 +38,18 @@ tool lines. `runs/index.rst` is the table of all runs.
 
 The link partition `srx_link` has a whole `signoff` run that ends in SIGNOFF PASS
 (`runs/srx_link_signoff.rst`, run E, after a scripted ECO on the routed database). The top
-`srx_top` is routed to GDS and its whole run passes 25 checks, but power, IR drop, DRC, LVS,
-levels and record did not run against a partition report of the same GDS, so the top is
-not signed off. Open items, each with its figure and cause, are in `signoff/pending`:
+`srx_top` is routed to GDS on the partition's signed-off views, and its second whole run had
+passed every check that had reported (timing in both modes at three corners, power, IR drop,
+LVS, clocks, electrical, equivalence, gate simulation, crossings) while the kit's DRC deck
+with its extra rules was still running on the whole die when this landed
+(`runs/srx_top_signoff.rst`). The design is therefore not signed off. Open items, each with
+its figure and cause, are in `signoff/pending`:
 
 - idle power at 21.7% of full load, over the 15% limit: the clock tree's latency-balancing
   delay buffers sit on the ungated trunks;
 - aclk skew over 0.6 ns at the slow corner, and the pclk skew read flat by the project's own
   script over 0.8 ns;
-- the top's DRC, LVS, power and IR drop, and the levels check;
+- the top's DRC and the levels and record checks, which had not reported;
 - the four-state check on the netlists sees the lclk chains' `scan_out` unknown after reset
   (the last flop of each chain has no reset and sits behind the closed root gate); the RTL
   passes;
