@@ -268,3 +268,47 @@ What could not run
 top's signoff run, and a prerequisite would run them before the levels are
 rebuilt. One more line at the end of that recipe, ``$(MAKE) own-checks``,
 is needed.
+
+Runs on the final databases
+---------------------------
+
+At 11:00 the checks below were run once more, each with
+``make CHECK OWN_LINK_ODB=build/link/results/ihp-sg13g2/srx_link/eco/6_final.odb``, on the
+partition's final layout of its passing whole run (run E, after the ECO) and the top's final
+layout of its second whole run (``build/top/so_full``, whose DRC was still running). Idle
+power was not run again; its figure above is from the runs of 09:26 and 09:29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing, func and shift, slow and fast
+     - setup +0.384 ns (func, slow), hold +0.023 ns (fast), no endpoint short
+     - pass
+   * - skew and insertion
+     - slow corner: pclk 1.069 ns skew (target 0.8) with 4.206 ns insertion, aclk 0.894 ns
+       skew (target 0.6) with 2.563 ns; lclk0 to lclk3 0.454 ns and 2.500 ns; every clock
+       within its targets at the fast corner
+     - fail
+   * - recovery and removal by domain
+     - worst recovery +0.992 ns (pclk, slow), worst removal +0.491 ns (aclk, fast)
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization of the partition
+     - 52.1% of the core less the SRAMs (327,454 um2 of 628,896 um2)
+     - pass
+   * - scan shift, all 14 chains
+     - 25,093 bits checked with ``rst_n`` high and again held low, no error
+     - pass
+   * - four-state run after reset
+     - RTL: no unknown output; netlists: ``scan_out[0]`` to ``scan_out[11]`` unknown
+     - fail
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+
+The negative cases were not run again on these databases.
