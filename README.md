@@ -22,10 +22,10 @@ tool lines. `runs/index.rst` is the table of all runs.
 | 4 pixels per pclk while a line is served | 4.0 | testbench `+test=workload`, `signoff run --only bench` |
 | 4 pixels per lclk during a line's payload | 4.0 | the same run |
 | setup and hold clean in both modes, slow and fast | partition: setup +0.872 ns, hold +0.023 ns; top: setup +0.384 ns, hold +0.090 ns (the top timed with the partition's Liberty) | `runs/srx_link_signoff.rst` (run E), `runs/srx_top_signoff.rst` |
-| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.478 ns, 2.530 ns (slow) | `runs/srx_link_route.rst` |
-| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.721 ns, 3.702 ns (slow, from the top's tree report); the own flat script reads 1.231 ns skew | `runs/srx_top_route.rst`, `runs/srx_top_signoff.rst` |
-| aclk skew 0.6 ns, insertion 2.7 ns | 0.653 ns (tree report) or 0.823 ns (own script), 2.269 ns (slow): skew missed | `runs/srx_top_route.rst` |
-| recovery and removal on every asynchronous reset pin | partition: signoff slack passes (worst recovery +0.872 ns); flat, by domain: tried on tree-stage netlists only | `runs/srx_link_signoff.rst`, `runs/own_checks.rst` |
+| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.454 ns, 2.500 ns (slow, flat) | `runs/own_checks.rst`, final databases |
+| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 1.069 ns skew, 4.206 ns insertion (slow, flat on the final layouts): skew missed | `runs/own_checks.rst`, final databases |
+| aclk skew 0.6 ns, insertion 2.7 ns | 0.894 ns skew, 2.563 ns insertion (slow, flat): skew missed | `runs/own_checks.rst`, final databases |
+| recovery and removal on every asynchronous reset pin, by domain | worst recovery +0.992 ns (pclk, slow), worst removal +0.491 ns (aclk, fast), flat | `runs/own_checks.rst`, final databases |
 | idle standard-cell power at most 15% of full load | 21.7% (top 43.8%, partitions 16.7%): missed | `runs/own_checks.rst`, idle power |
 | static IR drop 1.5% per level | partition 0.07%, top 0.08% (VDD) | `runs/srx_link_signoff.rst`, the top's second whole run |
 | partition utilization 52% | 52.1% | `runs/srx_link_route.rst` |
@@ -47,12 +47,12 @@ its figure and cause, are in `signoff/pending`:
 
 - idle power at 21.7% of full load, over the 15% limit: the clock tree's latency-balancing
   delay buffers sit on the ungated trunks;
-- aclk skew over 0.6 ns at the slow corner, and the pclk skew read flat by the project's own
-  script over 0.8 ns;
+- pclk skew 1.069 ns against 0.8 ns and aclk skew 0.894 ns against 0.6 ns at the slow corner,
+  read flat on the final layouts;
 - the top's DRC and the levels and record checks, which had not reported;
-- the four-state check on the netlists sees the lclk chains' `scan_out` unknown after reset
-  (the last flop of each chain has no reset and sits behind the closed root gate); the RTL
-  passes;
+- the four-state check on the final netlists sees `scan_out[0]` to `scan_out[11]` unknown
+  after reset (the last flops of the partitions' chains have no reset and sit behind gated
+  clocks); the RTL passes;
 - the Murphi models of the line handoff ran only to a depth bound (about 3 frames and 5
   lines), since the full state spaces did not finish in five minutes;
 - the partition is 9,788 logic cells against the planned 14,000 even at the largest
