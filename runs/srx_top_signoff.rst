@@ -45,10 +45,29 @@ says ``SIGNOFF PASS srx_link``. We copied those views and that report to
 GDS (its LEF is unchanged) and ran the whole top again, with
 ``-D partition_report=build/top/link_views/report.json``.
 
-When this record was written, every check but ``drc``, ``levels`` and
-``record`` had reported, and each passed, ``power`` and ``ir`` included.
-The kit's deck with its extra rules was still running on the whole die, two
-of its parts after 28 minutes.
+Every check but ``drc``, ``levels`` and ``record`` has reported, and each
+passed, ``power``, ``ir`` and ``lvs`` included (LVS with the partition as a
+block that passed its own run). The kit's deck was still running when this
+record was written, 3 hours 8 minutes into the run. Its main parts
+(front, back, wells) and four of its six parts of extra rules had finished,
+and two were still running: the front-end extra rules (wells, active, gate
+and implant) and the latch-up rules (LU.c). The finished parts found one
+rule broken:
+
+.. code-block:: text
+
+   'M4.d' polygon: (769.34,152.79;769.34,153.36;769.54,153.36;769.54,152.79)
+   'M4.d' polygon: (2289.5,152.79;2289.5,153.36;2289.7,153.36;2289.7,152.79)
+   'M4.d' polygon: (3810.14,152.79;3810.14,153.36;3810.34,153.36;3810.34,152.79)
+   'M4.d' polygon: (5330.3,152.79;5330.3,153.36;5330.5,153.36;5330.5,152.79)
+
+There is one marker in each partition, at the same place inside it
+(747.26, 2.79 um from its origin, beside the ``rd_data[63]`` pin). The
+Metal4 polygon there reads 0.1459 um2 merged, against the rule's 0.144, in
+the partition's GDS and in the top's alike, and the partition's own run
+passed the same deck on the same GDS. The marker is the lower 0.2 x 0.57 um
+of that polygon, so something cuts the polygon at y = 3.36 um in the top's
+run. We have not found what.
 
 Timing passes in both modes at all three corners, with extracted
 parasitics:
@@ -122,7 +141,8 @@ failed on what the post-route rounds then repaired:
 What stays open
 ---------------
 
-``record`` is open because ``runs/signoff.csv`` has no srx_top row. It is
+``drc`` has the four markers above and had not finished. ``levels`` is
+judged at the end of the run and had not reported. ``record`` is open because ``runs/signoff.csv`` has no srx_top row. It is
 written with ``--record`` once the top signs off.
 
 The project's own clock script (``make srx_top-clocks``) stops on the final
