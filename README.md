@@ -30,7 +30,7 @@ tool lines. `runs/index.rst` is the table of all runs.
 | static IR drop 1.5% per level | partition 0.07%, top 0.08% (VDD) | `runs/srx_link_signoff.rst`, the top's second whole run |
 | partition utilization 52% | 52.1% | `runs/srx_link_route.rst` |
 | link stop and restart at any point | passes on the RTL and, within the partition's run, on its synthesized and final netlists (gatesim) | testbench `+test=link_stop`, `runs/srx_link_signoff.rst` |
-| DRC and LVS with no waiver | partition: both pass; top: LVS passes, the DRC deck with its extra rules had not finished when this landed | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
+| DRC and LVS with no waiver | partition: both pass; top: LVS passes; the DRC deck found 4 M4.d markers (cause not found) and its extra rules had not finished when this landed | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
 | partition 14,000 cells, top 10,000 of its own | 9,788 and 3,855 logic cells (no logic is added to reach a size) | `runs/srx_link_synth.rst`, `runs/srx_top_synth.rst` |
 
 
