@@ -665,7 +665,19 @@ The sequencer opens the root gate and every partition's ``ctl_rd_en`` at a reque
 closes them two cycles after the line's last ``px_valid``, so they act only between lines with
 the flags low, and they stay closed while ``PANEL_EN`` is 0. The readers' tracking, the
 reset synchronizers and the gates' own enables stay on ungated branches, balanced with the
-rest. Every gate is also open while its domain's reset is applied, so that every flop behind it
+rest.
+
+The tree builder balances a short branch against a deep one with a line of its own clock
+buffers, up to 26 ``sg13g2_buf_8`` in a row. Those lines sit on the free branches ahead of the
+gates, so they toggle while the banks behind the gates are stopped, and in the first full run
+they drew half of the idle power. After the tree is built, ``flow/scripts/delay_lines.tcl``
+rebuilds every line from delay cells (``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and
+``sg13g2_buf_1``) and keeps one ``sg13g2_buf_4`` to drive the line's tap. Each line's delay is
+set so that the clock pins behind it arrive at their clock's mean arrival, which also takes up
+the tree builder's own estimate error. In the top, leaf clusters that the tree builder spread
+over more than 100 um along the band hand their far clock pins to a nearer leaf of the same
+branch that arrives within 50 ps, and delay cells ahead of each partition's ``pclk`` pin bring
+the partition's leaves to the mean of the top's own ``pclk`` registers. Every gate is also open while its domain's reset is applied, so that every flop behind it
 sees a clock edge during reset even from a random start. After the panel output is switched on
 again, every link is taken back at the next frame start.
 

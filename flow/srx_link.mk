@@ -82,23 +82,28 @@ srx_link-ci: srx_link-check srx_link-check-negative srx_link-early srx_link-cros
 srx_link-signoff: srx_link-eco
 	signoff run signoff/srx_link.toml -j $(SRX_LINK_CORES) --out $(SRX_LINK_WORK)/so_full
 
-# ECO on the routed database, as its own flow variant, then the finishing
-# steps and the GDS of ORFS on it
+# ECO on the routed database, as its own flow variant, on sign-off's
+# extraction of the routed base layout, then the finishing steps and the GDS
+# of ORFS on it
 SRX_LINK_FINAL = $(SRX_LINK_WORK)/results/ihp-sg13g2/srx_link/eco
 SRX_ECO_REPORTS = $(SRX_LINK_WORK)/reports/ihp-sg13g2/srx_link/eco
 
 srx_link-eco: srx_link-final
 	$(MAKE) --no-print-directory $(SRX_LINK_FINAL)/6_final.gds
 
+SRX_ECO_PARASITICS = $(SRX_LINK_WORK)/so_route/parasitics
+
 $(SRX_LINK_FINAL)/6_final.gds: $(SRX_LINK_RESULTS)/5_route.odb flow/srx_link/eco.tcl
 	rm -rf $(SRX_LINK_FINAL)
 	mkdir -p $(SRX_LINK_FINAL) $(SRX_ECO_REPORTS)
+	signoff run signoff/srx_link.toml --only parasitics -D final=$(SRX_LINK_RESULTS) --out $(SRX_LINK_WORK)/so_route
 	SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_FLOW=$(CURDIR)/flow/srx_link SRX_MODE=flow \
 	SRX_SDC=$(CURDIR)/constraints/srx_link.sdc PLATFORM_DIR=$(SRX_LINK_PLATFORM) \
 	SLOW_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRX_LINK_SRAM_LIB)_slow_1p08V_125C.lib" \
 	FAST_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRX_LINK_SRAM_LIB)_fast_1p32V_m55C.lib" \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	SRX_ECO_IN=$(SRX_LINK_RESULTS)/5_route.odb SRX_ECO_OUT=$(SRX_LINK_FINAL)/5_route.odb SRX_ECO_REPORTS=$(SRX_ECO_REPORTS) \
+	SRX_ECO_SPEF_SLOW=$(SRX_ECO_PARASITICS)/slow_1p08V_125C.spef SRX_ECO_SPEF_FAST=$(SRX_ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	openroad -no_init -threads $(SRX_LINK_CORES) -exit flow/srx_link/eco.tcl > $(SRX_ECO_REPORTS)/eco.log
 	cp $(SRX_LINK_RESULTS)/5_route.sdc $(SRX_LINK_FINAL)/5_route.sdc
 	$(SRX_LINK_ORFS) FLOW_VARIANT=eco do-finish

@@ -28,6 +28,13 @@ sdc = ["constraints/srx_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/srx_top_shift.sdc"]
 
+# The kit's extra rules (minimum areas, front end, latch-up) are left out at
+# the top, as a release leaves them out over 10,000 cells. Each partition's
+# own run checks them on its GDS. On the whole die the front-end and
+# latch-up decks had not finished after three hours.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 

@@ -109,6 +109,40 @@ proc srx_scan_order {flops strips} {
   return $ordered
 }
 
+# Index of the flop with a reset nearest the end of a walk, or -1. A reset
+# pin on a tie cell or on no net is no reset.
+proc srx_scan_last {flops} {
+  set end [lindex $flops end]
+  lassign [$end getLocation] x0 y0
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $flops {
+    set reset [$inst findITerm RESET_B]
+    if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+      set driven 0
+      foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && ![regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+          set driven 1
+        }
+      }
+      if {[llength [[$reset getNet] getBTerms]]} {
+        set driven 1
+      }
+      if {$driven} {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
 # An output port moved onto a new driver net, with the tie cell that drove
 # it when nothing else uses it
 proc srx_move_output {bterm net} {
@@ -183,10 +217,19 @@ proc srx_scan_stitch {chains early_patterns} {
       }
       if {$hit} { lappend early $inst } else { lappend rest $inst }
     }
-    set ordered [concat $early $rest]
     if {![llength $rest]} {
       error "scan: chain $in_port holds only synchronizer first stages"
     }
+
+    # The chain ends on a flop with a working reset, the one nearest the
+    # end of the walk. A flop without one can sit behind a gate that stays
+    # closed after reset, and its scan output would then stay unknown.
+    set last [srx_scan_last $rest]
+    if {$last < 0} {
+      error "scan: chain $in_port has no flop with a reset to end on"
+    }
+    set rest [concat [lreplace $rest $last $last] [list [lindex $rest $last]]]
+    set ordered [concat $early $rest]
 
     set in_bterm [$block findBTerm $in_port]
     set out_bterm [$block findBTerm $out_port]

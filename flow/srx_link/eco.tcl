@@ -1,7 +1,7 @@
 # ECO of srx_link on the routed database: the last slew and hold misses
-# Reads SRX_ECO_IN (5_route.odb of the base build) and writes SRX_ECO_OUT.
-# Two fixes that the repairs of the flow did not make, seen at sign-off on
-# the extracted layout, are applied here as cells on the routed database.
+# Reads SRX_ECO_IN (5_route.odb of the base build) with sign-off's own
+# extraction of the base layout (SRX_ECO_SPEF_SLOW and _FAST), and writes
+# SRX_ECO_OUT.
 source $::env(SRX_SCRIPTS)/strict_sdc.tcl
 set ::clock_tree_built 1
 
@@ -21,69 +21,78 @@ remove_fillers
 source $::env(SRX_FLOW)/fastroute.tcl
 global_route -start_incremental
 
-# Deskew gate enables
-# The nor3_1 cells that decode the entry enables of the deskew FIFO drive a
-# long wire each to their clock gate, and read up to 2.66 ns of slew at the
-# slow corner with sign-off's capacitance (2.507 ns allowed), after two
-# repairs at 20% margin had passed them. Each gets an sg13g2_buf_4 beside it.
-set edited {}
-foreach load {u_deskew.g_entry[10].u_gate.u_cell/GATE u_deskew.g_entry[11].u_gate.u_cell/GATE} {
-  set pin [get_pins $load]
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-  lassign [$inst getLocation] x y
-  set name [string map {. _ [ _ ] _ / _} [get_full_name [get_nets -of_objects $pin]]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_slew_$name -net_name eco_slew_net_$name
-  lappend edited [get_full_name [get_nets -of_objects $pin]]
-  puts "eco: buffer ahead of $load, once driven by [get_full_name $driver]"
+# Parasitics of the routed layout, as sign-off extracts them
+read_spef -corner slow $::env(SRX_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(SRX_ECO_SPEF_FAST)
+
+# Pins of every net before the repair
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[$box xMin],[$box yMin]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
 }
+set before [eco_net_pins]
 
-# SRAM write data hold
-# u_writer.mem_din[2] to u_sram0's A_DIN[2] stayed 34 ps short of hold at
-# the fast corner after two flow runs, each with the repair's hold margin
-# met on the flow's own estimate. A delay cell at the pin adds about
-# 0.3 ns, and the lclk setup slack on these paths is over 10 ns.
-set pin [get_pins {u_store.u_sram0.u_macro/A_DIN[2]}]
-set sram [$block findInst u_store.u_sram0.u_macro]
-set iterm [$sram findITerm {A_DIN[2]}]
-lassign [$iterm getAvgXY] found x y
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-  -buffer_name eco_hold_sram0_a_din_2 -net_name eco_hold_net_sram0_a_din_2
-puts "eco: delay cell ahead of u_store.u_sram0.u_macro/A_DIN\[2\]"
+# Slew and hold
+# The flow repairs both on its own estimates. What sign-off's extraction
+# still shows, such as the SRAM write data hold of 14 ps at the fast corner
+# in the run of 15:30, is repaired here with the same margins as the flow.
+report_worst_slack -min -digits 3
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+report_worst_slack -min -digits 3
 
-# Legalize only the new cells
-set new_cells {}
+# Legalize only the new and resized cells
+set placed {}
 foreach inst [$block getInsts] {
-  if {[string match "eco_*" [$inst getName]]} {
-    lappend new_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend placed $inst
     $inst setPlacementStatus LOCKED
   }
 }
+set after [eco_net_pins]
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net isSpecial]} continue
+  lappend changed $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+foreach inst $placed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
-puts "eco: [llength $new_cells] cells placed"
 
-# Nets whose pins changed are routed again
-foreach inst $new_cells {
-  foreach it [$inst getITerms] {
-    set net [$it getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+# Nets whose pins were added, removed or moved are routed again
+set after [eco_net_pins]
+set routed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
+  incr routed
 }
+puts "eco: $routed nets to route again"
 global_connect
 global_route -end_incremental
 set route_args [list -output_drc $::env(SRX_ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
@@ -107,5 +116,4 @@ global_connect
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay min -to [get_pins {u_store.u_sram0.u_macro/A_DIN[2]}] -corner fast
 write_db $::env(SRX_ECO_OUT)

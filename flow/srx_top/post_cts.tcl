@@ -1,22 +1,99 @@
 # Timing repair after the tree
+source $::env(TOP_ROOT)/flow/scripts/strict_sdc.tcl
+source $::env(TOP_ROOT)/flow/scripts/clock_fanout.tcl
+source $::env(TOP_ROOT)/flow/scripts/delay_lines.tcl
+
+# Leaf clusters and delay lines
+# Clock pins on leaf nets spread wider than 100 um move to nearer leaves of
+# their branch that arrive within 50 ps of theirs, and the tree builder's
+# lines of buffers become delay cells, as in the partition.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+srx_split_clock_leaves 100 8 0.05
+srx_rebuild_delay_lines {
+  sg13g2_dlygate4sd3_1 0.65
+  sg13g2_dlygate4sd2_1 0.38
+  sg13g2_dlygate4sd1_1 0.28
+  sg13g2_buf_1 0.14
+} sg13g2_buf_4
+srx_split_clock_fanout 8 sg13g2_buf_8
 
 # Partition clock pins
-# The tree builder reaches each partition's pclk pin about 0.35 ns before
-# the top's own registers, less the partition's insertion, at the slow
-# corner. Three buffers ahead of each pin bring the partitions' leaves
-# onto the top's.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-foreach iterm [$block getITerms] {
-  if {[[$iterm getInst] getMaster] eq "NULL"} continue
-  if {[[[$iterm getInst] getMaster] getName] ne "srx_link" || [[$iterm getMTerm] getName] ne "pclk"} continue
-  set box [$iterm getBBox]
-  set pin [[$iterm getInst] getName]/pclk
-  foreach stage {1 2 3} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 8.0}]] \
-      -buffer_name clock_delay_[[$iterm getInst] getName]_$stage -net_name clock_delay_[[$iterm getInst] getName]_$stage
+# Each partition's leaves arrive at its pin's arrival plus the view's own
+# insertion (the middle of its min and max clock tree paths at the slow
+# corner). Delay cells ahead of each pin bring that to the mean arrival of
+# the top's own pclk registers, so that the partitions' leaves sit among the
+# top's.
+proc top_link_insertion {lib_file pin_name} {
+  set text [read [open $lib_file]]
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "no pin $pin_name in $lib_file"
   }
+  set body [string range $text $start [expr {$start + 4000}]]
+  set values {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $body -> value]} {
+      error "no ${kind}_clock_tree_path on $pin_name in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+set inside [top_link_insertion [lindex $::env(ADDITIONAL_SLOW_LIBS) 0] pclk]
+set block [ord::get_db_block]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match "sg13g2_*lgcp*" $cell]} continue
+  set names [lmap item [get_property $pin clocks] {get_property $item full_name}]
+  if {[lsearch -exact $names pclk] < 0} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "pclk: top registers' mean arrival %.3f ns over %d, partition insertion %.3f ns" \
+  $top_mean [llength $arrivals] $inside]
+
+# A cell goes in while the leaves are early by over 70 ps, half the
+# smallest cell's delay, and is kept in the size that leaves the least error.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srx_link"} continue
+  set pin [get_pins [$inst getName]/pclk]
+  set box [[$inst findITerm pclk] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 8.0}]]
+  set cells {}
+  while {$top_mean - [get_property $pin arrival_max_rise] - $inside > 0.07} {
+    set name clock_delay_[$inst getName]_[llength $cells]_
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location $location -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set cell ""
+    foreach iterm [[[$inst findITerm pclk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    set best ""
+    foreach master $delay_cells {
+      replace_cell [get_cells [$cell getName]] $master
+      set error [expr {abs($top_mean - [get_property $pin arrival_max_rise] - $inside)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$cell getName]] $best
+    estimate_parasitics -placement
+    lappend cells $best
+    if {[llength $cells] > 10} {
+      error "[$inst getName]/pclk needs over 10 delay cells"
+    }
+  }
+  puts [format "pclk: %s leaves at %.3f ns after %s" [$inst getName] \
+    [expr {[get_property $pin arrival_max_rise] + $inside}] [lsort $cells]]
 }
 
 # aclk root
