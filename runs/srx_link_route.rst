@@ -276,6 +276,76 @@ lands in ``build/link/views``:
    * - constraints, func and shift
      - ``srx_link_func.sdc``, ``srx_link_shift.sdc``
 
+Run F: delay lines rebuilt for idle power
+-----------------------------------------
+
+The own idle power check of the first full pass read 21.7% against 15%. Of
+the 6.28 mW idle, 3.14 mW came from the tree builder's latency-balancing
+delay buffers, 113 ``sg13g2_buf_8`` in each partition and 117 in the top,
+strung in lines of up to 26 ahead of the clock gates:
+
+.. code-block:: text
+
+   [INFO CTS-0033] Balancing latency for clock lclk
+   [INFO CTS-0036]  inserted 79 delay buffers
+   [INFO CTS-0037] Total number of delay buffers: 113
+
+``clock_tree_synthesis -no_insertion_delay`` removes them, but the lclk
+sinks then spread over 1.92 ns (0.53 to 2.45 ns at the slow corner, on the
+placement of run E), so the lines stay and are rebuilt after the tree by
+``flow/scripts/delay_lines.tcl`` from delay cells, with one ``sg13g2_buf_4``
+kept to drive each tap. We tried it on the tree of run E's placement before
+the flow's repairs, slow corner, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lines
+     - lclk sinks (ns)
+     - lclk spread (ns)
+     - pclk spread (ns)
+   * - tree builder's buffers
+     - 2.166 to 2.561
+     - 0.395
+     - 0.281
+   * - delay cells at the tap, delay matched at the kept buffer
+     - 2.435 to 2.740
+     - 0.305
+     - ---
+   * - delay cells at the line's start, matched at the tap's pins
+     - 2.060 to 2.743
+     - 0.683
+     - 0.411
+   * - matched one stage past the tap (gate and buffer outputs)
+     - 2.060 to 2.527
+     - 0.467
+     - 0.424
+   * - and each line set to bring its pins to the clock's mean
+     - 2.097 to 2.333
+     - 0.236
+     - 0.265
+
+The first version put the cells beside the tap, which left a long wire on
+the line's source net, and the root gate's output (an ``sg13g2_slgcp_1``)
+slowed from 0.59 to 0.79 ns. Cells at the line's start keep that stub
+short, but the kept buffer then drives the wire to the tap, and the gate
+behind the tap takes its slower input slew into its own delay, which only a
+match past the tap sees. The last step also takes up the tree builder's own
+estimate error, which had left the 16 ungated ``u_link_ctrl`` registers
+0.35 ns behind the mean.
+
+The partition was then placed again (the chains now end on a flop with a
+reset) and routed with the last version. In its tree, 91 of the buffers
+went and 20 delay cells came in, and after the flow's hold repair the lclk
+sinks lay between 2.158 and 2.568 ns (0.410) and pclk between 1.465 and
+1.734 ns (0.269), placement parasitics, slow corner.
+
+The ECO now repairs on sign-off's own extraction of the routed base layout
+(``signoff run --only parasitics``) instead of naming pins. On run F it
+resized two cells for slew and added three hold buffers, with the worst
+hold going from -0.014 to +0.053 ns on that extraction, and routed 14 nets
+again.
+
 Not checked
 -----------
 

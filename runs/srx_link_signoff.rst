@@ -11,7 +11,60 @@ at 0.88 times the nominal capacitance of the kit's rules.
 Final run
 ---------
 
-Run E judged the partition after the ECO, and every check passed:
+Run F judged the partition routed with the rebuilt delay lines (run F of the
+route record) after its ECO, and every check passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 143 s
+   PASS  slack        42 of 42 items passed, 143 s
+   PASS  clocks       16 of 16 items passed, 234 s
+   PASS  power        4 of 4 items passed, 301 s
+   PASS  lvs          10 of 10 items passed, 304 s
+   PASS  mutants      2 of 2 items passed, 824 s
+   PASS  drc          3 of 3 items passed, 894 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixels_per_pclk=4 bench_link_pixels_per_lclk=4 synth_cells=10594 die_area_um2=1.7012e+06 core_area_um2=1.6856e+06 cell_area_um2=3.2961e+05 wire_length_um=1.2164e+06 power_mw=8.1216 period_ns=10 setup_slack_ns=0.89848 hold_slack_ns=0.02464 timed_endpoints=13939 exceptions=18 excepted_endpoints=200 max_delays_ns=10
+   SIGNOFF PASS srx_link: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run E
+     - run F
+   * - setup slack, func slow (ns)
+     - +0.872
+     - +0.898
+   * - hold slack, worst (ns)
+     - +0.023
+     - +0.025
+   * - clock skew at port registers (ns)
+     - 0.432
+     - 0.426
+   * - clock latency (ns)
+     - 2.108
+     - 2.231
+   * - power on the workload (mW)
+     - 8.55
+     - 8.12
+   * - standard-cell area (um2)
+     - 327,454
+     - 329,615
+   * - mutants caught
+     - 26 of 30
+     - 26 of 30
+
+The whole run took about 15 minutes on six threads (``-j 6 --record``),
+most of it in DRC and the mutants. Mutants stay at 26 of 30, exactly the
+bar. No ``srx_link`` row is left in the pending list. Run E's record is
+kept below.
+
+Run E
+-----
+
+Run E judged the partition of the first full pass after its ECO, and every
+check passed:
 
 .. code-block:: text
 
@@ -22,15 +75,12 @@ Run E judged the partition after the ECO, and every check passed:
    PASS  mutants      2 of 2 items passed, 484 s
    PASS  drc          3 of 3 items passed, 741 s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   figures: bench_pixels_per_pclk=4 bench_link_pixels_per_lclk=4 synth_cells=10594 die_area_um2=1.7012e+06 core_area_um2=1.6856e+06 cell_area_um2=3.2745e+05 wire_length_um=1.2138e+06 power_mw=8.5461 period_ns=10 setup_slack_ns=0.87173 hold_slack_ns=0.023373 timed_endpoints=13941 exceptions=18 excepted_endpoints=204 max_delays_ns=10
    SIGNOFF PASS srx_link: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The worst slack on the late side is +0.872 ns (func, slow), the recovery
+The worst slack on the late side was +0.872 ns (func, slow), the recovery
 check of the reader's read address flops against the ``pclk_rst_n`` port,
-and +2.184 ns in shift. The worst hold slack is +0.023 ns
-at the fast corner in both modes, and +0.110 ns at the slow corner. The
-whole run took about 14 minutes on eight threads, most of it in DRC. No
-``srx_link`` row is left in the pending list.
+and +2.184 ns in shift. The worst hold slack was +0.023 ns at the fast
+corner in both modes.
 
 Runs before it
 --------------

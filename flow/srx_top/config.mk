@@ -81,6 +81,11 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
+# Without a seed, the detailed router's fourth iteration (guides tiles) made
+# no progress for over 30 minutes on two spots of 22 markers, at four and at
+# six threads. With a seed it runs more optimization iterations first and
+# finished in 7 minutes with none.
+export OR_SEED = 7
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl

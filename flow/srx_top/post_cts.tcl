@@ -57,16 +57,17 @@ set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "pclk: top registers' mean arrival %.3f ns over %d, partition insertion %.3f ns" \
   $top_mean [llength $arrivals] $inside]
 
-# A cell goes in while the leaves are early by over 70 ps, half the
-# smallest cell's delay, and is kept in the size that leaves the least error.
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+# A cell goes in while the leaves are early by over 120 ps, and is kept in
+# the size that leaves the least error. The least that any cell adds at the
+# pin, with its load on the leaf net above, was about 0.2 ns.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "srx_link"} continue
   set pin [get_pins [$inst getName]/pclk]
   set box [[$inst findITerm pclk] getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 8.0}]]
   set cells {}
-  while {$top_mean - [get_property $pin arrival_max_rise] - $inside > 0.07} {
+  while {$top_mean - [get_property $pin arrival_max_rise] - $inside > 0.12} {
     set name clock_delay_[$inst getName]_[llength $cells]_
     insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location $location -buffer_name $name -net_name $name
     estimate_parasitics -placement
