@@ -34,6 +34,7 @@ module srx_tb;
   localparam int FAULT_SHORT  = 4;
   localparam int FAULT_PAUSE  = 5;
   localparam int FAULT_MARKER = 6;
+  localparam int FAULT_STRAY  = 7;
 
   // stripe check modes
   localparam int MODE_STRICT = 0;
@@ -398,13 +399,19 @@ module srx_tb;
             line_fault[i] = fault_kind[i][n];
             line_fault_index[i] = n;
           end
-        tx_pause[i] = (line_fault[i] == FAULT_PAUSE) ? fault_symbol[i][line_fault_index[i]] : 0;
+        tx_pause[i] = (line_fault[i] == FAULT_PAUSE || line_fault[i] == FAULT_STRAY)
+                      ? fault_symbol[i][line_fault_index[i]] : 0;
       end
 
-      // A pause sends words idle on every lane inside the payload, and the gap after pays them back
+      // A pause sends words idle on every lane inside the payload, and the gap after pays them back.
+      // A stray word goes in the same place as a control word of no known code, outside the CRC.
       if (tx_pause[i] > 0 && q == gap + 1 + fault_position[i][line_fault_index[i]]) begin
         tx_pause[i]--;
         tx_debt[i]++;
+        if (line_fault[i] == FAULT_STRAY) begin
+          word = uniform_word(SYM_CONTROL, 32'h0300_0000, 32'd0, 32'd0, 32'd0);
+          tx_bad[i][slot_index][line] = 1'b1;
+        end
         return word;
       end
       if (q < gap - 1) begin
@@ -1590,6 +1597,22 @@ module srx_tb;
     wait_fs(2);
     width_prev = width_cur;
     wait_fs(2);
+
+    // Lines of 1,100 payload words, longer than the ring: the words past TRIM + WIDTH are dropped.
+    // Link 1 stops dropping valid, since its gaps are too short to pay the words back.
+    pg_on = 0;
+    settle_all(3);
+    tx_gap_rate[1] = 0;
+    relink(1, 4400, 1110, 40);
+    wait_fs(1);
+    write_height(1);
+    write_trim(0, 0);
+    write_trim(1, 4);
+    write_trim(2, 8);
+    write_trim(3, 3);
+    pg_lines = 1;
+    pg_on = 1;
+    wait_fs(5);
   endtask
 
   task automatic run_skew();
@@ -2236,6 +2259,49 @@ module srx_tb;
         read_counter(REG_LINE_ERR, s, after);
         if (after != errors_before[s])
           fail($sformatf("LINE_ERR%0d moved by %0d for lines with idle words inside", s, after - errors_before[s]));
+      end
+    end
+
+    // A control word of no known code inside a line makes it bad, even with its CRC right
+    begin
+      int f = tx_frame[0] + 2;
+      int errors_before [4];
+      int bad_lines [4] = '{2, 1, 1, 1};
+      int after;
+      for (int s = 0; s < 4; s++)
+        read_counter(REG_LINE_ERR, s, errors_before[s]);
+      add_fault(0, f, 1, FAULT_STRAY, 0, 0, 1);
+      add_fault(0, f + 1, 2, FAULT_STRAY, 0, 23, 1);
+      add_fault(1, f, 3, FAULT_STRAY, 0, 11, 1);
+      add_fault(2, f, 0, FAULT_STRAY, 0, 5, 1);
+      add_fault(3, f + 1, 1, FAULT_STRAY, 0, 17, 1);
+      wait_fs(4);
+      for (int s = 0; s < 4; s++) begin
+        read_counter(REG_LINE_ERR, s, after);
+        if (after != errors_before[s] + bad_lines[s])
+          fail($sformatf("LINE_ERR%0d moved by %0d for %0d lines with a stray control word", s,
+                         after - errors_before[s], bad_lines[s]));
+      end
+    end
+
+    // Empty lines, a header right before its trailer, end bad but leave a tag with their number:
+    // line 0 keeps the link in the frame and a later line counts no slip.
+    begin
+      int f = tx_frame[0] + 2;
+      int payload = (tx_columns[0] + 3) / 4;
+      for (int s = 0; s < 4; s++)
+        read_counter(REG_SLIP, s, slips[s]);
+      add_fault(0, f, 0, FAULT_SHORT, 0, payload);
+      add_fault(1, f, 2, FAULT_SHORT, 0, payload);
+      add_fault(2, f + 1, 1, FAULT_SHORT, 0, payload);
+      add_fault(3, f, 3, FAULT_SHORT, 0, payload);
+      add_fault(3, f + 1, 0, FAULT_SHORT, 0, payload);
+      wait_fs(4);
+      for (int s = 0; s < 4; s++) begin
+        int value;
+        read_counter(REG_SLIP, s, value);
+        if (value != slips[s])
+          fail($sformatf("SLIP%0d moved by %0d for empty lines", s, value - slips[s]));
       end
     end
 
