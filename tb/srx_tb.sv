@@ -1598,21 +1598,25 @@ module srx_tb;
     width_prev = width_cur;
     wait_fs(2);
 
-    // Lines of 1,100 payload words, longer than the ring: the words past TRIM + WIDTH are dropped.
+    // Lines of 1,040 payload words, longer than the ring: the words past TRIM + WIDTH are dropped.
     // Link 1 stops dropping valid, since its gaps are too short to pay the words back.
     pg_on = 0;
-    settle_all(3);
     tx_gap_rate[1] = 0;
-    relink(1, 4400, 1110, 40);
-    wait_fs(1);
+    relink(1, 4160, 1050, 40);
     write_height(1);
     write_trim(0, 0);
     write_trim(1, 4);
     write_trim(2, 8);
     write_trim(3, 3);
+    settle_all(2);
     pg_lines = 1;
     pg_on = 1;
-    wait_fs(5);
+    wait_fs(3);
+    begin
+      int target = lines_served + 1;
+      while (lines_served < target)
+        @(posedge pclk);
+    end
   endtask
 
   task automatic run_skew();
