@@ -61,8 +61,9 @@ proc srx_split_clock_fanout {limit buffer} {
 # branch (the same gate or port above the buffers) that has room for it
 # under the fanout limit and whose buffer's output arrives within tolerance
 # ns of the old one, so that the group keeps its arrival. A group with no
-# such leaf within span um stays where it is. Only leaf nets, whose loads
-# are all clock pins, are regrouped. The clocks must be propagated.
+# such leaf within span um gets a copy of its buffer at its centre, fed from
+# the same net as the buffer. Only leaf nets, whose loads are all clock
+# pins, are regrouped. The clocks must be propagated.
 proc srx_clock_branch {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
@@ -128,6 +129,7 @@ proc srx_split_clock_leaves {span limit tolerance} {
 
   set moved 0
   set kept 0
+  set copies {}
   dict for {branch members} $leaves {
     foreach member $members {
       lassign $member net driver arrival
@@ -189,6 +191,21 @@ proc srx_split_clock_leaves {span limit tolerance} {
           }
         }
         if {$target eq ""} {
+          # No leaf in reach: a copy of the buffer at the group's centre
+          set name "clkleaf_[llength $copies]"
+          set copy [odb::dbInst_create $block [$driver getMaster] $name]
+          set output [odb::dbNet_create $block "${name}_net"]
+          $output setSigType CLOCK
+          [$copy findITerm A] connect [[$driver findITerm A] getNet]
+          [$copy findITerm X] connect $output
+          foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $output
+          }
+          $copy setLocation [expr {round($gx)}] [expr {round($gy)}]
+          $copy setPlacementStatus PLACED
+          lappend copies $name
           incr kept [llength $group]
           continue
         }
@@ -201,5 +218,5 @@ proc srx_split_clock_leaves {span limit tolerance} {
       }
     }
   }
-  puts "clock leaves: $moved clock pins moved to nearer leaves, $kept left with no leaf in reach"
+  puts "clock leaves: $moved clock pins moved to nearer leaves, $kept on [llength $copies] copies of their buffer"
 }

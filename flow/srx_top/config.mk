@@ -78,9 +78,19 @@ export CTS_BUF_DISTANCE = 300
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's extraction found 21 hold misses on the aclk to pclk register
+# bits (worst -0.29 ns, slow) and one AXI read address path 0.68 ns short of
+# setup, which the flow's estimates had passed with margins of 0.1 and 0.
+export HOLD_SLACK_MARGIN = 0.35
+export SETUP_SLACK_MARGIN = 0.3
 
 # Routing
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance,
+# and four long nets came out up to 0.48 ns over the slew limit and three
+# up to 83 fF over the capacitance limit. The repairs keep 20% in hand, and
+# the long-net repair after the tree 30%.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Without a seed, the detailed router's fourth iteration (guides tiles) made
 # no progress for over 30 minutes on two spots of 22 markers, at four and at
 # six threads. With a seed it runs more optimization iterations first and
