@@ -161,11 +161,11 @@ srx_top-tm2:
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --self-test
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --odb $(TOP_RESULTS)/6_final.odb
 
-# Post-route round on the extraction of the last sign-off run: clock pins
-# over the slew limit at the typical corner get buffers of their own, hold
-# and slew are repaired, the changed nets routed again, then the final
-# layout and its GDS written afresh. The rounds of the run record each
-# started from the previous round's sign-off extraction.
+# Post-route round on the extraction of the last sign-off run: the
+# partitions' pclk pin drivers are upsized, setup, hold and slew are
+# repaired, the changed nets routed again, then the final layout and its GDS
+# written afresh. The clock pins over the slew limit at the typical corner
+# are listed in clock_slew.log.
 TOP_SPEF ?= $(TOP_WORK)/so_full/parasitics
 srx_top-eco:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/5_route_before_eco.odb

@@ -212,6 +212,45 @@ sit behind two buffers and come in at 4.12 ns, and the trim registers
 behind their own buffers at 2.44 ns, so the skew over top and partitions
 grew as the table below shows.
 
+Second full pass
+----------------
+
+The own idle power check read 21.7% against 15%, and half of the idle power
+was the tree builder's delay lines, so the top's tree was rebuilt with the
+partition's method (``flow/scripts/delay_lines.tcl``), on the partition's
+views of its run F. In the same pass the chains were stitched again to end
+on a flop with a reset, so the top was placed again too. ``post_cts.tcl``
+now does, in order:
+
+- moves the clock pins of leaf nets spread over 100 um to a nearer leaf of
+  their branch that arrives within 50 ps, or gives each far group a copy of
+  its leaf buffer (3 pins moved, 36 pins on 17 copies);
+- rebuilds the delay lines (88 of the tree builder's buffers out, 23 delay
+  cells in), each line set to bring its pins to the clock's mean arrival;
+- brings each partition's leaves to the mean of the top's pclk registers
+  with delay cells ahead of its pclk pin, in place of the three fixed
+  sg13g2_buf_4 of the first pass.
+
+.. code-block:: text
+
+   clock leaves: 3 clock pins moved to nearer leaves, 36 on 17 copies of their buffer
+   delay lines: 12 runs, 88 buffers removed, 23 cells added
+   pclk: top registers' mean arrival 3.196 ns over 718, partition insertion 1.407 ns
+   pclk: u_link0 leaves at 3.367 ns after sg13g2_buf_1
+
+The least delay that a cell adds at a partition pin, with its own load on
+the leaf net above, was about 0.2 ns, so the partitions' leaves came out
+about 0.17 ns after the top's mean instead of 0.13 ns before it.
+
+Detailed routing did not finish without a router seed. In its fourth
+iteration (guides tiles) it made no progress for over 30 minutes on 22
+markers at two spots, at four and at six threads. With ``OR_SEED`` set the
+router ran more optimization iterations first and finished in about 7
+minutes with no marker. Two later tries failed at global route instead,
+where the placer could not legalize a wire buffer over a partition: once
+with buffers every 500 um after the tree, once with 30% of slew and
+capacitance in hand there. Both were taken back.
+
 Figures by stage
 ----------------
 

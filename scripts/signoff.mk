@@ -9,7 +9,7 @@ OWN_STA_INPUTS ?=
 # Likewise for the idle power check, e.g. OWN_POWER_INPUTS="--top-netlist
 # TOP.v --link-netlist LINK.v --no-parasitics"
 OWN_POWER_INPUTS ?=
-OWN_LINK_ODB ?= build/link/results/ihp-sg13g2/srx_link/base/6_final.odb
+OWN_LINK_ODB ?= build/link/results/ihp-sg13g2/srx_link/eco/6_final.odb
 OWN_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/base/6_final.gds
 OWN_TIMEOUT = timeout 14400
 

@@ -1,10 +1,9 @@
-# Hold, slew and clock slew repair of the routed top on extracted parasitics
-# The flow repairs hold on estimated parasitics. Extracted, the gated aclk
-# banks came in 0.5 ns ahead of the ungated AXI registers, and sign-off found
-# 48 hold misses (worst -0.19 ns), 8 slew misses and 22 clock pins over
-# 150 ps at the typical corner that the flow had not seen. This round
-# repairs them on the sign-off run's own extraction, then routes the changed
-# nets again.
+# Partition pin drivers, setup, hold and slew repair of the routed top on
+# sign-off's extraction, then the changed nets routed again
+# The flow repairs on estimated parasitics, and sign-off's extraction finds
+# what that missed. Clock pins over the clock slew limit are not buffered
+# here any more: in the first full pass those buffers cost up to 0.7 ns of
+# skew.
 source $::env(TOP_ROOT)/flow/scripts/strict_sdc.tcl
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -44,48 +43,81 @@ global_route -start_incremental
 
 repair_design -verbose
 
-# Clock pins over 150 ps at the typical corner
-# These are the far sinks of a few leaf nets, whose slew comes from the wire.
-# clock_slew.tcl lists them, and each leaf net's group gets a buffer of its
-# own at its centre.
-set groups [dict create]
-set list [open $::env(CLOCK_PINS)]
-foreach name [split [string trim [read $list]] "\n"] {
-  if {$name eq ""} continue
-  set pin [get_pins $name]
-  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-}
-close $list
-# A group spread wider than 60 um gets one buffer beside each pin instead.
-proc clock_leaf_buffer {pins x y} {
-  global index
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clock_leaf_$index -net_name clock_leaf_$index
-  incr index
-}
-set index 0
-set spread_limit [expr {60 * [$block getDbUnitsPerMicron]}]
-dict for {net pins} $groups {
-  set places {}
-  foreach pin $pins {
-    lappend places [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-  }
-  set xs [lmap place $places {lindex $place 0}]
-  set ys [lmap place $places {lindex $place 1}]
-  set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {$spread > $spread_limit} {
-    foreach pin $pins place $places {
-      clock_leaf_buffer [list $pin] {*}$place
+# Partition clock pins
+# The delay cell that the tree step put ahead of each partition's pclk pin
+# came out as an sg13g2_buf_1. Its 0.65 ns of slew into the partition's
+# first buffer put the inner partitions' leaves 0.5 ns after the top's
+# registers on the extraction, past the pclk skew target. It becomes an
+# sg13g2_buf_8, and delay cells ahead of it bring each partition's leaves,
+# its pin's arrival plus the view's own insertion, to the mean arrival of
+# the top's pclk registers on this extraction.
+proc eco_link_insertion {lib_file} {
+  set text [read [open $lib_file]]
+  set body [string range $text [string first "pin(\"pclk\")" $text] end]
+  set values {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $body -> value]} {
+      error "eco: no ${kind}_clock_tree_path on pclk in $lib_file"
     }
-  } else {
-    clock_leaf_buffer $pins [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend values $value
   }
-  puts "eco: [llength $pins] clock pins of $net, spread [ord::dbu_to_microns $spread] um"
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+set inside [eco_link_insertion [lindex $::env(SLOW_LIBS) end]]
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match "sg13g2_*lgcp*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[lsearch -exact [lmap item [get_property $pin clocks] {get_property $item full_name}] pclk] < 0} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "eco: top pclk registers' mean %.3f ns, partition insertion %.3f ns" $top_mean $inside]
+
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srx_link"} continue
+  set pin [get_pins [$inst getName]/pclk]
+  set driver ""
+  foreach iterm [[[$inst findITerm pclk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+    error "eco: [$inst getName]/pclk is not driven by a buffer"
+  }
+  replace_cell [get_cells [$driver getName]] sg13g2_buf_8
+  lassign [$driver getLocation] x y
+  set cells {}
+  while {$top_mean - [get_property $pin arrival_max_rise] - $inside > 0.07 && [llength $cells] < 6} {
+    set name eco_pclk_[$inst getName]_[llength $cells]_
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$driver getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+    set cell ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    set best ""
+    foreach master $delay_cells {
+      replace_cell [get_cells [$cell getName]] $master
+      set error [expr {abs($top_mean - [get_property $pin arrival_max_rise] - $inside)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$cell getName]] $best
+    lappend cells $best
+  }
+  puts [format "eco: %s leaves at %.3f ns after sg13g2_buf_8 and %s" [$inst getName] \
+    [expr {[get_property $pin arrival_max_rise] + $inside}] [lsort $cells]]
 }
 
+# Setup misses on extracted wires, such as the AXI read address into the
+# read data registers along the band
+repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 check_placement -verbose

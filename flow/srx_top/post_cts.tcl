@@ -123,12 +123,11 @@ estimate_parasitics -placement
 # Long nets
 # The scan, reset and status nets that run the length of the band came out
 # of placement on one buffer each, up to 4 mm, with 5 to 7 ns of slew at
-# their far pins. Buffers every 1,000 um brought them inside the limit on
-# the flow's estimate, but sign-off's extraction still found the AXI read
-# mux's single-strength gates driving up to 1 mm at 2.8 ns of slew, so the
-# repair keeps 30% of slew and capacitance in hand. Buffers every 500 um
-# left six wire buffers that the placer could not legalize.
-repair_design -max_wire_length 1000 -slew_margin 30 -cap_margin 30 -verbose
+# their far pins. Buffers every 1,000 um bring them back inside the limit.
+# Buffers every 500 um, or 30% of slew and capacitance in hand here, each
+# left wire buffers over a partition that the placer could not legalize
+# after the repair at global route.
+repair_design -max_wire_length 1000 -verbose
 
 repair_timing_helper
 detailed_placement
