@@ -40,7 +40,7 @@ endif
 .PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
-  srx_top-clocks srx_top-tm2 srx_top-image srx_top-eco \
+  srx_top-clocks srx_top-tm2 srx_top-image srx_top-eco srx_top-eco-round \
   srx_link-bench model-tests
 
 help:
@@ -166,18 +166,30 @@ srx_top-tm2:
 # repaired, the changed nets routed again, then the final layout and its GDS
 # written afresh. The clock pins over the slew limit at the typical corner
 # are listed in clock_slew.log.
-TOP_SPEF ?= $(TOP_WORK)/so_full/parasitics
-srx_top-eco:
+# The round runs once on each routed layout: the stamp is newer than the
+# flow's 5_route.odb once it has run.
+TOP_SPEF = $(TOP_WORK)/so_route/parasitics
+TOP_ECO_DONE = $(TOP_WORK)/eco.done
+srx_top-eco: srx_top-final
+	@if [ -f $(TOP_ECO_DONE) ] && [ $(TOP_ECO_DONE) -nt $(TOP_RESULTS)/5_route.odb ]; then \
+	  echo "srx_top-eco: already applied to this routed layout"; \
+	else \
+	  $(MAKE) --no-print-directory srx_top-eco-round; \
+	fi
+
+srx_top-eco-round:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/5_route_before_eco.odb
+	signoff run signoff/srx_top.toml --only parasitics --out $(TOP_WORK)/so_route
 	TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/srx_top_func.sdc \
 	TYP_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_LINK_VIEWS)/srx_link_typ.lib" \
 	SPEF_TYP=$(TOP_SPEF)/typ_1p20V_25C.spef CLOCK_PINS=$(TOP_WORK)/clock_pins.txt \
 	openroad -no_init -exit flow/srx_top/clock_slew.tcl > $(TOP_WORK)/clock_slew.log
 	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_WORK)/5_route_before_eco.odb \
 	SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
-	CLOCK_PINS=$(TOP_WORK)/clock_pins.txt REPORT_DIR=$(TOP_WORK) OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+	REPORT_DIR=$(TOP_WORK) OUT_ODB=$(TOP_RESULTS)/5_route.odb \
 	openroad -no_init -threads $(TOP_CORES) -exit flow/srx_top/eco_repair.tcl > $(TOP_WORK)/eco.log
 	$(TOP_ORFS) do-finish do-gds
+	touch $(TOP_ECO_DONE)
 
 # Picture of the routed top for its run record
 srx_top-image:
@@ -193,5 +205,5 @@ srx_top-route: srx_top-cts
 srx_top-final: srx_top-route
 	$(TOP_ORFS) finish
 
-srx_top-signoff: srx_top-final
+srx_top-signoff: srx_top-eco
 	signoff run signoff/srx_top.toml --out $(TOP_WORK)/so_full

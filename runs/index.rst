@@ -136,5 +136,32 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 router markers
      - 146,920
      - ``srx_top_signoff.rst``
+   * - ``srx_link``, run F (delay lines rebuilt, ECO on sign-off's extraction)
+     - final, SIGNOFF PASS
+     - +0.898
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 329,615
+     - ``srx_link_route.rst``, ``srx_link_signoff.rst``
+   * - ``srx_top``, second full pass, before the post-route round
+     - final, timing checks only
+     - -0.510
+     - -0.510
+     - -0.028
+     - 0
+     - 0 router markers
+     - ---
+     - ``srx_top_route.rst``, ``srx_top_signoff.rst``
+   * - ``srx_top``, second full pass, third whole run
+     - final, SIGNOFF OPEN (clocks, electrical)
+     - +0.492
+     - 0
+     - +0.068
+     - 0
+     - 0 (main rules)
+     - 160,052
+     - ``srx_top_signoff.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

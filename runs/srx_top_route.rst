@@ -251,6 +251,37 @@ where the placer could not legalize a wire buffer over a partition: once
 with buffers every 500 um after the tree, once with 30% of slew and
 capacitance in hand there. Both were taken back.
 
+The routed top's clocks on the flow's own extraction, slow corner:
+
+.. code-block:: text
+
+   pclk  slow  max  registers    718  3.044  3.237  3.430  0.386
+   pclk  slow  max  partitions     8  2.911  3.283  3.613  0.702
+   aclk  slow  max  registers    249  1.835  1.918  2.365  0.530
+
+On sign-off's extraction the inner partitions' leaves came in 0.5 ns after
+the top's registers, because the cell that the tree step had put ahead of
+each partition pin was an sg13g2_buf_1, whose 0.65 ns of slew went into the
+partition's first buffer. The post-route round (``make srx_top-eco``, on
+sign-off's extraction of this layout) makes those cells sg13g2_buf_8 and
+puts delay cells ahead of them until each partition's leaves sit at the top
+registers' mean, then repairs setup, hold and slew:
+
+.. code-block:: text
+
+   eco: top pclk registers' mean 3.302 ns, partition insertion 1.407 ns
+   eco: u_link0 leaves at 3.355 ns after sg13g2_buf_8 and sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+   eco: u_link1 leaves at 3.306 ns after sg13g2_buf_8 and sg13g2_buf_2
+   eco: u_link2 leaves at 3.278 ns after sg13g2_buf_8 and sg13g2_buf_1
+   eco: u_link3 leaves at 3.373 ns after sg13g2_buf_8 and sg13g2_dlygate4sd3_1
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   eco: 144 nets to route again
+
+The round read the parasitics of a whole run on this layout that was
+stopped after its timing checks, which is what ``make srx_top-eco`` gets
+from ``signoff run --only parasitics``. The flat pclk skew went from 0.945
+to 0.675 ns (``own_checks.rst``).
+
 Figures by stage
 ----------------
 

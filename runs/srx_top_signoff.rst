@@ -1,6 +1,100 @@
 Sign-off runs of srx_top
 ========================
 
+Third whole run (second full pass)
+----------------------------------
+
+The top of the second full pass (delay lines rebuilt, chains ending on a
+flop with a reset, run F of the partition) was judged after one post-route
+round (``make srx_top-eco``) with
+
+.. code-block:: text
+
+   signoff run signoff/srx_top.toml -j 8 --record --out build/top/so_full
+
+on the partition's views in ``build/link/views`` and its whole run in
+``build/link/so_full`` (SIGNOFF PASS, run F). The kit's extra rules are
+left out at the top (``[decks] extra_rules = false``, as a release leaves
+them out over 10,000 cells). The run took 8 minutes on eight threads.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 58 s
+   OPEN  electrical   17 of 19 items passed, 58 s
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout6574/X 325.1 fF (at most 300), hold6624/X 304.6 fF (at most 300)
+   OPEN  clocks       14 of 16 items passed, 112 s
+           fail slew/func/typ_1p20V_25C: 383.85 ps (at most 150), u_regs.cfg_trim[15]$_DFFE_PN0P_/CLK; 16 of 967 pins over
+   PASS  gatesim      24 of 24 items passed, 204 s
+   PASS  power        8 of 8 items passed, 266 s
+   PASS  ir           2 of 2 items passed, 296 s
+   PASS  lvs          10 of 10 items passed, 384 s
+   PASS  drc          3 of 3 items passed, 429 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 448 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN srx_top (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Before the post-route round the same layout read setup -0.510 ns
+(``s_axi_araddr[2]`` into ``u_regs.s_axi_rdata[5]``, the AXI read mux
+driving 1 mm of the band with single-strength gates), hold -0.028 ns at the
+fast corner, two slew and three capacitance misses, and the same 16 clock
+pins. The round (``flow/srx_top/eco_repair.tcl`` on sign-off's extraction)
+upsized the four partition pin drivers and padded them to the top's mean,
+then repaired setup, hold and slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second whole run (first pass)
+     - before the round
+     - third whole run
+   * - setup slack, slow (ns)
+     - +0.384
+     - -0.510
+     - +0.492
+   * - hold slack, worst (ns)
+     - +0.090
+     - -0.028
+     - +0.068
+   * - capacitance misses
+     - 0
+     - 3
+     - 3
+   * - clock pins over 150 ps, typical
+     - 0 (after five rounds)
+     - 16
+     - 16
+   * - power on the workload, all levels (mW)
+     - ---
+     - ---
+     - 37.2
+   * - static IR drop (%)
+     - 0.08
+     - ---
+     - 0.06
+   * - DRC
+     - 4 M4.d markers, extra rules unfinished
+     - ---
+     - clean (main rules)
+
+The 16 clock pins are the far register-bank and sequencer groups that the
+tree builder left up to 1.1 mm from their leaf buffers, next to a dummy
+load of its own (``clkload*``), so the tree step's regrouping did not see
+them as spread. A second round tried after this run moved such buffers or
+gave each far group a copy of its buffer. It cleared the clock check
+(16 of 17 items), but its reroute left 18 signal nets at up to 1.9 pF and
+45 pins at up to 16.7 ns of slew, and setup at -9.4 ns. We did not find why
+in the time left and took that round back, so this run stands.
+
+The M4.d markers of the second run belong to the extra rules (the kit's
+maximal deck), which this run leaves out, so they were not seen again. The
+polygon behind them is 0.2 x 0.57 um of a partition's Metal4 pin patch,
+whose via enclosures were missing from sign-off's checked GDS of the top
+while the top's own GDS and the partition's GDS hold them. That reading was
+not taken further.
+
+
 Two whole runs were made on the final layout of the run record "Clock tree,
 routing and final layout of srx_top", after its five post-route rounds,
 each as

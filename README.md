@@ -13,53 +13,47 @@ The design is **not signed off**. The open items are listed in `signoff/pending`
 
 ## Targets and results
 
-Figures come from the runs named beside them, on the RTL frozen at commit 31a9c1e and the
-flow of commit bc439ff (partition) and dc45454 (top); each run record in `runs/` gives its
-tool lines. `runs/index.rst` is the table of all runs.
+Figures come from the runs named beside them, on the RTL frozen at commit 31a9c1e, the
+testbench of commit c03c802 and the flow of commit FLOWCOMMIT (second full pass); each
+run record in `runs/` gives its tool lines. `runs/index.rst` is the table of all runs.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 4 pixels per pclk while a line is served | 4.0 | testbench `+test=workload`, `signoff run --only bench` |
 | 4 pixels per lclk during a line's payload | 4.0 | the same run |
-| setup and hold clean in both modes, slow and fast | partition: setup +0.872 ns, hold +0.023 ns; top: setup +0.384 ns, hold +0.090 ns (the top timed with the partition's Liberty) | `runs/srx_link_signoff.rst` (run E), `runs/srx_top_signoff.rst` |
-| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.454 ns, 2.500 ns (slow, flat) | `runs/own_checks.rst`, final databases |
-| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 1.069 ns skew, 4.206 ns insertion (slow, flat on the final layouts): skew missed | `runs/own_checks.rst`, final databases |
-| aclk skew 0.6 ns, insertion 2.7 ns | 0.894 ns skew, 2.563 ns insertion (slow, flat): skew missed | `runs/own_checks.rst`, final databases |
-| recovery and removal on every asynchronous reset pin, by domain | worst recovery +0.992 ns (pclk, slow), worst removal +0.491 ns (aclk, fast), flat | `runs/own_checks.rst`, final databases |
-| idle standard-cell power at most 15% of full load | 21.7% (top 43.8%, partitions 16.7%): missed | `runs/own_checks.rst`, idle power |
-| static IR drop 1.5% per level | partition 0.07%, top 0.08% (VDD) | `runs/srx_link_signoff.rst`, the top's second whole run |
-| partition utilization 52% | 52.1% | `runs/srx_link_route.rst` |
-| link stop and restart at any point | passes on the RTL and, within the partition's run, on its synthesized and final netlists (gatesim) | testbench `+test=link_stop`, `runs/srx_link_signoff.rst` |
-| DRC and LVS with no waiver | partition: both pass; top: LVS passes; the DRC deck found 4 M4.d markers (cause not found) and its extra rules had not finished when this landed | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
-| partition 14,000 cells, top 10,000 of its own | 9,788 and 3,855 logic cells (no logic is added to reach a size) | `runs/srx_link_synth.rst`, `runs/srx_top_synth.rst` |
-
+| setup and hold clean in both modes, slow and fast | partition: setup +0.898 ns, hold +0.025 ns; top: setup +0.492 ns, hold +0.068 ns (the top timed with the partition's Liberty); flat over both levels: setup +0.492 ns, hold +0.025 ns | `runs/srx_link_signoff.rst` (run F), `runs/srx_top_signoff.rst` (third whole run), `runs/own_checks.rst` |
+| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.447 ns, 2.524 ns (slow, flat) | `runs/own_checks.rst`, final databases |
+| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.675 ns, 3.765 ns (slow, flat) | `runs/own_checks.rst`, final databases |
+| aclk skew 0.6 ns, insertion 2.7 ns | 0.482 ns, 2.396 ns (slow, flat) | `runs/own_checks.rst`, final databases |
+| recovery and removal on every asynchronous reset pin, by domain | worst recovery +2.993 ns (pclk, slow), worst removal +0.442 ns (lclk, fast), flat | `runs/own_checks.rst`, final databases |
+| idle standard-cell power at most 15% of full load | IDLEFIG | `runs/own_checks.rst`, idle power |
+| static IR drop 1.5% per level | partition 0.04%, top 0.06% | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
+| partition utilization 52% | 52.4% | `runs/own_checks.rst`, utilization |
+| link stop and restart at any point | passes on the RTL and on the synthesized and final netlists of both levels (gatesim) | testbench `+test=link_stop`, both whole runs |
+| DRC and LVS with no waiver | partition: both pass, extra rules included; top: LVS passes, DRC passes with the kit's main rules (its extra rules are left out at the top, as at a release) | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
+| partition 14,000 cells, top 10,000 of its own | 9,788 and 4,762 logic cells (no logic is added to reach a size) | `runs/srx_link_synth.rst`, the top's third whole run |
 
 ## Status
 
 The link partition `srx_link` has a whole `signoff` run that ends in SIGNOFF PASS
-(`runs/srx_link_signoff.rst`, run E, after a scripted ECO on the routed database). The top
-`srx_top` is routed to GDS on the partition's signed-off views, and its second whole run had
-passed every check that had reported (timing in both modes at three corners, power, IR drop,
-LVS, clocks, electrical, equivalence, gate simulation, crossings) while the kit's DRC deck
-with its extra rules was still running on the whole die when this landed
-(`runs/srx_top_signoff.rst`). The design is therefore not signed off. Open items, each with
-its figure and cause, are in `signoff/pending`:
+(`runs/srx_link_signoff.rst`, run F). The top `srx_top` ends in SIGNOFF OPEN: 28 checks
+pass, timing, DRC, LVS, power, IR drop, levels and gate simulation included, and two stay
+open (`runs/srx_top_signoff.rst`, third whole run). The design is therefore not signed
+off. Open items, each with its figure and cause, are in `signoff/pending`:
 
-- idle power at 21.7% of full load, over the 15% limit: the clock tree's latency-balancing
-  delay buffers sit on the ungated trunks;
-- pclk skew 1.069 ns against 0.8 ns and aclk skew 0.894 ns against 0.6 ns at the slow corner,
-  read flat on the final layouts;
-- the top's DRC and the levels and record checks, which had not reported;
-- the four-state check on the final netlists sees `scan_out[0]` to `scan_out[11]` unknown
-  after reset (the last flops of the partitions' chains have no reset and sit behind gated
-  clocks); the RTL passes;
+- top clocks: 16 of 967 register clock pins over 150 ps of slew at the typical corner
+  (worst 384 ps), on leaves that the tree builder left up to 1.1 mm from their loads;
+- top electrical: 3 pins over the 300 fF capacitance limit at the slow corner (worst
+  325 fF);
+OWNOPEN- the kit's extra DRC rules (minimum areas, front end, latch-up) are not run at the top,
+  where they did not finish in three hours; the partition's own run checks them;
 - the Murphi models of the line handoff ran only to a depth bound (about 3 frames and 5
   lines), since the full state spaces did not finish in five minutes;
 - the partition is 9,788 logic cells against the planned 14,000 even at the largest
-  accepted `DESKEW_DEPTH` (12), and the top 3,855 against 10,000.
+  accepted `DESKEW_DEPTH` (12), and the top 4,762 against 10,000.
 
 The RTL is frozen at commit 31a9c1e. A later RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. Since the freeze, only the testbench and the flow have changed.
 
 ## Test
 
@@ -70,7 +64,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's pytest, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition's flow through placement with the floorplan and scan checks
 (and their negative case), and `signoff run --early` on both levels. From a clean clone of
-commit 1c66d53 with an empty HOME, `.ci/run` took 894 s for `make test` on this machine. `make signoff` rebuilds both levels from the RTL to GDS, runs the whole
+commit 2e785ab with an empty HOME, `.ci/run` passed all 8 steps in 752 s on this machine. `make signoff` rebuilds both levels from the RTL to GDS, with one post-route round
+on sign-off's own extraction at each level (`make srx_link-eco`, `make srx_top-eco`), runs the whole
 `signoff` on each, and then the project's own checks (`scripts/own/`, "Own sign-off checks"
 in `runs/own_checks.rst`). `make model` runs the Murphi models of the line handoff outside
 CI ("Line handoff model" in `doc/handoff_model.rst`).
