@@ -71,8 +71,76 @@ Skew is the spread of the late arrivals at one corner, and insertion the
 latest arrival less the arrival at the block pin, or for lclk at the first
 pin inside the partition.
 
-Runs so far
------------
+Final run
+---------
+
+At 18:55, ``make own-checks`` ran every check on the final databases of the
+second full pass: the partition of run F (``build/link/so_full``, SIGNOFF
+PASS) and the top of its third whole run (``build/top/so_full``, after one
+post-route round). It ended ``own checks: 9 passed, 0 failed``. NEGLINE
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing, func and shift, slow and fast
+     - setup +0.492 ns (func, slow), hold +0.025 ns (fast), no endpoint short
+     - pass
+   * - skew and insertion, slow corner
+     - pclk 0.675 ns skew with 3.765 ns insertion; aclk 0.482 ns with 2.396 ns; lclk0 to
+       lclk3 0.447 ns with 2.524 ns from the partition pin. At the fast corner pclk 0.321,
+       aclk 0.211 and lclk 0.180 ns
+     - pass
+   * - recovery and removal by domain
+     - worst recovery +2.993 ns (pclk, slow), worst removal +0.442 ns (lclk, fast)
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization of the partition
+     - 52.4% of the core less the SRAMs (329,615 of 628,896 um2), 66.3% of the free rows
+     - pass
+   * - scan shift, all 14 chains
+     - 25,093 bits checked with ``rst_n`` high and again held low, no error
+     - pass
+   * - four-state run after reset
+     - no unknown output on the RTL or on the netlists (425 samples each)
+     - pass
+   * - idle power
+     - 14.7% of full load (3.934 of 26.708 mW)
+     - pass
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+
+The four-state run now passes because every scan chain ends on a flop with
+a working reset (``flow/scripts/scan.tcl``). In the first full pass the
+last flop of each partition chain had none and sat behind a gate that stays
+closed while the link is down, so ``scan_out`` stayed unknown.
+
+.. list-table:: Idle power by level, before and after the delay lines were rebuilt
+   :header-rows: 1
+
+   * - level
+     - first full pass, idle / full (mW)
+     - second full pass, idle / full (mW)
+   * - top
+     - 2.317 / 5.289 (43.8%)
+     - 1.655 / 4.728 (35.0%)
+   * - each partition
+     - 0.99 / 5.9 (16.7%)
+     - 0.570 / 5.5 (10.3 to 10.5%)
+   * - all levels
+     - 6.275 / 28.974 (21.7%)
+     - 3.934 / 26.708 (14.7%)
+
+The margin under the 15% limit is small. The top's own share is still
+35%, mostly its ungated pclk and aclk trunks along the 6 mm band.
+
+Trial runs before routing
+-------------------------
 
 No level is routed yet, so no check has run on its sign-off inputs. Every
 script was tried at commit 72fc002 on what existed. The sta checks ran on
@@ -248,29 +316,8 @@ sta warns that ``rd_valid`` in the partition SPEF is not connected to
 ``u_linkN/rd_valid`` (8 warnings), so those 4 port nets have pin loads
 only. Their share of the total is small, but it is not measured.
 
-What could not run
-------------------
-
-- Flat timing, clock tree, reset timing and clock slew on routed levels:
-  missing ``build/link/so_full/layout/final.v`` and the SPEF of both levels.
-- Scan shift and the x check on the final netlists: missing
-  ``build/top/so_full/layout/final.v``.
-- Utilization on the final layout: missing
-  ``build/link/results/ihp-sg13g2/srx_link/base/6_final.odb``.
-- TopMetal2 spacing on the GDS: missing
-  ``build/top/results/ihp-sg13g2/srx_top/base/6_final.gds``.
-- Idle power ran on the routed levels and fails at 21.7% (see below).
-  The SRAM pins carry no activity, since the SRAM model is not traced. This
-  leaves the macros' own power out, as the target asks, and no standard
-  cell pin is affected.
-
-``make signoff`` does not run these checks yet. Its recipe ends with the
-top's signoff run, and a prerequisite would run them before the levels are
-rebuilt. One more line at the end of that recipe, ``$(MAKE) own-checks``,
-is needed.
-
-Runs on the final databases
----------------------------
+First full pass on its final databases
+-------------------------------------
 
 At 11:00 the checks below were run once more, each with
 ``make CHECK OWN_LINK_ODB=build/link/results/ihp-sg13g2/srx_link/eco/6_final.odb``, on the

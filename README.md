@@ -14,7 +14,7 @@ The design is **not signed off**. The open items are listed in `signoff/pending`
 ## Targets and results
 
 Figures come from the runs named beside them, on the RTL frozen at commit 31a9c1e, the
-testbench of commit c03c802 and the flow of commit FLOWCOMMIT (second full pass); each
+testbench of commit c03c802 and the flow of commit 828926d (second full pass); each
 run record in `runs/` gives its tool lines. `runs/index.rst` is the table of all runs.
 
 | target (specification) | measured | run |
@@ -26,7 +26,7 @@ run record in `runs/` gives its tool lines. `runs/index.rst` is the table of all
 | pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.675 ns, 3.765 ns (slow, flat) | `runs/own_checks.rst`, final databases |
 | aclk skew 0.6 ns, insertion 2.7 ns | 0.482 ns, 2.396 ns (slow, flat) | `runs/own_checks.rst`, final databases |
 | recovery and removal on every asynchronous reset pin, by domain | worst recovery +2.993 ns (pclk, slow), worst removal +0.442 ns (lclk, fast), flat | `runs/own_checks.rst`, final databases |
-| idle standard-cell power at most 15% of full load | IDLEFIG | `runs/own_checks.rst`, idle power |
+| idle standard-cell power at most 15% of full load | 14.7% (top 35.0%, partitions 10.3 to 10.5%), from 21.7% in the first full pass | `runs/own_checks.rst`, idle power |
 | static IR drop 1.5% per level | partition 0.04%, top 0.06% | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
 | partition utilization 52% | 52.4% | `runs/own_checks.rst`, utilization |
 | link stop and restart at any point | passes on the RTL and on the synthesized and final netlists of both levels (gatesim) | testbench `+test=link_stop`, both whole runs |
@@ -34,6 +34,11 @@ run record in `runs/` gives its tool lines. `runs/index.rst` is the table of all
 | partition 14,000 cells, top 10,000 of its own | 9,788 and 4,762 logic cells (no logic is added to reach a size) | `runs/srx_link_synth.rst`, the top's third whole run |
 
 ## Status
+
+The project's own checks (`make own-checks`) all pass on the final databases of both
+levels: flat timing, clock skew and insertion, recovery and removal, clock slew,
+utilization, scan shift of all 14 chains, the four-state run, idle power and TopMetal2
+spacing, and each fails on its bad input (`make own-checks-negative`).
 
 The link partition `srx_link` has a whole `signoff` run that ends in SIGNOFF PASS
 (`runs/srx_link_signoff.rst`, run F). The top `srx_top` ends in SIGNOFF OPEN: 28 checks
@@ -45,7 +50,7 @@ off. Open items, each with its figure and cause, are in `signoff/pending`:
   (worst 384 ps), on leaves that the tree builder left up to 1.1 mm from their loads;
 - top electrical: 3 pins over the 300 fF capacitance limit at the slow corner (worst
   325 fF);
-OWNOPEN- the kit's extra DRC rules (minimum areas, front end, latch-up) are not run at the top,
+- the kit's extra DRC rules (minimum areas, front end, latch-up) are not run at the top,
   where they did not finish in three hours; the partition's own run checks them;
 - the Murphi models of the line handoff ran only to a depth bound (about 3 frames and 5
   lines), since the full state spaces did not finish in five minutes;
