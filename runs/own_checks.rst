@@ -77,7 +77,9 @@ Final run
 At 18:55, ``make own-checks`` ran every check on the final databases of the
 second full pass: the partition of run F (``build/link/so_full``, SIGNOFF
 PASS) and the top of its third whole run (``build/top/so_full``, after one
-post-route round). It ended ``own checks: 9 passed, 0 failed``. NEGLINE
+post-route round). It ended ``own checks: 9 passed, 0 failed``. Right after,
+``make own-checks-negative`` ended ``own negatives: 9 shown, 0 not shown``:
+each check failed by measurement on its bad input.
 
 .. list-table::
    :header-rows: 1
@@ -358,4 +360,4 @@ power was not run again; its figure above is from the runs of 09:26 and 09:29.
      - 54 shapes, none wider than 5 um
      - pass
 
-The negative cases were not run again on these databases.
+The negative cases were not run again on those databases.

@@ -53,11 +53,19 @@ route record) after its ECO, and every check passed:
      - 329,615
    * - mutants caught
      - 26 of 30
-     - 26 of 30
+     - 27 of 30 (19 of 20 in control logic)
 
-The whole run took about 15 minutes on six threads (``-j 6 --record``),
-most of it in DRC and the mutants. Mutants stay at 26 of 30, exactly the
-bar. No ``srx_link`` row is left in the pending list. Run E's record is
+Run F was made twice on the same layout. The first (``-j 6 --record``, 15
+minutes) caught 26 of 30 mutants, exactly the bar, and its survivors went to
+the testbench. With the bench of commit c03c802 (stray control words and
+empty lines in ``link_faults``, lines longer than the line store's ring in
+``trim``) the second (``-j 4 --record``, 17 minutes) caught 27 of 30 and 19
+of 20, with every other figure the same. The lines above are the first
+run's, and the figures table gives the second's count. The survivors that
+the bench still lets through are a counter saturating at 65,535 events,
+states that the reset sequence at the top never reaches (``tag_new`` and
+``issue_valid`` not reset) and timing choices that the interface leaves
+open. No ``srx_link`` row is left in the pending list. Run E's record is
 kept below.
 
 Run E
