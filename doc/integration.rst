@@ -133,10 +133,11 @@ after it returns. A line cut by any of these ends as bad and is counted in ``LIN
 accepted line, so they stay closed while ``PANEL_EN`` is 0, and output starts again with line 0
 after the next ``px_frame_sync``.
 
-Recovery and removal have been measured only on the netlists after the clock trees, without
-parasitics (run record "Own sign-off checks"): the worst removal was +0.224 ns (``pclk``, fast)
-and the worst recovery +5.851 ns (``pclk``, slow). The figures of the routed block at the slow
-and fast corners will replace them here.
+Recovery and removal were measured flat on the final layouts of both levels, with sign-off's
+own extraction, at the slow and fast corners (run record "Own sign-off checks", final run).
+Every asynchronous reset pin is timed against its own domain's clock, and the worst margins
+are +2.993 ns of recovery (``pclk``, slow) and +0.442 ns of removal (``lclk``, fast). The
+synchronizers' own first stages are bounded by ``set_max_delay`` on ``rst_n``.
 
 Timing generator
 ----------------
@@ -198,23 +199,17 @@ gates are held open by ``scan_en`` or ``test_mode``. Synchronizer first stages l
 The SRAMs are not in the chains, and their BIST ports are tied off, so the line store has no
 memory test access of its own.
 
-In functional mode the ``scan_out`` bits of the ``lclk`` chains are unknown after reset on the
-netlist, because the last flop of each has no reset and sits behind a root gate that stays
-closed while the link is down. The chip must not use those outputs outside test.
+Every scan chain ends on a flop with a reset, so ``scan_out`` is known after reset in
+functional mode.
 
 Open items
 ----------
 
-* Neither level has a run record of its routing or a sign-off run, so no hand-off view has been
-  released. The top has not been placed with the partition as now built.
-* The idle power check is not written. The specification's estimate of 12.6% of full load is
-  the only figure.
-* Flat timing, clock skew and insertion, and recovery and removal have run only on netlists
-  after the clock trees without parasitics. There the clock tree check failed at the slow
-  corner (``pclk`` skew 1.550 ns against 0.8 ns, ``aclk`` 0.873 ns and ``lclk`` 0.774 ns against
-  0.6 ns), and flat hold failed before the top's hold repair.
-* After its clock tree the partition's fast-corner ``lclk`` hold margin is 26 ps, below the
-  flow's 30 ps margin.
-* Static IR drop, antennas, DRC and LVS have not been run on either level.
-* The partition has 9,792 logic cells against the planned 14,000, and the top 3,855 against
-  10,000 (run records "Synthesis of srx_link" and "First synthesis of srx_top").
+* The partition signs off (SIGNOFF PASS). The top ends in SIGNOFF OPEN with two open items:
+  16 register clock pins over 150 ps of slew at the typical corner and 3 pins over the
+  300 fF capacitance limit (``signoff/pending``).
+* The top's DRC runs the kit's main rules only. Its extra rules are checked inside each
+  partition by the partition's own run.
+* Idle standard-cell power is 14.7% of full load against the 15% limit, a small margin.
+* The partition has 9,788 logic cells against the planned 14,000, and the top 4,762 against
+  10,000.
