@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's pytest, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition's flow through placement with the floorplan and scan checks
 (and their negative case), and `signoff run --early` on both levels. From a clean clone of
-commit 2e785ab with an empty HOME, `.ci/run` passed all 8 steps in 752 s on this machine. `make signoff` rebuilds both levels from the RTL to GDS, with one post-route round
+commit cb1d3a4 with an empty HOME, `.ci/run` passed all 8 steps in 650 s on this machine. `make signoff` rebuilds both levels from the RTL to GDS, with one post-route round
 on sign-off's own extraction at each level (`make srx_link-eco`, `make srx_top-eco`), runs the whole
 `signoff` on each, and then the project's own checks (`scripts/own/`, "Own sign-off checks"
 in `runs/own_checks.rst`). `make model` runs the Murphi models of the line handoff outside
