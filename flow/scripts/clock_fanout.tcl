@@ -84,6 +84,22 @@ proc srx_clock_branch {inst} {
   return ""
 }
 
+# The tree builder hangs dummy loads (an inverter or buffer whose output
+# drives nothing) on leaf nets to even out their capacitance. They count as
+# clock pins when a leaf buffer moves to its loads.
+proc srx_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return 1
+      }
+      return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1}]
+    }
+  }
+  return 0
+}
+
 proc srx_leaf_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -219,4 +235,101 @@ proc srx_split_clock_leaves {span limit tolerance} {
     }
   }
   puts "clock leaves: $moved clock pins moved to nearer leaves, $kept on [llength $copies] copies of their buffer"
+}
+
+# Leaf buffers far from their loads
+
+# The tree builder placed some leaf buffers at a branch point up to 1.2 mm
+# from the registers that they drive, so the long wire and its slew were on
+# the leaf net (up to 384 ps at the typical corner against 150). Moving such
+# a buffer towards its loads puts part of that wire on its input net, where
+# no register clock pin sees its slew, but delays its loads and its
+# parent's other loads: moved all the way, the far register-bank leaves came
+# 0.2 ns later than the rest of aclk. So a leaf net whose worst clock pin
+# slew (as estimated here, at the worst corner loaded) is over target ns
+# gets the least change that brings it under target, or else the one with
+# the least slew: its buffer becomes the stronger cell where it stands, or
+# moves a quarter, a half, three quarters or all of the way to the centre
+# of its loads, as it is or as the stronger cell. Run after
+# srx_split_clock_leaves, before the placement is legalized, with the
+# clocks propagated.
+proc srx_leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc srx_move_far_leaves {target stronger} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  estimate_parasitics -placement
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} continue
+    set loads [srx_leaf_loads $net]
+    if {![llength $loads]} continue
+    set inner 0
+    foreach load $loads {
+      set inst [[lindex $load 2] getInst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && ![srx_dummy_load $inst]} {
+        set inner 1
+      }
+      # Nets into a hardened block or macro keep their driver beside its pin
+      if {[[$inst getMaster] isBlock]} {
+        set inner 1
+      }
+    }
+    if {$inner} continue
+    set before [srx_leaf_slew $net]
+    if {$before <= $target} continue
+    set gx [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+    set gy [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+    set box [$driver getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set dx [expr {$gx - ($x0 + [$box getDX] / 2.0)}]
+    set dy [expr {$gy - ($y0 + [$box getDY] / 2.0)}]
+    set master [[$driver getMaster] getName]
+    set best [list 0.0 $master]
+    set best_slew $before
+    foreach step {0.0 0.25 0.5 0.75 1.0} {
+      foreach size [list $master $stronger] {
+        if {$step == 0.0 && $size eq $master} continue
+        $driver setLocation [expr {round($x0 + $step * $dx)}] [expr {round($y0 + $step * $dy)}]
+        replace_cell [get_cells [$driver getName]] $size
+        estimate_parasitics -placement
+        set slew [srx_leaf_slew $net]
+        if {$slew < $best_slew} {
+          set best [list $step $size]
+          set best_slew $slew
+        }
+        if {$slew <= $target} break
+      }
+      if {$slew <= $target} break
+    }
+    lassign $best best_step best_size
+    $driver setLocation [expr {round($x0 + $best_step * $dx)}] [expr {round($y0 + $best_step * $dy)}]
+    replace_cell [get_cells [$driver getName]] $best_size
+    $driver setPlacementStatus PLACED
+    estimate_parasitics -placement
+    puts [format "clock leaves: %s moved %.0f um (%.0f%% of the way to its %d loads) as %s, slew %.3f to %.3f ns" \
+      [$driver getName] [expr {$best_step * (abs($dx) + abs($dy)) / $dbu}] [expr {100 * $best_step}] \
+      [llength $loads] $best_size $before $best_slew]
+    incr moved
+  }
+  puts "clock leaves: $moved leaf buffers moved towards their loads or made stronger"
 }

@@ -41,7 +41,11 @@ set block [ord::get_db_block]
 set before [net_pins]
 global_route -start_incremental
 
-repair_design -verbose
+# Capacitance and slew with some in hand: repaired to the limits alone, the
+# third whole run still read three pins 1 to 8% over the 300 fF limit at the
+# slow corner after this round. It runs again after the hold repair, whose
+# buffers' nets have no extraction yet.
+repair_design -cap_margin 15 -slew_margin 10 -verbose
 
 # Partition clock pins
 # The delay cell that the tree step put ahead of each partition's pclk pin
@@ -119,6 +123,7 @@ foreach inst [$block getInsts] {
 # read data registers along the band
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
+repair_design -cap_margin 15 -slew_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 

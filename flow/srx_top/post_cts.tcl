@@ -5,12 +5,15 @@ source $::env(TOP_ROOT)/flow/scripts/delay_lines.tcl
 
 # Leaf clusters and delay lines
 # Clock pins on leaf nets spread wider than 100 um move to nearer leaves of
-# their branch that arrive within 50 ps of theirs, and the tree builder's
-# lines of buffers become delay cells, as in the partition.
+# their branch that arrive within 50 ps of theirs, leaf buffers whose clock
+# pins read over 0.16 ns of slew at the slow corner move towards their loads
+# or are made stronger, and the tree builder's lines of buffers become delay
+# cells, as in the partition.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 srx_split_clock_leaves 100 8 0.05
+srx_move_far_leaves 0.16 sg13g2_buf_16
 srx_rebuild_delay_lines {
   sg13g2_dlygate4sd3_1 0.65
   sg13g2_dlygate4sd2_1 0.38
