@@ -14,7 +14,7 @@ OWN_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/base/6_final.gds
 OWN_TIMEOUT = timeout 14400
 
 OWN_CHECKS = own-flat-timing own-clock-tree own-reset-timing own-clock-slew own-utilization \
-  own-scan-shift own-x-check own-idle-power own-tm2-spacing
+  own-scan-shift own-x-check own-idle-power own-tm2-spacing own-antenna-strict
 OWN_NEGATIVES = $(addsuffix -negative,$(OWN_CHECKS))
 
 .PHONY: own-checks own-checks-negative $(OWN_CHECKS) $(OWN_NEGATIVES)
@@ -76,6 +76,11 @@ own-idle-power:
 own-tm2-spacing:
 	$(OWN_TIMEOUT) $(OWN_KLAYOUT_PYTHON) $(OWN)/tm2_spacing.py --gds $(OWN_TOP_GDS)
 
+# Antenna ratios of the whole die with the diode credit of the kit's deck
+# taken away, as the sign-off command's guidance for this kit gives it
+own-antenna-strict:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/antenna_strict.py --gds $(OWN_TOP_GDS)
+
 # Negative cases, on the partition alone where a database is needed
 own-flat-timing-negative:
 	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py flat_timing --level link --modes func $(OWN_STA_INPUTS) \
@@ -116,4 +121,9 @@ own-idle-power-negative:
 
 own-tm2-spacing-negative:
 	$(OWN_TIMEOUT) $(OWN_KLAYOUT_PYTHON) $(OWN)/tm2_spacing.py --negative --tag _negative; \
+	  test $$? -eq 1
+
+# A report with one marker at a ratio of 300
+own-antenna-strict-negative:
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/antenna_strict.py --negative --tag _negative; \
 	  test $$? -eq 1

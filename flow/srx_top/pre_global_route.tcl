@@ -3,3 +3,20 @@
 # the database, so the capacities are set again here.
 source $::env(TOP_ROOT)/flow/srx_top/fastroute.tcl
 source $::env(TOP_ROOT)/flow/srx_top/antenna_cells.tcl
+
+# The repairs at global route run through the flow's two helpers; each is
+# followed here by moving any cell that it left in a wire-only channel out
+# to the rows beside it, before the flow legalizes the placement.
+source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
+if {[info procs ::repair_design_helper] ne "" && [info procs ::srx_flow_repair_design_helper] eq ""} {
+  rename ::repair_design_helper ::srx_flow_repair_design_helper
+  proc ::repair_design_helper {} {
+    ::srx_flow_repair_design_helper
+    srx_leave_channels
+  }
+  rename ::repair_timing_helper ::srx_flow_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::srx_flow_repair_timing_helper {*}$args
+    srx_leave_channels
+  }
+}
