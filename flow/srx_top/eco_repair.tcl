@@ -124,6 +124,10 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 repair_design -cap_margin 15 -slew_margin 10 -verbose
+# Repair buffers on nets that detour through a channel between partitions
+# go to the rows beside it, where the placer can legalize them.
+source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
+srx_leave_channels
 detailed_placement
 check_placement -verbose
 
