@@ -161,35 +161,43 @@ srx_top-tm2:
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --self-test
 	openroad -python -no_init -exit flow/srx_top/tm2_spacing.py --odb $(TOP_RESULTS)/6_final.odb
 
-# Post-route round on the extraction of the last sign-off run: the
-# partitions' pclk pin drivers are upsized, setup, hold and slew are
-# repaired, the changed nets routed again, then the final layout and its GDS
-# written afresh. The clock pins over the slew limit at the typical corner
-# are listed in clock_slew.log.
-# The round runs once on each routed layout: the stamp is newer than the
-# flow's 5_route.odb once it has run.
+# Post-route rounds on sign-off's own extraction of the routed layout: the
+# partitions' pclk pin drivers are upsized, setup, hold, capacitance and
+# slew are repaired, the changed nets routed again, then the final layout
+# and its GDS written afresh. The clock pins over the slew limit at the
+# typical corner are listed in clock_slew.log. A second round repairs on the
+# extraction of the first round's routing: in the fourth whole run the
+# first round's routing shortened a detoured clock net into u_link0, so that
+# the hold delay it had added on that partition's inputs then missed setup
+# by 0.34 ns.
+# The rounds run once on each routed layout: the stamp is newer than the
+# flow's 5_route.odb once they have run.
+TOP_ECO_ROUNDS ?= 2
 TOP_SPEF = $(TOP_WORK)/so_route/parasitics
 TOP_ECO_DONE = $(TOP_WORK)/eco.done
 srx_top-eco: srx_top-final
 	@if [ -f $(TOP_ECO_DONE) ] && [ $(TOP_ECO_DONE) -nt $(TOP_RESULTS)/5_route.odb ]; then \
 	  echo "srx_top-eco: already applied to this routed layout"; \
 	else \
-	  $(MAKE) --no-print-directory srx_top-eco-round; \
+	  for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	    $(MAKE) --no-print-directory srx_top-eco-round ECO_ROUND=$$round || exit 1; \
+	  done; \
+	  touch $(TOP_ECO_DONE); \
 	fi
 
+ECO_ROUND ?= 1
 srx_top-eco-round:
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/5_route_before_eco.odb
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/5_route_before_eco$(ECO_ROUND).odb
 	signoff run signoff/srx_top.toml --only parasitics --out $(TOP_WORK)/so_route
 	TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/srx_top_func.sdc \
 	TYP_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_LINK_VIEWS)/srx_link_typ.lib" \
 	SPEF_TYP=$(TOP_SPEF)/typ_1p20V_25C.spef CLOCK_PINS=$(TOP_WORK)/clock_pins.txt \
-	openroad -no_init -exit flow/srx_top/clock_slew.tcl > $(TOP_WORK)/clock_slew.log
-	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_WORK)/5_route_before_eco.odb \
+	openroad -no_init -exit flow/srx_top/clock_slew.tcl > $(TOP_WORK)/clock_slew$(ECO_ROUND).log
+	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_WORK)/5_route_before_eco$(ECO_ROUND).odb \
 	SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
 	REPORT_DIR=$(TOP_WORK) OUT_ODB=$(TOP_RESULTS)/5_route.odb \
-	openroad -no_init -threads $(TOP_CORES) -exit flow/srx_top/eco_repair.tcl > $(TOP_WORK)/eco.log
+	openroad -no_init -threads $(TOP_CORES) -exit flow/srx_top/eco_repair.tcl > $(TOP_WORK)/eco$(ECO_ROUND).log
 	$(TOP_ORFS) do-finish do-gds
-	touch $(TOP_ECO_DONE)
 
 # Picture of the routed top for its run record
 srx_top-image:

@@ -43,8 +43,7 @@ global_route -start_incremental
 
 # Capacitance and slew with some in hand: repaired to the limits alone, the
 # third whole run still read three pins 1 to 8% over the 300 fF limit at the
-# slow corner after this round. It runs again after the hold repair, whose
-# buffers' nets have no extraction yet.
+# slow corner after this round.
 repair_design -cap_margin 15 -slew_margin 10 -verbose
 
 # Partition clock pins
@@ -121,9 +120,153 @@ foreach inst [$block getInsts] {
 
 # Setup misses on extracted wires, such as the AXI read address into the
 # read data registers along the band
+# Hold delay that setup cannot afford
+# A round's routing can change a clock net's detour: in the fourth whole run
+# the first round padded u_link0's inputs for a pclk pin that its own routing
+# then brought 0.5 ns earlier, and 14 paths into u_link0 missed setup by up
+# to 0.34 ns behind their hold cells. On each path that misses setup by
+# less than 0.05 ns, delay cells of fanout one become plain sg13g2_buf_1,
+# slowest first, while the worst hold slack through the cell (fast corner)
+# stays 0.08 ns over the cell's whole least delay, until setup has 0.05 ns
+# in hand. (remove_buffers stops on GRT-0703 inside the incremental route.)
+proc eco_pin_delay_min {cell} {
+  set input [get_pins $cell/A]
+  set output [get_pins $cell/X]
+  set delays {}
+  foreach edge {rise fall} {
+    set in [get_property $input arrival_min_$edge]
+    set out [get_property $output arrival_min_$edge]
+    if {$in ne "" && $out ne "" && $in > -1e9 && $out > -1e9} {
+      lappend delays [expr {$out - $in}]
+    }
+  }
+  if {![llength $delays]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$delays]
+}
+
+# The paths are read into names before any other query: a timing query or
+# a cell change frees the timer's paths. The endpoint pins, on cells that
+# stay, remain.
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 1000 -endpoint_path_count 1] {
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    if {[regexp {^(hold[0-9]+)/X$} [get_full_name $pin] -> cell]} {
+      lappend names $cell
+    }
+  }
+  lappend candidates [list [$path_end pin] $names]
+}
+set candidates [lmap candidate $candidates {
+  lassign $candidate endpoint names
+  set cells {}
+  foreach cell $names {
+    if {[llength [get_cells -quiet $cell]] != 1} continue
+    if {![string match sg13g2_dlygate* [get_property [get_cells $cell] ref_name]]} continue
+    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $cell/X]] -filter "direction == input"]] != 1} continue
+    lappend cells [list $cell [expr {[get_property [get_pins $cell/X] arrival_max_rise] - [get_property [get_pins $cell/A] arrival_max_rise]}]]
+  }
+  list $endpoint [lsort -real -decreasing -index 1 $cells]
+}]
+set removed 0
+foreach candidate $candidates {
+  lassign $candidate endpoint cells
+  foreach entry $cells {
+    set cell [lindex $entry 0]
+    if {![string match sg13g2_dlygate* [get_property [get_cells $cell] ref_name]]} continue
+    set setup [get_property $endpoint slack_max]
+    if {$setup >= 0.05} break
+    set hold [get_property [get_pins $cell/X] slack_min]
+    set delay [eco_pin_delay_min $cell]
+    if {$delay eq "" || $hold eq "" || $hold - $delay < 0.08} continue
+    replace_cell [get_cells $cell] sg13g2_buf_1
+    incr removed
+    puts [format "eco: %s made a buffer on the path to %s (setup %.3f ns, hold %.3f ns, %.3f ns of fast delay)" \
+      $cell [get_full_name $endpoint] $setup $hold $delay]
+  }
+}
+puts "eco: $removed delay cells made buffers"
+# A changed cell leaves its nets without parasitics (the worst setup slack
+# read -8.65 ns after the changes above); the extraction is read again, since
+# the nets and their pins are the same.
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
-repair_design -cap_margin 15 -slew_margin 10 -verbose
+# Capacitance by hand
+# On sign-off's extraction repair_design counts the capacitance misses but
+# leaves them as they are (16 nets "repaired" with no cell changed in the
+# second round of the fourth whole run), and a second repair_design after
+# the hold repair stopped on RSZ-0074. Each driver over 85% of its Liberty
+# limit at the slow corner becomes the next stronger cell of its kind whose
+# limit is higher, or, with none, gets an sg13g2_buf_4 beside it to drive
+# its loads.
+proc eco_cap_limits {lib_file} {
+  set limits [dict create]
+  set text [read [open $lib_file]]
+  set starts [regexp -all -indices -inline {\n\s*cell\s*\(\s*"?\w+"?\s*\)} $text]
+  lappend starts [list [string length $text] [string length $text]]
+  for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+    set from [lindex $starts $index 0]
+    set body [string range $text $from [expr {[lindex $starts $index+1 0] - 1}]]
+    if {[regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $body -> name] &&
+        [regexp {max_capacitance\s*:\s*([0-9.]+)} $body -> limit]} {
+      dict set limits $name $limit
+    }
+  }
+  return $limits
+}
+set limits [eco_cap_limits [lindex $::env(SLOW_LIBS) 0]]
+if {[dict size $limits] < 50} {
+  error "eco: only [dict size $limits] cells with a capacitance limit in [lindex $::env(SLOW_LIBS) 0]"
+}
+set_max_capacitance 0.255 [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set text [sta::redirect_string_end]
+# The design-wide limit no longer binds once it is over every cell's own
+set_max_capacitance 100 [current_design]
+set fixed 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name pin cap]} continue
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} continue
+  set master [get_property $cell ref_name]
+  if {![dict exists $limits $master]} continue
+  set limit [dict get $limits $master]
+  if {$cap <= 0.85 * $limit} continue
+  set net [get_nets -of_objects [get_pins $name/$pin]]
+  if {[string match clk* [get_full_name $net]]} continue
+  set stronger ""
+  if {[regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    foreach size {2 4 8 16} {
+      if {$size <= $drive || ![dict exists $limits ${base}_$size]} continue
+      if {[dict get $limits ${base}_$size] > $cap / 0.85} {
+        set stronger ${base}_$size
+        break
+      }
+    }
+  }
+  if {$stronger ne ""} {
+    replace_cell $cell $stronger
+    puts [format "eco: %s %.1f fF over 85%% of %.0f fF, now %s" $name [expr {$cap * 1000}] [expr {$limit * 1000}] $stronger]
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    set buffer_name eco_cap_${fixed}_
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name $buffer_name
+    puts [format "eco: %s %.1f fF over 85%% of %.0f fF, an sg13g2_buf_4 drives its loads" $name [expr {$cap * 1000}] [expr {$limit * 1000}]]
+  }
+  incr fixed
+}
+puts "eco: $fixed drivers over 85% of their capacitance limit mended"
 # Repair buffers on nets that detour through a channel between partitions
 # go to the rows beside it, where the placer can legalize them.
 source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
