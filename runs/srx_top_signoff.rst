@@ -1,6 +1,173 @@
 Sign-off runs of srx_top
 ========================
 
+Third full pass: SIGNOFF PASS
+-----------------------------
+
+The layout that lands was built by ``make signoff`` from a clean clone of
+commit ef1a6a8 (partition and top from the RTL to GDS, one post-route round),
+after which the clone was moved to commit f4506ca and ``make srx_top-eco``
+ran that commit's two post-route rounds on the clone's routed top (its
+``5_route.odb`` from before the first round put back). Between the two
+commits only the post-route rounds (``flow/srx_top/eco_repair.tcl``, the
+``srx_top-eco`` target) and ``signoff/pending`` changed. Both levels' builds
+were then copied into this checkout's ``build/`` and judged with
+
+.. code-block:: text
+
+   signoff run signoff/srx_link.toml -j 14 --record --out build/link/so_full
+   signoff run signoff/srx_top.toml -j 14 --record --out build/top/so_full
+
+The partition's run ended ``SIGNOFF PASS srx_link: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`` with the same figures as run F
+(setup +0.898 ns, hold +0.025 ns, 8.12 mW): the clean rebuild of the
+partition reproduced it. The top's run took 9 minutes on 14 threads:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 1 s
+   PASS  structure    7 of 7 items passed, 11 s
+   PASS  equiv        6 of 6 items passed, 16 s
+   PASS  crossings    6 of 6 items passed, 19 s
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  placement    3 of 3 items passed, 30 s
+   PASS  antenna      1 of 1 items passed, 45 s
+   PASS  parasitics   3 of 3 items passed, 74 s
+   PASS  slack        36 of 36 items passed, 76 s
+   PASS  electrical   19 of 19 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  corners      12 of 12 items passed, 78 s
+   PASS  coverage     3 of 3 items passed, 100 s
+   PASS  bench        20 of 20 items passed, 100 s
+   PASS  macros       7 of 7 items passed, 137 s
+   PASS  clocks       16 of 16 items passed, 145 s
+   PASS  constrained  19 of 19 items passed, 145 s
+   PASS  exceptions   3 of 3 items passed, 146 s
+   PASS  sdc          27 of 27 items passed, 147 s
+   PASS  gatesim      24 of 24 items passed, 153 s
+   PASS  routing      6 of 6 items passed, 157 s
+   PASS  power        8 of 8 items passed, 256 s
+   PASS  rtl          6 of 6 items passed, 366 s
+   PASS  ir           2 of 2 items passed, 369 s
+   PASS  mutants      2 of 2 items passed, 423 s
+   PASS  lvs          10 of 10 items passed, 471 s
+   PASS  drc          3 of 3 items passed, 528 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS srx_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Timing, worst over both modes (the modes differ only in the shift budgets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ns)
+     - hold (ns)
+   * - slow
+     - +0.697 (``u_read_seq.mux_sel[0]`` to ``u_read_mux.px_data[21]``)
+     - +0.378
+   * - typical
+     - +3.078
+     - +0.205
+   * - fast
+     - +3.676
+     - +0.090 (``u_regs.safe_color[26]`` to ``u_read_mux.px_data[26]``)
+
+Clock pin slew at the typical corner is at most 125.9 ps
+(``u_regs.cfg_trim[21]``, 0 of 967 pins over 150); the port registers lie
+within 0.168 ns (pclk) and 0.371 ns (aclk) of their clock's mean at the slow
+corner; static IR drop is 0.064% (VDD) and 0.061% (VSS); power on the
+workload is 37.3 mW for the whole die; the mutants check caught 29 of 30
+(control 18 of 20, the others proved equivalent). The kit's extra DRC rules
+are still left out at the top (``[decks] extra_rules = false``).
+
+What changed against the third whole run, each found on a run of this pass:
+
+- Clock slew. The 16 slow clock pins sat on leaf nets whose buffer the tree
+  builder had put up to 1.2 mm from its loads. ``srx_move_far_leaves``
+  (``flow/scripts/clock_fanout.tcl``, in the tree step) gives each leaf net
+  whose estimated clock pin slew exceeds 0.16 ns at the slow corner the
+  least change that brings it under: the buffer as ``sg13g2_buf_16`` where it
+  stands, or moved a quarter to all of the way to its loads. On the clean
+  build it changed 9 leaves (for instance ``clkbuf_5_15_0_u_regs.bank_clk``
+  moved 721 um, estimated slew 0.522 to 0.197 ns). Moving the far leaves all
+  the way, tried first, put the register-bank leaves 0.2 ns after the rest
+  of aclk (estimated aclk insertion 2.895 ns at the tree step against
+  2.703); this rule kept it at 2.719.
+- Channels. With the new tree, the repair at global route put a buffer 722
+  um up the channel between ``u_link1`` and ``u_link2`` on a band net that the
+  router had detoured there, out of the placer's reach (DPL-0036). The
+  flow's repair helpers are now followed by ``srx_leave_channels``
+  (``flow/srx_top/channels.tcl``), which moved 3 such buffers to the rows
+  beside the channels on the clean build.
+- Post-route rounds. On the working build (not this clean one), the fourth
+  whole run, after one round, read setup -0.340 ns on 14 paths into
+  ``u_link0``: the round had padded that partition's inputs for a pclk pin
+  that its own routing then brought 0.5 ns earlier. A second round turns
+  such delay cells into ``sg13g2_buf_1`` where hold allows (15 cells; setup
+  +0.053 ns after). The fifth whole run then read only two pins over the
+  300 fF capacitance limit (``u_regs.safe_color[0]`` at 321.3 fF and
+  ``hold6747`` at 303.3 fF): ``repair_design`` on the extraction had counted
+  16 misses and changed no cell. Drivers over 85% of their Liberty limit
+  are now upsized by hand or given an ``sg13g2_buf_4`` (17 on the working
+  build, 32 and 3 in the clean build's two rounds), and a third round on the
+  working build cleared the capacitance check.
+- The clean clone at ef1a6a8 (one round) had read setup +0.711 ns and hold
+  +0.086 ns, clock slew clean, and three pins over 300 fF (worst ``hold6688``
+  at 350.4 fF); its ``record`` check failed on the setup figure (0.711
+  against 0.492 recorded), as it must when a build's figures move by more
+  than 0.2 ns from the recorded ones.
+
+Runs of this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - open or failed
+   * - fourth whole run
+     - working build, one round
+     - SIGNOFF FAIL
+     - -0.340
+     - +0.055
+     - slack; electrical (2 pins); stale pending row for clocks
+   * - fifth whole run
+     - working build, second round
+     - SIGNOFF OPEN
+     - +0.060
+     - +0.093
+     - electrical (2 pins)
+   * - sixth run (not recorded)
+     - working build, third round
+     - SIGNOFF FAIL
+     - ---
+     - ---
+     - only the stale pending rows (clock slew and capacitance clean)
+   * - ``make signoff``, clean clone of ef1a6a8
+     - clean build, one round
+     - SIGNOFF FAIL
+     - +0.711
+     - +0.086
+     - electrical (3 pins), record, stale pending row for clocks
+   * - final
+     - clean build, two rounds of f4506ca
+     - SIGNOFF PASS
+     - +0.697
+     - +0.090
+     - none
+
+The fourth and fifth runs were made with ``--record``; the final run
+recorded over their rows in ``runs/signoff.csv``, which keeps the latest
+figures of each level.
+
+
 Third whole run (second full pass)
 ----------------------------------
 
