@@ -205,11 +205,10 @@ functional mode.
 Open items
 ----------
 
-* The partition signs off (SIGNOFF PASS). The top ends in SIGNOFF OPEN with two open items:
-  16 register clock pins over 150 ps of slew at the typical corner and 3 pins over the
-  300 fF capacitance limit (``signoff/pending``).
+* Both levels sign off (SIGNOFF PASS); ``signoff/pending`` is empty.
 * The top's DRC runs the kit's main rules only. Its extra rules are checked inside each
   partition by the partition's own run.
-* Idle standard-cell power is 14.7% of full load against the 15% limit, a small margin.
+* Idle standard-cell power is 14.97% of full load against the 15% limit, and aclk skew
+  0.593 ns against 0.6 ns (slow corner, flat): small margins.
 * The partition has 9,788 logic cells against the planned 14,000, and the top 4,762 against
   10,000.

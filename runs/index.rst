@@ -163,5 +163,50 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 160,052
      - ``srx_top_signoff.rst``
+   * - ``srx_top``, third full pass, fourth whole run (working build, one round)
+     - final, SIGNOFF FAIL (slack, electrical)
+     - -0.340
+     - -2.454
+     - +0.055
+     - 0
+     - 0 (main rules)
+     - 164,120
+     - ``srx_top_signoff.rst``
+   * - ``srx_top``, third full pass, fifth whole run (working build, second round)
+     - final, SIGNOFF OPEN (electrical)
+     - +0.060
+     - 0
+     - +0.093
+     - 0
+     - 0 (main rules)
+     - 164,018
+     - ``srx_top_signoff.rst``
+   * - ``srx_top``, ``make signoff`` from a clean clone of ef1a6a8 (one round)
+     - final, SIGNOFF FAIL (electrical, record)
+     - +0.711
+     - 0
+     - +0.086
+     - 0
+     - 0 (main rules)
+     - 161,760
+     - ``srx_top_signoff.rst``
+   * - ``srx_link``, the same clean build
+     - final, SIGNOFF PASS, run F's figures
+     - +0.898
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 329,615
+     - ``srx_top_signoff.rst``
+   * - ``srx_top``, clean build with the two rounds of f4506ca
+     - final, SIGNOFF PASS
+     - +0.697
+     - 0
+     - +0.090
+     - 0
+     - 0 (main rules)
+     - 161,953
+     - ``srx_top_signoff.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

@@ -5,7 +5,7 @@ The signoff command times each level on its own and reads a partition
 through its Liberty view. The scripts in ``scripts/own/`` cover what it does
 not measure: timing across the hierarchy, the clock targets, reset recovery
 and removal by domain, utilization, scan shift, a four-state run after reset,
-idle power, TopMetal2 spacing and clock slew. ``make own-checks`` runs them
+idle power, TopMetal2 spacing, clock slew and the strict antenna deck. ``make own-checks`` runs them
 all and ``make own-checks-negative`` runs each on a bad input, which it must
 fail by measurement. A check that cannot run (a missing file or tool, an
 unparsed line, a crash or a time-out) exits 2 and never passes, and the
@@ -57,6 +57,10 @@ Checks
      - ``tm2_spacing.py``
      - 5 um between TopMetal2 shapes where one is wider than 5 um and they run side by side for over 50 um (the kit's TM2.bR)
      - the top's ``6_final.gds`` in klayout
+   * - ``own-antenna-strict``
+     - ``antenna_strict.py``
+     - antenna ratios with the kit's diode credit taken away, as the sign-off command's guidance for this kit gives it (a diode counts only on the net's own gate side, so nets across a partition's edge are judged without the partition's diodes); over 220 fails, over the kit's 200 is listed
+     - the top's ``6_final.gds``, the kit's ``antenna.drc`` from ``$PDK_ROOT`` edited at run time into ``build/own``
 
 The partition's own SDC stops at its pins, so flat timing would see the
 lclk to pclk crossings inside each copy as unconstrained paths between
@@ -71,8 +75,61 @@ Skew is the spread of the late arrivals at one corner, and insertion the
 latest arrival less the arrival at the block pin, or for lclk at the first
 pin inside the partition.
 
-Final run
----------
+Final run (third full pass)
+---------------------------
+
+At 23:33, ``make own-checks`` ran every check on the final databases of the
+third full pass (``build/link/so_full`` and ``build/top/so_full``, both
+SIGNOFF PASS, whole runs at commit 4f3d0e2). It ended ``own checks: 10 passed, 0 failed``.
+Run beside it, ``make own-checks-negative`` ended ``own negatives: 10 shown,
+0 not shown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing, func and shift, slow and fast
+     - setup +0.697 ns (func, slow), hold +0.025 ns (fast), no endpoint short
+     - pass
+   * - skew and insertion, slow corner
+     - pclk 0.658 ns skew with 3.711 ns insertion; aclk 0.593 ns with 2.363 ns; lclk0 to
+       lclk3 0.447 ns with 2.524 ns from the partition pin. At the fast corner pclk 0.365,
+       aclk 0.270 and lclk 0.181 ns
+     - pass (aclk 7 ps inside its target)
+   * - recovery and removal by domain
+     - worst recovery +2.116 ns (pclk, slow), worst removal +0.442 ns (lclk, fast)
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization of the partition
+     - 52.4% of the core less the SRAMs (329,615 of 628,896 um2), 66.3% of the free rows
+     - pass
+   * - scan shift, all 14 chains
+     - 25,093 bits checked with ``rst_n`` high and again held low, no error
+     - pass
+   * - four-state run after reset
+     - no unknown output on the RTL or on the netlists (425 samples each)
+     - pass
+   * - idle power
+     - 14.97% of full load (4.015 of 26.820 mW; top 35.9%, partitions 10.3 to 10.5%)
+     - pass, at the limit
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+   * - strict antenna deck
+     - 68 markers, all between the kit's 200 and 220: worst 219.4 in the top (one net at x 2224 um, y 129 um in the band, counted on Metal4 to TopMetal2), 208.3 in each partition's own cell
+     - pass (none over 220)
+
+The aclk skew rose from 0.482 to 0.593 ns with the new leaf moves of the top's
+tree (the register-bank leaves moved towards their loads come later); it is
+inside the 0.6 ns target by 7 ps. On the third whole run's GDS, the strict
+antenna deck had found 68 markers, all between 200 and 218.8.
+
+Earlier final run (second full pass)
+------------------------------------
 
 At 18:55, ``make own-checks`` ran every check on the final databases of the
 second full pass: the partition of run F (``build/link/so_full``, SIGNOFF
