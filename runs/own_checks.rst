@@ -80,7 +80,7 @@ Final run (third full pass)
 
 At 23:33, ``make own-checks`` ran every check on the final databases of the
 third full pass (``build/link/so_full`` and ``build/top/so_full``, both
-SIGNOFF PASS, whole runs at commit 4f3d0e2). It ended ``own checks: 10 passed, 0 failed``.
+SIGNOFF PASS, whole runs in a checkout of f4506ca, recorded in 4f3d0e2). It ended ``own checks: 10 passed, 0 failed``.
 Run beside it, ``make own-checks-negative`` ended ``own negatives: 10 shown,
 0 not shown``.
 

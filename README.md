@@ -18,7 +18,7 @@ What the sign-off command does not judge, and what stays weak, is listed under S
 Figures come from the runs named beside them, on the RTL frozen at commit 31a9c1e, the
 testbench of commit c03c802 and the flow of commit f4506ca (third full pass): `make signoff`
 from a clean clone of ef1a6a8, then the two post-route rounds of f4506ca on its routed top
-(only the rounds changed between the two), both whole runs made at commit 4f3d0e2 with
+(only the rounds changed between the two), both whole runs made in a checkout of f4506ca with
 `--record`. Each run record in `runs/` gives its tool lines. `runs/index.rst` is the table
 of all runs.
 
@@ -77,7 +77,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's pytest, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition's flow through placement with the floorplan and scan checks
-(and their negative case), and `signoff run --early` on both levels. CI_LINE
+(and their negative case), and `signoff run --early` on both levels. From a clean clone
+of commit 4f3d0e2 with an empty HOME, `.ci/run` passed all 8 steps in 807 s on this machine
+(run beside the strict antenna check); the commits after it change documents only.
 
 `make signoff` rebuilds both levels from the RTL to GDS, with post-route rounds on
 sign-off's own extraction (one for the partition, `make srx_link-eco`; two for the top,
