@@ -34,3 +34,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_link_pixels_per_lclk"
 min = 4.0
+
+# Outline at RTL freeze: the core less the SRAMs at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1684000
+max = 1718000

@@ -61,3 +61,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_pixels_per_pclk"
 min = 4.0
+
+# Outline at RTL freeze: four partitions in a row, 25 um channels, north strip and south band
+[[goal]]
+figure = "die_area_um2"
+min = 7929000
+max = 8089000
