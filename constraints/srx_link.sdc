@@ -150,8 +150,10 @@ set_false_path -hold -from $stable -to $staged
 
 set controls [get_ports {ctl_link_rst ctl_clk_en}]
 set control_sync [get_cells {u_link_ctrl.u_link_rst_sync.stage1* u_link_ctrl.u_clk_en_sync.stage1*}]
-# The link reset and clock enable come from pclk registers of the top and
-# enter lclk through synchronizers. Their pclk loads in the reader are timed
-# as usual.
+# The link reset and clock enable come from the top's aclk register bank and
+# enter lclk through synchronizers. Their pclk loads in the reader take the
+# panel-side budget above: aclk is pclk divided by 2 with its rising edges
+# on pclk edges, so an aclk launch meets the same pclk capture edges as a
+# pclk launch would.
 set_max_delay 10.0 -ignore_clock_latency -from $controls -to $control_sync
 set_false_path -hold -from $controls -to $control_sync

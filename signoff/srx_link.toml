@@ -50,7 +50,7 @@ reason = "the deserializer's lock has no clock and is synchronized into lclk for
 scheme = "synchroniser"
 from = ["ctl_link_rst", "ctl_clk_en"]
 to = ["u_link_ctrl.u_link_rst_sync.stage1", "u_link_ctrl.u_clk_en_sync.stage1"]
-reason = "link reset and clock enable are pclk register bits of the top, level signals synchronized into lclk"
+reason = "link reset and clock enable are register bits of the top's aclk bank, level signals synchronized into lclk"
 
 [[crossing]]
 scheme = "synchroniser"
