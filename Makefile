@@ -7,6 +7,7 @@ export FLOW_HOME
 
 include flow/srx_link.mk
 include scripts/signoff.mk
+include scripts/views.mk
 
 # Top flow
 TOP_CORES ?= 4
@@ -37,10 +38,14 @@ TOP_LINK_GDS = $(LINK_VIEWS)/srx_link.gds
 TOP_VIEWS =
 endif
 
+# The sign-off command judges the databases of this build, wherever
+# TOP_WORK and LINK_VIEWS put them
+TOP_SO_VARS = -D top=$(TOP_RESULTS) -D link=$(TOP_LINK_VIEWS) -D link_gds=$(TOP_LINK_GDS)
+
 .PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
-  srx_top-clocks srx_top-tm2 srx_top-image srx_top-eco srx_top-eco-round \
+  srx_top-clocks srx_top-tm2 srx_top-image srx_top-eco srx_top-eco-round srx_top-wire-rc \
   srx_link-bench model-tests
 
 help:
@@ -188,7 +193,7 @@ srx_top-eco: srx_top-final
 ECO_ROUND ?= 1
 srx_top-eco-round:
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/5_route_before_eco$(ECO_ROUND).odb
-	signoff run signoff/srx_top.toml --only parasitics --out $(TOP_WORK)/so_route
+	signoff run signoff/srx_top.toml $(TOP_SO_VARS) --only parasitics --out $(TOP_WORK)/so_route
 	TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/6_final.odb SDC=constraints/srx_top_func.sdc \
 	TYP_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_LINK_VIEWS)/srx_link_typ.lib" \
 	SPEF_TYP=$(TOP_SPEF)/typ_1p20V_25C.spef CLOCK_PINS=$(TOP_WORK)/clock_pins.txt \
@@ -198,6 +203,15 @@ srx_top-eco-round:
 	REPORT_DIR=$(TOP_WORK) OUT_ODB=$(TOP_RESULTS)/5_route.odb \
 	openroad -no_init -threads $(TOP_CORES) -exit flow/srx_top/eco_repair.tcl > $(TOP_WORK)/eco$(ECO_ROUND).log
 	$(TOP_ORFS) do-finish do-gds
+
+# Wire RC of the top's flow, fitted to sign-off's typical extraction of the
+# routed top. Run by hand after a whole top run; its output is committed.
+srx_top-wire-rc:
+	openroad -python -no_init -exit scripts/flow/wire_lengths.py $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/wire_lengths.txt
+	$(PYTHON) scripts/flow/fit_wire_rc.py --lengths $(TOP_WORK)/wire_lengths.txt \
+	  --spef $(TOP_WORK)/so_full/parasitics/typ_1p20V_25C.spef \
+	  --lef $(TOP_PLATFORM)/lef/sg13g2_tech.lef --source "$(WIRE_RC_SOURCE)" --out flow/srx_top/wire_rc.tcl
+WIRE_RC_SOURCE ?= the routed srx_top in $(TOP_WORK), with its sign-off extraction at the typical corner
 
 # Picture of the routed top for its run record
 srx_top-image:
@@ -214,4 +228,4 @@ srx_top-final: srx_top-route
 	$(TOP_ORFS) finish
 
 srx_top-signoff: srx_top-eco
-	signoff run signoff/srx_top.toml --out $(TOP_WORK)/so_full
+	signoff run signoff/srx_top.toml $(TOP_SO_VARS) --out $(TOP_WORK)/so_full

@@ -131,34 +131,40 @@ srx_link-clocks:
 	  > $(SRX_LINK_WORK)/clocks_$(SRX_CLOCK_STAGE)_fast.log
 	grep -h -A2 "insertion" $(SRX_LINK_WORK)/clocks_$(SRX_CLOCK_STAGE)_slow.log $(SRX_LINK_WORK)/clocks_$(SRX_CLOCK_STAGE)_fast.log
 
-# Hand-off views at stable paths for the top, each timing view written in a
-# session of its own, since with several corners loaded the fast view gets
-# the slow clock-to-output
+# Hand-off views at stable paths for the top. Each timing view is written
+# in a session of its own, since with several corners loaded the fast view
+# gets the slow clock-to-output, and each from the sign-off command's own
+# extraction of that corner (the raw extraction with the corner's
+# capacitance scale: slow 1.12, typical 1.0, fast 0.88), not from the flow's
+# nominal SPEF. The SPEF of each corner is handed off beside its view, and
+# the netlist keeps the antenna diodes, as the layout and sign-off have them.
 SRX_LINK_VIEWS = $(SRX_LINK_WORK)/views
 SRX_VIEWS_WORK = $(SRX_LINK_WORK)/views_work
 SRX_VIEWS_RESULTS = $(SRX_VIEWS_WORK)/results/ihp-sg13g2/srx_link/base
+SRX_VIEWS_PARASITICS = $(SRX_VIEWS_WORK)/so_parasitics/parasitics
 SRX_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/srx_link/config.mk WORK_HOME=$(SRX_VIEWS_WORK) \
   NUM_CORES=$(SRX_LINK_CORES)
-SRX_MODE_SDC = SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_SDC=$(CURDIR)/constraints/srx_link.sdc \
-  SRX_ODB=$(SRX_LINK_FINAL)/6_final.odb \
-  SRX_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRX_LINK_SRAM_LIB)_typ_1p20V_25C.lib"
+# corner of the flow, then the sign-off command's name for it
+SRX_VIEW_CORNERS = fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C
 
 srx_link-views: srx_link-eco
-	rm -rf $(SRX_VIEWS_RESULTS) $(SRX_LINK_VIEWS)
+	rm -rf $(SRX_VIEWS_WORK) $(SRX_LINK_VIEWS)
 	mkdir -p $(SRX_VIEWS_RESULTS) $(SRX_LINK_VIEWS)
-	cp $(SRX_LINK_FINAL)/6_final.odb $(SRX_LINK_FINAL)/6_final.spef $(SRX_VIEWS_RESULTS)/
+	signoff run signoff/srx_link.toml --only parasitics -D final=$(SRX_LINK_FINAL) --out $(SRX_VIEWS_WORK)/so_parasitics
+	cp $(SRX_LINK_FINAL)/6_final.odb $(SRX_VIEWS_RESULTS)/
 	cp flow/srx_link/views.sdc $(SRX_VIEWS_RESULTS)/6_final.sdc
-	$(SRX_VIEWS_ORFS) CORNERS=fast do-generate_abstract
-	$(SRX_VIEWS_ORFS) CORNERS=typ do-generate_abstract
-	$(SRX_VIEWS_ORFS) CORNERS=slow do-generate_abstract
+	for pair in $(SRX_VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  test -s $(SRX_VIEWS_PARASITICS)/$$name.spef || exit 1; \
+	  cp $(SRX_VIEWS_PARASITICS)/$$name.spef $(SRX_VIEWS_RESULTS)/6_final.spef; \
+	  $(SRX_VIEWS_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  grep -q "read_spef .*6_final.spef" $(SRX_VIEWS_WORK)/logs/ihp-sg13g2/srx_link/base/generate_abstract.log || exit 1; \
+	  cp $(SRX_VIEWS_PARASITICS)/$$name.spef $(SRX_LINK_VIEWS)/srx_link_$$corner.spef; \
+	done
 	cp $(SRX_VIEWS_RESULTS)/srx_link.lef $(SRX_VIEWS_RESULTS)/srx_link_fast.lib \
 	  $(SRX_VIEWS_RESULTS)/srx_link_typ.lib $(SRX_VIEWS_RESULTS)/srx_link_slow.lib $(SRX_LINK_VIEWS)/
 	cp $(SRX_LINK_FINAL)/6_final.gds $(SRX_LINK_VIEWS)/srx_link.gds
-	cp $(SRX_LINK_FINAL)/6_final.v $(SRX_LINK_VIEWS)/srx_link.v
-	cp $(SRX_LINK_FINAL)/6_final.spef $(SRX_LINK_VIEWS)/srx_link.spef
-	$(SRX_MODE_SDC) SIGNOFF_MODE=func SRX_OUT=$(SRX_LINK_VIEWS)/srx_link_func.sdc \
-	  openroad -no_init -exit flow/scripts/write_mode_sdc.tcl > $(SRX_VIEWS_WORK)/sdc_func.log
-	$(SRX_MODE_SDC) SIGNOFF_MODE=shift SRX_OUT=$(SRX_LINK_VIEWS)/srx_link_shift.sdc \
-	  openroad -no_init -exit flow/scripts/write_mode_sdc.tcl > $(SRX_VIEWS_WORK)/sdc_shift.log
+	VIEW_ODB=$(SRX_LINK_FINAL)/6_final.odb VIEW_OUT=$(SRX_LINK_VIEWS)/srx_link.v \
+	  openroad -no_init -exit flow/scripts/views/write_netlist.tcl > $(SRX_VIEWS_WORK)/netlist.log
 	ls -l $(SRX_LINK_VIEWS)
