@@ -9,8 +9,11 @@ goatsucker-srx" and "Interface of goatsucker-srx". Each finding is covered by a 
 
 All twelve testbench runs pass on the RTL. ``signoff run --only design,bench`` passed 20 of 20
 items on ``srx_top`` and 16 of 16 on ``srx_link``, where the partitions are tested through the
-top. Flow and sign-off runs name their run record. None of them has run on a routed level, so
-"not run yet" marks every check that needs one.
+top. Flow and sign-off runs name their run record. Figures on the routed levels come from the
+third full pass: the whole sign-off runs of both levels, which ended SIGNOFF PASS (run records
+"Sign-off runs of srx_top" and "Sign-off runs of srx_link"), and the project's own checks on
+the same databases (run record "Own sign-off checks", section "Final run (third full pass)").
+Their gate-level check ran every testbench run on each level's final netlist, and all passed.
 
 First review
 ------------
@@ -42,9 +45,10 @@ First review
      - serious
      - The input data register and the deskew writes are gated on idle words by an enable
        decoded from ``link_ctrl`` and ``link_valid``; the specification derives the ratio.
-     - own idle power check on the routed netlist with the ``+test=idle`` and
-       ``+test=workload`` activity: not run yet (run record "Own sign-off checks" lists the
-       script as not written). The specification's estimate is 12.6%. ``+test=idle`` passes:
+     - own idle power check on the final netlists of both levels with the ``+test=idle`` and
+       ``+test=workload`` activity, third full pass: 14.97% of full load (4.015 of 26.820 mW;
+       top 35.9%, partitions 10.3 to 10.5%), passes at the 15% limit. The specification's
+       estimate was 12.6%. ``+test=idle`` passes:
        idle links give no ``px_*`` output and no ``px_frame_sync``, with lock set and live clear
    * - DR-3
      - With the ``pclk`` root gate freezing the readers for a dark frame, the reader's 4-bit
@@ -68,10 +72,12 @@ First review
        cleared only by the chip reset.
      - ``+test=link_stop``, passes: a link reset at 40 word positions of a line slot, one
        link a frame, with the other stripes exact and every stripe back afterwards.
-       ``+test=resets`` passes: chip and link resets alone, together and in mid-traffic. Own
-       four-state check (run record "Own sign-off checks"): passes on the RTL, fails on the
-       netlists after the clock tree (``scan_out`` of the ``lclk`` chains unknown), not run
-       yet on the final netlists
+       ``+test=resets`` passes: chip and link resets alone, together and in mid-traffic. Both
+       runs also pass on the final netlists of both levels (third full pass). Own
+       four-state check: passes on the RTL and on the final netlists of the third full pass,
+       with no unknown control output in 425 samples each. It had failed on the netlists
+       after the clock tree (``scan_out`` of the ``lclk`` chains unknown) until every chain
+       ended on a flop with a reset
    * - DR-5
      - A link reset built from a register bit in the ``aclk`` chain is toggled by the data
        shifting through that chain, which clears a partition's synchronizers and corrupts its
@@ -81,7 +87,8 @@ First review
        inactive at every synchronizer's input and output.
      - own scan shift check (run record "Own sign-off checks"): all 14 chains shifted
        together on the netlists after the clock tree with ``rst_n`` high and then low, no error
-       in 25,093 bits; not run yet on the final netlists. ``+test=resets`` also runs test mode
+       in 25,093 bits, and the same on the final netlists of the third full pass.
+       ``+test=resets`` also runs test mode
        with the chip reset low
    * - DR-6
      - At 300 ppm the lag from commit to read moves about 5 us a frame against a window of
@@ -100,11 +107,13 @@ First review
      - serious
      - The partition budgets its link ports against the ``lclk`` pin, so hold is repaired
        inside it, and the top keeps a row strip on its north edge for the port buffers only.
-     - top sign-off timing: not run yet. Partition after its clock tree (run record
-       "Placement of srx_link"): 429 hold cells on the link inputs and ``A_DIN``, ``lclk``
-       hold +0.044 ns slow and +0.026 ns fast. Own flat timing on the netlists after the trees
-       without parasitics (run record "Own sign-off checks"): fails, hold -1.008 ns before the
-       top's repair; not run yet on the routed levels
+     - top sign-off timing, third full pass: SIGNOFF PASS, worst hold +0.090 ns (fast), with
+       the partition read through its Liberty view. Own flat timing on the final netlists and
+       SPEF of both levels, third full pass: worst hold +0.025 ns (fast), setup +0.697 ns.
+       Partition after its clock tree (run record "Placement of srx_link"): 429 hold cells on
+       the link inputs and ``A_DIN``, ``lclk`` hold +0.044 ns slow and +0.026 ns fast. Own flat
+       timing on the netlists after the trees without parasitics had failed with hold
+       -1.008 ns, before the top's repair
    * - DR-8
      - An event pulse of one ``pclk`` cycle that falls between two ``aclk`` edges is never
        counted.
@@ -119,18 +128,23 @@ First review
      - minor
      - ``aclk`` is built near its ceiling and ``pclk`` as short as its skew target allows,
        status reaches the west end in ``pclk``, and the hold cells are counted in the top.
-     - top sign-off timing: not run yet. At placement with ideal clocks (run record "First
-       placement of srx_top") the worst ``aclk`` hold is +0.059 ns fast, and a first tree
-       gave -0.112 ns; the hold cell count is not known yet
+     - top sign-off timing, third full pass: worst hold +0.090 ns (fast), on
+       ``u_regs.safe_color[26]`` to ``u_read_mux.px_data[26]``, the path of this finding. The
+       top's final netlist of that run holds 1,352 hold delay cells (``sg13g2_dlygate4sd3_1``,
+       named ``hold*``), counted over all of its paths; how many sit on ``aclk`` to ``pclk``
+       paths was not counted. At placement with ideal clocks (run record "First placement of
+       srx_top") the worst ``aclk`` hold was +0.059 ns fast, and a first tree gave -0.112 ns
    * - DR-10
      - At the slow corner a register beside the SRAM gives about 0.35 ns of hold, while
        ``A_DIN`` needs 0.9 to 1.0 ns and ``B_ADDR`` 0.8 to 0.9 ns.
      - minor
      - About 300 to 450 delay cells a partition are counted in its area, or the registers
        are placed so that the wire gives the delay.
-     - partition sign-off timing: not run yet. Run record "Placement of srx_link": ``A_DIN``
-       hold -0.583 ns slow before the tree, met after the tree's repair (``lclk`` hold
-       +0.044 ns slow, +0.026 ns fast, ``pclk`` hold +0.210 ns slow)
+     - partition sign-off timing, run F, reproduced by the clean build of the third full
+       pass: SIGNOFF PASS, worst hold +0.025 ns over every path and corner, ``A_DIN`` and
+       ``B_ADDR`` included. Run record "Placement of srx_link": ``A_DIN`` hold -0.583 ns slow
+       before the tree, met after the tree's repair (``lclk`` hold +0.044 ns slow, +0.026 ns
+       fast, ``pclk`` hold +0.210 ns slow)
    * - DR-11
      - With 40 um halos on every inner SRAM edge, each memory loses about 44,400 um2 and the
        free rows reach 71% density at 52% utilization.
@@ -140,7 +154,9 @@ First review
      - floorplan check in CI, passes on the placed partition (run record "Placement of
        srx_link"): no row or cell in the 40 um halos, 45.6% of the core less the SRAMs and
        57.6% of the rows; own utilization check after the tree 51.5% and 65.1% (run record
-       "Own sign-off checks"). Global route overflow in the channel and spines: not run yet
+       "Own sign-off checks"); on the final layout of the third full pass 52.4% and 66.3%.
+       Global route of the clean build of the third full pass: overflow 0 on every layer at
+       both levels, channels and spines included (run table "Runs of goatsucker-srx")
    * - DR-12
      - A trim offset written from 7 to 8 mid-line can be sampled by ``lclk`` as 15 for one
        cycle, shifting the rest of a line that the CRC, which sits ahead of trim, passes as

@@ -306,9 +306,15 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Reserved bits read 0, and writes to them are
-ignored. An unmapped address reads 0 and responds OKAY. ``wstrb`` is ignored: every write
-writes the whole register. A write and a read accepted in the same cycle are both served, and
-the read returns the value before the write.
+ignored. An unmapped address reads 0 and responds OKAY. A write and a read accepted in the
+same cycle are both served, and the read returns the value before the write.
+
+The slave ignores ``s_axi_wstrb``. Every write writes the whole 32-bit register at its
+address from all 32 bits of ``s_axi_wdata``, whatever the strobes, and a write with every
+strobe low writes the register as well. A driver must therefore never issue a byte or
+halfword write, because the bytes whose strobes are low are overwritten with whatever
+``s_axi_wdata`` carries there. To change one field, read the register, change the field and
+write the whole word back.
 
 .. list-table::
    :header-rows: 1
