@@ -8,6 +8,7 @@ export FLOW_HOME
 include flow/srx_link.mk
 include scripts/signoff.mk
 include scripts/views.mk
+include tests/proofs/proofs.mk
 
 # Top flow
 TOP_CORES ?= 4

@@ -38,8 +38,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=link_stop", "+test=crc_errors", "+test=trim", "+test=skew",
-                 "+test=resets +verilator+rand+reset+2 +verilator+seed+11", "+test=axi", "+test=idle",
-                 "+test=panel_gate", "+test=drift", "+test=cfg_change", "+test=link_faults"]
+                 "+test=resets,reset_in_flight +verilator+rand+reset+2 +verilator+seed+11",
+                 "+test=axi,test_mode", "+test=idle,saturation", "+test=panel_gate", "+test=drift",
+                 "+test=cfg_change,cfg_handshake", "+test=link_faults"]
   },
   "spec": "doc/specification.rst",
   "model": "model/srx_ref.py",

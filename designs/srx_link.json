@@ -63,12 +63,12 @@
       "+test=crc_errors",
       "+test=trim",
       "+test=skew",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=axi",
-      "+test=idle",
+      "+test=resets,reset_in_flight +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=axi,test_mode",
+      "+test=idle,saturation",
       "+test=panel_gate",
       "+test=drift",
-      "+test=cfg_change",
+      "+test=cfg_change,cfg_handshake",
       "+test=link_faults"
     ]
   },

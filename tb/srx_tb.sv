@@ -164,6 +164,7 @@ module srx_tb;
   real   watchdog_ns = 3000000.0;
   bit    finished = 0;
   bit    verbose = 0;
+  bit    idle_run = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -346,6 +347,28 @@ module srx_tb;
     return result;
   endfunction
 
+  // Counter saturation traffic: a marker, lines 0 to 2 of one payload word each, each cut by
+  // the next header, and line 3 with its trailer, which ends good and so keeps the link live.
+  bit  tx_burst [4];
+  int  burst_pos [4];
+  int  burst_bad [4];
+  logic [31:0] burst_crc [4];
+
+  function automatic logic [135:0] burst_next_word(input int i);
+    int q = burst_pos[i] % 10;
+    burst_pos[i]++;
+    if (q == 0)
+      return uniform_word(SYM_MARKER, 32'd0, 32'd0, 32'd0, 32'd0);
+    if (q == 9)
+      return trailer_word(burst_crc[i]);
+    if (q % 2 == 1) begin
+      if (q > 1)
+        burst_bad[i]++;
+      return header_word((q - 1) / 2);
+    end
+    return payload_word(i, 0, (q - 2) / 2, 0, 4);
+  endfunction
+
   // one word of link i at its current position; advances the position
   function automatic logic [135:0] tx_next_word(input int i);
     logic [135:0] word;
@@ -360,6 +383,8 @@ module srx_tb;
     period = lclk_period[i];
     if (!tx_on[i])
       return word;
+    if (tx_burst[i])
+      return burst_next_word(i);
     if (tx_pos[i] < 0) begin
       tx_pos[i]++;
       return word;
@@ -1264,6 +1289,11 @@ module srx_tb;
     @(negedge pclk);
     rst_n = 1'b1;
     pg_once = 1;
+    shadow_at_reset();
+  endtask
+
+  // the bench's copy of the registers after a chip reset
+  task automatic shadow_at_reset();
     ctrl_value = 32'h0000_00F0;
     width_cur = 1440;
     width_prev = 1440;
@@ -2005,6 +2035,7 @@ module srx_tb;
 
   task automatic run_idle();
     logic [31:0] status;
+    idle_run = 1;
     preset_short();
     rst_n = 1'b0;
     #(250.0);
@@ -2028,7 +2059,7 @@ module srx_tb;
 
   // idle outputs are checked cycle by cycle
   always @(posedge pclk)
-    if (test_name == "idle" && check_on && rst_n && (px_valid || px_line_start || px_frame_start || px_frame_sync
+    if (idle_run && check_on && rst_n && (px_valid || px_line_start || px_frame_start || px_frame_sync
                                                     || px_data != '0))
       fail("px output not 0 in the idle run");
 
@@ -2496,6 +2527,290 @@ module srx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Counter saturation. Link 2 sends lines cut after one payload word, three in every ten
+  // words, and the lock of link 0 falls every 80 ns, so LINE_ERR2 and LOCK_LOSS0 pass
+  // 0xFFFF in about 5.9 ms. Links 1 and 3 stay idle.
+
+  localparam int SAT_LINK_ERR = 2;
+  localparam int SAT_LINK_LOCK = 0;
+
+  bit lock_toggle = 0;
+  int lock_falls = 0;
+  int sat_before [2];
+  int sat_after [2];
+
+  // events sent so far to the counter under test c: 0 is LINE_ERR2, 1 is LOCK_LOSS0
+  function automatic int sat_sent(input int c);
+    return (c == 0) ? burst_bad[SAT_LINK_ERR] : lock_falls;
+  endfunction
+
+  function automatic logic [7:0] sat_address(input int c);
+    return (c == 0) ? REG_LINE_ERR + 8'(4 * SAT_LINK_ERR) : REG_LOCK_LOSS + 8'(4 * SAT_LINK_LOCK);
+  endfunction
+
+  // Clear both counters. An event sent 600 ns before the write may still be counted
+  // after it, and one sent after the write surely is.
+  task automatic saturation_clear();
+    int sent [2];
+    for (int c = 0; c < 2; c++)
+      sent[c] = sat_sent(c);
+    wait_ns(600.0);
+    for (int c = 0; c < 2; c++) begin
+      axi_write(sat_address(c), 32'd0);
+      sat_before[c] = sent[c];
+      sat_after[c] = sat_sent(c);
+    end
+  endtask
+
+  // both counters against the events sent since the clear, saturated at 0xFFFF
+  task automatic saturation_read(input string what, input bit saturated);
+    int low [2];
+    int high;
+    logic [31:0] value;
+    for (int c = 0; c < 2; c++)
+      low[c] = sat_sent(c) - sat_after[c];
+    wait_ns(600.0);
+    for (int c = 0; c < 2; c++) begin
+      axi_read(sat_address(c), value);
+      high = sat_sent(c) - sat_before[c];
+      if (saturated && low[c] < 65535)
+        fail($sformatf("%s: only %0d events sent to register 0x%02h", what, low[c], sat_address(c)));
+      if (value < ((low[c] < 65535) ? low[c] : 65535) || value > ((high < 65535) ? high : 65535))
+        fail($sformatf("%s: register 0x%02h reads %0d, %0d to %0d events counted", what, sat_address(c), value,
+                       low[c], high));
+      else
+        $display("%s: register 0x%02h reads %0d, %0d to %0d events counted", what, sat_address(c), value,
+                 low[c], high);
+    end
+  endtask
+
+  task automatic run_saturation();
+    logic [31:0] status;
+    logic [135:0] header;
+    logic [135:0] payload;
+    preset_short();
+    header = header_word(3);
+    payload = payload_word(SAT_LINK_ERR, 0, 3, 0, 4);
+    burst_crc[SAT_LINK_ERR] = crc_word(crc_word(32'hFFFFFFFF, header[127:0]), payload[127:0]) ^ 32'hFFFFFFFF;
+    tx_burst[SAT_LINK_ERR] = 1'b1;
+    // TRIM 0 and WIDTH 4, so one payload word makes a line good; the panel stays off
+    start(4, 4, 0, 0);
+    pg_on = 0;
+    for (int s = 0; s < 4; s++) begin
+      mode[s] = MODE_IGNORE;
+      tx_on[s] = (s == SAT_LINK_ERR);
+    end
+    wait_ns(4000.0);
+    axi_read(REG_STATUS, status);
+    if (status[7:4] != 4'b0100)
+      fail($sformatf("live bits %b with three cut lines in every four on link 2 alone", status[7:4]));
+    lock_toggle = 1;
+    fork
+      while (lock_toggle) begin
+        link_lock[SAT_LINK_LOCK] = 1'b0;
+        lock_falls++;
+        wait_ns(40.0);
+        link_lock[SAT_LINK_LOCK] = 1'b1;
+        wait_ns(40.0);
+      end
+    join_none
+    saturation_clear();
+
+    // just below the limit
+    while (sat_sent(0) - sat_after[0] < 60000)
+      wait_ns(10000.0);
+    saturation_read("below saturation", 0);
+
+    // past it
+    while (sat_sent(0) - sat_after[0] < 65535 + 300 || sat_sent(1) - sat_after[1] < 65535 + 300)
+      wait_ns(10000.0);
+    saturation_read("saturated", 1);
+
+    // cleared from 0xFFFF, they count from 0 again
+    saturation_clear();
+    wait_ns(5000.0);
+    saturation_read("after the clear", 0);
+    lock_toggle = 0;
+    tx_burst[SAT_LINK_ERR] = 1'b0;
+    tx_on[SAT_LINK_ERR] = 1'b0;
+    wait_ns(200.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // A second chip reset while lines are in flight: a stripe leaving each partition's read
+  // register, or a line half written on each link. Outputs are judged in every cycle of
+  // the reset and after it, and nothing may be served or counted until traffic is set up again.
+
+  task automatic run_reset_in_flight();
+    int none [4] = '{0, 0, 0, 0};
+    preset_short();
+    start(4, 64, 16);
+    wait_fs(2);
+    for (int k = 0; k < 8; k++) begin
+      if (k % 2 == 0) begin
+        do
+          @(posedge pclk);
+        while (!px_valid);
+        repeat (16 * (k / 2) + 3 + k)
+          @(posedge pclk);
+      end else begin
+        wait_tx(k / 2, 1 + k % 3, 30);
+      end
+      chip_reset(200.0);
+      expect_counters(REG_LINE_ERR, none, $sformatf("LINE_ERR after chip reset %0d in flight", k));
+      expect_counters(REG_SLIP, none, $sformatf("SLIP after chip reset %0d in flight", k));
+      expect_counters(REG_LOCK_LOSS, none, $sformatf("LOCK_LOSS after chip reset %0d in flight", k));
+      write_width(64);
+      write_height(4);
+      write_safe_color(30'h0ABC_DEF0);
+      axi_write(REG_FSYNC_WAIT, 32'(fsync_wait));
+      set_panel(1);
+      settle_all(2);
+      wait_fs(3);
+    end
+    expect_counters(REG_LINE_ERR, none, "LINE_ERR at the end");
+    expect_counters(REG_SLIP, none, "SLIP at the end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TRIM writes against the settings handshake. A second write follows the first at every
+  // pclk phase of its way to the link, so it lands before, during and after the
+  // acknowledge; the frame after them must use the second. Settings written while a link is
+  // in reset or has its clock stopped are taken before it is live again.
+
+  task automatic run_cfg_handshake();
+    preset_short();
+    start(4, 64, 16);
+    wait_fs(3);
+    for (int k = 0; k < 16; k++) begin
+      int link = k % 4;
+      wait_fs(1);
+      write_trim(link, 1 + k);
+      repeat (k)
+        @(posedge pclk);
+      write_trim(link, 32 - k);
+    end
+    wait_fs(2);
+
+    // two writes while link 2 is in reset
+    wait_fs(1);
+    write_ctrl(ctrl_value | 32'h400);
+    disturb_begin(2);
+    wait_ns(400.0);
+    write_trim(2, 9);
+    write_trim(2, 27);
+    wait_ns(2000.0);
+    write_ctrl(ctrl_value & ~32'h400);
+    disturb_end(2);
+    wait_fs(4);
+
+    // two writes while the clock of link 3 is stopped, and one to a live link meanwhile
+    wait_fs(1);
+    write_ctrl(ctrl_value & ~32'h80);
+    disturb_begin(3);
+    wait_ns(1000.0);
+    write_trim(3, 7);
+    write_trim(3, 25);
+    write_trim(1, 12);
+    wait_ns(2000.0);
+    write_ctrl(ctrl_value | 32'h80);
+    disturb_end(3);
+    wait_fs(4);
+    for (int s = 0; s < 4; s++)
+      if (mode[s] != MODE_STRICT)
+        fail($sformatf("stripe %0d is not back after the settings run", s));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test mode holds lock high and the chip reset off in every domain. Lock toggles at the
+  // pins count no loss then, and the counters and registers keep their values with the chip
+  // reset low. Leaving test mode while the chip reset is low resets every domain.
+
+  task automatic run_test_mode();
+    logic [31:0] value;
+    int losses [4] = '{0, 2, 0, 0};
+    int none [4] = '{0, 0, 0, 0};
+    preset_short();
+    rst_n = 1'b0;
+    #(250.0);
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge aclk);
+    check_on = 1;
+    for (int s = 0; s < 4; s++)
+      link_lock[s] = 1'b1;
+    wait_ns(500.0);
+    for (int n = 0; n < 2; n++) begin
+      link_lock[1] = 1'b0;
+      wait_ns(300.0);
+      link_lock[1] = 1'b1;
+      wait_ns(300.0);
+    end
+    write_safe_color(30'h0135_7BDF);
+    expect_counters(REG_LOCK_LOSS, losses, "LOCK_LOSS before test mode");
+
+    // outputs and AXI handshakes are not judged while test mode is on
+    check_on = 0;
+    axi_check = 0;
+    test_mode_pin = 1'b1;
+    wait_ns(300.0);
+    link_lock[0] = 1'b0;
+    link_lock[2] = 1'b0;
+    for (int n = 0; n < 3; n++) begin
+      link_lock[1] = 1'b0;
+      wait_ns(300.0);
+      link_lock[1] = 1'b1;
+      wait_ns(300.0);
+    end
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 4'hF)
+      fail($sformatf("STATUS lock bits %b in test mode with the lock of links 0 and 2 low", value[3:0]));
+    expect_counters(REG_LOCK_LOSS, losses, "LOCK_LOSS after lock toggles in test mode");
+    rst_n = 1'b0;
+    wait_ns(250.0);
+    expect_counters(REG_LOCK_LOSS, losses, "LOCK_LOSS with the chip reset low in test mode");
+    expect_register(REG_SAFE_COLOR, 32'h0135_7BDF, "SAFE_COLOR with the chip reset low in test mode");
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 4'hF)
+      fail($sformatf("STATUS lock bits %b with the chip reset low in test mode", value[3:0]));
+
+    // test mode off under the chip reset
+    test_mode_pin = 1'b0;
+    repeat (2)
+      @(posedge aclk);
+    axi_check = 1;
+    wait_ns(200.0);
+    @(negedge pclk);
+    rst_n = 1'b1;
+    shadow_at_reset();
+    check_on = 1;
+    expect_reset_values("after test mode ended under the chip reset");
+    axi_read(REG_STATUS, value);
+    if (value[3:0] != 4'b1010)
+      fail($sformatf("STATUS lock bits %b after test mode, lock of links 0 and 2 low", value[3:0]));
+
+    // traffic on every link, exact from the second frame start
+    for (int s = 0; s < 4; s++) begin
+      link_lock[s] = 1'b1;
+      tx_on[s] = 1'b1;
+    end
+    write_width(64);
+    write_height(4);
+    write_safe_color(30'h0ABC_DEF0);
+    axi_write(REG_FSYNC_WAIT, 32'(fsync_wait));
+    set_panel(1);
+    settle_all(2);
+    pg_on = 1;
+    wait_fs(4);
+    for (int s = 0; s < 4; s++)
+      if (mode[s] != MODE_STRICT)
+        fail($sformatf("stripe %0d is not exact after test mode", s));
+    expect_counters(REG_LINE_ERR, none, "LINE_ERR after test mode");
+    expect_counters(REG_LOCK_LOSS, none, "LOCK_LOSS after test mode");
+    expect_counters(REG_SLIP, none, "SLIP after test mode");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start-up and the end of a run
 
   task automatic check_functions();
@@ -2529,42 +2844,18 @@ module srx_tb;
     end
   endtask
 
-  // The chip reset is asserted with an edge just after time 0, as an asynchronous assert is.
-  initial begin
-    #0.5;
-    if (test_name != "resets")
-      rst_n = 1'b0;
-  end
-
-  initial begin
-    // bench state
-    rst_n = 1'b1;
-    px_line_req = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
-    b_held = 1'b0;
-    test_mode_pin = 1'b0;
-    r_held = 1'b0;
-    r_data_held = '0;
+  // Transmitters, scoreboard and panel timing back to their state at time 0
+  task automatic bench_defaults();
     for (int i = 0; i < 4; i++) begin
-      link_data[i] = '0;
-      link_ctrl[i] = 8'h55;
-      link_valid[i] = 1'b0;
-      tx_out_data[i] = '0;
-      tx_out_ctrl[i] = 8'h55;
-      tx_out_valid[i] = 1'b0;
       link_lock[i] = 1'b0;
       lclk_period[i] = 26.658 * (1.0 + ((i == 0) ? 300.0 : (i == 1) ? -300.0 : (i == 2) ? 120.0 : -50.0) * 1.0e-6);
       lclk_offset[i] = 3.7 * i + 0.9;
       lclk_stop[i] = 0;
       tx_on[i] = 0;
+      tx_burst[i] = 0;
+      burst_pos[i] = 0;
+      burst_bad[i] = 0;
+      burst_crc[i] = '0;
       tx_height[i] = 4;
       tx_columns[i] = 96;
       tx_slot[i] = 40;
@@ -2623,9 +2914,131 @@ module srx_tb;
       exp_ambiguous[n] = 0;
       exp_line[n] = 0;
     end
+    pg_on = 0;
+    pg_free = 0;
+    pg_once = 0;
+    pg_offset = 100;
+    pg_period = 267;
+    pg_lines = 16;
+    pg_offset_count = 0;
+    pg_frame_index = 0;
+    pg_running = 0;
+    fsync_wait = 700;
+    tx_file_mode = 0;
+    compare_file = 0;
+    in_line = 0;
+    exp_head = exp_tail;
+    have_frame = 0;
+    panel_state = PANEL_OFF;
+    next_line = 0;
+    last_accept = -1000000;
+    ambiguous_until = 0;
+    ctrl_value = 32'h0000_00F0;
+    width_cur = 1440;
+    width_prev = 1440;
+    height_cur = 1080;
+    safe_color = 0;
+    test_mode_pin = 1'b0;
+    axi_check = 1;
+    idle_run = 0;
+  endtask
+
+  // A later test of a run starts from a chip reset with the bench at its defaults. The
+  // reset stays applied until the test's own start releases it.
+  task automatic next_test();
+    check_on = 0;
+    for (int s = 0; s < 4; s++)
+      tx_on[s] = 0;
+    pg_on = 0;
+    pg_free = 0;
+    rst_n = 1'b0;
+    #(250.0);
+    bench_defaults();
+  endtask
+
+  // Run time limit of each test, in ns of simulation
+  function automatic real test_budget(input string name);
+    if (name == "saturation")
+      return 7000000.0;
+    return 3000000.0;
+  endfunction
+
+  task automatic run_test(input string name);
+    watchdog_ns = $realtime + test_budget(name);
+    case (name)
+      "workload":        run_workload();
+      "link_stop":       run_link_stop();
+      "crc_errors":      run_crc_errors();
+      "trim":            run_trim();
+      "skew":            run_skew();
+      "resets":          run_resets();
+      "axi":             run_axi();
+      "idle":            run_idle();
+      "panel_gate":      run_panel_gate();
+      "drift":           run_drift();
+      "cfg_change":      run_cfg_change();
+      "link_faults":     run_link_faults();
+      "saturation":      run_saturation();
+      "reset_in_flight": run_reset_in_flight();
+      "cfg_handshake":   run_cfg_handshake();
+      "test_mode":       run_test_mode();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+    for (int n = 0; n < 2000 && in_line; n++)
+      @(posedge pclk);
+    if (in_line)
+      fail($sformatf("test %s ended inside a line", name));
+  endtask
+
+  // +test= names one test or several, separated by commas, run in turn
+  string tests [$];
+
+  function automatic void split_tests(input string list);
+    int first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > first)
+          tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // The chip reset is asserted with an edge just after time 0, as an asynchronous assert is.
+  initial begin
+    #0.5;
+    if (tests.size() == 0 || tests[0] != "resets")
+      rst_n = 1'b0;
+  end
+
+  initial begin
+    // bench state
+    rst_n = 1'b1;
+    px_line_req = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    b_held = 1'b0;
+    r_held = 1'b0;
+    r_data_held = '0;
+    for (int i = 0; i < 4; i++) begin
+      link_data[i] = '0;
+      link_ctrl[i] = 8'h55;
+      link_valid[i] = 1'b0;
+      tx_out_data[i] = '0;
+      tx_out_ctrl[i] = 8'h55;
+      tx_out_valid[i] = 1'b0;
+    end
+    bench_defaults();
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    split_tests(test_name);
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", pclk_period))
       pclk_period = 10.0;
@@ -2633,26 +3046,14 @@ module srx_tb;
       void'($urandom(seed));
     check_functions();
 
-    case (test_name)
-      "workload":    run_workload();
-      "link_stop":   run_link_stop();
-      "crc_errors":  run_crc_errors();
-      "trim":        run_trim();
-      "skew":        run_skew();
-      "resets":      run_resets();
-      "axi":         run_axi();
-      "idle":        run_idle();
-      "panel_gate":  run_panel_gate();
-      "drift":       run_drift();
-      "cfg_change":  run_cfg_change();
-      "link_faults": run_link_faults();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (tests.size() == 0)
+      fail($sformatf("no test in %s", test_name));
+    foreach (tests[n]) begin
+      if (n > 0)
+        next_test();
+      run_test(tests[n]);
+    end
 
-    for (int n = 0; n < 2000 && in_line; n++)
-      @(posedge pclk);
-    if (in_line)
-      fail("the run ended inside a line");
     $display("run %s: %0d lines served, %0d frame starts, %0.1f us", test_name, lines_served, fsync_count,
              $realtime / 1000.0);
     for (int s = 0; s < 4; s++)
@@ -2667,7 +3068,9 @@ module srx_tb;
   end
 
   initial begin
-    #(watchdog_ns);
+    #(1.0);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     if (!finished) begin
       $display("BENCH FAIL: watchdog at %0.1f us in run %s", $realtime / 1000.0, test_name);
       $finish;
