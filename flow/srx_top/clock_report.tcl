@@ -2,13 +2,14 @@
 source $::env(TOP_ROOT)/flow/scripts/strict_sdc.tcl
 set ::clock_tree_built 1
 set corner $::env(CORNER)
+define_corners $corner
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB)
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_ROOT)/flow/srx_top/wire_rc.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   puts "parasitics: $::env(SPEF)"

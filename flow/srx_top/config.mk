@@ -99,6 +99,12 @@ export OR_SEED = 7
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# The platform's wire RC put the band's long nets at about half of sign-off's
+# extracted capacitance (median 0.5 over nets of 100 fF and more, at global
+# route) and their resistance at five times it, so repairs passed drivers
+# that sign-off then found over their limits. The flow reads a fit to the
+# extraction of the last routed top instead, at each corner's scale.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/wire_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
 # Finishing

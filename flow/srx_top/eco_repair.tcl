@@ -16,7 +16,7 @@ read_db $::env(ODB)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_ROOT)/flow/srx_top/wire_rc.tcl
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
@@ -86,8 +86,8 @@ foreach inst [$block getInsts] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
-    error "eco: [$inst getName]/pclk is not driven by a buffer"
+  if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+    error "eco: [$inst getName]/pclk is not driven by a buffer or delay cell"
   }
   replace_cell [get_cells [$driver getName]] sg13g2_buf_8
   lassign [$driver getLocation] x y
@@ -120,77 +120,9 @@ foreach inst [$block getInsts] {
 
 # Setup misses on extracted wires, such as the AXI read address into the
 # read data registers along the band
-# Hold delay that setup cannot afford
-# A round's routing can change a clock net's detour: in the fourth whole run
-# the first round padded u_link0's inputs for a pclk pin that its own routing
-# then brought 0.5 ns earlier, and 14 paths into u_link0 missed setup by up
-# to 0.34 ns behind their hold cells. On each path that misses setup by
-# less than 0.05 ns, delay cells of fanout one become plain sg13g2_buf_1,
-# slowest first, while the worst hold slack through the cell (fast corner)
-# stays 0.08 ns over the cell's whole least delay, until setup has 0.05 ns
-# in hand. (remove_buffers stops on GRT-0703 inside the incremental route.)
-proc eco_pin_delay_min {cell} {
-  set input [get_pins $cell/A]
-  set output [get_pins $cell/X]
-  set delays {}
-  foreach edge {rise fall} {
-    set in [get_property $input arrival_min_$edge]
-    set out [get_property $output arrival_min_$edge]
-    if {$in ne "" && $out ne "" && $in > -1e9 && $out > -1e9} {
-      lappend delays [expr {$out - $in}]
-    }
-  }
-  if {![llength $delays]} {
-    return ""
-  }
-  return [tcl::mathfunc::min {*}$delays]
-}
-
-# The paths are read into names before any other query: a timing query or
-# a cell change frees the timer's paths. The endpoint pins, on cells that
-# stay, remain.
-set candidates {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 1000 -endpoint_path_count 1] {
-  set names {}
-  foreach pin [[$path_end path] pins] {
-    if {[regexp {^(hold[0-9]+)/X$} [get_full_name $pin] -> cell]} {
-      lappend names $cell
-    }
-  }
-  lappend candidates [list [$path_end pin] $names]
-}
-set candidates [lmap candidate $candidates {
-  lassign $candidate endpoint names
-  set cells {}
-  foreach cell $names {
-    if {[llength [get_cells -quiet $cell]] != 1} continue
-    if {![string match sg13g2_dlygate* [get_property [get_cells $cell] ref_name]]} continue
-    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $cell/X]] -filter "direction == input"]] != 1} continue
-    lappend cells [list $cell [expr {[get_property [get_pins $cell/X] arrival_max_rise] - [get_property [get_pins $cell/A] arrival_max_rise]}]]
-  }
-  list $endpoint [lsort -real -decreasing -index 1 $cells]
-}]
-set removed 0
-foreach candidate $candidates {
-  lassign $candidate endpoint cells
-  foreach entry $cells {
-    set cell [lindex $entry 0]
-    if {![string match sg13g2_dlygate* [get_property [get_cells $cell] ref_name]]} continue
-    set setup [get_property $endpoint slack_max]
-    if {$setup >= 0.05} break
-    set hold [get_property [get_pins $cell/X] slack_min]
-    set delay [eco_pin_delay_min $cell]
-    if {$delay eq "" || $hold eq "" || $hold - $delay < 0.08} continue
-    replace_cell [get_cells $cell] sg13g2_buf_1
-    incr removed
-    puts [format "eco: %s made a buffer on the path to %s (setup %.3f ns, hold %.3f ns, %.3f ns of fast delay)" \
-      $cell [get_full_name $endpoint] $setup $hold $delay]
-  }
-}
-puts "eco: $removed delay cells made buffers"
 # A changed cell leaves its nets without parasitics (the worst setup slack
-# read -8.65 ns after the changes above); the extraction is read again, since
-# the nets and their pins are the same.
+# read -8.65 ns after such changes); the extraction is read again for the
+# nets that are unchanged.
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 report_worst_slack -max -digits 3
@@ -257,7 +189,7 @@ foreach line [split $text "\n"] {
     puts [format "eco: %s %.1f fF over 85%% of %.0f fF, now %s" $name [expr {$cap * 1000}] [expr {$limit * 1000}] $stronger]
   } else {
     set loads [get_pins -of_objects $net -filter "direction == input"]
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [sta::sta_to_db_inst $cell]
     lassign [$inst getLocation] x y
     set buffer_name eco_cap_${fixed}_
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \

@@ -14,7 +14,7 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_ROOT)/flow/srx_top/wire_rc.tcl
 estimate_parasitics -placement
 
 # Worst slack of each clock
