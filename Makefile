@@ -201,7 +201,7 @@ srx_top-eco-round:
 	openroad -no_init -exit flow/srx_top/clock_slew.tcl > $(TOP_WORK)/clock_slew$(ECO_ROUND).log
 	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_WORK)/5_route_before_eco$(ECO_ROUND).odb \
 	SPEF_SLOW=$(TOP_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(TOP_SPEF)/fast_1p32V_m40C.spef \
-	REPORT_DIR=$(TOP_WORK) OUT_ODB=$(TOP_RESULTS)/5_route.odb \
+	REPORT_DIR=$(TOP_WORK) OUT_ODB=$(TOP_RESULTS)/5_route.odb CLOCK_PINS=$(TOP_WORK)/clock_pins.txt \
 	openroad -no_init -threads $(TOP_CORES) -exit flow/srx_top/eco_repair.tcl > $(TOP_WORK)/eco$(ECO_ROUND).log
 	$(TOP_ORFS) do-finish do-gds
 

@@ -1,9 +1,9 @@
 # Partition pin drivers, setup, hold and slew repair of the routed top on
 # sign-off's extraction, then the changed nets routed again
 # The flow repairs on estimated parasitics, and sign-off's extraction finds
-# what that missed. Clock pins over the clock slew limit are not buffered
-# here any more: in the first full pass those buffers cost up to 0.7 ns of
-# skew.
+# what that missed. Clock pins over the clock slew limit get no new buffer
+# (in the first full pass such buffers cost up to 0.7 ns of skew); their
+# leaf drivers are made stronger or moved instead.
 source $::env(TOP_ROOT)/flow/scripts/strict_sdc.tcl
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -118,6 +118,64 @@ foreach inst [$block getInsts] {
     [expr {[get_property $pin arrival_max_rise] + $inside}] [lsort $cells]]
 }
 
+# Clock pins over the slew limit
+# The flow's placement estimate of a leaf net leaves out its vias (20 ohm a
+# cut on the extraction, about twice the wire's own resistance on a short
+# net), and a few leaves came out over 150 ps at the typical corner. The
+# driver of each pin that the typical extraction lists becomes the next
+# stronger buffer in place, or, as an sg13g2_buf_16 already, moves half of
+# the way to its loads.
+set leaf_drivers {}
+if {[file exists $::env(CLOCK_PINS)]} {
+  foreach name [split [string trim [read [open $::env(CLOCK_PINS)]]] "\n"] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco: clock pin $name not found"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[lsearch -exact $leaf_drivers [get_full_name $cell]] < 0} {
+        lappend leaf_drivers [get_full_name $cell]
+      }
+    }
+  }
+}
+foreach name $leaf_drivers {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive]} {
+    puts "eco: clock leaf $name is an $master, left as it is"
+    continue
+  }
+  set stronger ""
+  foreach size {2 4 8 16} {
+    if {$size > $drive} {
+      set stronger sg13g2_buf_$size
+      break
+    }
+  }
+  if {$stronger ne ""} {
+    replace_cell $cell $stronger
+    puts "eco: clock leaf $name $master, now $stronger"
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign [$inst getLocation] x y
+  set to_x [expr {int(($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2)}]
+  set to_y [expr {int(($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2)}]
+  $inst setLocation $to_x $to_y
+  puts [format "eco: clock leaf %s %s moved %.0f um towards its loads" $name $master \
+    [ord::dbu_to_microns [expr {abs($to_x - $x) + abs($to_y - $y)}]]]
+}
+
 # Setup misses on extracted wires, such as the AXI read address into the
 # read data registers along the band
 # A changed cell leaves its nets without parasitics (the worst setup slack
@@ -153,6 +211,14 @@ proc eco_cap_limits {lib_file} {
   }
   return $limits
 }
+# Nets that the repairs above made have no extraction and would be judged
+# on wire load models (EST-0027): in the second round of the fitted-RC
+# build two new sg13g2_buf_1 fanout buffers passed so and came out at 311
+# and 358 fF. Every net is estimated from its placement, and the
+# extraction read again over the nets that it covers.
+estimate_parasitics -placement
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 set limits [eco_cap_limits [lindex $::env(SLOW_LIBS) 0]]
 if {[dict size $limits] < 50} {
   error "eco: only [dict size $limits] cells with a capacitance limit in [lindex $::env(SLOW_LIBS) 0]"
