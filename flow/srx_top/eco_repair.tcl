@@ -44,7 +44,13 @@ global_route -start_incremental
 # Capacitance and slew with some in hand: repaired to the limits alone, the
 # third whole run still read three pins 1 to 8% over the 300 fF limit at the
 # slow corner after this round.
+# Its buffers are sg13g2_buf_4 and up: nets that it makes have no
+# extraction, and in the fitted-RC build an sg13g2_buf_1 fanout buffer that
+# it added in the second round came out at 336 fF.
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $small_buffers
 repair_design -cap_margin 15 -slew_margin 10 -verbose
+unset_dont_use $small_buffers
 
 # Partition clock pins
 # The delay cell that the tree step put ahead of each partition's pclk pin
@@ -121,32 +127,101 @@ foreach inst [$block getInsts] {
 # Clock pins over the slew limit
 # The flow's placement estimate of a leaf net leaves out its vias (20 ohm a
 # cut on the extraction, about twice the wire's own resistance on a short
-# net), and a few leaves came out over 150 ps at the typical corner. The
-# driver of each pin that the typical extraction lists becomes the next
-# stronger buffer in place, or, as an sg13g2_buf_16 already, moves half of
-# the way to its loads.
-set leaf_drivers {}
-if {[file exists $::env(CLOCK_PINS)]} {
-  foreach name [split [string trim [read [open $::env(CLOCK_PINS)]]] "\n"] {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      error "eco: clock pin $name not found"
+# net), and a few far pins of leaf nets came out over 150 ps at the typical
+# corner. Each pin that the typical extraction lists moves to the nearest
+# other leaf of its clock gate or port that is nearer to it, arrives within 50 ps of its
+# own leaf and has fewer than 8 loads; with none, its leaf becomes the next
+# stronger buffer in place. (Moving an sg13g2_buf_16 leaf half of the way
+# to its loads put one far pin at 250 ps.)
+proc eco_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The clock gate or port that a leaf hangs from, through buffers and delay
+# cells: a pin may only move between leaves of the same gate.
+proc eco_clock_source {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return [$inst getName]
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      if {[lsearch -exact $leaf_drivers [get_full_name $cell]] < 0} {
-        lappend leaf_drivers [get_full_name $cell]
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inst $driver
   }
+  error "eco: no clock source within 40 cells of [$inst getName]"
 }
-foreach name $leaf_drivers {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
-  if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive]} {
-    puts "eco: clock leaf $name is an $master, left as it is"
+set leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+  set name [get_full_name $cell]
+  if {[dict exists $leaves $name]} continue
+  set iterm [sta::sta_to_db_pin $driver]
+  set loads 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  dict set leaves $name [list [eco_clock_source [$iterm getInst]] \
+    [get_property $driver arrival_max_rise] [eco_center $iterm] $loads $iterm]
+}
+set over {}
+if {[file exists $::env(CLOCK_PINS)]} {
+  set over [split [string trim [read [open $::env(CLOCK_PINS)]]] "\n"]
+}
+foreach name $over {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "eco: clock pin $name not found"
+  }
+  set own [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  if {![dict exists $leaves $own]} {
+    puts "eco: clock pin $name is not on a buffer leaf, left as it is"
     continue
   }
+  lassign [dict get $leaves $own] source arrival own_center
+  set sink [sta::sta_to_db_pin $pin]
+  lassign [eco_center $sink] x y
+  set own_distance [expr {abs([lindex $own_center 0] - $x) + abs([lindex $own_center 1] - $y)}]
+  set best ""
+  foreach {leaf entry} $leaves {
+    lassign $entry leaf_source leaf_arrival center loads iterm
+    if {$leaf eq $own || $leaf_source ne $source || $loads >= 8} continue
+    if {abs($leaf_arrival - $arrival) > 0.05} continue
+    set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+    if {$distance >= $own_distance} continue
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    set iterm [lindex [dict get $leaves $best] 4]
+    $sink disconnect
+    $sink connect [$iterm getNet]
+    dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+    puts [format "eco: clock pin %s moved from %s to %s, %.0f um nearer" $name $own $best \
+      [ord::dbu_to_microns [expr {$own_distance - $best_distance}]]]
+    continue
+  }
+  set cell [get_cells $own]
+  set master [get_property $cell ref_name]
+  regexp {^sg13g2_buf_([0-9]+)$} $master -> drive
   set stronger ""
   foreach size {2 4 8 16} {
     if {$size > $drive} {
@@ -154,26 +229,12 @@ foreach name $leaf_drivers {
       break
     }
   }
-  if {$stronger ne ""} {
-    replace_cell $cell $stronger
-    puts "eco: clock leaf $name $master, now $stronger"
+  if {$stronger eq ""} {
+    puts "eco: clock pin $name has no nearer leaf, and its leaf $own is an $master already"
     continue
   }
-  set inst [sta::sta_to_db_inst $cell]
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set box [$iterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  lassign [$inst getLocation] x y
-  set to_x [expr {int(($x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2)}]
-  set to_y [expr {int(($y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2)}]
-  $inst setLocation $to_x $to_y
-  puts [format "eco: clock leaf %s %s moved %.0f um towards its loads" $name $master \
-    [ord::dbu_to_microns [expr {abs($to_x - $x) + abs($to_y - $y)}]]]
+  replace_cell $cell $stronger
+  puts "eco: clock pin $name has no nearer leaf, its leaf $own $master is now $stronger"
 }
 
 # Setup misses on extracted wires, such as the AXI read address into the
@@ -212,10 +273,8 @@ proc eco_cap_limits {lib_file} {
   return $limits
 }
 # Nets that the repairs above made have no extraction and would be judged
-# on wire load models (EST-0027): in the second round of the fitted-RC
-# build two new sg13g2_buf_1 fanout buffers passed so and came out at 311
-# and 358 fF. Every net is estimated from its placement, and the
-# extraction read again over the nets that it covers.
+# on wire load models (EST-0027). Every net is estimated from its
+# placement, and the extraction read again over the nets that it covers.
 estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
