@@ -130,9 +130,10 @@ foreach inst [$block getInsts] {
 # net), and a few far pins of leaf nets came out over 150 ps at the typical
 # corner. Each pin that the typical extraction lists moves to the nearest
 # other leaf of its clock gate or port that is nearer to it, arrives within 50 ps of its
-# own leaf and has fewer than 8 loads; with none, its leaf becomes the next
-# stronger buffer in place. (Moving an sg13g2_buf_16 leaf half of the way
-# to its loads put one far pin at 250 ps.)
+# own leaf and has fewer than 8 loads. With none, its leaf becomes the next
+# stronger buffer in place, or, as an sg13g2_buf_16 already, moves half of
+# the way to its loads. (Moving every such leaf, without first looking for
+# a nearer one, put one far pin at 250 ps.)
 proc eco_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -181,6 +182,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     [get_property $driver arrival_max_rise] [eco_center $iterm] $loads $iterm]
 }
 set over {}
+set moved_leaves {}
 if {[file exists $::env(CLOCK_PINS)]} {
   set over [split [string trim [read [open $::env(CLOCK_PINS)]]] "\n"]
 }
@@ -230,7 +232,23 @@ foreach name $over {
     }
   }
   if {$stronger eq ""} {
-    puts "eco: clock pin $name has no nearer leaf, and its leaf $own is an $master already"
+    if {[lsearch -exact $moved_leaves $own] >= 0} continue
+    lappend moved_leaves $own
+    set inst [sta::sta_to_db_inst $cell]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [eco_center $iterm] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set to_x [expr {int(($leaf_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2)}]
+    set to_y [expr {int(($leaf_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2)}]
+    $inst setLocation $to_x $to_y
+    puts [format "eco: clock pin %s has no nearer leaf, its leaf %s (%s) moved %.0f um towards its loads" \
+      $name $own $master [ord::dbu_to_microns [expr {abs($to_x - $leaf_x) + abs($to_y - $leaf_y)}]]]
     continue
   }
   replace_cell $cell $stronger
