@@ -46,7 +46,7 @@ TOP_SO_VARS = -D top=$(TOP_RESULTS) -D link=$(TOP_LINK_VIEWS) -D link_gds=$(TOP_
 .PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
-  srx_top-clocks srx_top-tm2 srx_top-image srx_top-eco srx_top-eco-round srx_top-wire-rc \
+  srx_top-clocks srx_top-tm2 srx_top-image srx_top-clock-image srx_top-eco srx_top-eco-round srx_top-wire-rc \
   srx_link-bench model-tests
 
 help:
@@ -218,6 +218,10 @@ WIRE_RC_SOURCE ?= the routed srx_top in $(TOP_WORK), with its sign-off extractio
 srx_top-image:
 	SRX_ODB=$(TOP_RESULTS)/6_final.odb SRX_IMAGE=runs/srx_top_route.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/scripts/save_layout_image.tcl
+
+# Picture of the top's pclk and aclk trees as routed
+srx_top-clock-image:
+	openroad -python -no_init -exit flow/srx_top/clock_picture.py $(TOP_RESULTS)/6_final.odb runs/srx_top_clocks.png
 
 srx_top-cts: srx_top-place
 	$(TOP_ORFS) cts

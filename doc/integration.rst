@@ -13,45 +13,55 @@ Hand-off views
 --------------
 
 Every view is built from the repository's own checkout with the installed tools. ``make
-signoff`` builds both levels to GDS in order, writes the partition's views for the top, runs
-the sign-off of each level and then the project's own checks and their negative cases. The
-targets below build the views one level at a time.
+signoff`` builds both levels to GDS in order, writes the partition's abstract for the top, runs
+the sign-off of each level and then the project's own checks and their negative cases. ``make
+views`` then writes the hand-off of both levels into ``build/views/srx_link`` and
+``build/views/srx_top`` and reads every view back in the same target, so that a broken view
+fails the build.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
-     - make target
-     - written to
-   * - GDS, netlist, SPEF
      - ``srx_link``
-     - ``srx_link-views`` (runs the partition flow through ``srx_link-final``)
-     - ``build/link/views``: ``srx_link.gds``, ``srx_link.v``, ``srx_link.spef``
-   * - LEF and Liberty
-     - ``srx_link``
-     - ``srx_link-views``
-     - ``srx_link.lef`` and ``srx_link_slow.lib``, ``srx_link_typ.lib``, ``srx_link_fast.lib``
-       in the same folder, each Liberty view written in a session with its corner alone
-   * - SDC
-     - ``srx_link``
-     - ``srx_link-views``
-     - ``srx_link_func.sdc`` and ``srx_link_shift.sdc``, written from the partition's
-       constraints in each mode
-   * - GDS, netlist, SPEF
      - ``srx_top``
-     - ``srx_top-final``
-     - ``build/top/results/ihp-sg13g2/srx_top/base``: ``6_final.gds``, ``6_final.v``,
-       ``6_final.spef``
-   * - SDC
-     - ``srx_top``
-     - none, the sources are the views
-     - the top's functional and shift constraints in ``constraints/``
+   * - GDS
+     - ``srx_link.gds``
+     - ``srx_top.gds``
+   * - LEF
+     - ``srx_link.lef``
+     - ``srx_top.lef``
+   * - Liberty, one a corner
+     - ``srx_link_{slow,typ,fast}.lib``
+     - ``srx_top_{slow,typ,fast}.lib``
+   * - SPEF, one a corner
+     - ``srx_link_{slow,typ,fast}.spef``
+     - ``srx_top_{slow,typ,fast}.spef``
+   * - netlist as built, scan chains stitched, antenna diodes kept
+     - ``srx_link.v``
+     - ``srx_top.v``
+   * - synthesized netlist, before scan replacement and stitching
+     - ``srx_link_synth_prescan.v``
+     - ``srx_top_synth_prescan.v``
+   * - SDC, one for each mode and corner
+     - ``srx_link_{func,shift}_{slow,typ,fast}.sdc``
+     - ``srx_top_{func,shift}_{slow,typ,fast}.sdc``
 
-The top reads the partition through the views in ``build/link/views`` once they exist. Until
-then it reads an abstract of the partition after its clock tree (``srx_top-placed-abstract``),
-whose clock pins carry the partition's own insertion. There is no make target yet for a LEF or
-Liberty view of ``srx_top`` itself.
+The partition's files are exactly the abstract that the top was built and signed off with
+(``make srx_link-views``, ``build/link/views``). Each Liberty view is written in an OpenROAD
+session with its corner alone, from the sign-off command's extraction of that corner: the
+extraction at nominal capacitance, scaled by 1.12 for slow and 0.88 for fast, the same
+files that are handed off as SPEF. With several corners in one session the fast view would
+get the slow corner's delays and hide hold misses at the top. The views of ``srx_top`` hold
+its four partitions through their Liberty views of the same corner. The LEF abstract comes
+from the typical session.
+
+The SDC views have every clock reference resolved, so they read without the sign-off
+command's helper. The port budgets count from the register nearest the mean clock arrival,
+and that register differs between corners, so each mode has one file a corner. Read back in
+a fresh OpenSTA session with the netlist and the SPEF of its corner, every one of the 24
+files reproduces the sign-off command's worst setup and hold slack within 5 ps
+(``build/views/readback.txt``).
 
 The Liberty corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
 -40 C). The GDS uses signals up to TopMetal1 and TopMetal2 for power only.
