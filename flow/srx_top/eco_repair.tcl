@@ -131,10 +131,11 @@ foreach inst [$block getInsts] {
 # cut on the extraction, about twice the wire's own resistance on a short
 # net), and a few far pins of leaf nets came out over 150 ps at the typical
 # corner. Each pin that the typical extraction lists moves to the nearest
-# other leaf of its clock gate or port that lies at half its own leaf's
-# distance or nearer, arrives within 50 ps of its own leaf and has fewer
-# than 8 loads. Moving such leaves towards their loads put one far pin at
-# 250 to 286 ps in the preview builds.
+# other leaf of its clock gate or port that is nearer to it, arrives within 50 ps of its
+# own leaf and has fewer than 8 loads. With none, its leaf becomes the next
+# stronger buffer in place, or, as an sg13g2_buf_16 already, moves half of
+# the way to its loads. (Moving every such leaf, without first looking for
+# a nearer one, put one far pin at 250 ps.)
 proc eco_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -183,10 +184,10 @@ foreach pin [get_pins -hierarchical */CLK] {
     [get_property $driver arrival_max_rise] [eco_center $iterm] $loads $iterm]
 }
 set over {}
+set moved_leaves {}
 if {[file exists $::env(CLOCK_PINS)]} {
   set over [split [string trim [read [open $::env(CLOCK_PINS)]]] "\n"]
 }
-set stranded [dict create]
 foreach name $over {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
@@ -207,7 +208,7 @@ foreach name $over {
     if {$leaf eq $own || $leaf_source ne $source || $loads >= 8} continue
     if {abs($leaf_arrival - $arrival) > 0.05} continue
     set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
-    if {$distance >= $own_distance / 2} continue
+    if {$distance >= $own_distance} continue
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -222,42 +223,38 @@ foreach name $over {
       [ord::dbu_to_microns [expr {$own_distance - $best_distance}]]]
     continue
   }
-  dict lappend stranded $own $sink
-}
-
-# The pins with no leaf of their own gate at half the distance go to a copy
-# of their leaf beside them (an sg13g2_buf_8 for an sg13g2_buf_16, since it
-# drives one or two pins), driven from the leaf's own input net, so that
-# they keep its insertion less the wire that they no longer hang on.
-set copies 0
-dict for {own sinks} $stranded {
-  set inst [sta::sta_to_db_inst [get_cells $own]]
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [eco_center $sink] sink_x sink_y
-    lappend xs $sink_x
-    lappend ys $sink_y
+  set cell [get_cells $own]
+  set master [get_property $cell ref_name]
+  regexp {^sg13g2_buf_([0-9]+)$} $master -> drive
+  set stronger ""
+  foreach size {2 4 8 16} {
+    if {$size > $drive} {
+      set stronger sg13g2_buf_$size
+      break
+    }
   }
-  set copy_name eco_clkleaf_${copies}_
-  set master [$inst getMaster]
-  if {[$master getName] eq "sg13g2_buf_16"} {
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  if {$stronger eq ""} {
+    if {[lsearch -exact $moved_leaves $own] >= 0} continue
+    lappend moved_leaves $own
+    set inst [sta::sta_to_db_inst $cell]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [eco_center $iterm] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    lassign [$inst getLocation] leaf_x leaf_y
+    set to_x [expr {int(($leaf_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2)}]
+    set to_y [expr {int(($leaf_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2)}]
+    $inst setLocation $to_x $to_y
+    puts [format "eco: clock pin %s has no nearer leaf, its leaf %s (%s) moved %.0f um towards its loads" \
+      $name $own $master [ord::dbu_to_microns [expr {abs($to_x - $leaf_x) + abs($to_y - $leaf_y)}]]]
+    continue
   }
-  set copy [odb::dbInst_create [ord::get_db_block] $master $copy_name]
-  $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set net [odb::dbNet_create [ord::get_db_block] $copy_name]
-  $net setSigType CLOCK
-  [$copy findITerm X] connect $net
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
-  }
-  puts [format "eco: %d clock pins of %s over the limit, with no nearer leaf, now on its copy %s (%s)" \
-    [llength $sinks] $own $copy_name [$master getName]]
-  incr copies
+  replace_cell $cell $stronger
+  puts "eco: clock pin $name has no nearer leaf, its leaf $own $master is now $stronger"
 }
 
 # Setup misses on extracted wires, such as the AXI read address into the
