@@ -413,17 +413,15 @@ Recovery and removal results
 ----------------------------
 
 The figures come from the project's own reset timing check, ``make own-reset-timing``
-(``scripts/own/flat_sta.py reset_timing``), as it ran at 23:33 in the ``make own-checks`` run of
-the third full pass (run record "Own sign-off checks", section "Final run (third full pass)").
-That run read the final netlists and sign-off's extracted SPEF of both levels from the whole
-sign-off runs in ``build/top/so_full`` and ``build/link/so_full``. Both runs ended SIGNOFF PASS
-and were made in a checkout of commit f4506ca, on the layouts of a clean build of commit
-ef1a6a8 with the top's post-route rounds of f4506ca, and were recorded in commit 4f3d0e2. The
-check times the design flat, the top with its four partitions and each partition's SPEF read
-into its copy, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), in both
-modes. The tables give the functional mode. In the shift mode ``test_mode`` holds all 13,239
-reset pins, so there is nothing to time there. In the functional mode 10,120 pins are tied
-(the flops without a reset) and none is left untimed.
+(``scripts/own/flat_sta.py reset_timing``), as it ran inside the clean ``make signoff`` of the
+fourth full pass (run record "Closure runs: one clean build of both levels", section "The clean
+run"). That run read the final netlists and sign-off's extracted SPEF of both levels from the
+whole sign-off runs of the same build, the partition ending SIGNOFF PASS and the top SIGNOFF
+OPEN on three clock pins' slew. The check times the design flat, the top with its four
+partitions and each partition's SPEF read into its copy, at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C), in both modes. The tables give the functional mode. In the
+shift mode ``test_mode`` holds all 13,239 reset pins, so there is nothing to time there. In the
+functional mode 10,120 pins are tied (the flops without a reset) and none is left untimed.
 
 The tables below are printed by ``scripts/own/reset_table.py`` from the check's session logs
 in ``build/own/reset_timing``. After a new build, run ``make own-reset-timing`` and then the
@@ -445,23 +443,23 @@ cut short or cannot be parsed, and when a domain lacks a figure.
    * - ``pclk``
      - slow
      - 1,816
-     - +2.116
-     - ``u_regs.line_err_status[5]$_DFF_PN0_/RESET_B``
-     - +2.377
-     - ``u_regs.lock_loss_status[45]$_DFF_PN0_/RESET_B``
+     - +3.083
+     - ``u_read_mux.px_data[57]$_DFF_PN0_/RESET_B``
+     - +1.712
+     - ``u_read_seq.rd_go[1]$_DFF_PN0_/RESET_B``
    * - ``aclk``
      - slow
      - 247
-     - +13.219
-     - ``u_regs.cfg_height[6]$_DFFE_PN0P_/RESET_B``
-     - +2.159
+     - +14.355
+     - ``u_regs.cfg_width[7]$_DFFE_PN0P_/RESET_B``
+     - +1.498
      - ``u_regs.write_busy$_DFFE_PN0P_/RESET_B``
    * - ``lclk0``
      - slow
      - 261
      - +21.278
      - ``u_link0/u_writer.tags[16]$_DFFE_PN0P_/RESET_B``
-     - +1.486
+     - +1.487
      - ``u_link0/u_framer.in_line$_DFFE_PN0P_/RESET_B``
    * - ``lclk1``
      - slow
@@ -482,21 +480,21 @@ cut short or cannot be parsed, and when a domain lacks a figure.
      - 261
      - +21.278
      - ``u_link3/u_writer.tags[16]$_DFFE_PN0P_/RESET_B``
-     - +1.486
+     - +1.487
      - ``u_link3/u_framer.in_line$_DFFE_PN0P_/RESET_B``
    * - ``pclk``
      - fast
      - 1,816
-     - +6.889
-     - ``u_regs.line_err_status[5]$_DFF_PN0_/RESET_B``
-     - +0.823
-     - ``u_regs.lock_loss_status[45]$_DFF_PN0_/RESET_B``
+     - +7.213
+     - ``u_regs.status_stage1[28]$_DFF_PN0_/RESET_B``
+     - +0.537
+     - ``u_read_seq.rd_line[8]$_DFFE_PN0P_/RESET_B``
    * - ``aclk``
      - fast
      - 247
-     - +16.912
-     - ``u_regs.cfg_height[6]$_DFFE_PN0P_/RESET_B``
-     - +0.850
+     - +17.435
+     - ``u_regs.cfg_width[7]$_DFFE_PN0P_/RESET_B``
+     - +0.566
      - ``u_regs.write_busy$_DFFE_PN0P_/RESET_B``
    * - ``lclk0``
      - fast
@@ -538,73 +536,72 @@ cut short or cannot be parsed, and when a domain lacks a figure.
    * - ``pclk``
      - slow
      - 2
-     - +8.300
+     - +8.200
      - ``u_rst_ctrl.u_pclk_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``aclk``
      - slow
      - 2
-     - +9.158
+     - +8.538
      - ``u_rst_ctrl.u_aclk_sync.stage1$_DFF_PN0_/RESET_B``
    * - ``lclk0``
      - slow
      - 2
-     - +8.380
+     - +8.425
      - ``u_link0/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk1``
      - slow
      - 2
-     - +7.449
+     - +7.380
      - ``u_link1/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk2``
      - slow
      - 2
-     - +6.789
+     - +6.686
      - ``u_link2/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk3``
      - slow
      - 2
-     - +6.405
+     - +6.231
      - ``u_link3/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``pclk``
      - fast
      - 2
-     - +9.369
+     - +9.324
      - ``u_rst_ctrl.u_pclk_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``aclk``
      - fast
      - 2
-     - +9.695
+     - +9.493
      - ``u_rst_ctrl.u_aclk_sync.stage1$_DFF_PN0_/RESET_B``
    * - ``lclk0``
      - fast
      - 2
-     - +9.405
+     - +9.414
      - ``u_link0/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk1``
      - fast
      - 2
-     - +8.995
+     - +8.976
      - ``u_link1/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk2``
      - fast
      - 2
-     - +8.709
+     - +8.672
      - ``u_link2/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk3``
      - fast
      - 2
-     - +8.522
+     - +8.444
      - ``u_link3/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
 
 Every margin is positive at both corners, so the release reaches every flop of each domain
 between the second and the third edge of its clock. The smallest margin is removal in the
 link domains at the fast corner (+0.442 ns, the framer's open-line flag in each partition),
 where the release arrives early and the framer's clock, behind the root gate, arrives late.
-Recovery is smallest on ``pclk`` at the slow corner (+2.116 ns, on a status stage flop of
-``u_regs``). ``pclk`` has the shortest period and the longest reset net, which runs from the
-top's synchronizer along the band and into all four partitions. On the layouts of the second full pass the same check had
-read +2.993 ns there (``u_regs.line_err_status[12]``), and the top's new clock tree and
-post-route rounds of the third pass moved it.
+Recovery is smallest on ``pclk`` at the slow corner (+3.083 ns, on a flop of the read mux's
+output register). ``pclk`` has the shortest period and the longest reset net, which runs from the
+top's synchronizer along the band and into all four partitions. The third full pass had read
++2.116 ns there and the second +2.993 ns; the top's clock tree and placement moved it each time.
 
 The second table is the bound on ``rst_n`` into the two stages of each synchronizer, 10 ns
 without clock latency, with the slack left under it.
@@ -688,10 +685,11 @@ three random start states and from all ones. In the partition's whole run the fo
 are its final netlist and the top is RTL, and in the top's whole run the top is its final
 netlist and the partitions are RTL. No run simulates both final netlists together.
 
-The results below are from the whole runs of the third full pass, the same runs whose
-databases the recovery and removal results read (``signoff run signoff/srx_link.toml -j 14
---record --out build/link/so_full`` and ``signoff run signoff/srx_top.toml -j 14 --record --out
-build/top/so_full``). Their gate-level checks passed 24 of 24 items each, in 155 s and 153 s.
+The results below are from the whole runs of the clean ``make signoff`` of the fourth full
+pass, the same runs whose databases the recovery and removal results read (``signoff run
+signoff/srx_link.toml -j 8 --out build/link/so_full`` and ``signoff run signoff/srx_top.toml
+--out build/top/so_full``, run record "Closure runs: one clean build of both levels"). Their
+gate-level checks passed 24 of 24 items each.
 All 16 runs of ``+test=link_stop`` on the final netlists and on the synthesized ones (two
 levels, two netlists, four start states) printed the same lines and ``BENCH PASS``:
 
