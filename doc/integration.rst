@@ -144,10 +144,60 @@ accepted line, so they stay closed while ``PANEL_EN`` is 0, and output starts ag
 after the next ``px_frame_sync``.
 
 Recovery and removal were measured flat on the final layouts of both levels, with sign-off's
-own extraction, at the slow and fast corners (run record "Own sign-off checks", final run).
-Every asynchronous reset pin is timed against its own domain's clock, and the worst margins
-are +2.993 ns of recovery (``pclk``, slow) and +0.442 ns of removal (``lclk``, fast). The
-synchronizers' own first stages are bounded by ``set_max_delay`` on ``rst_n``.
+own extraction, at the slow and fast corners (run record "Own sign-off checks", section
+"Final run (fourth full pass, clean build)"). Every asynchronous reset pin is timed against its
+own domain's clock, and the worst margins are +3.083 ns of recovery (``pclk``, slow) and
++0.442 ns of removal (``lclk``, fast). The synchronizers' own first stages are bounded by
+``set_max_delay`` on ``rst_n``. "Reset and clock stop of goatsucker-srx" gives the figures of
+every domain and corner.
+
+Timing through the partition views
+----------------------------------
+
+The top's sign-off times each ``srx_link`` copy through its Liberty view and so stops at the
+partition pins. The project's flat timing check reads the final netlists and SPEF of both
+levels and times the paths inside the four copies too. On the clean build of the fourth full
+pass they compare as follows (``build/views/compare.txt``, written by ``make views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup through the views
+     - setup flat
+     - hold through the views
+     - hold flat
+   * - func
+     - slow
+     - +1.035 ns
+     - +1.035 ns
+     - +0.370 ns
+     - +0.093 ns
+   * - func
+     - fast
+     - +3.701 ns
+     - +3.633 ns
+     - +0.150 ns
+     - +0.025 ns
+   * - shift
+     - slow
+     - +7.175 ns
+     - +4.952 ns
+     - +0.371 ns
+     - +0.093 ns
+   * - shift
+     - fast
+     - +8.852 ns
+     - +8.075 ns
+     - +0.150 ns
+     - +0.025 ns
+
+The flat hold figures are paths inside ``u_link0`` (its write data into an SRAM), which the
+views do not show and the partition's own sign-off covers. The flat shift-mode setup figures
+are ``u_regs.link_rst[3]`` into the first stage of ``u_link3``'s link reset synchronizer,
+a bound that ignores clock latency, where the view gives the partition pin a setup arc. In the
+functional mode at the slow corner both give the same top path.
 
 Timing generator
 ----------------
@@ -215,10 +265,12 @@ functional mode.
 Open items
 ----------
 
-* Both levels sign off (SIGNOFF PASS); ``signoff/pending`` is empty.
-* The top's DRC runs the kit's main rules only. Its extra rules are checked inside each
-  partition by the partition's own run.
-* Idle standard-cell power is 14.97% of full load against the 15% limit, and aclk skew
-  0.593 ns against 0.6 ns (slow corner, flat): small margins.
-* The partition has 9,788 logic cells against the planned 14,000, and the top 4,762 against
-  10,000.
+* ``srx_link`` signs off (SIGNOFF PASS). ``srx_top`` ends SIGNOFF OPEN: three clock pins are
+  over the 150 ps clock slew limit at the typical corner (worst 208.6 ps at
+  ``u_read_seq.go_first``), listed in ``signoff/pending``.
+* The top's sign-off DRC runs the kit's main rules. One run with the extra rules on the
+  previous layout found no marker in every deck that finished, but its latch-up deck did not
+  finish. The extra rules are checked inside each partition by the partition's own run.
+* Idle standard-cell power is 14.5% of full load against the 15% limit.
+* The partition has 15,323 placed cells (9,788 logic cells) against the estimate of 14,000,
+  and the top 10,369 (4,762 logic cells) against 10,000.

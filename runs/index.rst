@@ -208,5 +208,41 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 161,953
      - ``srx_top_signoff.rst``
+   * - ``srx_top``, P1: partition views from sign-off's extraction of each corner
+     - final, SIGNOFF FAIL (electrical: data slew)
+     - +0.769
+     - 0
+     - +0.103
+     - 0
+     - 0 (main rules)
+     - ---
+     - ``closure.rst``
+   * - ``srx_top``, P2: wire RC fitted to the extraction, final post-route round
+     - final, SIGNOFF OPEN (clocks)
+     - +1.035
+     - 0
+     - +0.150
+     - 0
+     - 0 (main rules)
+     - 164,885
+     - ``closure.rst``
+   * - ``srx_link``, ``make signoff`` from a clean clone of dbf35f3 (fourth full pass)
+     - final, SIGNOFF PASS, run F's figures
+     - +0.898
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 329,615
+     - ``closure.rst``
+   * - ``srx_top``, the same clean build
+     - final, SIGNOFF OPEN (clocks: 3 pins over the typical slew limit)
+     - +1.035
+     - 0
+     - +0.150
+     - 0
+     - 0 (main rules)
+     - 164,885
+     - ``closure.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

@@ -75,6 +75,61 @@ Skew is the spread of the late arrivals at one corner, and insertion the
 latest arrival less the arrival at the block pin, or for lclk at the first
 pin inside the partition.
 
+Final run (fourth full pass, clean build)
+-----------------------------------------
+
+``make signoff`` ran every check on the databases of its clean build
+(``runs/closure.rst``: a clean clone of 49e1c90, fast-forwarded to dbf35f3
+before the top was built; partition SIGNOFF PASS, top SIGNOFF OPEN on three
+clock pins). It ended ``own checks: 10 passed, 0 failed``, and ``make own-checks-negative``
+ended ``own negatives: 10 shown, 0 not shown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing, func and shift, slow and fast
+     - setup +1.035 ns (func, slow), hold +0.025 ns (fast, inside ``u_link0``), no endpoint short
+     - pass
+   * - skew and insertion, slow corner
+     - pclk 0.515 ns skew with 3.585 ns insertion; aclk 0.268 ns with 2.020 ns; lclk0 to
+       lclk3 0.447 ns with 2.524 ns from the partition pin. At the fast corner pclk 0.317,
+       aclk 0.196 and lclk 0.181 ns
+     - pass
+   * - recovery and removal by domain
+     - worst recovery +3.083 ns (pclk, slow), worst removal +0.442 ns (lclk, fast)
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization of the partition
+     - 52.4% of the core less the SRAMs (329,615 of 628,896 um2), 66.3% of the free rows
+     - pass
+   * - scan shift, all 14 chains
+     - 25,093 bits checked with ``rst_n`` high and again held low, no error
+     - pass
+   * - four-state run after reset
+     - no unknown output on the RTL or on the netlists (425 samples each)
+     - pass
+   * - idle power
+     - 14.5% of full load (3.887 of 26.725 mW; top 33.6%, partitions 10.3 to 10.4%)
+     - pass
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+   * - strict antenna deck
+     - 84 markers, all between the kit's 200 and 220: worst 208.3 in each partition's own cell, 206.2 in the top
+     - pass (none over 220)
+
+The aclk skew fell from 0.593 to 0.268 ns and the pclk skew from 0.658 to
+0.515 ns with the top's wire RC fitted to sign-off's extraction (run record
+"Closure runs: one clean build of both levels"). With it the tree step moved
+none of the register bank's leaves, which it had moved by up to 721 um on
+the platform's values, and sized its delay lines on estimates that are close
+to the extraction. We did not take the new tree apart further.
+
 Final run (third full pass)
 ---------------------------
 

@@ -1,6 +1,10 @@
 Sign-off runs of srx_top
 ========================
 
+The fourth full pass, its clean build and its release runs are recorded in
+"Closure runs: one clean build of both levels". The sections below are the
+earlier passes.
+
 Third full pass: SIGNOFF PASS
 -----------------------------
 

@@ -9,65 +9,74 @@ Each link lands in a hardened partition, `srx_link`, placed four times (`u_link0
 
 ![srx_top](runs/srx_top_route.png)
 
-Both levels end in **SIGNOFF PASS** (`signoff run`, whole, at commit f4506ca's flow on a clean
-build; `runs/srx_top_signoff.rst`, `runs/srx_link_signoff.rst`). `signoff/pending` is empty.
-What the sign-off command does not judge, and what stays weak, is listed under Status.
+The fourth full pass ran `make signoff` once, from a clean clone, up to both levels'
+sign-off: `srx_link` ends in **SIGNOFF PASS** and `srx_top` in **SIGNOFF OPEN**, with three
+clock pins over the 150 ps clock slew limit at the typical corner listed in
+`signoff/pending`. The design is therefore not signed off, and release 1.0 is not declared
+(see Release). Everything else that the sign-off command judges passes at both levels.
 
 ## Targets and results
 
-Figures come from the runs named beside them, on the RTL frozen at commit 31a9c1e, the
-testbench of commit c03c802 and the flow of commit f4506ca (third full pass): `make signoff`
-from a clean clone of ef1a6a8, then the two post-route rounds of f4506ca on its routed top
-(only the rounds changed between the two), both whole runs made in a checkout of f4506ca with
-`--record`. Each run record in `runs/` gives its tool lines. `runs/index.rst` is the table
-of all runs.
+Every figure below comes from one `make signoff` run from a clean clone of commit
+dbf35f3 (started from commit 49e1c90 and fast-forwarded to dbf35f3 before the top was built; the two differ only in the top's post-route round and the pending list, see `runs/closure.rst`), on the RTL frozen at commit 31a9c1e, unless the row says
+otherwise. The run record is `runs/closure.rst`; `runs/index.rst` is the table of all runs.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 4 pixels per pclk while a line is served | 4.0 | testbench `+test=workload`, `signoff run --only bench` |
-| 4 pixels per lclk during a line's payload | 4.0 | the same run |
-| setup and hold clean in both modes, slow and fast | partition: setup +0.898 ns, hold +0.025 ns; top: setup +0.697 ns, hold +0.090 ns (the top timed with the partition's Liberty); flat over both levels: setup +0.697 ns, hold +0.025 ns | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` (third full pass), `runs/own_checks.rst` |
-| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.447 ns, 2.524 ns (slow, flat) | `runs/own_checks.rst`, final databases |
-| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.658 ns, 3.711 ns (slow, flat) | `runs/own_checks.rst`, final databases |
-| aclk skew 0.6 ns, insertion 2.7 ns | 0.593 ns, 2.363 ns (slow, flat), 7 ps inside the skew target | `runs/own_checks.rst`, final databases |
-| recovery and removal on every asynchronous reset pin, by domain | worst recovery +2.116 ns (pclk, slow), worst removal +0.442 ns (lclk, fast), flat | `runs/own_checks.rst`, final databases |
-| idle standard-cell power at most 15% of full load | 14.97% (top 35.9%, partitions 10.3 to 10.5%), from 21.7% in the first full pass and 14.7% in the second | `runs/own_checks.rst`, idle power |
-| static IR drop 1.5% per level | partition 0.04%, top 0.06% | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
-| partition utilization 52% | 52.4% | `runs/own_checks.rst`, utilization |
+| 4 pixels per pclk while a line is served | 4.0 | testbench `+test=workload`, both whole runs |
+| 4 pixels per lclk during a line's payload | 4.0 | the same runs |
+| setup and hold clean in both modes, slow and fast | partition: setup +0.898 ns, hold +0.025 ns; top: setup +1.035 ns, hold +0.150 ns (timed with the partition's Liberty); flat over both levels: setup +1.035 ns, hold +0.025 ns (inside `u_link0`, into its SRAM) | `runs/srx_link_signoff.rst`, `runs/closure.rst`, `runs/own_checks.rst` |
+| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.447 ns, 2.524 ns (slow, flat) | `runs/own_checks.rst`, own clock-tree check |
+| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.515 ns, 3.585 ns (slow, flat); third pass 0.658 ns | `runs/own_checks.rst`, own clock-tree check |
+| aclk skew 0.6 ns, insertion 2.7 ns | 0.268 ns, 2.020 ns (slow, flat); third pass 0.593 ns | `runs/own_checks.rst`, own clock-tree check |
+| recovery and removal on every asynchronous reset pin, by domain | worst recovery +3.083 ns (pclk, slow), worst removal +0.442 ns (lclk, fast), flat | `doc/reset_and_clock_stop.rst`, own reset check |
+| idle standard-cell power at most 15% of full load | 14.5% (top 33.6%, partitions 10.3 to 10.4%); third pass 14.97% | `runs/own_checks.rst`, own idle power check |
+| static IR drop 1.5% per level | partition 0.04%, top 0.12% | both whole runs |
+| partition utilization 52% | 52.4% | `runs/own_checks.rst`, own utilization check |
 | link stop and restart at any point | passes on the RTL and on the synthesized and final netlists of both levels (gatesim) | testbench `+test=link_stop`, both whole runs |
-| DRC and LVS with no waiver | partition: both pass, extra rules included; top: LVS passes, DRC passes with the kit's main rules (its extra rules are left out at the top, as at a release) | `runs/srx_link_signoff.rst`, `runs/srx_top_signoff.rst` |
-| clock pin slew 150 ps at typical (sign-off limit) | top: at most 125.9 ps, 0 of 967 pins over (was 383.9 ps, 16 pins, in the second pass) | `runs/srx_top_signoff.rst` |
-| antenna ratios with the partitions' diodes not credited across their edge | 68 markers between 200 and 220, worst 219.4; none over 220 (own check, strict deck) | `runs/own_checks.rst`, strict antenna |
-| partition 14,000 cells, top 10,000 of its own | 9,788 and 4,762 logic cells (no logic is added to reach a size) | `runs/srx_link_synth.rst`, `runs/srx_top_synth.rst` |
+| DRC and LVS with no waiver | partition: both pass, extra rules included; top: LVS passes, DRC passes with the kit's main rules; the kit's extra rules at the top were run once, on the third pass's GDS: all decks but latch-up finished with no marker (front end after 3 h 55 min), and the latch-up deck had not finished after 5 h 45 min | both whole runs, `runs/closure.rst` |
+| clock pin slew 150 ps at typical (sign-off limit) | partition: pass; top: 3 of 967 pins over, worst 208.6 ps (`u_read_seq.go_first`), open | `runs/closure.rst` |
+| antenna ratios with the partitions' diodes not credited across their edge | 84 markers between 200 and 220, worst 208.3 (in the partition cell) and 206.2 in the top; none over 220 (own check, strict deck) | `runs/own_checks.rst`, strict antenna check |
+| partition 14,000 cells, top 10,000 of its own (estimates) | placed cells: partition 15,323 (9,788 logic cells), top 10,369 (4,762 logic cells), 71,661 over the die | sign-off's placement figures, both whole runs |
 
 ## Status
 
-Both levels pass the whole `signoff` run: `srx_link` with 29 checks passed (a clean rebuild
-reproduced run F's figures exactly) and `srx_top` with 30 (`runs/srx_top_signoff.rst`,
-third full pass). The project's own checks (`make own-checks`: flat timing, clock skew and
-insertion, recovery and removal, clock slew, utilization, scan shift of all 14 chains, the
-four-state run, idle power, TopMetal2 spacing and the strict antenna deck) all pass on the final databases (10 passed, 0 failed), and
-each fails on its bad input (`make own-checks-negative`: 10 shown, 0 not shown).
+Open, and listed in `signoff/pending`:
+
+- three clock pins of the top over 150 ps of slew at the typical corner (worst
+  208.6 ps, `u_read_seq.go_first` on the gated `rd_clk`). The flow's tree step judges leaf
+  slew on a placement estimate without vias, and the post-route round's three ways of
+  mending far pins have not closed it (`runs/closure.rst`, "Clock pin slew at the typical
+  corner").
 
 Not judged by the sign-off command, or weak:
 
-- the kit's extra DRC rules (minimum areas, front end, latch-up) are not run at the top,
-  where they did not finish in three hours; the partition's own run checks them;
-- the strict antenna deck finds ratios between the kit's 200 and the 220 that the sign-off
-  command's guidance lets stand (worst 219.4), none over 220;
-- margins are small in places: aclk skew 0.593 ns against 0.6, idle power 14.97% against
-  15%, fast-corner hold +0.025 ns flat;
-- the top's post-route rounds turn over-padded delay cells into buffers and mend capacitance
-  by hand, because the flow's hold repair at global route pads the partition inputs by
-  about 2 ns that sign-off does not ask for (the cause was not found; see
-  `runs/srx_top_signoff.rst`);
+- the top's DRC in the sign-off runs uses the kit's main rules only. One run of the extra rules (`signoff/srx_top_drc_extra.toml`, patience 12) on the third pass's GDS found no marker in every deck that finished, the front-end deck after 3 h 55 min, but its latch-up deck (LU.c) had not finished after 5 h 45 min, so that run has no verdict; the partition's own run checks the extra rules on its GDS
+- the post-route rounds still move four partition-pin delay lines, seven clock pins to
+  nearer leaves and two leaves, and mend seven drivers' capacitance by hand
+  (`runs/closure.rst`);
+- idle power is 14.5% against the 15% limit, short of the tenth in hand that was aimed at: the top's free-running pclk tree is most of its idle power, and gathering its sinks near the pclk port congested global routing (`runs/closure.rst`); fast-corner hold is +0.025 ns flat, inside the partition, which was not rebuilt
+- the partition's surviving mutants 14, 23 and 103 are proved equivalent
+  (`make mutant-proofs`); mutant 5 is not, and the specification does not fix which
+  answer is right, so no test can tell them apart;
 - the Murphi models of the line handoff ran only to a depth bound (about 3 frames and 5
-  lines), since the full state spaces did not finish in five minutes;
-- the partition is 9,788 logic cells against the planned 14,000 even at the largest
-  accepted `DESKEW_DEPTH` (12), and the top 4,762 against 10,000.
+  lines), since the full state spaces did not finish in five minutes.
 
-The RTL is frozen at commit 31a9c1e. A later RTL change needs a reason from a report, a review
-or a failing test. Since the freeze, only the testbench and the flow have changed.
+The RTL is frozen at commit 31a9c1e. Since the freeze, only the testbench, the
+constraints' comments and the flow have changed.
+
+## Release
+
+Release 1.0 is not declared. `signoff run --release` on the clean build's databases gave
+`SIGNOFF PASS srx_link: 30 passed` for the partition and failed for the top on its one open
+item, the three clock pins over the typical slew limit (`runs/closure.rst`). What is closed:
+setup, hold, recovery and removal at both levels and flat; capacitance, data slew and fanout;
+DRC (main rules at the top) and LVS; power, IR drop and idle power; the hand-off views of
+both levels, read back within 0 ps of the sign-off slacks; the reset and clock-stop note
+(`doc/reset_and_clock_stop.rst`). What remains open is listed under Status.
+
+To rebuild: `make signoff` from a clean clone (about 2 h 45 min on this machine beside other
+runs), then `make views`.
 
 ## Test
 
@@ -77,29 +86,25 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's pytest, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition's flow through placement with the floorplan and scan checks
-(and their negative case), and `signoff run --early` on both levels. From a clean clone
-of commit 4f3d0e2 with an empty HOME, `.ci/run` passed all 8 steps in 807 s on this machine
-(run beside the strict antenna check); the commits after it change documents only.
+(and their negative case), and `signoff run --early` on both levels. From a clean clone of commit dbf35f3 with an empty HOME, `.ci/run` passed all 8 steps in 1,289 s on this machine, beside the clean `make signoff`; the commits after it change documents and records only.
 
 `make signoff` rebuilds both levels from the RTL to GDS, with post-route rounds on
 sign-off's own extraction (one for the partition, `make srx_link-eco`; two for the top,
 `make srx_top-eco`), runs the whole `signoff` on each, and then the project's own checks
 (`scripts/own/`, "Own sign-off checks" in `runs/own_checks.rst`) and their negative cases.
-It ran from a clean clone of commit ef1a6a8 in 77 minutes up to the end of the top's
-sign-off, which then failed (one post-route round: three pins over 300 fF, and the
-record check on the moved setup figure), so that run stopped before the own checks. The
-landed layouts are that build with the top's two rounds of f4506ca run on it; `make
-signoff` at a later commit has not been run end to end in one go. `make model` runs the
-Murphi models of the line handoff outside CI ("Line handoff model" in
-`doc/handoff_model.rst`).
+On the fourth full pass it ran from a clean clone to both sign-offs (`srx_link` SIGNOFF PASS, `srx_top` SIGNOFF OPEN) and the own checks and their negative cases (own checks 10 passed, 0 failed; negatives 10 shown; 163 minutes in all). After it, `make views` writes the hand-off views of both levels into
+`build/views/` and reads each one back (see "Hand-off views" in `doc/integration.rst`).
+`make mutant-proofs` and `make mutant-proofs-negative` run the equivalence proofs of the
+partition's surviving mutants (`tests/proofs/`). `make model` runs the Murphi models of the
+line handoff outside CI ("Line handoff model" in `doc/handoff_model.rst`).
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. It also uses OpenROAD-flow-scripts with the ihp-sg13g2
 platform and the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD and OpenSTA, Yosys with its
-built-in slang front end, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
-rumur (Debian package) for the models.
+built-in slang front end, SymbiYosys, Verilator, Icarus Verilog, KLayout, Python 3 with
+pytest and NumPy, and rumur (Debian package) for the models.
 
 ## Contents
 
@@ -108,10 +113,10 @@ rumur (Debian package) for the models.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench (`srx_tb`, twelve runs) |
 | `model/` | the Python reference model and the Murphi models |
-| `tests/` | the model's pytest and the vectors it generates (`tests/cases/`) |
+| `tests/` | the model's pytest and its vectors (`tests/cases/`), and the mutant proofs (`tests/proofs/`) |
 | `constraints/` | SDC of both levels and modes |
-| `flow/` | ORFS configurations and hook scripts of both levels |
-| `scripts/` | floorplan check and the project's own sign-off checks |
+| `flow/` | ORFS configurations and hook scripts of both levels, and the hand-off view scripts |
+| `scripts/` | floorplan check, wire RC fit, hand-off view rules and the project's own sign-off checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes, handoff model |
+| `doc/` | specification, interface, design review, integration notes, reset and clock-stop note, handoff model |
 | `runs/` | the run table, run records and layout pictures |
