@@ -9,17 +9,20 @@ Each link lands in a hardened partition, `srx_link`, placed four times (`u_link0
 
 ![srx_top](runs/srx_top_route.png)
 
-The fourth full pass ran `make signoff` once, from a clean clone, up to both levels'
-sign-off: `srx_link` ends in **SIGNOFF PASS** and `srx_top` in **SIGNOFF OPEN**, with three
+The fourth full pass ran `make signoff` in a clean clone through both levels' sign-off
+and the own checks (two earlier attempts were stopped in their partition stage, see
+`runs/closure.rst`): `srx_link` ends in **SIGNOFF PASS** and `srx_top` in **SIGNOFF OPEN**, with three
 clock pins over the 150 ps clock slew limit at the typical corner listed in
 `signoff/pending`. The design is therefore not signed off, and release 1.0 is not declared
 (see Release). Everything else that the sign-off command judges passes at both levels.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` run from a clean clone of commit
-dbf35f3 (started from commit 49e1c90 and fast-forwarded to dbf35f3 before the top was built; the two differ only in the top's post-route round and the pending list, see `runs/closure.rst`), on the RTL frozen at commit 31a9c1e, unless the row says
-otherwise. The run record is `runs/closure.rst`; `runs/index.rst` is the table of all runs.
+Every figure below comes from one `make signoff` run in a clean clone of commit 49e1c90
+that was fast-forwarded to commit dbf35f3 before the top was built (the two differ only in
+the top's post-route round and the pending list, see `runs/closure.rst`), on the RTL frozen
+at commit 31a9c1e, unless the row says otherwise. The commits after dbf35f3 change records
+and documents only. The run record is `runs/closure.rst`; `runs/index.rst` is the table of all runs.
 
 | target (specification) | measured | run |
 |---|---|---|
