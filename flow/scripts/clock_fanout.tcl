@@ -63,7 +63,11 @@ proc srx_split_clock_fanout {limit buffer} {
 # ns of the old one, so that the group keeps its arrival. A group with no
 # such leaf within span um gets a copy of its buffer at its centre, fed from
 # the same net as the buffer. Only leaf nets, whose loads are all clock
-# pins, are regrouped. The clocks must be propagated.
+# pins, are regrouped. The tree builder's dummy loads (see srx_dummy_load)
+# neither make a net an inner one nor move: the rd_clk and register-bank
+# leaves that read 160 to 209 ps at the typical corner on the clean build
+# of the fourth full pass each had one, and were skipped for it. The clocks
+# must be propagated.
 proc srx_clock_branch {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [[$inst findITerm A] getNet]
@@ -111,6 +115,32 @@ proc srx_leaf_loads {net} {
   return $loads
 }
 
+# The loads of a leaf net less its dummy loads
+proc srx_real_loads {net} {
+  set loads {}
+  foreach load [srx_leaf_loads $net] {
+    if {![srx_dummy_load [[lindex $load 2] getInst]]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# Distance in um from a leaf buffer's output pin to the farthest of its real
+# loads
+proc srx_far_load {net driver} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[$driver findITerm X] getAvgXY] found dx dy
+  set far 0
+  foreach load [srx_real_loads $net] {
+    set distance [expr {(abs([lindex $load 0] - $dx) + abs([lindex $load 1] - $dy)) / double($dbu)}]
+    if {$distance > $far} {
+      set far $distance
+    }
+  }
+  return $far
+}
+
 proc srx_split_clock_leaves {span limit tolerance} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -131,7 +161,8 @@ proc srx_split_clock_leaves {span limit tolerance} {
     if {![llength $loads]} continue
     set inner 0
     foreach load $loads {
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[[lindex $load 2] getInst] getMaster] getName]]} {
+      set inst [[lindex $load 2] getInst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && ![srx_dummy_load $inst]} {
         set inner 1
       }
     }
@@ -149,7 +180,8 @@ proc srx_split_clock_leaves {span limit tolerance} {
   dict for {branch members} $leaves {
     foreach member $members {
       lassign $member net driver arrival
-      set loads [srx_leaf_loads $net]
+      set loads [srx_real_loads $net]
+      if {![llength $loads]} continue
       set xs [lmap load $loads {lindex $load 0}]
       if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $reach} continue
 
@@ -250,7 +282,14 @@ proc srx_split_clock_leaves {span limit tolerance} {
 # gets the least change that brings it under target, or else the one with
 # the least slew: its buffer becomes the stronger cell where it stands, or
 # moves a quarter, a half, three quarters or all of the way to the centre
-# of its loads, as it is or as the stronger cell. Run after
+# of its loads, as it is or as the stronger cell. The estimate alone is not
+# enough: on the clean build of the fourth full pass it put sg13g2_buf_16
+# leaves with loads 600 to 1,000 um away at 0.13 ns at the slow corner,
+# and sign-off's extraction read 0.19 to 0.21 ns at the typical one. Every
+# clock pin under 200 um from its driver read at most 0.09 ns there. So a
+# change must also bring the farthest real load within reach um of the
+# buffer; of the changes that fail, the one with the least larger ratio to
+# its bound is kept. Dummy loads move with the buffer. Run after
 # srx_split_clock_leaves, before the placement is legalized, with the
 # clocks propagated.
 proc srx_leaf_slew {net} {
@@ -266,7 +305,16 @@ proc srx_leaf_slew {net} {
   return $worst
 }
 
-proc srx_move_far_leaves {target stronger} {
+# A candidate's badness: 0 when both its estimated slew and its farthest
+# real load are within bounds, else the larger of the two ratios
+proc srx_leaf_badness {slew far target reach} {
+  if {$slew <= $target && $far <= $reach} {
+    return 0.0
+  }
+  return [expr {max($slew / $target, $far / $reach)}]
+}
+
+proc srx_move_far_leaves {target reach stronger} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set moved 0
@@ -283,9 +331,12 @@ proc srx_move_far_leaves {target stronger} {
     set loads [srx_leaf_loads $net]
     if {![llength $loads]} continue
     set inner 0
+    set dummies {}
     foreach load $loads {
       set inst [[lindex $load 2] getInst]
-      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && ![srx_dummy_load $inst]} {
+      if {[srx_dummy_load $inst]} {
+        lappend dummies $inst
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         set inner 1
       }
       # Nets into a hardened block or macro keep their driver beside its pin
@@ -294,8 +345,12 @@ proc srx_move_far_leaves {target stronger} {
       }
     }
     if {$inner} continue
+    set loads [srx_real_loads $net]
+    if {![llength $loads]} continue
     set before [srx_leaf_slew $net]
-    if {$before <= $target} continue
+    set before_far [srx_far_load $net $driver]
+    set best_badness [srx_leaf_badness $before $before_far $target $reach]
+    if {$best_badness == 0.0} continue
     set gx [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
     set gy [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
     set box [$driver getBBox]
@@ -303,33 +358,89 @@ proc srx_move_far_leaves {target stronger} {
     set y0 [$box yMin]
     set dx [expr {$gx - ($x0 + [$box getDX] / 2.0)}]
     set dy [expr {$gy - ($y0 + [$box getDY] / 2.0)}]
+    # Dummy loads keep their place beside the buffer
+    set offsets {}
+    foreach dummy $dummies {
+      lassign [$dummy getLocation] ux uy
+      lappend offsets [list $dummy [expr {$ux - $x0}] [expr {$uy - $y0}]]
+    }
     set master [[$driver getMaster] getName]
     set best [list 0.0 $master]
     set best_slew $before
+    set best_far $before_far
     foreach step {0.0 0.25 0.5 0.75 1.0} {
       foreach size [list $master $stronger] {
         if {$step == 0.0 && $size eq $master} continue
-        $driver setLocation [expr {round($x0 + $step * $dx)}] [expr {round($y0 + $step * $dy)}]
+        set nx [expr {round($x0 + $step * $dx)}]
+        set ny [expr {round($y0 + $step * $dy)}]
+        $driver setLocation $nx $ny
+        foreach offset $offsets {
+          lassign $offset dummy ox oy
+          $dummy setLocation [expr {$nx + $ox}] [expr {$ny + $oy}]
+        }
         replace_cell [get_cells [$driver getName]] $size
         estimate_parasitics -placement
         set slew [srx_leaf_slew $net]
-        if {$slew < $best_slew} {
+        set far [srx_far_load $net $driver]
+        set badness [srx_leaf_badness $slew $far $target $reach]
+        if {$badness < $best_badness} {
           set best [list $step $size]
           set best_slew $slew
+          set best_far $far
+          set best_badness $badness
         }
-        if {$slew <= $target} break
+        if {$badness == 0.0} break
       }
-      if {$slew <= $target} break
+      if {$badness == 0.0} break
     }
     lassign $best best_step best_size
-    $driver setLocation [expr {round($x0 + $best_step * $dx)}] [expr {round($y0 + $best_step * $dy)}]
+    set nx [expr {round($x0 + $best_step * $dx)}]
+    set ny [expr {round($y0 + $best_step * $dy)}]
+    $driver setLocation $nx $ny
+    foreach offset $offsets {
+      lassign $offset dummy ox oy
+      $dummy setLocation [expr {$nx + $ox}] [expr {$ny + $oy}]
+      $dummy setPlacementStatus PLACED
+    }
     replace_cell [get_cells [$driver getName]] $best_size
     $driver setPlacementStatus PLACED
     estimate_parasitics -placement
-    puts [format "clock leaves: %s moved %.0f um (%.0f%% of the way to its %d loads) as %s, slew %.3f to %.3f ns" \
+    puts [format "clock leaves: %s moved %.0f um (%.0f%% of the way to its %d loads) as %s, slew %.3f to %.3f ns, farthest load %.0f to %.0f um" \
       [$driver getName] [expr {$best_step * (abs($dx) + abs($dy)) / $dbu}] [expr {100 * $best_step}] \
-      [llength $loads] $best_size $before $best_slew]
+      [llength $loads] $best_size $before $best_slew $before_far $best_far]
     incr moved
   }
   puts "clock leaves: $moved leaf buffers moved towards their loads or made stronger"
+}
+
+# Clock pins of registers and clock gates over reach um from their driver,
+# counted after the leaf steps (a buffer or delay cell load is not counted)
+proc srx_report_far_clock_pins {reach} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate|antenna)} [[$inst getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      if {$distance > $reach} {
+        puts [format "clock pins: %s/%s %.0f um from %s" [$inst getName] [[$iterm getMTerm] getName] \
+          $distance [[$driver getInst] getName]]
+        incr count
+      }
+    }
+  }
+  puts "clock pins: $count over $reach um from their driver"
 }

@@ -6,14 +6,15 @@ source $::env(TOP_ROOT)/flow/scripts/delay_lines.tcl
 # Leaf clusters and delay lines
 # Clock pins on leaf nets spread wider than 100 um move to nearer leaves of
 # their branch that arrive within 50 ps of theirs, leaf buffers whose clock
-# pins read over 0.16 ns of slew at the slow corner move towards their loads
-# or are made stronger, and the tree builder's lines of buffers become delay
-# cells, as in the partition.
+# pins read over 0.16 ns of slew at the slow corner, or whose farthest clock
+# pin is over 300 um away, move towards their loads or are made stronger,
+# and the tree builder's lines of buffers become delay cells, as in the
+# partition. The clock pins still over 300 um from their driver are listed.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 srx_split_clock_leaves 100 8 0.05
-srx_move_far_leaves 0.16 sg13g2_buf_16
+srx_move_far_leaves 0.16 300 sg13g2_buf_16
 srx_rebuild_delay_lines {
   sg13g2_dlygate4sd3_1 0.65
   sg13g2_dlygate4sd2_1 0.38
@@ -21,6 +22,7 @@ srx_rebuild_delay_lines {
   sg13g2_buf_1 0.14
 } sg13g2_buf_4
 srx_split_clock_fanout 8 sg13g2_buf_8
+srx_report_far_clock_pins 300
 
 # Partition clock pins
 # Each partition's leaves arrive at its pin's arrival plus the view's own
