@@ -308,6 +308,10 @@ report_check_types -max_capacitance -violators -digits 4
 set text [sta::redirect_string_end]
 # The design-wide limit no longer binds once it is over every cell's own
 set_max_capacitance 100 [current_design]
+# The drivers are edited on placement estimates: an insert_buffer on nets
+# whose parasitics came from the extraction stopped with EST-0104
+# ("inconsistent parasitics state") in a preview of the fifth full pass.
+estimate_parasitics -placement
 set fixed 0
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name pin cap]} continue
