@@ -267,7 +267,12 @@ read_spef -corner fast $::env(SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_timing -setup -setup_margin 0.05 -verbose
+# Pin swaps and buffer removal change which pins a net joins without new
+# nets, so the extraction read again no longer fits those nets: in a preview
+# of the fifth full pass a pin swap left a 1,085 fF net partly annotated
+# (STA-1651), which hid its -1.015 ns setup miss and stopped the capacitance
+# step below with EST-0104. The repair only resizes and buffers.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 # Capacitance by hand
 # On sign-off's extraction repair_design counts the capacitance misses but
@@ -308,9 +313,7 @@ report_check_types -max_capacitance -violators -digits 4
 set text [sta::redirect_string_end]
 # The design-wide limit no longer binds once it is over every cell's own
 set_max_capacitance 100 [current_design]
-# The drivers are edited on placement estimates: an insert_buffer on nets
-# whose parasitics came from the extraction stopped with EST-0104
-# ("inconsistent parasitics state") in a preview of the fifth full pass.
+# The drivers are edited on placement estimates.
 estimate_parasitics -placement
 set fixed 0
 foreach line [split $text "\n"] {
