@@ -257,23 +257,6 @@ foreach name $over {
   puts "eco: clock pin $name has no nearer leaf, its leaf $own $master is now $stronger"
 }
 
-# Setup misses on extracted wires, such as the AXI read address into the
-# read data registers along the band
-# A changed cell leaves its nets without parasitics (the worst setup slack
-# read -8.65 ns after such changes); the extraction is read again for the
-# nets that are unchanged.
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Pin swaps and buffer removal change which pins a net joins without new
-# nets, so the extraction read again no longer fits those nets: in a preview
-# of the fifth full pass a pin swap left a 1,085 fF net partly annotated
-# (STA-1651), which hid its -1.015 ns setup miss and stopped the capacitance
-# step below with EST-0104. The repair only resizes and buffers.
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
 # Capacitance by hand
 # On sign-off's extraction repair_design counts the capacitance misses but
 # leaves them as they are (16 nets "repaired" with no cell changed in the
@@ -281,7 +264,10 @@ repair_timing -hold -hold_margin 0.08 -verbose
 # the hold repair stopped on RSZ-0074. Each driver over 85% of its Liberty
 # limit at the slow corner becomes the next stronger cell of its kind whose
 # limit is higher, or, with none, gets an sg13g2_buf_4 beside it to drive
-# its loads.
+# its loads. This runs ahead of the setup and hold repair: after that
+# repair an insert_buffer on the extracted nets stopped the round with
+# EST-0104 ("inconsistent parasitics state") in a preview of the fifth full
+# pass, on a 1,085 fF net whose only load was 1 mm away.
 proc eco_cap_limits {lib_file} {
   set limits [dict create]
   set text [read [open $lib_file]]
@@ -351,6 +337,25 @@ foreach line [split $text "\n"] {
   incr fixed
 }
 puts "eco: $fixed drivers over 85% of their capacitance limit mended"
+
+# Setup misses on extracted wires, such as the AXI read address into the
+# read data registers along the band
+# A changed cell leaves its nets without parasitics (the worst setup slack
+# read -8.65 ns after such changes): the new nets are estimated, and the
+# extraction is read again for the nets that are unchanged.
+estimate_parasitics -placement
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Pin swaps and buffer removal change which pins a net joins without new
+# nets, so the extraction read again no longer fits those nets: in a preview
+# of the fifth full pass a pin swap left a 1,085 fF net partly annotated
+# (STA-1651), which hid its -1.015 ns setup miss. The repair only resizes
+# and buffers.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 # Repair buffers on nets that detour through a channel between partitions
 # go to the rows beside it, where the placer can legalize them.
 source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
