@@ -257,6 +257,24 @@ foreach name $over {
   puts "eco: clock pin $name has no nearer leaf, its leaf $own $master is now $stronger"
 }
 
+# Setup misses on extracted wires, such as the AXI read address into the
+# read data registers along the band
+# A changed cell leaves its nets without parasitics (the worst setup slack
+# read -8.65 ns after such changes); the extraction is read again for the
+# nets that are unchanged.
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Pin swaps and buffer removal change which pins a net joins without new
+# nets, so the extraction read again no longer fits those nets: in a preview
+# of the fifth full pass a pin swap left a 1,085 fF net partly annotated
+# (STA-1651), and the repair then read +0.886 ns on a -1.015 ns miss that a
+# repair without swaps left at -0.451 ns. The repair only resizes and
+# buffers.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 # Capacitance by hand
 # On sign-off's extraction repair_design counts the capacitance misses but
 # leaves them as they are (16 nets "repaired" with no cell changed in the
@@ -264,10 +282,7 @@ foreach name $over {
 # the hold repair stopped on RSZ-0074. Each driver over 85% of its Liberty
 # limit at the slow corner becomes the next stronger cell of its kind whose
 # limit is higher, or, with none, gets an sg13g2_buf_4 beside it to drive
-# its loads. This runs ahead of the setup and hold repair: after that
-# repair an insert_buffer on the extracted nets stopped the round with
-# EST-0104 ("inconsistent parasitics state") in a preview of the fifth full
-# pass, on a 1,085 fF net whose only load was 1 mm away.
+# its loads.
 proc eco_cap_limits {lib_file} {
   set limits [dict create]
   set text [read [open $lib_file]]
@@ -299,7 +314,10 @@ report_check_types -max_capacitance -violators -digits 4
 set text [sta::redirect_string_end]
 # The design-wide limit no longer binds once it is over every cell's own
 set_max_capacitance 100 [current_design]
-# The drivers are edited on placement estimates.
+# The drivers are edited on placement estimates, estimated again after
+# each edit: an insert_buffer straight after a replace_cell stops with
+# EST-0104 ("inconsistent parasitics state"), as it did in a preview of the
+# fifth full pass.
 estimate_parasitics -placement
 set fixed 0
 foreach line [split $text "\n"] {
@@ -324,6 +342,7 @@ foreach line [split $text "\n"] {
   }
   if {$stronger ne ""} {
     replace_cell $cell $stronger
+    estimate_parasitics -placement
     puts [format "eco: %s %.1f fF over 85%% of %.0f fF, now %s" $name [expr {$cap * 1000}] [expr {$limit * 1000}] $stronger]
   } else {
     set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -332,30 +351,12 @@ foreach line [split $text "\n"] {
     set buffer_name eco_cap_${fixed}_
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name $buffer_name
+    estimate_parasitics -placement
     puts [format "eco: %s %.1f fF over 85%% of %.0f fF, an sg13g2_buf_4 drives its loads" $name [expr {$cap * 1000}] [expr {$limit * 1000}]]
   }
   incr fixed
 }
 puts "eco: $fixed drivers over 85% of their capacitance limit mended"
-
-# Setup misses on extracted wires, such as the AXI read address into the
-# read data registers along the band
-# A changed cell leaves its nets without parasitics (the worst setup slack
-# read -8.65 ns after such changes): the new nets are estimated, and the
-# extraction is read again for the nets that are unchanged.
-estimate_parasitics -placement
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Pin swaps and buffer removal change which pins a net joins without new
-# nets, so the extraction read again no longer fits those nets: in a preview
-# of the fifth full pass a pin swap left a 1,085 fF net partly annotated
-# (STA-1651), which hid its -1.015 ns setup miss. The repair only resizes
-# and buffers.
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
 # Repair buffers on nets that detour through a channel between partitions
 # go to the rows beside it, where the placer can legalize them.
 source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
