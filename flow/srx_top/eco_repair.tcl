@@ -314,6 +314,20 @@ report_check_types -max_capacitance -violators -digits 4
 set text [sta::redirect_string_end]
 # The design-wide limit no longer binds once it is over every cell's own
 set_max_capacitance 100 [current_design]
+# Data slew by hand
+# A long band net can read over the kit's 2.507 ns input slew limit at the
+# slow corner on the extraction while its driver is under its capacitance
+# limit: in a preview of the fifth full pass four sg13g2_buf_8 wire buffers
+# and one inverter drove 0.95 to 1.09 pF over 830 to 945 um, and their far
+# pins read 2.63 to 2.91 ns. Each data input pin over 90% of the limit gets
+# an sg13g2_buf_8 halfway between its driver and itself, which drives that
+# pin alone.
+set slew_limit 2.5074
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set slew_text [sta::redirect_string_end]
+set_max_transition 100 [current_design]
 # The drivers are edited on placement estimates, estimated again after
 # each edit: an insert_buffer straight after a replace_cell stops with
 # EST-0104 ("inconsistent parasitics state"), as it did in a preview of the
@@ -357,6 +371,34 @@ foreach line [split $text "\n"] {
   incr fixed
 }
 puts "eco: $fixed drivers over 85% of their capacitance limit mended"
+set split 0
+set seen {}
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name pin slew]} continue
+  if {[lsearch -exact $seen $name/$pin] >= 0} continue
+  lappend seen $name/$pin
+  set load [get_pins -quiet $name/$pin]
+  if {[llength $load] != 1 || [get_property $load direction] ne "input"} continue
+  set net [get_nets -of_objects $load]
+  if {[string match clk* [get_full_name $net]]} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set load_iterm [sta::sta_to_db_pin $load]
+  set driver_iterm [sta::sta_to_db_pin $driver]
+  if {$load_iterm eq "NULL" || $driver_iterm eq "NULL"} continue
+  lassign [$load_iterm getAvgXY] found lx ly
+  lassign [$driver_iterm getAvgXY] found dx dy
+  set x [ord::dbu_to_microns [expr {($lx + $dx) / 2}]]
+  set y [ord::dbu_to_microns [expr {($ly + $dy) / 2}]]
+  set buffer_name eco_slew_${split}_
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $buffer_name
+  estimate_parasitics -placement
+  puts [format "eco: %s/%s %.3f ns over 90%% of the %.3f ns slew limit, an sg13g2_buf_8 at (%.0f, %.0f) drives it" \
+    $name $pin $slew $slew_limit $x $y]
+  incr split
+}
+puts "eco: $split data pins over 90% of the slew limit given a buffer halfway"
 # Repair buffers on nets that detour through a channel between partitions
 # go to the rows beside it, where the placer can legalize them.
 source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
