@@ -10,11 +10,10 @@ goatsucker-srx" and "Interface of goatsucker-srx". Each finding is covered by a 
 All twelve testbench runs pass on the RTL. ``signoff run --only design,bench`` passed 20 of 20
 items on ``srx_top`` and 16 of 16 on ``srx_link``, where the partitions are tested through the
 top. Flow and sign-off runs name their run record. Figures on the routed levels come from the
-clean ``make signoff`` of the fourth full pass: the whole sign-off runs of both levels, which
-ended SIGNOFF PASS for the partition and SIGNOFF OPEN for the top on three clock pins' slew
-(run record "Closure runs: one clean build of both levels"), and the project's own checks on
-the same databases (run record "Own sign-off checks", section "Final run (fourth full pass,
-clean build)").
+clean ``make signoff`` of the fifth full pass: the whole sign-off runs of both levels, which
+both ended SIGNOFF PASS (run record "Closure runs: one clean build of both levels"), and the
+project's own checks on the same databases (run record "Own sign-off checks", section "Final
+run (fifth full pass, clean build)").
 Their gate-level check ran every testbench run on each level's final netlist, and all passed.
 
 First review
@@ -48,8 +47,8 @@ First review
      - The input data register and the deskew writes are gated on idle words by an enable
        decoded from ``link_ctrl`` and ``link_valid``; the specification derives the ratio.
      - own idle power check on the final netlists of both levels with the ``+test=idle`` and
-       ``+test=workload`` activity, fourth full pass: 14.5% of full load (3.887 of 26.725 mW;
-       top 33.6%, partitions 10.3 to 10.4%), passes under the 15% limit. The specification's
+       ``+test=workload`` activity, fifth full pass: 14.4% of full load (3.852 of 26.737 mW;
+       top 32.8%, partitions 10.3 to 10.4%), passes under the 15% limit. The specification's
        estimate was 12.6%. ``+test=idle`` passes:
        idle links give no ``px_*`` output and no ``px_frame_sync``, with lock set and live clear
    * - DR-3
@@ -75,8 +74,8 @@ First review
      - ``+test=link_stop``, passes: a link reset at 40 word positions of a line slot, one
        link a frame, with the other stripes exact and every stripe back afterwards.
        ``+test=resets`` passes: chip and link resets alone, together and in mid-traffic. Both
-       runs also pass on the final netlists of both levels (fourth full pass). Own
-       four-state check: passes on the RTL and on the final netlists of the fourth full pass,
+       runs also pass on the final netlists of both levels (fifth full pass). Own
+       four-state check: passes on the RTL and on the final netlists of the fifth full pass,
        with no unknown control output in 425 samples each. It had failed on the netlists
        after the clock tree (``scan_out`` of the ``lclk`` chains unknown) until every chain
        ended on a flop with a reset
@@ -89,7 +88,7 @@ First review
        inactive at every synchronizer's input and output.
      - own scan shift check (run record "Own sign-off checks"): all 14 chains shifted
        together on the netlists after the clock tree with ``rst_n`` high and then low, no error
-       in 25,093 bits, and the same on the final netlists of the fourth full pass.
+       in 25,093 bits, and the same on the final netlists of the fifth full pass.
        ``+test=resets`` also runs test mode
        with the chip reset low
    * - DR-6
@@ -109,9 +108,9 @@ First review
      - serious
      - The partition budgets its link ports against the ``lclk`` pin, so hold is repaired
        inside it, and the top keeps a row strip on its north edge for the port buffers only.
-     - top sign-off timing, fourth full pass: slack passes, worst hold +0.150 ns (fast), with
+     - top sign-off timing, fifth full pass: slack passes, worst hold +0.181 ns (fast), with
        the partition read through its Liberty view. Own flat timing on the final netlists and
-       SPEF of both levels, fourth full pass: worst hold +0.025 ns (fast), setup +1.035 ns.
+       SPEF of both levels, fifth full pass: worst hold +0.025 ns (fast), setup +1.110 ns.
        Partition after its clock tree (run record "Placement of srx_link"): 429 hold cells on
        the link inputs and ``A_DIN``, ``lclk`` hold +0.044 ns slow and +0.026 ns fast. Own flat
        timing on the netlists after the trees without parasitics had failed with hold
@@ -130,10 +129,10 @@ First review
      - minor
      - ``aclk`` is built near its ceiling and ``pclk`` as short as its skew target allows,
        status reaches the west end in ``pclk``, and the hold cells are counted in the top.
-     - top sign-off timing, fourth full pass: worst hold +0.150 ns (fast), on
+     - top sign-off timing, fifth full pass: worst hold +0.181 ns (fast), on
        ``u_rst_ctrl.u_aclk_sync.stage2`` to ``u_regs.s_axi_rdata[27]``; on the third pass it
        had been +0.090 ns on ``u_regs.safe_color[26]`` to ``u_read_mux.px_data[26]``, the path
-       of this finding. The top's final netlist of the fourth pass holds 1,385 hold delay cells (``sg13g2_dlygate4sd3_1``,
+       of this finding. The top's final netlist of the fifth pass holds 1,429 hold delay cells (``sg13g2_dlygate4sd3_1``,
        named ``hold*``), counted over all of its paths; how many sit on ``aclk`` to ``pclk``
        paths was not counted. At placement with ideal clocks (run record "First placement of
        srx_top") the worst ``aclk`` hold was +0.059 ns fast, and a first tree gave -0.112 ns
@@ -143,8 +142,8 @@ First review
      - minor
      - About 300 to 450 delay cells a partition are counted in its area, or the registers
        are placed so that the wire gives the delay.
-     - partition sign-off timing, run F, reproduced by the clean builds of the third and
-       fourth full passes: SIGNOFF PASS, worst hold +0.025 ns over every path and corner, ``A_DIN`` and
+     - partition sign-off timing, run F, reproduced by the clean builds of the third,
+       fourth and fifth full passes: SIGNOFF PASS, worst hold +0.025 ns over every path and corner, ``A_DIN`` and
        ``B_ADDR`` included. Run record "Placement of srx_link": ``A_DIN`` hold -0.583 ns slow
        before the tree, met after the tree's repair (``lclk`` hold +0.044 ns slow, +0.026 ns
        fast, ``pclk`` hold +0.210 ns slow)
@@ -157,8 +156,8 @@ First review
      - floorplan check in CI, passes on the placed partition (run record "Placement of
        srx_link"): no row or cell in the 40 um halos, 45.6% of the core less the SRAMs and
        57.6% of the rows; own utilization check after the tree 51.5% and 65.1% (run record
-       "Own sign-off checks"); on the final layout of the fourth full pass 52.4% and 66.3%.
-       Global route of the clean build of the fourth full pass: overflow 0 on every layer at
+       "Own sign-off checks"); on the final layout of the fifth full pass 52.4% and 66.3%.
+       Global route of the clean build of the fifth full pass: overflow 0 on every layer at
        both levels, channels and spines included (run table "Runs of goatsucker-srx")
    * - DR-12
      - A trim offset written from 7 to 8 mid-line can be sampled by ``lclk`` as 15 for one

@@ -145,8 +145,8 @@ after the next ``px_frame_sync``.
 
 Recovery and removal were measured flat on the final layouts of both levels, with sign-off's
 own extraction, at the slow and fast corners (run record "Own sign-off checks", section
-"Final run (fourth full pass, clean build)"). Every asynchronous reset pin is timed against its
-own domain's clock, and the worst margins are +3.083 ns of recovery (``pclk``, slow) and
+"Final run (fifth full pass, clean build)"). Every asynchronous reset pin is timed against its
+own domain's clock, and the worst margins are +3.087 ns of recovery (``pclk``, slow) and
 +0.442 ns of removal (``lclk``, fast). The synchronizers' own first stages are bounded by
 ``set_max_delay`` on ``rst_n``. "Reset and clock stop of goatsucker-srx" gives the figures of
 every domain and corner.
@@ -156,7 +156,7 @@ Timing through the partition views
 
 The top's sign-off times each ``srx_link`` copy through its Liberty view and so stops at the
 partition pins. The project's flat timing check reads the final netlists and SPEF of both
-levels and times the paths inside the four copies too. On the clean build of the fourth full
+levels and times the paths inside the four copies too. On the clean build of the fifth full
 pass they compare as follows (``build/views/compare.txt``, written by ``make views``).
 
 .. list-table::
@@ -170,32 +170,32 @@ pass they compare as follows (``build/views/compare.txt``, written by ``make vie
      - hold flat
    * - func
      - slow
-     - +1.035 ns
-     - +1.035 ns
-     - +0.370 ns
+     - +1.110 ns
+     - +1.110 ns
+     - +0.397 ns
      - +0.093 ns
    * - func
      - fast
-     - +3.701 ns
-     - +3.633 ns
-     - +0.150 ns
+     - +3.708 ns
+     - +3.618 ns
+     - +0.181 ns
      - +0.025 ns
    * - shift
      - slow
-     - +7.175 ns
-     - +4.952 ns
-     - +0.371 ns
+     - +6.607 ns
+     - +4.369 ns
+     - +0.397 ns
      - +0.093 ns
    * - shift
      - fast
-     - +8.852 ns
-     - +8.075 ns
-     - +0.150 ns
+     - +8.828 ns
+     - +7.908 ns
+     - +0.181 ns
      - +0.025 ns
 
 The flat hold figures are paths inside ``u_link0`` (its write data into an SRAM), which the
 views do not show and the partition's own sign-off covers. The flat shift-mode setup figures
-are ``u_regs.link_rst[3]`` into the first stage of ``u_link3``'s link reset synchronizer,
+are ``u_regs.link_rst[0]`` into the first stage of ``u_link0``'s link reset synchronizer,
 a bound that ignores clock latency, where the view gives the partition pin a setup arc. In the
 functional mode at the slow corner both give the same top path.
 
@@ -265,12 +265,13 @@ functional mode.
 Open items
 ----------
 
-* ``srx_link`` signs off (SIGNOFF PASS). ``srx_top`` ends SIGNOFF OPEN: three clock pins are
-  over the 150 ps clock slew limit at the typical corner (worst 208.6 ps at
-  ``u_read_seq.go_first``), listed in ``signoff/pending``.
-* The top's sign-off DRC runs the kit's main rules. One run with the extra rules on the
-  previous layout found no marker in every deck that finished, but its latch-up deck did not
-  finish. The extra rules are checked inside each partition by the partition's own run.
-* Idle standard-cell power is 14.5% of full load against the 15% limit.
+* Both levels sign off (SIGNOFF PASS, and SIGNOFF PASS with ``--release``); nothing is
+  listed in ``signoff/pending``.
+* The top's sign-off DRC runs the kit's main rules, as a release of over 10,000 cells does.
+  The runs with the extra rules at the top have not finished their latch-up deck (run record
+  "Closure runs: one clean build of both levels"). The extra rules are checked inside each
+  partition by the partition's own run.
+* Idle standard-cell power is 14.4% of full load against the 15% limit, and ``pclk`` skew
+  0.686 ns against 0.8 ns.
 * The partition has 15,323 placed cells (9,788 logic cells) against the estimate of 14,000,
-  and the top 10,369 (4,762 logic cells) against 10,000.
+  and the top 10,402 (4,762 logic cells) against 10,000.

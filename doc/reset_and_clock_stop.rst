@@ -414,10 +414,9 @@ Recovery and removal results
 
 The figures come from the project's own reset timing check, ``make own-reset-timing``
 (``scripts/own/flat_sta.py reset_timing``), as it ran inside the clean ``make signoff`` of the
-fourth full pass (run record "Closure runs: one clean build of both levels", section "The clean
-run"). That run read the final netlists and sign-off's extracted SPEF of both levels from the
-whole sign-off runs of the same build, the partition ending SIGNOFF PASS and the top SIGNOFF
-OPEN on three clock pins' slew. The check times the design flat, the top with its four
+fifth full pass (run record "Closure runs: one clean build of both levels", section "Fifth full
+pass: the clean run"). That run read the final netlists and sign-off's extracted SPEF of both
+levels from the whole sign-off runs of the same build, both ending SIGNOFF PASS. The check times the design flat, the top with its four
 partitions and each partition's SPEF read into its copy, at the slow corner (1.08 V, 125 C)
 and the fast corner (1.32 V, -40 C), in both modes. The tables give the functional mode. In the
 shift mode ``test_mode`` holds all 13,239 reset pins, so there is nothing to time there. In the
@@ -428,7 +427,7 @@ in ``build/own/reset_timing``. After a new build, run ``make own-reset-timing`` 
 script, and replace both tables with its output. The script fails when a log is missing, was
 cut short or cannot be parsed, and when a domain lacks a figure.
 
-.. Printed by scripts/own/reset_table.py from build/own/reset_timing (OWN reset_timing PASS; func slow: 13,239 reset pins, 10,120 tied or held, 0 untimed; func fast: 13,239 reset pins, 10,120 tied or held, 0 untimed)
+.. Printed by scripts/own/reset_table.py from build/own/reset_timing of the clean build (OWN reset_timing PASS; func slow: 13,239 reset pins, 10,120 tied or held, 0 untimed; func fast: 13,239 reset pins, 10,120 tied or held, 0 untimed)
 
 .. list-table::
    :header-rows: 1
@@ -443,16 +442,16 @@ cut short or cannot be parsed, and when a domain lacks a figure.
    * - ``pclk``
      - slow
      - 1,816
-     - +3.083
+     - +3.087
      - ``u_read_mux.px_data[57]$_DFF_PN0_/RESET_B``
-     - +1.712
+     - +1.646
      - ``u_read_seq.rd_go[1]$_DFF_PN0_/RESET_B``
    * - ``aclk``
      - slow
      - 247
-     - +14.355
+     - +14.212
      - ``u_regs.cfg_width[7]$_DFFE_PN0P_/RESET_B``
-     - +1.498
+     - +1.512
      - ``u_regs.write_busy$_DFFE_PN0P_/RESET_B``
    * - ``lclk0``
      - slow
@@ -485,16 +484,16 @@ cut short or cannot be parsed, and when a domain lacks a figure.
    * - ``pclk``
      - fast
      - 1,816
-     - +7.213
-     - ``u_regs.status_stage1[28]$_DFF_PN0_/RESET_B``
-     - +0.537
-     - ``u_read_seq.rd_line[8]$_DFFE_PN0P_/RESET_B``
+     - +7.202
+     - ``u_regs.status_stage1[6]$_DFF_PN0_/RESET_B``
+     - +0.534
+     - ``u_read_seq.rd_go[1]$_DFF_PN0_/RESET_B``
    * - ``aclk``
      - fast
      - 247
-     - +17.435
+     - +17.332
      - ``u_regs.cfg_width[7]$_DFFE_PN0P_/RESET_B``
-     - +0.566
+     - +0.570
      - ``u_regs.write_busy$_DFFE_PN0P_/RESET_B``
    * - ``lclk0``
      - fast
@@ -536,72 +535,73 @@ cut short or cannot be parsed, and when a domain lacks a figure.
    * - ``pclk``
      - slow
      - 2
-     - +8.200
+     - +8.135
      - ``u_rst_ctrl.u_pclk_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``aclk``
      - slow
      - 2
-     - +8.538
+     - +8.440
      - ``u_rst_ctrl.u_aclk_sync.stage1$_DFF_PN0_/RESET_B``
    * - ``lclk0``
      - slow
      - 2
-     - +8.425
+     - +8.366
      - ``u_link0/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk1``
      - slow
      - 2
-     - +7.380
+     - +7.376
      - ``u_link1/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk2``
      - slow
      - 2
-     - +6.686
+     - +6.693
      - ``u_link2/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk3``
      - slow
      - 2
-     - +6.231
+     - +6.352
      - ``u_link3/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``pclk``
      - fast
      - 2
-     - +9.324
+     - +9.308
      - ``u_rst_ctrl.u_pclk_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``aclk``
      - fast
      - 2
-     - +9.493
+     - +9.467
      - ``u_rst_ctrl.u_aclk_sync.stage1$_DFF_PN0_/RESET_B``
    * - ``lclk0``
      - fast
      - 2
-     - +9.414
+     - +9.387
      - ``u_link0/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk1``
      - fast
      - 2
-     - +8.976
+     - +8.980
      - ``u_link1/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk2``
      - fast
      - 2
-     - +8.672
+     - +8.696
      - ``u_link2/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
    * - ``lclk3``
      - fast
      - 2
-     - +8.444
+     - +8.523
      - ``u_link3/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
 
 Every margin is positive at both corners, so the release reaches every flop of each domain
 between the second and the third edge of its clock. The smallest margin is removal in the
 link domains at the fast corner (+0.442 ns, the framer's open-line flag in each partition),
 where the release arrives early and the framer's clock, behind the root gate, arrives late.
-Recovery is smallest on ``pclk`` at the slow corner (+3.083 ns, on a flop of the read mux's
+Recovery is smallest on ``pclk`` at the slow corner (+3.087 ns, on a flop of the read mux's
 output register). ``pclk`` has the shortest period and the longest reset net, which runs from the
-top's synchronizer along the band and into all four partitions. The third full pass had read
-+2.116 ns there and the second +2.993 ns; the top's clock tree and placement moved it each time.
+top's synchronizer along the band and into all four partitions. The fourth full pass had read
++3.083 ns there, the third +2.116 ns and the second +2.993 ns; the top's clock tree and
+placement moved it each time.
 
 The second table is the bound on ``rst_n`` into the two stages of each synchronizer, 10 ns
 without clock latency, with the slack left under it.
@@ -685,7 +685,7 @@ three random start states and from all ones. In the partition's whole run the fo
 are its final netlist and the top is RTL, and in the top's whole run the top is its final
 netlist and the partitions are RTL. No run simulates both final netlists together.
 
-The results below are from the whole runs of the clean ``make signoff`` of the fourth full
+The results below are from the whole runs of the clean ``make signoff`` of the fifth full
 pass, the same runs whose databases the recovery and removal results read (``signoff run
 signoff/srx_link.toml -j 8 --out build/link/so_full`` and ``signoff run signoff/srx_top.toml
 --out build/top/so_full``, run record "Closure runs: one clean build of both levels"). Their

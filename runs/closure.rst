@@ -1,19 +1,221 @@
 Closure runs: one clean build of both levels
 =============================================
 
-The fourth full pass takes the fragile steps of the third one out where they
-start, and ends in one ``make signoff`` from a clean clone of one commit.
-Each section below gives the tool lines before, what we found, the fix and a
-before-and-after table. The previews named here are top-only builds on the
-partition of the third full pass, made while the fixes were written:
+The fourth full pass took the fragile steps of the third one out where they
+start, and ended in one ``make signoff`` from a clean clone with the partition
+signed off and the top open on three clock pins. The fifth full pass found
+the cause of those three pins in the top's tree step, fixed it there, and ran
+``make signoff`` again from a clean clone: both levels SIGNOFF PASS. Its
+section comes first; the fourth pass's sections follow it, each giving the
+tool lines before, what we found, the fix and a before-and-after table. The
+fourth pass's previews are top-only builds on the partition of the third
+full pass, made while the fixes were written:
 
 * P1: the flow as it stood, with the partition views written from the
   sign-off command's extraction of each corner (build/pv/top);
 * P2: P1 with the top's wire RC fitted to that extraction;
 * P3: P2 with the free-running pclk sinks pulled towards the pclk port.
 
-The clean run
--------------
+Fifth full pass: the clean run
+------------------------------
+
+``make signoff`` was started at 09:33 in a fresh clone of commit a7c02cd
+(``/work/clean9``, empty ``build/``). At 10:07, while the partition's
+sign-off was running, the clone was fast-forwarded to 6a67fd1: a preview had
+shown that a7c02cd's post-route round left four data pins over the slew
+limit, and that the pending list's clock row now had nothing under it, which
+sign-off fails. The two commits differ in ``flow/srx_top/eco_repair.tcl``
+and ``signoff/pending`` only. The partition's flow reads neither, and its
+sign-off read the pending list, whose one row was the top's. Everything of
+the top ran at 6a67fd1: its synthesis started at 10:13. Three clean runs
+before it (at 1fdfe8e, d15f857 and 49ad418) were stopped in their partition
+stage when previews showed faults in the post-route round (below).
+
+.. code-block:: text
+
+   SIGNOFF PASS srx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  clocks       17 of 17 items passed
+   SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's figures equal run F's (setup +0.898 ns, hold +0.025 ns,
+8.12 mW, 15,323 placed cells). The top: setup +1.110 ns, hold +0.181 ns,
+37.28 mW, IR drop 0.10%, 165,729 um2 of cells, 10,402 placed cells, worst
+clock pin slew 56.0 ps at the typical corner (``u_regs.cfg_trim[12]``), none
+of 967 over 150 ps. The top's final database is byte-identical to that of
+the last preview (P4, ``e968526c``), and the two GDS files differ only in
+their date records. The partition's sign-off took 38 minutes from
+the clone, the top's flow, two rounds and sign-off 65 minutes more,
+beside other runs on the machine. The own checks ended ``own checks: 10 passed, 0 failed`` and ``own
+negatives: 10 shown, 0 not shown`` (run record "Own sign-off checks"), and the whole
+``make signoff`` took 138 minutes and exited 0. ``make views`` then wrote and read
+back every hand-off view (``VIEWS PASS: 24 figures, 0 failures``, 2 minutes), and ``make
+views-negative`` showed the read-back failing on a doctored SDC (1 failure) and a
+swapped SPEF (6 failures).
+
+A second clean run, from a clean clone of 6a67fd1 alone (``/work/clean10``,
+started at 10:47), was still in the top's flow when this record was written; its
+partition had ended SIGNOFF PASS with the same figures.
+
+Fifth full pass: clock pin slew at the typical corner
+-----------------------------------------------------
+
+On the final layout of the fourth pass's clean build, sign-off's typical
+extraction put every register and clock-gate clock pin under 200 um from its
+driver at 87 ps or less, and every pin over 130 ps 360 to 870 um from its
+driver (measured with a session of our own on sign-off's SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance of a register or clock-gate clock pin from its driver
+     - pins
+     - worst slew at typical (ps)
+   * - under 100 um
+     - 838
+     - 75
+   * - 100 to 200 um
+     - 88
+     - 87
+   * - 200 to 400 um
+     - 35
+     - 135
+   * - 400 to 900 um
+     - 25
+     - 209
+
+The tree step's leaf split (``srx_split_clock_leaves`` in
+``flow/scripts/clock_fanout.tcl``) was meant to cut every leaf net wider than
+100 um. It skipped every leaf net that had one of the tree builder's dummy
+loads (an inverter whose output drives nothing), since it counted the dummy
+as a buffer below the leaf, and all the failing leaves had one: for example
+``clknet_5_10__leaf_rd_clk`` drove ``go_first`` at x = 1,902 um and five
+registers at 2,773 to 2,849 um. The next step, which moves or strengthens a
+leaf buffer whose estimated slew is over 0.16 ns at the slow corner, then
+made these buffers sg13g2_buf_16 where they stood: its estimate read 0.11 to
+0.14 ns for them, where sign-off later read up to 0.21 ns at the typical
+corner.
+
+The fix is in the tree step. A dummy load neither makes a leaf net an inner
+one nor moves in the split. A leaf buffer whose farthest real load is over
+300 um away counts as failing whatever its estimate, and gets the least move
+towards its loads that brings both the estimate and that distance within
+bounds. The step then lists the clock pins still over 300 um from their
+driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - clock pins moved to nearer leaves, or put on copies of their leaf
+     - leaf buffers moved or made stronger
+     - clock pins over 300 um from their driver after the step
+     - clock pins over 150 ps at typical, sign-off
+   * - fourth pass, clean build
+     - 14 moved, 41 on 19 copies
+     - 8, all made sg13g2_buf_16 in place
+     - 50 (counted on its tree database with this pass's listing)
+     - 3 (worst 208.6 ps)
+   * - fifth pass, clean build
+     - 37 moved, 53 on 29 copies
+     - 13, moved 25 to 75% of the way to their loads
+     - 3: ``u_link1/pclk``, whose delay cells go in beside the pin later in the step, and two status clock gates on an inner net
+     - 0 (worst 56.0 ps)
+
+The post-route round's clock pin step found no pin over the limit in either
+round, where it had moved seven pins and two leaves on the fourth pass.
+
+Fifth full pass: the post-route round
+-------------------------------------
+
+The new tree changed the routing, and the first preview's post-route round
+stopped in its capacitance step with EST-0104 ("inconsistent parasitics
+state"). A session of its own on the preview's database showed the cause:
+an ``insert_buffer`` straight after a ``replace_cell`` stops unless the
+placement estimates are made again in between. The round now estimates again
+after each edit. A second change came from the same net (``_4389_``, an
+sg13g2_nand2b_2 driving 1,085 fF to one load 1 mm away): the round's setup
+repair had swapped the pins of that load, which left the net only partly
+annotated by the extraction read again (STA-1651), and then read +0.886 ns
+on a -1.015 ns miss that a repair without swaps left at -0.451 ns. The
+round's setup repair now neither swaps pins nor removes buffers. Running the
+capacitance step ahead of the timing repair (49ad418) was tried first, did not
+help, and was taken back.
+
+With the round running through, the preview's sign-off failed on data slew:
+four pins of long band nets (0.95 to 1.09 pF over 830 to 945 um, driven by
+sg13g2_buf_8 wire buffers and an inverter) read 2.63 to 2.91 ns against
+2.507 ns at the slow corner, while each driver was under its capacitance
+limit, so the capacitance step did not see them. The round now gives each
+data input pin over 90% of the slew limit an sg13g2_buf_8 halfway from its
+driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - post-route round, clean build
+     - first round
+     - second round
+   * - setup and hold at its start (ns, on the extraction)
+     - -1.015, +0.189
+     - +1.112, +0.181
+   * - partition pclk pins' delay lines set again
+     - 4
+     - 4
+   * - clock pins moved or leaves changed
+     - 0
+     - 0
+   * - drivers over 85% of their capacitance limit mended
+     - 8 (one given an sg13g2_buf_4)
+     - 0
+   * - data pins over 90% of the slew limit given a buffer
+     - 8 (worst 5.93 ns at ``_4391_/A``, the load of ``_4389_``)
+     - 0
+   * - nets routed again
+     - 133
+     - 33
+
+So the round is still not an ECO that finds nothing: on this build its first
+round mends 16 pins by hand, and both rounds set the partitions' pclk delay
+lines again (their leaves read up to 0.19 ns after the top's registers on
+the flow's routing, against 0.06 ns on the fourth pass).
+
+Fifth full pass: release runs
+-----------------------------
+
+On the clean build's databases, in its clone:
+
+.. code-block:: text
+
+   signoff run signoff/srx_link.toml --release -j 4 --out build/link/so_release
+   SIGNOFF PASS srx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/srx_top.toml --release -j 4 --out build/top/so_release
+   SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both pass, so release 1.0 is the design at commit 6a67fd1. A release of the
+top, which has over 10,000 cells, leaves out the kit's extra DRC rules, as the
+run prints. The figures in ``runs/signoff.csv`` come from ``--record`` runs of
+the same databases, since the sign-off command refuses ``--release`` and
+``--record`` together.
+
+Fifth full pass: the top's extra DRC rules
+------------------------------------------
+
+The drc check alone with the kit's extra rules
+(``signoff/srx_top_drc_extra.toml``, patience 12) was started at 10:46 on the last
+preview's GDS, whose database is byte-identical to the clean run's and whose file
+differs from the clean run's only in its date records, at the lowest CPU
+priority beside the clean runs. By 12:05 the wells deck, the main front-end
+deck and four of the six extra decks had finished with no marker. Two extra
+decks were still running: the one with most of the extra front-end rules,
+which took 3 h 55 min in the fourth pass's run on the third pass's GDS, and the
+one with the latch-up rules LU.c and LU.c1, which that run had not finished in
+5 h 45 min. The back-end deck had not started. A session on this machine ends every run when it stops, so
+no run of the latch-up deck on this die has been seen to finish, and the top's
+extra rules have no verdict.
+
+The clean run (fourth full pass)
+--------------------------------
 
 ``make signoff`` was started at 03:44 in a fresh clone of commit 49e1c90
 (``/work/clean4``, empty ``build/``). At 04:08, while the partition was
@@ -41,8 +243,8 @@ wrote and read back every hand-off view (``VIEWS PASS: 24 figures, 0
 failures``, 2.5 minutes), and ``make views-negative`` showed the read-back
 failing on a doctored SDC and a swapped SPEF.
 
-Release runs
-------------
+Release runs (fourth full pass)
+-------------------------------
 
 On the clean build's databases, with its own clone's ``build/``:
 
@@ -315,7 +517,9 @@ The flow keeps the second way, and the two pins stay listed in
 one far pin that needs it; ``go_first`` sits far from the rest of the
 gated ``rd_clk`` leaves. The fix belongs at the tree step: the leaf check
 should include the vias, or work at the typical corner against 150 ps, and
-far pins should get a leaf of their own when the tree is built.
+far pins should get a leaf of their own when the tree is built. (The fifth pass
+found the cause in the tree step, and it was neither of these: section "Fifth
+full pass: clock pin slew at the typical corner".)
 
 Margins
 -------

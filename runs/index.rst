@@ -244,5 +244,32 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 164,885
      - ``closure.rst``
+   * - ``srx_top``, P4: tree step's leaf fixes, post-route round without the slew step
+     - final, SIGNOFF FAIL (electrical: 4 data pins over the slew limit; clocks: a pending row with nothing under it)
+     - ---
+     - ---
+     - ---
+     - 0
+     - 0 (main rules)
+     - ---
+     - ``closure.rst``
+   * - ``srx_link``, ``make signoff`` from a clean clone of a7c02cd, fast-forwarded to 6a67fd1 (fifth full pass)
+     - final, SIGNOFF PASS, run F's figures
+     - +0.898
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 329,615
+     - ``closure.rst``
+   * - ``srx_top``, the same clean build (equal to P4 with the slew step)
+     - final, SIGNOFF PASS
+     - +1.110
+     - 0
+     - +0.181
+     - 0
+     - 0 (main rules)
+     - 165,729
+     - ``closure.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

@@ -75,6 +75,61 @@ Skew is the spread of the late arrivals at one corner, and insertion the
 latest arrival less the arrival at the block pin, or for lclk at the first
 pin inside the partition.
 
+Final run (fifth full pass, clean build)
+----------------------------------------
+
+``make signoff`` ran every check on the databases of its clean build
+(``runs/closure.rst``, "Fifth full pass: the clean run": a clean clone of
+a7c02cd, fast-forwarded to 6a67fd1 before the top was built; both levels
+SIGNOFF PASS). It ended ``own checks: 10 passed, 0 failed``, and ``make
+own-checks-negative`` ended ``own negatives: 10 shown, 0 not shown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing, func and shift, slow and fast
+     - setup +1.110 ns (func, slow), hold +0.025 ns (fast, inside ``u_link0``), no endpoint short
+     - pass
+   * - skew and insertion, slow corner
+     - pclk 0.686 ns skew with 3.722 ns insertion; aclk 0.233 ns with 1.924 ns; lclk0 to
+       lclk3 0.447 ns with 2.524 ns from the partition pin. At the fast corner pclk 0.322,
+       aclk 0.095 and lclk 0.181 ns
+     - pass
+   * - recovery and removal by domain
+     - worst recovery +3.087 ns (pclk, slow), worst removal +0.442 ns (lclk, fast)
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization of the partition
+     - 52.4% of the core less the SRAMs (329,615 of 628,896 um2), 66.3% of the free rows
+     - pass
+   * - scan shift, all 14 chains
+     - 25,093 bits checked with ``rst_n`` high and again held low, no error
+     - pass
+   * - four-state run after reset
+     - no unknown output on the RTL or on the netlists (425 samples each)
+     - pass
+   * - idle power
+     - 14.4% of full load (3.852 of 26.737 mW; top 32.8%, partitions 10.3 to 10.4%)
+     - pass
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+   * - strict antenna deck
+     - 100 markers, all between the kit's 200 and 220: worst 208.3 in each partition's own cell, 206.2 in the top (fourth pass: 84)
+     - pass (none over 220)
+
+The pclk skew rose from 0.515 to 0.686 ns with the new tree step. The
+post-route round read the partitions' pclk leaves up to 0.19 ns after the
+top's registers on the flow's routing, where the fourth pass's had been
+within 0.06 ns, and the round can only add delay to the early ones. We did
+not trace which of the tree step's leaf moves lengthened the partitions'
+feeds. The aclk skew fell from 0.268 to 0.233 ns.
+
 Final run (fourth full pass, clean build)
 -----------------------------------------
 
@@ -431,7 +486,7 @@ sta warns that ``rd_valid`` in the partition SPEF is not connected to
 only. Their share of the total is small, but it is not measured.
 
 First full pass on its final databases
--------------------------------------
+--------------------------------------
 
 At 11:00 the checks below were run once more, each with
 ``make CHECK OWN_LINK_ODB=build/link/results/ihp-sg13g2/srx_link/eco/6_final.odb``, on the

@@ -9,56 +9,59 @@ Each link lands in a hardened partition, `srx_link`, placed four times (`u_link0
 
 ![srx_top](runs/srx_top_route.png)
 
-The fourth full pass ran `make signoff` in a clean clone through both levels' sign-off
-and the own checks (two earlier attempts were stopped in their partition stage, see
-`runs/closure.rst`): `srx_link` ends in **SIGNOFF PASS** and `srx_top` in **SIGNOFF OPEN**, with three
-clock pins over the 150 ps clock slew limit at the typical corner listed in
-`signoff/pending`. The design is therefore not signed off, and release 1.0 is not declared
-(see Release). Everything else that the sign-off command judges passes at both levels.
+The fifth full pass ran `make signoff` in a clean clone through both levels' sign-off and
+the project's own checks: `srx_link` and `srx_top` both end in **SIGNOFF PASS**, every own
+check passes and each own check's negative case fails as it must. `signoff run --release`
+on the same databases gave SIGNOFF PASS at both levels, so release 1.0 is declared (see
+Release). `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` run in a clean clone of commit 49e1c90
-that was fast-forwarded to commit dbf35f3 before the top was built (the two differ only in
-the top's post-route round and the pending list, see `runs/closure.rst`), on the RTL frozen
-at commit 31a9c1e, unless the row says otherwise. The commits after dbf35f3 change records
-and documents only. The run record is `runs/closure.rst`; `runs/index.rst` is the table of all runs.
+Every figure below comes from one `make signoff` run in a clean clone of commit a7c02cd
+that was fast-forwarded to commit 6a67fd1 before the top was built (the two differ only in
+the top's post-route round and the pending list; the partition's flow reads neither, see
+"Fifth full pass: the clean run" in `runs/closure.rst`), on the RTL frozen at commit
+31a9c1e, unless the row says otherwise. A second clean run, from a clean clone of 6a67fd1 alone, was still running when these figures were written. The commits after 6a67fd1 change
+records and documents only. `runs/index.rst` is the table of all runs.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 4 pixels per pclk while a line is served | 4.0 | testbench `+test=workload`, both whole runs |
 | 4 pixels per lclk during a line's payload | 4.0 | the same runs |
-| setup and hold clean in both modes, slow and fast | partition: setup +0.898 ns, hold +0.025 ns; top: setup +1.035 ns, hold +0.150 ns (timed with the partition's Liberty); flat over both levels: setup +1.035 ns, hold +0.025 ns (inside `u_link0`, into its SRAM) | `runs/srx_link_signoff.rst`, `runs/closure.rst`, `runs/own_checks.rst` |
+| setup and hold clean in both modes, slow and fast | partition: setup +0.898 ns, hold +0.025 ns; top: setup +1.110 ns, hold +0.181 ns (timed with the partition's Liberty); flat over both levels: setup +1.110 ns, hold +0.025 ns (inside `u_link0`, into its SRAM) | `runs/srx_link_signoff.rst`, `runs/closure.rst`, `runs/own_checks.rst` |
 | lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.447 ns, 2.524 ns (slow, flat) | `runs/own_checks.rst`, own clock-tree check |
-| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.515 ns, 3.585 ns (slow, flat); third pass 0.658 ns | `runs/own_checks.rst`, own clock-tree check |
-| aclk skew 0.6 ns, insertion 2.7 ns | 0.268 ns, 2.020 ns (slow, flat); third pass 0.593 ns | `runs/own_checks.rst`, own clock-tree check |
-| recovery and removal on every asynchronous reset pin, by domain | worst recovery +3.083 ns (pclk, slow), worst removal +0.442 ns (lclk, fast), flat | `doc/reset_and_clock_stop.rst`, own reset check |
-| idle standard-cell power at most 15% of full load | 14.5% (top 33.6%, partitions 10.3 to 10.4%); third pass 14.97% | `runs/own_checks.rst`, own idle power check |
-| static IR drop 1.5% per level | partition 0.04%, top 0.12% | both whole runs |
+| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.686 ns, 3.722 ns (slow, flat); fourth pass 0.515 ns | `runs/own_checks.rst`, own clock-tree check |
+| aclk skew 0.6 ns, insertion 2.7 ns | 0.233 ns, 1.924 ns (slow, flat); fourth pass 0.268 ns | `runs/own_checks.rst`, own clock-tree check |
+| recovery and removal on every asynchronous reset pin, by domain | worst recovery +3.087 ns (pclk, slow), worst removal +0.442 ns (lclk, fast), flat | `doc/reset_and_clock_stop.rst`, own reset check |
+| idle standard-cell power at most 15% of full load | 14.4% (top 32.8%, partitions 10.3 to 10.4%); fourth pass 14.5% | `runs/own_checks.rst`, own idle power check |
+| static IR drop 1.5% per level | partition 0.04%, top 0.10% | both whole runs |
 | partition utilization 52% | 52.4% | `runs/own_checks.rst`, own utilization check |
 | link stop and restart at any point | passes on the RTL and on the synthesized and final netlists of both levels (gatesim) | testbench `+test=link_stop`, both whole runs |
-| DRC and LVS with no waiver | partition: both pass, extra rules included; top: LVS passes, DRC passes with the kit's main rules; the kit's extra rules at the top were run once, on the third pass's GDS: all decks but latch-up finished with no marker (front end after 3 h 55 min), and the latch-up deck had not finished after 5 h 45 min | both whole runs, `runs/closure.rst` |
-| clock pin slew 150 ps at typical (sign-off limit) | partition: pass; top: 3 of 967 pins over, worst 208.6 ps (`u_read_seq.go_first`), open | `runs/closure.rst` |
-| antenna ratios with the partitions' diodes not credited across their edge | 84 markers between 200 and 220, worst 208.3 (in the partition cell) and 206.2 in the top; none over 220 (own check, strict deck) | `runs/own_checks.rst`, strict antenna check |
-| partition 14,000 cells, top 10,000 of its own (estimates) | placed cells: partition 15,323 (9,788 logic cells), top 10,369 (4,762 logic cells), 71,661 over the die | sign-off's placement figures, both whole runs |
+| DRC and LVS with no waiver | partition: both pass, extra rules included; top: LVS passes, DRC passes with the kit's main rules (the release leaves the extra rules out over 10,000 cells); the kit's extra rules at the top: run on the third pass's GDS and again on the final layout: every deck that finished found no marker, but in neither run did the latch-up deck (LU.c) finish, so they have no verdict | both whole runs, `runs/closure.rst` |
+| clock pin slew 150 ps at typical (sign-off limit) | partition: 95.9 ps; top: 56.0 ps, none of 967 pins over (fourth pass: 3 over, worst 208.6 ps) | both whole runs, `runs/closure.rst` |
+| antenna ratios with the partitions' diodes not credited across their edge | 100 markers between 200 and 220, worst 208.3 (in the partition cell) and 206.2 in the top; none over 220 (own check, strict deck) | `runs/own_checks.rst`, strict antenna check |
+| partition 14,000 cells, top 10,000 of its own (estimates) | placed cells: partition 15,323 (9,788 logic cells), top 10,402 (4,762 logic cells), 71,694 over the die | sign-off's placement figures, both whole runs |
 
 ## Status
 
-Open, and listed in `signoff/pending`:
+Nothing is open in `signoff/pending`. Not judged by the sign-off command, or weak:
 
-- three clock pins of the top over 150 ps of slew at the typical corner (worst
-  208.6 ps, `u_read_seq.go_first` on the gated `rd_clk`). The flow's tree step judges leaf
-  slew on a placement estimate without vias, and the post-route round's three ways of
-  mending far pins have not closed it (`runs/closure.rst`, "Clock pin slew at the typical
-  corner").
-
-Not judged by the sign-off command, or weak:
-
-- the top's DRC in the sign-off runs uses the kit's main rules only. One run of the extra rules (`signoff/srx_top_drc_extra.toml`, patience 12) on the third pass's GDS found no marker in every deck that finished, the front-end deck after 3 h 55 min, but its latch-up deck (LU.c) had not finished after 5 h 45 min, so that run has no verdict; the partition's own run checks the extra rules on its GDS
-- the post-route rounds still move four partition-pin delay lines, seven clock pins to
-  nearer leaves and two leaves, and mend seven drivers' capacitance by hand
-  (`runs/closure.rst`);
-- idle power is 14.5% against the 15% limit, short of the tenth in hand that was aimed at: the top's free-running pclk tree is most of its idle power, and gathering its sinks near the pclk port congested global routing (`runs/closure.rst`); fast-corner hold is +0.025 ns flat, inside the partition, which was not rebuilt
+- the top's DRC in the sign-off runs uses the kit's main rules only. Two runs of the extra rules
+  (`signoff/srx_top_drc_extra.toml`, patience 12), on the third pass's GDS and on the final
+  one, found no marker in every deck that finished, but neither finished the latch-up deck
+  (LU.c) before its session ended, so the top's extra rules have no verdict. The
+  partition's own run checks the extra rules on its GDS;
+- the post-route rounds are not an ECO that finds nothing: on the clean build the first
+  round mends eight drivers' capacitance and gives eight data pins over 90% of the slew
+  limit a buffer halfway, and both rounds set the partitions' pclk delay lines again
+  (`runs/closure.rst`, "Fifth full pass: the post-route round");
+- pclk skew rose from 0.515 to 0.686 ns of the 0.8 ns limit with the new tree step: the
+  partitions' pclk leaves come up to 0.19 ns after the top's registers on the flow's
+  routing, and the post-route round can only add delay to the early ones;
+- idle power is 14.4% against the 15% limit, short of the tenth in hand that was aimed
+  at: the top's free-running pclk tree is most of its idle power, and gathering its sinks
+  near the pclk port congested global routing (`runs/closure.rst`); fast-corner hold is
+  +0.025 ns flat, inside the partition, which was not rebuilt;
 - the partition's surviving mutants 14, 23 and 103 are proved equivalent
   (`make mutant-proofs`); mutant 5 is not, and the specification does not fix which
   answer is right, so no test can tell them apart;
@@ -70,16 +73,17 @@ constraints' comments and the flow have changed.
 
 ## Release
 
-Release 1.0 is not declared. `signoff run --release` on the clean build's databases gave
-`SIGNOFF PASS srx_link: 30 passed` for the partition and failed for the top on its one open
-item, the three clock pins over the typical slew limit (`runs/closure.rst`). What is closed:
-setup, hold, recovery and removal at both levels and flat; capacitance, data slew and fanout;
-DRC (main rules at the top) and LVS; power, IR drop and idle power; the hand-off views of
-both levels, read back within 0 ps of the sign-off slacks; the reset and clock-stop note
-(`doc/reset_and_clock_stop.rst`). What remains open is listed under Status.
+Release 1.0 is the design at commit 6a67fd1. On the clean build's databases
+`signoff run --release` gave `SIGNOFF PASS srx_link: 30 passed` and `SIGNOFF PASS srx_top: 31 passed` for the top
+(`runs/closure.rst`, "Fifth full pass: release runs"). What is closed: setup, hold,
+recovery and removal at both levels and flat; clock pin slew, capacitance, data slew and
+fanout; DRC (main rules at the top) and LVS; power, IR drop and idle power; the link stop
+and restart test on the final netlists of both levels; the hand-off views of both levels,
+read back within 0.00 ps of the sign-off slacks (`make views`: VIEWS PASS, 24 figures); the reset and clock-stop note (`doc/reset_and_clock_stop.rst`). What remains
+weak is listed under Status.
 
-To rebuild: `make signoff` from a clean clone (about 2 h 45 min on this machine beside other
-runs), then `make views`.
+To rebuild: `make signoff` from a clean clone (about 2 h 20 min on this machine beside
+other runs), then `make views`.
 
 ## Test
 
@@ -95,7 +99,7 @@ on both levels, the partition's flow through placement with the floorplan and sc
 sign-off's own extraction (one for the partition, `make srx_link-eco`; two for the top,
 `make srx_top-eco`), runs the whole `signoff` on each, and then the project's own checks
 (`scripts/own/`, "Own sign-off checks" in `runs/own_checks.rst`) and their negative cases.
-On the fourth full pass it ran from a clean clone to both sign-offs (`srx_link` SIGNOFF PASS, `srx_top` SIGNOFF OPEN) and the own checks and their negative cases (own checks 10 passed, 0 failed; negatives 10 shown; 163 minutes in all). After it, `make views` writes the hand-off views of both levels into
+On the fifth full pass it ran from a clean clone to both sign-offs (both SIGNOFF PASS) and the own checks and their negative cases (own checks 10 passed, 0 failed; negatives 10 shown; 138 minutes in all). After it, `make views` writes the hand-off views of both levels into
 `build/views/` and reads each one back (see "Hand-off views" in `doc/integration.rst`).
 `make mutant-proofs` and `make mutant-proofs-negative` run the equivalence proofs of the
 partition's surviving mutants (`tests/proofs/`). `make model` runs the Murphi models of the
