@@ -93,7 +93,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's pytest, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition's flow through placement with the floorplan and scan checks
-(and their negative case), and `signoff run --early` on both levels. From a clean clone of commit dbf35f3 with an empty HOME, `.ci/run` passed all 8 steps in 1,289 s on this machine, beside the clean `make signoff`; the commits after it change documents and records only.
+(and their negative case), and `signoff run --early` on both levels. From a clean clone of commit 6a67fd1 with an empty HOME and a bare environment, `.ci/run` passed all 8 steps in 1,131 s on this machine, beside another clean `make signoff`; the commits after it change documents and records only.
 
 `make signoff` rebuilds both levels from the RTL to GDS, with post-route rounds on
 sign-off's own extraction (one for the partition, `make srx_link-eco`; two for the top,
