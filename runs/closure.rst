@@ -205,12 +205,12 @@ The drc check alone with the kit's extra rules
 (``signoff/srx_top_drc_extra.toml``, patience 12) was started at 10:46 on the last
 preview's GDS, whose database is byte-identical to the clean run's and whose file
 differs from the clean run's only in its date records, at the lowest CPU
-priority beside the clean runs. By 12:05 the wells deck, the main front-end
-deck and four of the six extra decks had finished with no marker. Two extra
-decks were still running: the one with most of the extra front-end rules,
+priority beside the clean runs. By 12:05 the back-end, wells and main
+front-end decks and four of the six extra decks had finished with no marker,
+all within 21 minutes. Two extra decks were still running: the one with most of the extra front-end rules,
 which took 3 h 55 min in the fourth pass's run on the third pass's GDS, and the
 one with the latch-up rules LU.c and LU.c1, which that run had not finished in
-5 h 45 min. The back-end deck had not started. A session on this machine ends every run when it stops, so
+5 h 45 min. A session on this machine ends every run when it stops, so
 no run of the latch-up deck on this die has been seen to finish, and the top's
 extra rules have no verdict.
 
