@@ -53,8 +53,14 @@ views-negative`` showed the read-back failing on a doctored SDC (1 failure) and 
 swapped SPEF (6 failures).
 
 A second clean run, from a clean clone of 6a67fd1 alone (``/work/clean10``,
-started at 10:47), was still in the top's flow when this record was written; its
-partition had ended SIGNOFF PASS with the same figures.
+started at 10:47 beside the first run's own checks and other runs), ran ``make
+signoff`` end to end with no change to its checkout: ``SIGNOFF PASS srx_link:
+30 passed``, ``SIGNOFF PASS srx_top: 31 passed``, ``own checks: 10 passed, 0
+failed``, ``own negatives: 10 shown, 0 not shown``, 153 minutes, exit 0. Its
+final databases of both levels are byte-identical to the first run's (``e968526c``
+for the top, ``40791fce`` for the partition), and so are the summaries of its own
+checks. So one ``make signoff`` from a clean checkout of one commit signs off
+both levels.
 
 Fifth full pass: clock pin slew at the typical corner
 -----------------------------------------------------
@@ -192,7 +198,9 @@ On the clean build's databases, in its clone:
    signoff run signoff/srx_top.toml --release -j 4 --out build/top/so_release
    SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both pass, so release 1.0 is the design at commit 6a67fd1. A release of the
+The same two runs on the second clean run's databases (``/work/clean10``)
+gave the same two lines. Both pass, so release 1.0 is the design at commit
+6a67fd1. A release of the
 top, which has over 10,000 cells, leaves out the kit's extra DRC rules, as the
 run prints. The figures in ``runs/signoff.csv`` come from ``--record`` runs of
 the same databases, since the sign-off command refuses ``--release`` and

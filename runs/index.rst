@@ -271,5 +271,14 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 165,729
      - ``closure.rst``
+   * - ``srx_link`` and ``srx_top``, ``make signoff`` from a clean clone of 6a67fd1 alone (fifth full pass)
+     - final, SIGNOFF PASS at both levels, databases byte-identical to the two rows above
+     - +0.898, +1.110
+     - 0
+     - +0.025, +0.181
+     - 0
+     - 0 (top: main rules)
+     - 329,615, 165,729
+     - ``closure.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

@@ -82,7 +82,9 @@ Final run (fifth full pass, clean build)
 (``runs/closure.rst``, "Fifth full pass: the clean run": a clean clone of
 a7c02cd, fast-forwarded to 6a67fd1 before the top was built; both levels
 SIGNOFF PASS). It ended ``own checks: 10 passed, 0 failed``, and ``make
-own-checks-negative`` ended ``own negatives: 10 shown, 0 not shown``.
+own-checks-negative`` ended ``own negatives: 10 shown, 0 not shown``. A second
+``make signoff`` from a clean clone of 6a67fd1 alone gave the same two lines and the same
+figures in every summary.
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ Every figure below comes from one `make signoff` run in a clean clone of commit 
 that was fast-forwarded to commit 6a67fd1 before the top was built (the two differ only in
 the top's post-route round and the pending list; the partition's flow reads neither, see
 "Fifth full pass: the clean run" in `runs/closure.rst`), on the RTL frozen at commit
-31a9c1e, unless the row says otherwise. A second clean run, from a clean clone of 6a67fd1 alone, was still running when these figures were written. The commits after 6a67fd1 change
+31a9c1e, unless the row says otherwise. A second `make signoff` from a clean clone of 6a67fd1 alone, with no change to its checkout, ended the same way (both levels SIGNOFF PASS, own checks 10 of 10, negatives shown, 153 minutes) with byte-identical final databases of both levels. The commits after 6a67fd1 change
 records and documents only. `runs/index.rst` is the table of all runs.
 
 | target (specification) | measured | run |
