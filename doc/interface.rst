@@ -309,12 +309,25 @@ All registers are 32 bits at word addresses. Reserved bits read 0, and writes to
 ignored. An unmapped address reads 0 and responds OKAY. A write and a read accepted in the
 same cycle are both served, and the read returns the value before the write.
 
-The slave ignores ``s_axi_wstrb``. Every write writes the whole 32-bit register at its
-address from all 32 bits of ``s_axi_wdata``, whatever the strobes, and a write with every
-strobe low writes the register as well. A driver must therefore never issue a byte or
+Byte strobes differ between the two releases. In release 1.1 a write changes a byte of a RW
+register only where its strobe is set (``s_axi_wstrb[k]`` for bits ``[8k+7:8k]``), and the
+other bytes keep their values. A write with every strobe low changes no register and still
+responds OKAY, with the same timing as any other write. A WC counter is cleared only by a
+write whose strobes cover at least one byte of its 16-bit field (``s_axi_wstrb[1:0]`` not 0).
+A write to ``ID``, ``STATUS`` or an unmapped address changes nothing, whatever its strobes.
+A field that spans several bytes is made from the new bytes and the kept ones, and
+``WIDTH`` and ``HEIGHT`` are then limited as below, so a write of byte 1 alone gives exactly
+what a whole-word write of the merged word would give. For example, with ``CTRL`` at ``0x0000_00F1`` (panel on, every link clock on), a write of
+``0x0000_0200`` with ``s_axi_wstrb`` = ``4'b0010`` sets the reset of link 1 and leaves
+``PANEL_EN`` and the clock enables as they were, so ``CTRL`` reads ``0x0000_02F1``.
+
+Release 1.0 ignores ``s_axi_wstrb``. There every write writes the whole 32-bit register at
+its address from all 32 bits of ``s_axi_wdata``, whatever the strobes, and a write with every
+strobe low writes the register as well. A driver for release 1.0 must never issue a byte or
 halfword write, because the bytes whose strobes are low are overwritten with whatever
-``s_axi_wdata`` carries there. To change one field, read the register, change the field and
-write the whole word back.
+``s_axi_wdata`` carries there. To change one field, it reads the register, changes the field
+and writes the whole word back. A driver that always writes whole words with every strobe
+set sees the same behaviour from both releases.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +398,7 @@ write the whole word back.
      - 0
      - ``[15:0]`` requests of link N with no tag of their line
 
-Counters saturate at 0xFFFF. Any write to a counter clears it (WC). An event in the same cycle
+Counters saturate at 0xFFFF. A write to a counter clears it (WC), in release 1.1 only with a strobe set in ``[1:0]``. An event in the same cycle
 as the clear is counted, so the counter then reads 1. Counters count in ``pclk``, so every
 event is counted whatever its phase against ``aclk``. ``FRAME_PERIOD`` 0 acts as 1. Transfers are served in the order they are accepted,
 so a read accepted after a write's response returns the written value. Values written outside

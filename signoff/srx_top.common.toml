@@ -1,23 +1,17 @@
 # srx_top: everything that the sign-off configurations of the top share;
-# srx_top.toml and srx_top_drc_extra.toml include it
-design = "design.json"
+# srx_top.toml, srx_top_drc_extra.toml and srx_top_eco.toml include it.
+# Each of them names its design, its databases and the ports that it
+# leaves unread.
 
 # aclk is pclk divided by 2 upstream with its rising edges aligned
 related_clocks = [["aclk", "pclk"]]
 
-# stage names the top database that is judged, link the partition's
-# hand-off views, link_gds its layout and partition_report its whole run
+# link names the partition's hand-off views, link_gds its layout and
+# partition_report its whole run
 [vars]
-top = "build/top/results/ihp-sg13g2/srx_top/base"
-stage = "6_final"
 link = "build/link/views"
 link_gds = "build/link/views/srx_link.gds"
 partition_report = "build/link/so_full/report.json"
-
-[files]
-synth = "$top/1_2_yosys.v"
-odb = "$top/$stage.odb"
-gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -110,12 +104,7 @@ from = ["u_regs.link_rst", "u_regs.clk_en"]
 to = ["u_link*.ctl_link_rst", "u_link*.ctl_clk_en"]
 reason = "link reset and clock enable bits, which change only on a register write, synchronized into lclk inside the partition"
 
-# Ports that the register bank does not use
-[[allow]]
-what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "the registers sit at word addresses, every write writes the whole register whatever wstrb says, and no register holds bits 31 and 30"
-
+# Outputs that never change
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp", "s_axi_rdata[31]"]

@@ -1,0 +1,69 @@
+# Release 1.1: the byte-strobe ECO on release 1.0's routed top
+
+ECO_WORK = $(CURDIR)/build/eco
+ECO_SRC = $(ECO_WORK)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src srx_top_eco-bench
+
+# The patched copy of the RTL and bench. A file is written only when its
+# content changes, so the stages after it run again only then.
+eco-src:
+	@rm -rf $(ECO_WORK)/src_new
+	@mkdir -p $(ECO_WORK)/src_new $(ECO_SRC)
+	@cp -r rtl tb $(ECO_WORK)/src_new/
+	@for patch_file in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_WORK)/src_new < $$patch_file || exit 1; \
+	done
+	@cd $(ECO_WORK)/src_new && for name in $$(find rtl tb -type f); do \
+	  if ! cmp -s $$name $(ECO_SRC)/$$name; then \
+	    mkdir -p $(ECO_SRC)/$$(dirname $$name); cp $$name $(ECO_SRC)/$$name; echo "eco-src: $$name"; \
+	  fi; \
+	done
+	@rm -rf $(ECO_WORK)/src_new
+
+srx_top_eco-bench: eco-src
+	signoff run signoff/srx_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_WORK)/so_bench
+
+# Synthesis of the patched RTL, with the top's own synthesis settings
+ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/srx_top/eco
+ECO_FILES = $(shell python3 -c "import json; print(' '.join('$(CURDIR)/' + name for name in json.load(open('eco/srx_top_eco.json'))['files']))")
+ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_FILES)"
+
+.PHONY: srx_top_eco-synth
+srx_top_eco-synth: eco-src
+	$(ECO_ORFS) $(ECO_RESULTS)/1_2_yosys.v
+
+# The ECO on release 1.0's routed top, on the release's sign-off extraction
+ECO_REPORTS = $(ECO_WORK)/reports
+RELEASE_SPEF = $(TOP_WORK)/so_full/parasitics
+ECO_PATCH_TCL = $(ECO_WORK)/eco_patch.tcl
+
+.PHONY: srx_top_eco-patch srx_top_eco-apply
+srx_top_eco-patch: srx_top_eco-synth
+	mkdir -p $(ECO_REPORTS)
+	$(PYTHON) eco/eco_patch.py --release $(TOP_RESULTS)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	  --liberty $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --out $(ECO_PATCH_TCL) --summary $(ECO_REPORTS)/eco_patch.txt
+
+srx_top_eco-apply: srx_top_eco-patch
+	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/6_final.odb PATCH=$(ECO_PATCH_TCL) \
+	SPEF_SLOW=$(RELEASE_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(RELEASE_SPEF)/fast_1p32V_m40C.spef \
+	REPORT_DIR=$(ECO_REPORTS) OUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	openroad -no_init -threads $(TOP_CORES) -exit eco/eco_apply.tcl > $(ECO_WORK)/eco_apply.log 2>&1
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+
+# The final layout and GDS of the ECO, as the flow writes them for the release
+.PHONY: srx_top_eco srx_top_eco-signoff srx_top_eco-image
+srx_top_eco: srx_top_eco-apply
+	$(ECO_ORFS) do-finish do-gds
+
+srx_top_eco-signoff: srx_top_eco
+	signoff run signoff/srx_top_eco.toml $(TOP_SO_VARS_ECO) --out $(TOP_WORK)/so_eco
+
+TOP_SO_VARS_ECO = -D top=$(ECO_RESULTS) -D release=$(TOP_RESULTS) -D link=$(TOP_LINK_VIEWS) -D link_gds=$(TOP_LINK_GDS)
+
+# Picture of the ECO's routed top for its run record
+srx_top_eco-image:
+	SRX_ODB=$(ECO_RESULTS)/6_final.odb SRX_IMAGE=runs/srx_top_eco_route.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/scripts/save_layout_image.tcl
