@@ -219,6 +219,18 @@ enable falling, also ends as bad: it leaves a bad tag, moves the count and is co
 ``LINE_ERR<N>``. Inside a line, a word that is neither payload (data on all four lanes) nor
 the trailer makes the line bad.
 
+Lock, the link reset and the clock enable reach the link side through two-stage
+synchronizers, so the end of a line that meets a lock loss is decided to within one ``lclk``
+cycle. Take the ``lclk`` edge at which the trailer of the line's latest lane is taken at the
+pins. If lock falls before that edge, the line is cut and ends bad. If lock falls more than
+one ``lclk`` cycle after it, the line ends good or bad by its CRC and length alone. If lock
+falls within that one cycle, the line may end either way, and ``LINE_ERR<N>`` counts it or
+not. Both outcomes are allowed. The line has arrived whole and passed its checks, so storing it
+keeps correct pixels, and ending it bad only makes the stripe repeat the line before, as for
+any lost line. Lock is asynchronous, so no user can place its fall within a cycle of a
+trailer. For a link reset or the clock enable falling, the moment that counts is the ``aclk``
+edge at which the ``CTRL`` write is done, two ``aclk`` cycles before ``s_axi_bvalid`` rises.
+
 The lanes share one write enable. A word in which any lane is not idle, and the
 ``DESKEW_DEPTH`` words after it, are written to all four lane FIFOs, so that a corrupted idle
 symbol on one lane cannot shift that lane against the others. A word that is idle on every
@@ -236,6 +248,19 @@ The writer drops the first ``TRIM`` columns (0 to 32) of every line and keeps th
 stripe holds stripe columns ``TRIM + 4j`` to ``TRIM + 4j + 3``. ``TRIM`` and ``WIDTH`` are
 taken at a link frame start (the header of line 0), so a frame never mixes settings. A new
 setting written while the link is not live is taken at once.
+
+A setting reaches the link through a handshake from ``pclk`` into ``lclk`` and back, and a
+write that comes while the one before is still on its way waits for it. Take the ``lclk``
+edge at which the line 0 header of the latest lane is taken at the pins. The frame start uses
+the last setting whose write response (the ``aclk`` edge at which ``s_axi_bvalid`` rises)
+came at least 250 ns before that edge, or a later one whose write was done (address and data
+both accepted) before that edge. A setting whose write is done at or after that edge is
+never used from that frame start, only from a later one. Which of the allowed settings a frame
+uses is not fixed, because the write and the frame start are in asynchronous clocks and their
+order within the crossing time is settled by synchronizers. For example, with ``TRIM1`` at 4
+still waiting for a frame start, a write of 20 whose response comes 100 ns before the header
+may give that frame 4 or 20, while a write of 20 done 10 ns after the header gives it 4, and
+the next frame 20.
 
 Line handoff
 ~~~~~~~~~~~~

@@ -422,10 +422,15 @@ and the fast corner (1.32 V, -40 C), in both modes. The tables give the function
 shift mode ``test_mode`` holds all 13,239 reset pins, so there is nothing to time there. In the
 functional mode 10,120 pins are tied (the flops without a reset) and none is left untimed.
 
-The tables below are printed by ``scripts/own/reset_table.py`` from the check's session logs
-in ``build/own/reset_timing``. After a new build, run ``make own-reset-timing`` and then the
-script, and replace both tables with its output. The script fails when a log is missing, was
-cut short or cannot be parsed, and when a domain lacks a figure.
+The tables below are written by ``make reset-tables`` (``scripts/own/reset_table.py``) between
+the two marker comments that enclose them, from the check's session logs in
+``build/own/reset_timing`` or in the folder that ``RESET_TABLES_FROM`` names. ``make signoff``
+runs it right after the own checks, on the folder of that run, so the tables show the build
+that was just checked, and the comment above them names the run. The script fails, and leaves
+the note as it was, when a log is missing, was cut short or cannot be parsed, when a domain
+lacks a figure, and when the markers are missing.
+
+.. reset tables: begin
 
 .. Printed by scripts/own/reset_table.py from build/own/reset_timing of the clean build (OWN reset_timing PASS; func slow: 13,239 reset pins, 10,120 tied or held, 0 untimed; func fast: 13,239 reset pins, 10,120 tied or held, 0 untimed)
 
@@ -592,6 +597,8 @@ cut short or cannot be parsed, and when a domain lacks a figure.
      - 2
      - +8.523
      - ``u_link3/u_link_ctrl.u_rst_sync.stage2$_DFF_PN0_/RESET_B``
+
+.. reset tables: end
 
 Every margin is positive at both corners, so the release reaches every flop of each domain
 between the second and the third edge of its clock. The smallest margin is removal in the

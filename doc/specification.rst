@@ -106,6 +106,18 @@ the toggle has arrived, or at once while the link is not live, and returns an ac
 An AXI write never waits for the acknowledge, so a stopped link cannot hold up the register
 bus.
 
+The crossing sets the window in which a write and a link frame start may meet. A write is done
+at an ``aclk`` edge, the stable copy takes it one ``pclk`` cycle later, and the staged copy at
+the third ``lclk`` edge after that, about 90 ns in all. The acknowledge is back in the stable
+copy three ``pclk`` cycles after the staged copy took it. A write done just after the stable
+copy was loaded waits for that round trip, so its setting is staged at most about 150 ns after
+the write's response, or 215 ns with one late edge at each synchronizer. The header reaches
+the framer two ``lclk`` cycles (53 ns) after the pins, so a 250 ns bound from the response to
+the header at the pins leaves about 90 ns of margin even then. The fastest
+path is one ``pclk`` cycle and two ``lclk`` cycles, about 63 ns, so a setting can reach a frame
+start only if its write was done at least 10 ns before the header was taken at the pins. The
+rule that follows is given in "Interface of goatsucker-srx", section "Trim and repack".
+
 The writer counts every line that ends, good or bad, in a Gray counter, and writes the
 line's tag (good flag, line number and ring start address) into a 4-entry flop table one cycle
 before the count moves. A bad line is rewound, so only good lines occupy the ring. A line that
@@ -660,6 +672,12 @@ and SRAM B ports) on ``ctl_rd_en``. The top gates its register bank, AXI capture
 on ``aclk`` writes and reads, its status stages on a change of their input, its counter clears,
 the sequencer's command path and wait counter, and its read datapath (sequencer stripe starts,
 mux control, mux and output register) behind the root gate in ``srx_rst_ctrl``.
+
+The register bank has one gate for all its flops, opened by every write. Release 1.1 keeps
+that gate and its clock tree as they are: a byte whose strobe is low is held by a multiplexer
+in each flop's data path, which feeds the flop its own value, rather than by a gate for each
+byte. The strobes are captured with the write data in four more flops behind the AXI capture
+gate, which join the leaves of that gate's tree.
 
 The sequencer opens the root gate and every partition's ``ctl_rd_en`` at a request's accept and
 closes them two cycles after the line's last ``px_valid``, so they act only between lines with

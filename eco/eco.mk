@@ -4,7 +4,7 @@ ECO_WORK = $(CURDIR)/build/eco
 ECO_SRC = $(ECO_WORK)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-src srx_top_eco-bench
+.PHONY: eco-src srx_top_eco-bench srx_top_eco-ci
 
 # The patched copy of the RTL and bench. A file is written only when its
 # content changes, so the stages after it run again only then.
@@ -21,6 +21,9 @@ eco-src:
 	  fi; \
 	done
 	@rm -rf $(ECO_WORK)/src_new
+
+srx_top_eco-ci: eco-src
+	signoff run signoff/srx_top_eco.toml --only lock,design,bench -j 4 --out $(ECO_WORK)/so_ci
 
 srx_top_eco-bench: eco-src
 	signoff run signoff/srx_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_WORK)/so_bench
@@ -42,7 +45,8 @@ ECO_PATCH_TCL = $(ECO_WORK)/eco_patch.tcl
 .PHONY: srx_top_eco-patch srx_top_eco-apply
 srx_top_eco-patch: srx_top_eco-synth
 	mkdir -p $(ECO_REPORTS)
-	$(PYTHON) eco/eco_patch.py --release $(TOP_RESULTS)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	$(PYTHON) eco/eco_patch.py --routed $(TOP_RESULTS)/6_final.v --release $(TOP_RESULTS)/1_2_yosys.v \
+	  --patched $(ECO_RESULTS)/1_2_yosys.v \
 	  --liberty $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --out $(ECO_PATCH_TCL) --summary $(ECO_REPORTS)/eco_patch.txt
 

@@ -1,6 +1,6 @@
 # Byte-strobe ECO on release 1.0's routed top: the changed registers' new
-# fan-in cones are copied in from the patched netlist, the dead gates are
-# swept, the new cells placed beside their loads with every other cell held,
+# fan-in cones are copied in from the patched netlist, joined to the nets of
+# the release that already compute part of them, the dead gates are swept, the new cells placed beside their loads with every other cell held,
 # and only the changed nets routed again
 source $::env(TOP_ROOT)/flow/scripts/strict_sdc.tcl
 define_corners slow fast
@@ -116,6 +116,13 @@ proc eco_net {reference} {
     }
     port {
       return [eco_port_net $name]
+    }
+    existing {
+      set net [$::block findNet [eco_db_name $name]]
+      if {$net eq "NULL"} {
+        error "eco: net $name of the release is not in the database"
+      }
+      return $net
     }
     register {
       set iterm [[eco_register $name] findITerm $pin]

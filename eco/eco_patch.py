@@ -120,14 +120,19 @@ class Netlist:
 
 # Sample vectors: each leaf of a cone gets the same random bits in both
 # netlists, and a register whose next state differs in any bit has changed.
-SAMPLES = 4096
+SAMPLES = 16384
 MASK = (1 << SAMPLES) - 1
 
 
+COMPILED = {}
+
+
 def evaluate(function, inputs):
-    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
-    expression = re.sub(r"\b([01])\b", lambda match: str(MASK) if match.group(1) == "1" else "0", expression)
-    return eval(expression, {"__builtins__": {}}, inputs) & MASK
+    if function not in COMPILED:
+        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        expression = re.sub(r"\b1\b", "ALL_ONES", re.sub(r"\b0\b", "ALL_ZEROS", expression))
+        COMPILED[function] = compile(expression, function, "eval")
+    return eval(COMPILED[function], {"__builtins__": {}, "ALL_ONES": MASK, "ALL_ZEROS": 0}, inputs) & MASK
 
 
 def register_name(instance):
@@ -164,6 +169,7 @@ def tcl_word(item):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, help="final netlist of the release's routed top")
     parser.add_argument("--release", required=True, help="netlist synthesized from the release's RTL")
     parser.add_argument("--patched", required=True, help="netlist synthesized from the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -172,7 +178,8 @@ def main():
     args = parser.parse_args()
 
     cells = liberty_pins(args.liberty)
-    release = Netlist(args.release, cells)
+    release = Netlist(args.routed, cells)
+    synthesized = Netlist(args.release, cells)
     patched = Netlist(args.patched, cells)
 
     # Registers are matched by name, and where synthesis named one after
@@ -207,20 +214,40 @@ def main():
     for name in sorted(matched, key=lambda item: matched[item]):
         old_master, old_pins = release.instances[release.registers[matched[name]]]
         new_master, new_pins = patched.instances[patched.registers[name]]
-        if old_master != new_master:
-            raise PatchError(f"register {name} is {old_master} in the release and {new_master} patched")
         if release.value(old_pins["D"], leaves, release_values) != patched.value(new_pins["D"], leaves, patched_values):
             changed.append(name)
+
+    # Nets of the routed release by their function, so that a new cone
+    # takes what the release already computes and copies only the rest.
+    # Of several equal nets the one that a logic gate drives is taken, not
+    # a hold delay or a buffer copy.
+    existing = {}
+    for net in sorted(release.driver):
+        if net in release.outputs:
+            continue
+        name, _ = release.driver[net]
+        master, _ = release.instances[name]
+        if release.cells[master][1]:
+            continue
+        rank = 1 if re.match(r"sg13g2_(buf|dlygate)", master) else 0
+        value = release.value(net, leaves, release_values)
+        if value not in existing or rank < existing[value][0]:
+            existing[value] = (rank, net)
 
     # Cells of the new cones, each copied once, and the nets that join them
     copied = {}
     nets = {}
+    reused = {}
     stack = []
     for name in changed + added:
         stack.append(patched.instances[patched.registers[name]][1]["D"])
     while stack:
         net = stack.pop()
-        if net in nets or leaf(patched, net) is not None:
+        if net in nets or net in reused or leaf(patched, net) is not None:
+            continue
+        value = patched.value(net, leaves, patched_values)
+        if value in existing:
+            reused[net] = existing[value][1]
             continue
         driver, _ = patched.driver[net]
         nets[net] = f"eco_net_{len(nets)}"
@@ -233,6 +260,8 @@ def main():
     def reference(net):
         if net in nets:
             return ["net", nets[net]]
+        if net in reused:
+            return ["existing", reused[net]]
         return leaf(patched, net)
 
     cell_lines = []
@@ -283,6 +312,8 @@ def main():
 
     # Cells of the release that drive only the changed registers' old cones
     load_count = {net: len(loads) for net, loads in release.loads.items()}
+    for net in reused.values():
+        load_count[net] = load_count.get(net, 0) + 1
     swept = set()
     work = []
     for name in changed:
@@ -316,12 +347,12 @@ def main():
     masters = {}
     for line in cell_lines:
         masters[line[1]] = masters.get(line[1], 0) + 1
-    release_cells = sum(1 for master, _ in release.instances.values() if master.startswith("sg13g2_"))
+    release_cells = sum(1 for master, _ in synthesized.instances.values() if master.startswith("sg13g2_"))
     patched_cells = sum(1 for master, _ in patched.instances.values() if master.startswith("sg13g2_"))
     lines = [
         f"registers changed: {len(changed)}",
         f"registers added: {len(added)} ({' '.join(added)})",
-        f"cone cells copied: {len(cell_lines)}",
+        f"cone cells copied: {len(cell_lines)}, nets of the release taken: {len(reused)}",
         f"cells synthesized: release {release_cells}, patched {patched_cells}, difference {patched_cells - release_cells}",
         f"estimate: cells added {len(cell_lines) + len(new_lines)}, cells removed {len(swept)}, "
         f"nets rerouted {new_nets + len(leaf_nets | losing) + len(register_lines)} "

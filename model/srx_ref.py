@@ -561,6 +561,151 @@ class PanelSide:
         return max(candidates, key=lambda t: t.line)
 
 
+# Registers
+
+RELEASES = ("1.0", "1.1")
+
+ID = 0x00
+CTRL = 0x04
+STATUS = 0x08
+WIDTH = 0x0C
+HEIGHT = 0x10
+SAFE_COLOR = 0x14
+FSYNC_WAIT = 0x18
+FRAME_PERIOD = 0x1C
+TRIM = 0x20
+LINE_ERR = 0x30
+LOCK_LOSS = 0x40
+SLIP = 0x50
+
+ID_VALUE = 0x53525801
+
+# Writable bits and reset value of every RW register
+RW_FIELDS = {
+    CTRL: (0x00000FF1, 0x000000F0),
+    WIDTH: (0x000007FC, 1440),
+    HEIGHT: (0x000007FF, 1080),
+    SAFE_COLOR: (0x3FFFFFFF, 0),
+    FSYNC_WAIT: (0x0000FFFF, 300),
+    FRAME_PERIOD: (0x00FFFFFF, 1666667),
+}
+RW_FIELDS.update({TRIM + 4 * link: (0x0000003F, 16) for link in range(4)})
+
+COUNTERS = {LINE_ERR: "line_err", LOCK_LOSS: "lock_loss", SLIP: "slip"}
+COUNTER_MAX = 0xFFFF
+
+
+def strobe_mask(strobe):
+    """Bit mask of the bytes whose strobe is set."""
+    return sum(0xFF << (8 * k) for k in range(4) if strobe >> k & 1)
+
+
+class Registers:
+    """The AXI4-Lite register bank as seen at its ports.
+
+    Release 1.1 changes only the bytes whose strobe is set, and release 1.0 writes the
+    whole register whatever the strobes. Reads return what was written, and the limits
+    act only where a value is used.
+    """
+
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError("release must be one of %s" % ", ".join(RELEASES))
+        self.release = release
+        self.reset()
+
+    def reset(self):
+        self.values = {address: value for address, (_, value) in RW_FIELDS.items()}
+        self.counters = {name: [0] * 4 for name in COUNTERS.values()}
+        self.lock = [False] * 4
+        self.live = [False] * 4
+        self.timer_running = False
+
+    @staticmethod
+    def counter_at(address):
+        group = address & 0xF0
+        if group in COUNTERS:
+            return COUNTERS[group], (address >> 2) & 3
+        return None
+
+    def write(self, address, data, strobe=0xF, events=()):
+        """One write. events lists (counter, link) counted in the same cycle, after a clear."""
+        address &= 0xFC
+        if self.release == "1.0":
+            strobe = 0xF
+        mask = strobe_mask(strobe)
+        if address in RW_FIELDS:
+            field = RW_FIELDS[address][0]
+            kept = self.values[address] & ~mask
+            self.values[address] = (kept | (data & mask)) & field
+        counter = self.counter_at(address)
+        if counter and strobe & 0x3:
+            name, link = counter
+            self.counters[name][link] = 0
+        for name, link in events:
+            self.count(name, link)
+
+    def count(self, name, link, events=1):
+        self.counters[name][link] = min(self.counters[name][link] + events, COUNTER_MAX)
+
+    def read(self, address):
+        address &= 0xFC
+        if address == ID:
+            return ID_VALUE
+        if address == STATUS:
+            return self.status()
+        if address in self.values:
+            return self.values[address]
+        counter = self.counter_at(address)
+        if counter:
+            name, link = counter
+            return self.counters[name][link]
+        return 0
+
+    def write_read(self, write_address, data, strobe, read_address):
+        """A write and a read accepted in the same cycle: the read sees the value before the write."""
+        value = self.read(read_address)
+        self.write(write_address, data, strobe)
+        return value
+
+    def status(self):
+        ctrl = self.values[CTRL]
+        value = int(self.timer_running) << 8
+        for link in range(4):
+            link_reset = ctrl >> (8 + link) & 1
+            clock_enable = ctrl >> (4 + link) & 1
+            value |= int(self.lock[link]) << link
+            value |= int(self.live[link] and clock_enable and not link_reset) << (4 + link)
+        return value
+
+    # Fields as the design uses them
+
+    def panel_enable(self):
+        return bool(self.values[CTRL] & 1)
+
+    def clock_enable(self, link):
+        return bool(self.values[CTRL] >> (4 + link) & 1)
+
+    def link_reset(self, link):
+        return bool(self.values[CTRL] >> (8 + link) & 1)
+
+    def width(self):
+        return max(4, min(self.values[WIDTH], 1440))
+
+    def height(self):
+        return max(1, min(self.values[HEIGHT], 1080))
+
+    def trim(self, link):
+        return min(self.values[TRIM + 4 * link], 32)
+
+    def frame_period(self):
+        return max(1, self.values[FRAME_PERIOD])
+
+    def panel_side(self):
+        return PanelSide(self.width(), self.height(), self.values[SAFE_COLOR], self.values[FSYNC_WAIT],
+                         self.frame_period())
+
+
 # Cases written for the testbench
 
 

@@ -13,39 +13,69 @@ OWN_LINK_ODB ?= build/link/results/ihp-sg13g2/srx_link/eco/6_final.odb
 OWN_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/base/6_final.gds
 OWN_TIMEOUT = timeout 14400
 
+# Where the checks write, the sign-off runs and design that they read, and
+# whether the negative cases of the timing and scan checks run on the
+# partition alone (link) or on the whole top (top). The defaults are
+# release 1.0's.
+OWN_BUILD ?= build/own
+OWN_POWER_BUILD ?= build/power
+OWN_TOP_OUT ?= build/top/so_full
+OWN_LINK_OUT ?= build/link/so_full
+OWN_DESIGN ?= design.json
+OWN_NEGATIVE_LEVEL ?= link
+export OWN_BUILD OWN_POWER_BUILD OWN_TOP_OUT OWN_LINK_OUT OWN_DESIGN
+
 OWN_CHECKS = own-flat-timing own-clock-tree own-reset-timing own-clock-slew own-utilization \
   own-scan-shift own-x-check own-idle-power own-tm2-spacing own-antenna-strict
 OWN_NEGATIVES = $(addsuffix -negative,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-negative $(OWN_CHECKS) $(OWN_NEGATIVES)
+.PHONY: own-checks own-checks-negative own-checks-eco own-checks-eco-negative $(OWN_CHECKS) $(OWN_NEGATIVES)
 
 # Every check runs, and the last line counts them
 own-checks:
-	@mkdir -p build/own
-	@rm -f build/own/checks.log
+	@mkdir -p $(OWN_BUILD)
+	@rm -f $(OWN_BUILD)/checks.log
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then result=passed; passed=$$((passed + 1)); \
 	  else result=FAILED; failed=$$((failed + 1)); fi; \
-	  echo "check $$check $$result" | tee -a build/own/checks.log; \
+	  echo "check $$check $$result" | tee -a $(OWN_BUILD)/checks.log; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed" | tee -a build/own/checks.log; \
+	echo "own checks: $$passed passed, $$failed failed" | tee -a $(OWN_BUILD)/checks.log; \
 	test $$failed -eq 0
 
 # Each negative target passes only when its check fails by measurement on
 # the bad input (exit 1). A check that cannot run (exit 2), times out or
 # passes leaves it failed.
 own-checks-negative:
-	@mkdir -p build/own
-	@rm -f build/own/negatives.log
+	@mkdir -p $(OWN_BUILD)
+	@rm -f $(OWN_BUILD)/negatives.log
 	@shown=0; missed=0; \
 	for check in $(OWN_NEGATIVES); do \
 	  if $(MAKE) --no-print-directory $$check; then result="failed as it must"; shown=$$((shown + 1)); \
 	  else result="NOT SHOWN"; missed=$$((missed + 1)); fi; \
-	  echo "negative $$check $$result" | tee -a build/own/negatives.log; \
+	  echo "negative $$check $$result" | tee -a $(OWN_BUILD)/negatives.log; \
 	done; \
-	echo "own negatives: $$shown shown, $$missed not shown" | tee -a build/own/negatives.log; \
+	echo "own negatives: $$shown shown, $$missed not shown" | tee -a $(OWN_BUILD)/negatives.log; \
 	test $$missed -eq 0
+
+# Release 1.1: the same checks on the byte-strobe ECO's database and its
+# sign-off run, with results apart. The partition is release 1.0's. The
+# negative cases of the timing and scan checks run on the ECO's top. The X
+# check and the idle power runs read the patched RTL and testbench that
+# eco-src writes.
+OWN_ECO_BUILD ?= build/own_eco
+OWN_ECO_TOP_OUT ?= build/top/so_eco
+OWN_ECO_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/eco/6_final.gds
+OWN_ECO_DESIGN ?= eco/srx_top_eco.json
+OWN_ECO_VARS = OWN_BUILD=$(OWN_ECO_BUILD) OWN_POWER_BUILD=$(OWN_ECO_BUILD) OWN_TOP_OUT=$(OWN_ECO_TOP_OUT) \
+  OWN_TOP_GDS=$(OWN_ECO_TOP_GDS) OWN_DESIGN=$(OWN_ECO_DESIGN) OWN_NEGATIVE_LEVEL=top
+
+own-checks-eco: eco-src
+	@$(MAKE) --no-print-directory own-checks $(OWN_ECO_VARS)
+
+own-checks-eco-negative: eco-src
+	@$(MAKE) --no-print-directory own-checks-negative $(OWN_ECO_VARS)
 
 # Flat timing, clock tree, resets and clock slew of srx_top with its four
 # partitions, both modes at both corners
@@ -81,24 +111,34 @@ own-tm2-spacing:
 own-antenna-strict:
 	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/antenna_strict.py --gds $(OWN_TOP_GDS)
 
-# Negative cases, on the partition alone where a database is needed
+# Recovery and removal tables of the reset note, written between its marker
+# lines from the own reset check's output of this build, or of the run that
+# RESET_TABLES_FROM names
+RESET_TABLES_FROM ?= $(OWN_BUILD)/reset_timing
+RESET_TABLES_NOTE ?= doc/reset_and_clock_stop.rst
+
+.PHONY: reset-tables
+reset-tables:
+	$(OWN_PYTHON) $(OWN)/reset_table.py --folder $(RESET_TABLES_FROM) --note $(RESET_TABLES_NOTE)
+
+# Negative cases. Those that need a database run at OWN_NEGATIVE_LEVEL.
 own-flat-timing-negative:
-	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py flat_timing --level link --modes func $(OWN_STA_INPUTS) \
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py flat_timing --level $(OWN_NEGATIVE_LEVEL) --modes func $(OWN_STA_INPUTS) \
 	  --extra-sdc $(OWN)/negative/derate.sdc --tag _negative; \
 	  test $$? -eq 1
 
 own-clock-tree-negative:
-	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_tree --level link --modes func $(OWN_STA_INPUTS) \
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_tree --level $(OWN_NEGATIVE_LEVEL) --modes func $(OWN_STA_INPUTS) \
 	  --extra-sdc $(OWN)/negative/slow_clock_cells.sdc --tag _negative; \
 	  test $$? -eq 1
 
 own-reset-timing-negative:
-	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py reset_timing --level link --modes func $(OWN_STA_INPUTS) \
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py reset_timing --level $(OWN_NEGATIVE_LEVEL) --modes func $(OWN_STA_INPUTS) \
 	  --extra-sdc $(OWN)/negative/derate.sdc --tag _negative; \
 	  test $$? -eq 1
 
 own-clock-slew-negative:
-	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_slew --level link --modes func $(OWN_STA_INPUTS) \
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/flat_sta.py clock_slew --level $(OWN_NEGATIVE_LEVEL) --modes func $(OWN_STA_INPUTS) \
 	  --sdc-dir $(OWN)/negative/slew --tag _negative; \
 	  test $$? -eq 1
 
@@ -107,7 +147,7 @@ own-utilization-negative:
 	  test $$? -eq 1
 
 own-scan-shift-negative:
-	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/scan_shift.py --level link --negative --tag _negative; \
+	$(OWN_TIMEOUT) $(OWN_PYTHON) $(OWN)/scan_shift.py --level $(OWN_NEGATIVE_LEVEL) --negative --tag _negative; \
 	  test $$? -eq 1
 
 own-x-check-negative:

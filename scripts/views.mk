@@ -2,6 +2,8 @@
 
 VIEWS_OUT ?= build/views
 VIEWS_LINK_ABSTRACT ?= $(SRX_LINK_WORK)/views
+# The partition's SPEF of each corner, written beside its abstract
+VIEWS_LINK_SPEF ?= $(VIEWS_LINK_ABSTRACT)
 VIEWS_LINK_FINAL ?= $(SRX_LINK_FINAL)
 VIEWS_LINK_SYNTH ?= $(SRX_LINK_RESULTS)/1_2_yosys.v
 VIEWS_LINK_SIGNOFF ?= $(SRX_LINK_WORK)/so_full
@@ -9,7 +11,7 @@ VIEWS_TOP_FINAL ?= $(TOP_RESULTS)
 VIEWS_TOP_SIGNOFF ?= $(TOP_WORK)/so_full
 # The partition Liberty that the top's views are written from and read with
 VIEWS_TOP_LINK_LIBS ?= $(VIEWS_OUT)/srx_link
-VIEWS_FLAT_TIMING ?= build/own/flat_timing
+VIEWS_FLAT_TIMING ?= $(OWN_BUILD)/flat_timing
 VIEWS_TOLERANCE_PS ?= 5
 VIEWS_THREADS ?= 4
 # NAME=PATH pairs that the read-back reads in place of a view
@@ -35,9 +37,14 @@ VIEWS_CHECK = $(PYTHON) $(VIEWS_SCRIPTS)/check_views.py --root $(CURDIR) \
   --sram-lib $(VIEWS_SRAM_LIB) --tech-lef $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef \
   --threads $(VIEWS_THREADS) --jobs $(VIEWS_THREADS)
 
-.PHONY: views views-check views-compare views-negative
+.PHONY: views views-base views-eco views-check views-compare views-negative views-eco-negative
 
+# Release 1.0, then the byte-strobe ECO of release 1.1
 views:
+	$(MAKE) --no-print-directory views-base
+	$(MAKE) --no-print-directory views-eco
+
+views-base:
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_LINK) $(VIEWS_TOP) $(VIEWS_LOGS)
 	echo "# view, copy or written, source (scripts/views.mk)" > $(VIEWS_OUT)/manifest.txt
@@ -56,9 +63,11 @@ define VIEWS_LINK_STEPS
 	for name in srx_link.gds srx_link.lef srx_link.v \
 	    srx_link_slow.lib srx_link_typ.lib srx_link_fast.lib \
 	    srx_link_slow.spef srx_link_typ.spef srx_link_fast.spef; do \
-	  test -s $(VIEWS_LINK_ABSTRACT)/$$name || { echo "missing: $(VIEWS_LINK_ABSTRACT)/$$name"; exit 1; }; \
-	  cp $(VIEWS_LINK_ABSTRACT)/$$name $(VIEWS_LINK)/$$name; \
-	  echo "srx_link/$$name copy $(VIEWS_LINK_ABSTRACT)/$$name" >> $(VIEWS_OUT)/manifest.txt; \
+	  folder=$(VIEWS_LINK_ABSTRACT); \
+	  case $$name in *.spef) folder=$(VIEWS_LINK_SPEF);; esac; \
+	  test -s $$folder/$$name || { echo "missing: $$folder/$$name"; exit 1; }; \
+	  cp $$folder/$$name $(VIEWS_LINK)/$$name; \
+	  echo "srx_link/$$name copy $$folder/$$name" >> $(VIEWS_OUT)/manifest.txt; \
 	done
 	cp $(VIEWS_LINK_SYNTH) $(VIEWS_LINK)/srx_link_synth_prescan.v
 	echo "srx_link/srx_link_synth_prescan.v copy $(VIEWS_LINK_SYNTH)" >> $(VIEWS_OUT)/manifest.txt
@@ -148,3 +157,18 @@ views-negative:
 	  --replace srx_top_fast.spef=$(VIEWS_TOP)/srx_top_slow.spef \
 	  --out $(VIEWS_NEGATIVE)/swapped_spef.txt; test $$? -eq 1
 	grep -h "^FAIL\|^VIEWS" $(VIEWS_NEGATIVE)/doctored_sdc.txt $(VIEWS_NEGATIVE)/swapped_spef.txt
+
+# Release 1.1: the ECO's top with the partition views of release 1.0, read
+# back against the ECO's sign-off run and its flat timing
+VIEWS_ECO_OUT ?= build/views_eco
+VIEWS_ECO_TOP_FINAL ?= $(TOP_WORK)/results/ihp-sg13g2/srx_top/eco
+VIEWS_ECO_TOP_SIGNOFF ?= $(TOP_WORK)/so_eco
+VIEWS_ECO_FLAT_TIMING ?= $(OWN_ECO_BUILD)/flat_timing
+VIEWS_ECO_VARS = VIEWS_OUT=$(VIEWS_ECO_OUT) VIEWS_TOP_FINAL=$(VIEWS_ECO_TOP_FINAL) \
+  VIEWS_TOP_SIGNOFF=$(VIEWS_ECO_TOP_SIGNOFF) VIEWS_FLAT_TIMING=$(VIEWS_ECO_FLAT_TIMING)
+
+views-eco:
+	$(MAKE) --no-print-directory views-base $(VIEWS_ECO_VARS)
+
+views-eco-negative:
+	$(MAKE) --no-print-directory views-negative $(VIEWS_ECO_VARS)

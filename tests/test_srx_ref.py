@@ -486,3 +486,157 @@ def test_case_files_are_current(tmp_path):
     for name in os.listdir(tmp_path):
         with open(tmp_path / name) as fresh, open(os.path.join(ROOT, "tests", "cases", name)) as kept:
             assert fresh.read().splitlines()[1:] == kept.read().splitlines()[1:], name
+
+
+# Registers
+
+
+def test_registers_reset_values():
+    registers = ref.Registers()
+    assert registers.release == "1.1"
+    expected = {ref.ID: 0x53525801, ref.CTRL: 0xF0, ref.WIDTH: 1440, ref.HEIGHT: 1080, ref.SAFE_COLOR: 0,
+                ref.FSYNC_WAIT: 300, ref.FRAME_PERIOD: 1666667}
+    expected.update({ref.TRIM + 4 * n: 16 for n in range(4)})
+    expected.update({base + 4 * n: 0 for base in (ref.LINE_ERR, ref.LOCK_LOSS, ref.SLIP) for n in range(4)})
+    for address, value in expected.items():
+        assert registers.read(address) == value, hex(address)
+
+
+def test_strobes_merge_ctrl_as_in_the_interface_example():
+    registers = ref.Registers()
+    registers.write(ref.CTRL, 0x000000F1)
+    registers.write(ref.CTRL, 0x00000200, strobe=0b0010)
+    assert registers.read(ref.CTRL) == 0x000002F1
+    assert registers.link_reset(1) and registers.panel_enable()
+    assert all(registers.clock_enable(n) for n in range(4))
+
+
+@pytest.mark.parametrize("strobe, expected", [
+    (0b0001, 0x123456A9), (0b0010, 0x1234CB78), (0b0100, 0x12ED5678), (0b1000, 0x3F345678),
+    (0b0101, 0x12ED56A9), (0b1010, 0x3F34CB78), (0b1111, 0x3FEDCBA9),
+])
+def test_strobes_merge_bytes_of_safe_color(strobe, expected):
+    registers = ref.Registers()
+    registers.write(ref.SAFE_COLOR, 0x12345678)
+    registers.write(ref.SAFE_COLOR, 0xFFEDCBA9, strobe=strobe)
+    assert registers.read(ref.SAFE_COLOR) == expected
+
+
+@pytest.mark.parametrize("address, before, data, strobe, read, used", [
+    (ref.WIDTH, 1440, 0x00000100, 0b0010, 0x1A0, 416),
+    (ref.WIDTH, 1440, 0x00000700, 0b0010, 0x7A0, 1440),
+    (ref.WIDTH, 1440, 0x00000000, 0b0001, 0x500, 1280),
+    (ref.WIDTH, 0x100, 0x00000000, 0b0010, 0x000, 4),
+    (ref.HEIGHT, 1080, 0x00000000, 0b0001, 0x400, 1024),
+    (ref.HEIGHT, 1080, 0x00000000, 0b0010, 0x038, 56),
+    (ref.HEIGHT, 0x038, 0x00000000, 0b0001, 0x000, 1),
+])
+def test_strobes_merge_a_field_over_two_bytes_then_limit(address, before, data, strobe, read, used):
+    registers = ref.Registers()
+    registers.write(address, before)
+    registers.write(address, data, strobe=strobe)
+    assert registers.read(address) == read
+    assert (registers.width() if address == ref.WIDTH else registers.height()) == used
+
+    # the same as a whole-word write of the merged word
+    whole = ref.Registers()
+    whole.write(address, read)
+    assert (whole.width(), whole.height()) == (registers.width(), registers.height())
+
+
+def test_strobes_above_a_field_change_nothing():
+    registers = ref.Registers()
+    registers.write(ref.TRIM + 8, 0x0000001F)
+    registers.write(ref.TRIM + 8, 0xFFFFFF00, strobe=0b1110)
+    assert registers.read(ref.TRIM + 8) == 0x1F
+    registers.write(ref.FSYNC_WAIT, 0xFFFF0000, strobe=0b1100)
+    assert registers.read(ref.FSYNC_WAIT) == 300
+
+
+def test_write_with_every_strobe_low_changes_nothing():
+    registers = ref.Registers()
+    for name in ("line_err", "lock_loss", "slip"):
+        for link in range(4):
+            registers.count(name, link, 5)
+    before = {address: registers.read(address) for address in range(0, 0x60, 4)}
+    for address in range(0, 0x100, 4):
+        registers.write(address, 0xFFFFFFFF, strobe=0)
+    assert {address: registers.read(address) for address in range(0, 0x60, 4)} == before
+
+
+@pytest.mark.parametrize("base", [ref.LINE_ERR, ref.LOCK_LOSS, ref.SLIP])
+@pytest.mark.parametrize("strobe", range(16))
+def test_counter_cleared_only_with_a_strobe_in_its_field(base, strobe):
+    registers = ref.Registers()
+    name = ref.COUNTERS[base]
+    registers.count(name, 2, 7)
+    registers.write(base + 8, 0, strobe=strobe)
+    assert registers.read(base + 8) == (0 if strobe & 0b0011 else 7)
+
+
+def test_counter_event_in_the_clear_cycle_is_counted_and_counters_saturate():
+    registers = ref.Registers()
+    registers.count("line_err", 1, 0x10000)
+    assert registers.read(ref.LINE_ERR + 4) == 0xFFFF
+    registers.write(ref.LINE_ERR + 4, 0, strobe=0b0001, events=[("line_err", 1)])
+    assert registers.read(ref.LINE_ERR + 4) == 1
+    registers.write(ref.LINE_ERR + 4, 0, strobe=0b0100, events=[("line_err", 1)])
+    assert registers.read(ref.LINE_ERR + 4) == 2
+
+
+@pytest.mark.parametrize("release", ref.RELEASES)
+@pytest.mark.parametrize("address", [ref.ID, ref.STATUS, 0x60, 0x9C, 0xFC])
+def test_read_only_and_unmapped_writes_change_nothing(release, address):
+    registers = ref.Registers(release)
+    before = {a: registers.read(a) for a in range(0, 0x100, 4)}
+    for strobe in range(16):
+        registers.write(address, 0xFFFFFFFF, strobe=strobe)
+    assert {a: registers.read(a) for a in range(0, 0x100, 4)} == before
+
+
+def test_release_1_0_ignores_strobes():
+    registers = ref.Registers("1.0")
+    registers.write(ref.CTRL, 0x000000F1)
+    registers.write(ref.CTRL, 0x00000200, strobe=0b0010)
+    assert registers.read(ref.CTRL) == 0x00000200
+    registers.write(ref.SAFE_COLOR, 0x01234567, strobe=0)
+    assert registers.read(ref.SAFE_COLOR) == 0x01234567
+    registers.write(ref.WIDTH, 0x00000700, strobe=0b0010)
+    assert registers.read(ref.WIDTH) == 0x700 and registers.width() == 1440
+    registers.count("slip", 3, 9)
+    registers.write(ref.SLIP + 12, 0, strobe=0b1000)
+    assert registers.read(ref.SLIP + 12) == 0
+
+
+def test_releases_agree_on_whole_word_writes():
+    releases = [ref.Registers("1.0"), ref.Registers("1.1")]
+    data = 0x2468ACE1
+    for step in range(400):
+        data = (data * 1103515245 + 12345) & 0xFFFFFFFF
+        address = (data >> 3) & 0x7C
+        for registers in releases:
+            registers.count("lock_loss", step % 4)
+            registers.write(address, data)
+        old, new = ([registers.read(a) for a in range(0, 0x60, 4)] for registers in releases)
+        assert old == new, step
+
+
+def test_unknown_release_is_refused():
+    with pytest.raises(ValueError):
+        ref.Registers("1.2")
+
+
+def test_write_and_read_in_one_cycle_read_the_old_value():
+    registers = ref.Registers()
+    assert registers.write_read(ref.HEIGHT, 16, 0b1111, ref.HEIGHT) == 1080
+    assert registers.read(ref.HEIGHT) == 16
+
+
+def test_status_live_needs_clock_enable_and_no_link_reset():
+    registers = ref.Registers()
+    registers.lock = [True, True, False, True]
+    registers.live = [True] * 4
+    registers.timer_running = True
+    registers.write(ref.CTRL, 0x00000400, strobe=0b0010)
+    registers.write(ref.CTRL, 0x00000070, strobe=0b0001)
+    assert registers.read(ref.STATUS) == 0x100 | 0b0011 << 4 | 0b1011

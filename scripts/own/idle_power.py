@@ -17,7 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import own
 
 HERE = Path(__file__).resolve().parent
-own.BUILD = own.ROOT / "build" / "power"
+own.BUILD = own.setting("OWN_POWER_BUILD", "build/power")
 TYPICAL = "typ_1p20V_25C"
 LIBS = [own.STDCELL_LIB / f"sg13g2_stdcell_{TYPICAL}.lib", own.SRAM_DIR / "lib" / f"{own.SRAM}_{TYPICAL}.lib"]
 SRAM_MODELS = [own.SRAM_DIR / "verilog" / f"{own.SRAM}.v",
@@ -263,7 +263,7 @@ def trace_config(bench, objects):
 
 
 def build(args, models, out):
-    design = json.loads(own.need(own.ROOT / "design.json").read_text())
+    design = json.loads(own.need(own.DESIGN).read_text())
     bench = [own.need(own.ROOT / path) for path in design["bench"]["files"]]
     sources = bench + [own.need(args.top_netlist), own.need(args.link_netlist)]
 
@@ -289,7 +289,7 @@ def build(args, models, out):
                "-Wno-ZERODLY", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", design["bench"]["top"], "--prefix", "Vbench", "-o", "bench", "--Mdir", objects,
                "-O2", "--output-split", "20000", "-j", str(own.THREADS), "-MAKEFLAGS", "OPT_SLOW=-O0 OPT_FAST=-O1",
-               "-I" + str(own.ROOT / "tb"), "-I" + str(own.ROOT), window, main, sram, models] + sources
+               "-I" + str(bench[-1].parent), "-I" + str(own.ROOT), window, main, sram, models] + sources
     own.run(command, out / "build.log", timeout=5400, cwd=own.ROOT)
     own.need(binary)
     stamp_file.write_text(stamp)
@@ -475,7 +475,7 @@ def body(args, out):
                      f"window {windows[name][0] / 1e3:.1f} to {windows[name][1] / 1e3:.1f} us")
     source = (f"netlists {args.top_netlist} and {args.link_netlist} without parasitics (not a sign-off figure)"
               if args.no_parasitics else f"{args.top_netlist} and {args.link_netlist} with {TYPICAL} SPEF")
-    summary = (f"idle_power: {source}; {cell_count} cell models from {LIBS[0].name}, bench {built}; "
+    summary = (f"idle_power: {source}; {cell_count} cell models from {LIBS[0].name}, bench of {own.DESIGN.name} {built}; "
                f"limit {args.limit:g}%{'; workload activity used as idle (negative case)' if args.negative else ''}\n"
                + own.table(rows, ["level", "cells", "idle mW", "full mW", "idle/full %"]) + "\n" + "\n".join(split))
     return summary, ratio <= args.limit

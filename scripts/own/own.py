@@ -7,7 +7,18 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "own"
+
+
+def setting(name, default):
+    """A path from the environment, taken from the project's root, or its default."""
+    return ROOT / (os.environ.get(name) or default)
+
+
+# Where results go, and the design whose RTL and bench the simulations
+# read. The ECO's targets point these and the sign-off folders below at
+# release 1.1.
+BUILD = setting("OWN_BUILD", "build/own")
+DESIGN = setting("OWN_DESIGN", "design.json")
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 STDCELL_LIB = FLOW_HOME / "platforms/ihp-sg13g2/lib"
@@ -28,8 +39,8 @@ CORNERS = {
 MODES = ["func", "shift"]
 
 # signoff's whole run of each level, and the files it leaves there
-LINK_OUT = ROOT / "build/link/so_full"
-TOP_OUT = ROOT / "build/top/so_full"
+LINK_OUT = setting("OWN_LINK_OUT", "build/link/so_full")
+TOP_OUT = setting("OWN_TOP_OUT", "build/top/so_full")
 THREADS = 2
 
 

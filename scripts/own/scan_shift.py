@@ -53,6 +53,7 @@ def bit_of(nets, width, index, pin):
 class Chains:
     def __init__(self, modules):
         self.modules = modules
+        self.chained = {name: set() for name in modules}
         self.loads = {}
         for name, (instances, assigns) in modules.items():
             loads = {}
@@ -85,7 +86,7 @@ class Chains:
                         continue
                     cell, name, pins = instances[index]
                     if cell.startswith("sg13g2_sdf") and pin == "SCD":
-                        found.append(("flop", pins["Q"][0], flipped))
+                        found.append(("flop", (name, pins["Q"][0]), flipped))
                     elif cell == "srx_link" and pin == "scan_in":
                         found.append(("link", (name, bit), flipped))
                     elif re.match(r"sg13g2_(buf|dlygate)", cell) and pin == "A" and depth < 16:
@@ -100,7 +101,8 @@ class Chains:
                 break
             if kind == "flop":
                 flops += 1
-                net = target
+                self.chained[module].add(target[0])
+                net = target[1]
             else:
                 name, bit = target
                 inner, inner_invert = self.trace("srx_link", f"scan_in[{bit}]", f"scan_out[{bit}]")
@@ -109,6 +111,12 @@ class Chains:
                 pins = next(pins for cell, instance, pins in instances if instance == name)
                 net = bit_of(pins["scan_out"], CHAINS["link"], bit, f"{name}/scan_out")
         return flops, invert
+
+    def unchained(self, module):
+        """Flops of a module that no traced chain passes through."""
+        instances, _ = self.modules[module]
+        return [name for cell, name, _ in instances
+                if re.match(r"sg13g2_s?df", cell) and name not in self.chained[module]]
 
 
 def patched_models(out):
@@ -174,9 +182,18 @@ def body(args, out):
         rows.append([f"rst_n {'low' if reset == 'reset_low' else 'high'}", result[0][2], result[0][3],
                      " ".join(map(str, failing)) or "-", "pass" if ok else "FAIL"])
     lengths_text = ", ".join(f"{chain}: {flops}{' inverted' if invert else ''}" for chain, (flops, invert) in enumerate(lengths))
+
+    # Flops off the chains are listed without failing the check, since the
+    # byte-strobe ECO adds four plain ones
+    off_chain = []
+    for module in dict.fromkeys([top, "srx_link"]):
+        names = [clean(name) for name in chains.unchained(module)]
+        listed = f" ({', '.join(names[:8])}{', ...' if len(names) > 8 else ''})" if names else ""
+        off_chain.append(f"{module} {len(names)}{listed}")
     summary = (f"scan_shift on {' and '.join(map(str, netlists))}: chain lengths {lengths_text}"
                f"{'; expected one flop longer (negative case)' if args.negative else ''}; "
                f"{delayed} flop outputs of the cell models given 0.1 ns\n"
+               f"flops on no chain: {'; '.join(off_chain)}\n"
                + own.table(rows, ["shift with", "bits checked", "errors", "chains with errors (first 20 reports)", "verdict"]))
     return summary, passed
 

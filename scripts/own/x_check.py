@@ -41,20 +41,21 @@ def simulate(name, sources, out, plusargs):
 
 
 def body(args, out):
-    design = json.loads(own.need(own.ROOT / "design.json").read_text())
+    design = json.loads(own.need(own.DESIGN).read_text())
     plusargs = ["+no_reset"] if args.negative else []
     rtl = [own.ROOT / path for path in design["files"]]
     rows = [simulate("rtl", rtl, out, plusargs)]
     top, link = args.netlists
     if args.rtl_only:
-        return ("x_check: srx_top RTL alone, reset left off\n" if args.negative else "x_check: srx_top RTL alone\n") \
+        return f"x_check: srx_top RTL of {own.DESIGN.name} alone{', reset left off' if args.negative else ''}\n" \
             + own.table(rows, ["design", "pclk samples", "unknown bits", "unknown outputs (first 40 reports)", "verdict"]), \
             rows[0][-1] == "pass"
     try:
         rows.append(simulate("netlist", [top, link], out, plusargs))
     except own.CheckFailed as error:
         raise own.CheckFailed(f"{error} (the RTL run gave {rows[0][2]} unknown bits: {rows[0][-1]})")
-    summary = (f"x_check: srx_top RTL and the netlists {top} and {link}, reset 300 ns, then 4 us of idle links"
+    summary = (f"x_check: srx_top RTL of {own.DESIGN.name} and the netlists {top} and {link}, reset 300 ns, "
+               "then 4 us of idle links"
                f"{' with the reset left off' if args.negative else ''}\n"
                + own.table(rows, ["design", "pclk samples", "unknown bits", "unknown outputs (first 40 reports)", "verdict"]))
     return summary, all(row[-1] == "pass" for row in rows)
