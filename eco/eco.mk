@@ -37,7 +37,9 @@ ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_FILES)"
 srx_top_eco-synth: eco-src
 	$(ECO_ORFS) $(ECO_RESULTS)/1_2_yosys.v
 
-# The ECO on release 1.0's routed top, on the release's sign-off extraction
+# The ECO on release 1.0's routed top, on the release's sign-off extraction.
+# The router's result depends on its thread count, so it is pinned.
+ECO_CORES = 8
 ECO_REPORTS = $(ECO_WORK)/reports
 RELEASE_SPEF = $(TOP_WORK)/so_full/parasitics
 ECO_PATCH_TCL = $(ECO_WORK)/eco_patch.tcl
@@ -54,7 +56,7 @@ srx_top_eco-apply: srx_top_eco-patch
 	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/6_final.odb PATCH=$(ECO_PATCH_TCL) \
 	SPEF_SLOW=$(RELEASE_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(RELEASE_SPEF)/fast_1p32V_m40C.spef \
 	REPORT_DIR=$(ECO_REPORTS) OUT_ODB=$(ECO_RESULTS)/5_route.odb \
-	openroad -no_init -threads $(TOP_CORES) -exit eco/eco_apply.tcl > $(ECO_WORK)/eco_apply.log 2>&1
+	openroad -no_init -threads $(ECO_CORES) -exit eco/eco_apply.tcl > $(ECO_WORK)/eco_apply.log 2>&1
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 
 # The final layout and GDS of the ECO, as the flow writes them for the release

@@ -260,9 +260,14 @@ while {[llength $work] > 0} {
 puts "eco: [llength $removed] dead cells swept"
 
 # Placement
-# Each new cell starts at the centre of the placed pins that it joins,
-# nearest ones first, and is then legalized with every cell of the release
-# locked, so that only new cells take sites.
+# The new cones feed bank registers in the middle of the band from the
+# write channel at its west end. A new cell goes where its loads are, as the
+# placer put the release's cones, so that only the shared inputs run along
+# the band: placed at the centre of its placed pins, the first trial put the
+# gates halfway and doubled the long wires, and global routing took 30
+# minutes. A new register goes beside the clock leaf that it joins.
+# Cells are taken from the registers' inputs back, and then legalized with
+# every cell of the release locked, so that only new cells take sites.
 proc eco_pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -273,38 +278,61 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
   }
 }
-set waiting $added
-for {set pass 0} {$pass < 20 && [llength $waiting] > 0} {incr pass} {
+proc eco_place_at {inst iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set other_inst [$iterm getInst]
+    if {$other_inst eq $inst || ![dict exists $::placed [$other_inst getName]]} continue
+    lassign [eco_pin_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+  dict set ::placed [$inst getName] 1
+  return 1
+}
+set waiting {}
+foreach inst $added {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    if {![eco_place_at $inst [[$clock getNet] getITerms]]} {
+      error "eco: no placed sink on the clock leaf of [$inst getName]"
+    }
+  } else {
+    lappend waiting $inst
+  }
+}
+for {set pass 0} {$pass < 50 && [llength $waiting] > 0} {incr pass} {
   set still {}
   foreach inst $waiting {
-    set xs {}
-    set ys {}
+    set loads {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst || ![dict exists $placed [$other_inst getName]]} continue
-        lassign [eco_pin_center $other] x y
-        lappend xs $x
-        lappend ys $y
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads $other
+        }
       }
     }
-    if {[llength $xs] == 0} {
-      lappend still $inst
-      continue
+    set unplaced 0
+    foreach other $loads {
+      if {![dict exists $placed [[$other getInst] getName]]} {
+        set unplaced 1
+      }
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
+    if {$unplaced || ![eco_place_at $inst $loads]} {
+      lappend still $inst
+    }
   }
   set waiting $still
 }
 if {[llength $waiting] > 0} {
-  error "eco: [llength $waiting] new cells join no placed pin"
+  error "eco: [llength $waiting] new cells have no placed loads"
 }
 
 proc eco_lock {status} {
