@@ -500,7 +500,99 @@
    task automatic run_idle();
      logic [31:0] status;
      idle_run = 1;
-@@ -2973,6 +3425,8 @@
+@@ -2719,6 +3171,91 @@
+     for (int s = 0; s < 4; s++)
+       if (mode[s] != MODE_STRICT)
+         fail($sformatf("stripe %0d is not back after the settings run", s));
++
++    trim_after_header();
++  endtask
++
++  // ---------------------------------------------------------------------------
++  // A TRIM write done after the lclk edge that takes a frame's line 0 header at the pins is
++  // not used in that frame (interface, "Trim and repack"). Link 3 gets setting A in line 1,
++  // which waits for the next frame start, and then setting B at a phase that steps across
++  // that frame's header. Times are taken at the ports: the header edge, and the aclk edges
++  // of each write's handshake and response. The run has no lane skew, so every lane takes
++  // the header at the same edge.
++
++  real link3_header_time = -1.0e9;
++  real write_done_time = -1.0e9;
++  real write_response_time = -1.0e9;
++  bit  write_address_taken = 0;
++  bit  write_data_taken = 0;
++  bit  write_response_seen = 0;
++
++  always @(posedge lclk_pin[3])
++    if (link_valid[3] && link_ctrl[3] == 8'hFF && link_data[3][31:24] == 8'h01 && link_data[3][10:0] == 11'd0)
++      link3_header_time = $realtime;
++
++  always @(posedge aclk) begin
++    if (s_axi_awvalid && s_axi_awready)
++      write_address_taken = 1;
++    if (s_axi_wvalid && s_axi_wready)
++      write_data_taken = 1;
++    if (write_address_taken && write_data_taken) begin
++      write_done_time = $realtime;
++      write_address_taken = 0;
++      write_data_taken = 0;
++      write_response_seen = 0;
++    end
++    if (s_axi_bvalid && !write_response_seen) begin
++      write_response_time = $realtime;
++      write_response_seen = 1;
++    end
++  end
++
++  task automatic trim_after_header();
++    int judged = 0;
++    int trim_a;
++    int trim_b;
++    real a_response;
++    real b_done;
++    real header;
++    real first_after = 1.0e9;
++    real last_after = -1.0e9;
++    for (int k = 0; k < 16; k++) begin
++      trim_a = 4 + k % 3;
++      trim_b = 20 + k % 3;
++      wait_tx(3, 1, 5);
++      write_trim(3, trim_a);
++      a_response = write_response_time;
++      wait_tx(3, 0, 13);
++      #(3.0 * lclk_period[3] - 47.0 + 2.9 * k);
++      write_trim(3, trim_b);
++      b_done = write_done_time;
++
++      // the frame of that header
++      wait_fs(1);
++      header = link3_header_time;
++      if (b_done >= header && header - a_response >= 250.0) begin
++        frame_trim[3][0] = trim_a;
++        frame_trim[3][1] = trim_a;
++        judged++;
++        if (b_done - header < first_after)
++          first_after = b_done - header;
++        if (b_done - header > last_after)
++          last_after = b_done - header;
++      end
++      if (verbose)
++        $display("%0.1f ns: TRIM3 %0d done %0.1f ns after the header", $realtime, trim_b, b_done - header);
++
++      // the frame after it takes B
++      wait_fs(1);
++      if (frame_trim[3][0] != trim_b || frame_trim[3][1] != trim_b)
++        fail($sformatf("TRIM3 %0d is not the only setting of the frame after its write", trim_b));
++    end
++    if (judged > 0)
++      $display("TRIM3 after the header: %0d of 16 writes, done %0.1f to %0.1f ns after it", judged, first_after,
++               last_after);
++    if (judged < 8)
++      fail($sformatf("only %0d of 16 TRIM3 writes were done after the header", judged));
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -2973,6 +3510,8 @@
        "skew":            run_skew();
        "resets":          run_resets();
        "axi":             run_axi();
