@@ -241,3 +241,89 @@ answered in the specification and the interface, and each covering run passes.
      - ``+test=link_faults``: destroyed headers in 4-line and 2-line frames and on line 200
        of a 300-line frame; the line is dropped, one slip is counted and the later lines keep
        their numbers
+
+Review of release 1.1
+---------------------
+
+Release 1.1 makes AXI writes honour the byte strobes, as an ECO on release 1.0's routed top.
+Its plan (the byte strobe paragraphs of the interface's "Registers" section and the
+specification's paragraph on the register bank's gate) was reviewed the same way, from the
+requirements and the plan alone, before the ECO's sign-off run. The review worked every
+strobe pattern on ``CTRL`` and the counters, byte merges of ``WIDTH`` and ``HEIGHT``, writes
+to read-only and unmapped addresses, resets during a write and release 1.0 drivers through
+the plan, and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Whether a byte write merges with the stored or the limited ``HEIGHT``: from 1,080, a
+       byte 0 write of ``0xFF`` then a byte 1 write of ``0x3`` gives 1,023 or 824.
+     - serious
+     - Registers store the bits as written and merge with them; ``WIDTH`` and ``HEIGHT`` are
+       limited only where used. The interface gives this example.
+     - ``+test=strobes``: all 16 patterns on every RW register against the merge, and the
+       served widths and heights after merges over the limits
+   * - 2
+     - ``ID`` is the same in both releases, so a driver cannot tell whether a byte write is
+       safe.
+     - serious
+     - Not taken: the ECO changes the strobes only. The interface gives a read-back probe on
+       ``SAFE_COLOR`` that tells the releases apart.
+     - not tested as a procedure; ``+test=axi`` checks the ``SAFE_COLOR`` byte write that it
+       rests on
+   * - 3
+     - A field written one byte at a time passes through values in between, which the panel
+       side can take, for example a ``HEIGHT`` of 568 on the way from 1,080 to 512.
+     - serious
+     - The interface says so, and that a driver writes such a field with strobes covering all
+       its bytes. When each setting is taken is unchanged from release 1.0.
+     - no test: release 1.0's behaviour for any whole-word value
+   * - 4
+     - The four strobe flops have no scan decision.
+     - serious
+     - They are plain flops on no chain, since the chains are frozen; the specification says
+       so, and chain 13 keeps 249 flops.
+     - own scan shift check on the ECO's database, which lists flops on no chain
+   * - 5
+     - When a write counts as accepted, and the first read that sees it, are not given for
+       every order of the channels.
+     - minor
+     - Left as in release 1.0: transfers are served in the order accepted, and a read
+       accepted after the write's response returns the new value.
+     - ``+test=strobes`` reads in the first cycle after each write's response
+   * - 6
+     - The ``pclk`` cycle in which a clear acts against an event is not given.
+     - minor
+     - Left as in release 1.0 (an event in the clear's cycle is counted).
+     - ``+test=strobe_traffic`` keeps events away from the clear
+   * - 7
+     - Strobes do not give per-link control: the four link resets share a byte.
+     - minor
+     - The interface says that strobes act on whole bytes.
+     - ``+test=strobe_traffic`` sets and clears each link's reset through byte 1
+   * - 8
+     - An integration that tied ``s_axi_wstrb`` low for release 1.0 silently loses every
+       write on release 1.1.
+     - minor
+     - The interface and the integration notes say that the strobes must be driven.
+     - ``+test=strobes``, writes with every strobe low
+   * - 9
+     - New clock pins on the capture gate's leaves and new ``s_axi_wstrb`` input paths on a
+       frozen layout are not planned for.
+     - minor
+     - The specification places each flop beside a leaf with room, and has the tree measured
+       again and hold on the new inputs repaired.
+     - sign-off of the ECO's layout and the own clock-tree check on it
+   * - 10
+     - The counter rule was stated twice, and "keeps the tree" read against "joins its
+       leaves".
+     - editorial
+     - One statement of each, and the tree sentence reworded.
+     - ---

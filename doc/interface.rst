@@ -336,15 +336,24 @@ same cycle are both served, and the read returns the value before the write.
 
 Byte strobes differ between the two releases. In release 1.1 a write changes a byte of a RW
 register only where its strobe is set (``s_axi_wstrb[k]`` for bits ``[8k+7:8k]``), and the
-other bytes keep their values. A write with every strobe low changes no register and still
-responds OKAY, with the same timing as any other write. A WC counter is cleared only by a
-write whose strobes cover at least one byte of its 16-bit field (``s_axi_wstrb[1:0]`` not 0).
-A write to ``ID``, ``STATUS`` or an unmapped address changes nothing, whatever its strobes.
-A field that spans several bytes is made from the new bytes and the kept ones, and
-``WIDTH`` and ``HEIGHT`` are then limited as below, so a write of byte 1 alone gives exactly
-what a whole-word write of the merged word would give. For example, with ``CTRL`` at ``0x0000_00F1`` (panel on, every link clock on), a write of
-``0x0000_0200`` with ``s_axi_wstrb`` = ``4'b0010`` sets the reset of link 1 and leaves
-``PANEL_EN`` and the clock enables as they were, so ``CTRL`` reads ``0x0000_02F1``.
+other bytes keep their values. Strobes act on whole bytes, so two fields that share a byte
+(``PANEL_EN`` and the clock enables in ``CTRL`` byte 0, the four link resets in byte 1) are
+still changed together. A write with every strobe low changes no register and still responds
+OKAY, with the same timing as any other write. A write to ``ID``, ``STATUS`` or an unmapped
+address changes nothing, whatever its strobes, and the counters follow the WC rule below.
+
+A register stores the bits as written, and a byte write merges with those stored bits, not
+with a limited value. ``WIDTH`` and ``HEIGHT`` are limited only where they are used, as given
+below, so a read returns what was written. For example, with ``HEIGHT`` at 1,080 (``0x438``),
+a write of ``0xFF`` with ``s_axi_wstrb`` = ``4'b0001`` stores ``0x4FF`` (1,279, used as 1,080),
+and a following write of ``0x300`` with ``4'b0010`` stores ``0x3FF`` (1,023). With ``CTRL`` at
+``0x0000_00F1`` (panel on, every link clock on), a write of ``0x0000_0200`` with
+``s_axi_wstrb`` = ``4'b0010`` sets the reset of link 1 and leaves ``PANEL_EN`` and the clock
+enables as they were, so ``CTRL`` reads ``0x0000_02F1``.
+
+A field of several bytes that is written one byte at a time passes through the values in
+between, and the design may take any of them, as it takes any whole-word value. A driver
+changes such a field with one write whose strobes cover all its bytes.
 
 Release 1.0 ignores ``s_axi_wstrb``. There every write writes the whole 32-bit register at
 its address from all 32 bits of ``s_axi_wdata``, whatever the strobes, and a write with every
@@ -352,7 +361,13 @@ strobe low writes the register as well. A driver for release 1.0 must never issu
 halfword write, because the bytes whose strobes are low are overwritten with whatever
 ``s_axi_wdata`` carries there. To change one field, it reads the register, changes the field
 and writes the whole word back. A driver that always writes whole words with every strobe
-set sees the same behaviour from both releases.
+set sees the same behaviour from both releases. An integration that ties ``s_axi_wstrb`` low,
+which release 1.0 allowed, gets no register write at all from release 1.1, with every write
+still answered OKAY, so the strobes must be driven.
+
+Both releases read the same ``ID``. A driver that must know the release writes ``SAFE_COLOR``
+whole, then writes different data with ``s_axi_wstrb`` = ``4'b0001`` and reads it back:
+release 1.0 returns the new data in bits ``[29:8]``, release 1.1 the old.
 
 .. list-table::
    :header-rows: 1

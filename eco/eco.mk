@@ -55,8 +55,11 @@ srx_top_eco-patch: srx_top_eco-synth
 srx_top_eco-apply: srx_top_eco-patch
 	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(TOP_RESULTS)/6_final.odb PATCH=$(ECO_PATCH_TCL) \
 	SPEF_SLOW=$(RELEASE_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(RELEASE_SPEF)/fast_1p32V_m40C.spef \
-	REPORT_DIR=$(ECO_REPORTS) OUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	REPORT_DIR=$(ECO_REPORTS) OUT_ODB=$(ECO_WORK)/eco_routed.odb \
 	openroad -no_init -threads $(ECO_CORES) -exit eco/eco_apply.tcl > $(ECO_WORK)/eco_apply.log 2>&1
+	$(TOP_TIMING) TOP_ROOT=$(CURDIR) ODB=$(ECO_WORK)/eco_routed.odb REPORT_DIR=$(ECO_REPORTS) \
+	OUT_ODB=$(ECO_RESULTS)/5_route.odb \
+	openroad -no_init -threads $(ECO_CORES) -exit eco/eco_antenna.tcl > $(ECO_WORK)/eco_antenna.log 2>&1
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 
 # The final layout and GDS of the ECO, as the flow writes them for the release

@@ -215,8 +215,11 @@ proc eco_driver {net} {
   }
   return ""
 }
-# The dead nets themselves go only after the incremental global route has
-# ended: destroyed while it runs, they stopped it with a segmentation fault.
+# The dead nets lose their wires once the incremental global route has
+# ended, and the nets themselves go only before the database is written.
+# Destroyed while that route runs, or before the antenna repair, which reads
+# its nets, they stopped either with a segmentation fault, and with their
+# wires taken off before it ended the route took four times as long.
 set removed {}
 set dead_nets {}
 set work $roots
@@ -390,24 +393,13 @@ puts "eco: [llength $rerouted] nets to route"
 
 global_route -end_incremental
 foreach net $dead_nets {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 set_routing_layers -signal Metal2-TopMetal1
 detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1
-
-# Rerouted nets can break the antenna rules again, so diodes are repaired
-# and routed until the check is clean, at most three times.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1
-  incr rounds
-}
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
-check_placement -verbose
 
 # What changed, for the run record and the sign-off configuration
 set added_names {}
@@ -431,4 +423,12 @@ foreach name [lsort $removed] {
 puts $stream "rerouted [llength $rerouted]"
 close $stream
 puts "eco: [llength $added_names] cells added, [llength $removed] removed, [llength $rerouted] nets routed again"
+# The antenna repair, fill and the final database are a session of their
+# own (eco_antenna.tcl): here repair_antennas stopped with a segmentation
+# fault on the nets of the swept cells.
+foreach net $dead_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
 write_db $::env(OUT_ODB)
