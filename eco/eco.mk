@@ -76,3 +76,9 @@ TOP_SO_VARS_ECO = -D top=$(ECO_RESULTS) -D release=$(TOP_RESULTS) -D link=$(TOP_
 srx_top_eco-image:
 	SRX_ODB=$(ECO_RESULTS)/6_final.odb SRX_IMAGE=runs/srx_top_eco_route.png QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/scripts/save_layout_image.tcl
+
+# The swept cells in the ECO's [frozen] except list, from the last ECO run.
+# Run by hand after a change to the ECO; its output is committed.
+.PHONY: srx_top_eco-except
+srx_top_eco-except:
+	$(PYTHON) eco/frozen_except.py --changes $(ECO_REPORTS)/eco_changes.txt --config signoff/srx_top_eco.toml
