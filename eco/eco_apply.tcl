@@ -18,6 +18,10 @@ source $::env(PATCH)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# No cell of the release may change its size or go, but by the sweep below:
+# the repairs may only add buffers.
+set_dont_touch [get_cells *]
 proc eco_master {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
@@ -353,15 +357,30 @@ eco_lock LOCKED
 detailed_placement
 eco_lock start
 
-# Hold on the new paths
+# Repairs of the new nets
 # The release's own extraction stands for the nets that kept their pins,
-# and the new nets are estimated from their placement. The repair only
-# adds delay buffers, and no cell of the release may change its size.
+# and the new nets are estimated from their placement. A net of the release
+# that a new cone reads gains loads all along the band: in the first full
+# trial without this repair, sign-off read 1,365 fF on a placement buffer of
+# the release, slews up to 15.9 ns, fanouts up to 20 and a setup miss of
+# 6.4 ns through them. Slew, capacitance and the kit's fanout limit of 8
+# are repaired with buffers, then setup, then hold. As in the release's
+# post-route round, the repairs keep some margin and use no small buffers,
+# whose nets came out over their limits on the extraction.
 estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+set_max_fanout 8 [current_design]
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
+set_dont_use $small_buffers
+repair_design -cap_margin 15 -slew_margin 10 -verbose
+unset_dont_use $small_buffers
+estimate_parasitics -placement
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -371,6 +390,8 @@ foreach inst [$block getInsts] {
     error "eco: $name of the release was resized to [[$inst getMaster] getName]"
   }
 }
+source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
+srx_leave_channels
 eco_lock LOCKED
 detailed_placement
 eco_lock start
