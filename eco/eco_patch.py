@@ -79,6 +79,7 @@ class Netlist:
                 if master in cells and cells[master][0].get(pin) == "input":
                     self.loads.setdefault(net, []).append((name, pin))
         self.canonical = {}
+        self.supports = {}
 
     def output_name(self, register):
         """The public net that a register drives, directly or through one inverter."""
@@ -91,6 +92,38 @@ class Netlist:
             if master.startswith("sg13g2_inv_") and not pins["Y"].startswith("_"):
                 return "~" + pins["Y"]
         return None
+
+    def support(self, net):
+        """The leaves of the net's cone, or None past the exhaustive limit."""
+        if net in self.supports:
+            return self.supports[net]
+        self.supports[net] = None
+        if net.startswith("const:"):
+            result = frozenset()
+        elif net in self.inputs:
+            result = frozenset(["port:" + net])
+        elif net in self.driver:
+            name, pin = self.driver[net]
+            master, pins = self.instances[name]
+            if self.cells[master][1]:
+                result = frozenset([f"register:{self.canonical.get(register_name(name), register_name(name))}/{pin}"])
+            else:
+                result = frozenset()
+                for pin_name, other in pins.items():
+                    if self.cells[master][0].get(pin_name) != "input":
+                        continue
+                    inner = self.support(other)
+                    if inner is None:
+                        result = None
+                        break
+                    result = result | inner
+                    if len(result) > EXACT_LEAVES:
+                        result = None
+                        break
+        else:
+            result = frozenset(["net:" + net])
+        self.supports[net] = result
+        return result
 
     def value(self, net, leaves, values):
         """The net's value over the sample vectors of its cone's leaves."""
@@ -122,6 +155,35 @@ class Netlist:
 # netlists, and a register whose next state differs in any bit has changed.
 SAMPLES = 16384
 MASK = (1 << SAMPLES) - 1
+# A net of the release is taken for a new one only when a truth table over
+# their common leaves proves them equal. In the first full trial, two nets
+# that the samples alone had matched differed in one input pattern in about
+# 16,000, and sign-off's equivalence check found both limited-width bits
+# wrong.
+EXACT_LEAVES = 16
+
+
+def equal_exactly(first, first_net, second, second_net):
+    leaves = first.support(first_net)
+    if leaves is None or leaves != second.support(second_net):
+        return False
+    order = sorted(leaves)
+    rows = 1 << len(order)
+    patterns = {}
+    for index, key in enumerate(order):
+        pattern = 0
+        for row in range(rows):
+            if (row >> index) & 1:
+                pattern |= 1 << row
+        patterns[key] = pattern
+    global MASK
+    saved = MASK
+    MASK = (1 << rows) - 1
+    try:
+        lookup = patterns.__getitem__
+        return first.value(first_net, lookup, {}) == second.value(second_net, lookup, {})
+    finally:
+        MASK = saved
 
 
 COMPILED = {}
@@ -246,7 +308,7 @@ def main():
         if net in nets or net in reused or leaf(patched, net) is not None:
             continue
         value = patched.value(net, leaves, patched_values)
-        if value in existing:
+        if value in existing and equal_exactly(patched, net, release, existing[value][1]):
             reused[net] = existing[value][1]
             continue
         driver, _ = patched.driver[net]
