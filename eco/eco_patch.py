@@ -406,6 +406,8 @@ def main():
             if item[1] is not None and item[1][0] in ("port", "register"):
                 leaf_nets.add(tuple(item[1]))
 
+    swept_buffers = sum(1 for cell in swept if re.match(r"sg13g2_(buf|dlygate)", release.instances[cell][0]))
+
     masters = {}
     for line in cell_lines:
         masters[line[1]] = masters.get(line[1], 0) + 1
@@ -416,7 +418,8 @@ def main():
         f"registers added: {len(added)} ({' '.join(added)})",
         f"cone cells copied: {len(cell_lines)}, nets of the release taken: {len(reused)}",
         f"cells synthesized: release {release_cells}, patched {patched_cells}, difference {patched_cells - release_cells}",
-        f"estimate: cells added {len(cell_lines) + len(new_lines)}, cells removed {len(swept)}, "
+        f"estimate: cells added {len(cell_lines) + len(new_lines)} and about {swept_buffers} repair and hold "
+        f"buffers, as many as the old cones had, cells removed {len(swept)}, "
         f"nets rerouted {new_nets + len(leaf_nets | losing) + len(register_lines)} "
         f"({new_nets} new, {len(leaf_nets | losing)} register and port nets that gain or lose loads, "
         f"{len(register_lines)} register inputs)",
