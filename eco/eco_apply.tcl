@@ -18,10 +18,6 @@ source $::env(PATCH)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# No cell of the release may change its size or go, but by the sweep below:
-# the repairs may only add buffers.
-set_dont_touch [get_cells *]
 proc eco_master {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
@@ -372,6 +368,10 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# No cell of the release may change its size or go: the repairs may only
+# add buffers. The flag is taken off again before the database is written.
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells {eco_cell_* u_regs.w_strb*}]
 set_max_fanout 8 [current_design]
 set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
 set_dont_use $small_buffers
@@ -390,6 +390,7 @@ foreach inst [$block getInsts] {
     error "eco: $name of the release was resized to [[$inst getMaster] getName]"
   }
 }
+unset_dont_touch [get_cells *]
 source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
 srx_leave_channels
 eco_lock LOCKED
