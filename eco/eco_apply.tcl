@@ -368,20 +368,40 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-# No cell of the release may change its size or go: the repairs may only
-# add buffers. The flag is taken off again before the database is written.
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells {eco_cell_* u_regs.w_strb*}]
+# No cell of the release may change its size: the repairs may only add
+# buffers. Every cell but the larger buffers is barred from the repairs, so
+# no logic cell of the release can be resized, and the release's own
+# buffers and delay cells, the clock tree's among them, are held. Held by
+# dont_touch as a whole, the release stopped repair_design with RSZ-3006,
+# since a buffer cannot go in front of a held cell's pin. The small buffers
+# are barred as in the release's post-route round, whose nets came out over
+# their limits on the extraction.
+set repair_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set barred {}
+foreach lib_cell [get_lib_cells */sg13g2_*] {
+  if {[lsearch -exact $repair_cells [get_name $lib_cell]] < 0} {
+    lappend barred $lib_cell
+  }
+}
+set_dont_use $barred
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_masters [$inst getName]] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 set_max_fanout 8 [current_design]
-set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*}]
-set_dont_use $small_buffers
 repair_design -cap_margin 15 -slew_margin 10 -verbose
-unset_dont_use $small_buffers
 estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
+unset_dont_use $barred
 repair_timing -hold -hold_margin 0.08 -verbose
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 foreach inst [$block getInsts] {
@@ -390,7 +410,6 @@ foreach inst [$block getInsts] {
     error "eco: $name of the release was resized to [[$inst getMaster] getName]"
   }
 }
-unset_dont_touch [get_cells *]
 source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
 srx_leave_channels
 eco_lock LOCKED
