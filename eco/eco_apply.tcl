@@ -262,6 +262,53 @@ while {[llength $work] > 0} {
 }
 puts "eco: [llength $removed] dead cells swept"
 
+# A net of the release that new cells read drives them through a buffer of
+# their own beside its driver, so that the net itself keeps its wire and
+# load and needs no repair: repairing such nets in place meant resizing
+# cells of the release or, with those held, stopped repair_design with
+# RSZ-3006. The strobe flops join their clock leaf and reset net directly.
+set isolated {}
+set new_names [dict create]
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+set buffer_master [eco_master sg13g2_buf_4]
+foreach net [$block getNets] {
+  if {![dict exists $before [$net getName]]} continue
+  set new_loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[dict exists $new_names [[$iterm getInst] getName]]
+              && ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0} continue
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set index [llength $isolated]
+  set buffer [odb::dbInst_create $block $buffer_master eco_iso_$index]
+  set output [odb::dbNet_create $block eco_iso_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend isolated $buffer
+}
+puts "eco: [llength $isolated] nets of the release drive the new cells through a buffer beside their driver"
+
 # Placement
 # The new cones feed bank registers in the middle of the band from the
 # write channel at its west end. A new cell goes where its loads are, as the
@@ -368,14 +415,11 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-# No cell of the release may change its size: the repairs may only add
-# buffers. Every cell but the larger buffers is barred from the repairs, so
-# no logic cell of the release can be resized, and the release's own
-# buffers and delay cells, the clock tree's among them, are held. Held by
-# dont_touch as a whole, the release stopped repair_design with RSZ-3006,
-# since a buffer cannot go in front of a held cell's pin. The small buffers
-# are barred as in the release's post-route round, whose nets came out over
-# their limits on the extraction.
+# No cell of the release may change its size: every cell but the larger
+# buffers is barred from the repairs, and a buffer of the release that a
+# repair still resized is set back. The small buffers are barred as in the
+# release's post-route round, whose nets came out over their limits on the
+# extraction.
 set repair_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set barred {}
 foreach lib_cell [get_lib_cells */sg13g2_*] {
@@ -384,13 +428,6 @@ foreach lib_cell [get_lib_cells */sg13g2_*] {
   }
 }
 set_dont_use $barred
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_masters [$inst getName]] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
 set_max_fanout 8 [current_design]
 repair_design -cap_margin 15 -slew_margin 10 -verbose
 estimate_parasitics -placement
@@ -399,17 +436,18 @@ read_spef -corner fast $::env(SPEF_FAST)
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
 unset_dont_use $barred
 repair_timing -hold -hold_margin 0.08 -verbose
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-    error "eco: $name of the release was resized to [[$inst getMaster] getName]"
+    puts "eco: $name of the release was resized to [[$inst getMaster] getName], set back"
+    $inst swapMaster [eco_master [dict get $start_masters $name]]
+    incr restored
   }
 }
+puts "eco: $restored cells of the release set back to their size"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
 srx_leave_channels
 eco_lock LOCKED

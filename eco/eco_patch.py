@@ -406,6 +406,11 @@ def main():
             if item[1] is not None and item[1][0] in ("port", "register"):
                 leaf_nets.add(tuple(item[1]))
 
+    read_nets = set()
+    for line in cell_lines:
+        for _, ref in line[2]:
+            if ref is not None and ref[0] in ("existing", "register", "port"):
+                read_nets.add(tuple(ref))
     swept_buffers = sum(1 for cell in swept if re.match(r"sg13g2_(buf|dlygate)", release.instances[cell][0]))
 
     masters = {}
@@ -418,11 +423,12 @@ def main():
         f"registers added: {len(added)} ({' '.join(added)})",
         f"cone cells copied: {len(cell_lines)}, nets of the release taken: {len(reused)}",
         f"cells synthesized: release {release_cells}, patched {patched_cells}, difference {patched_cells - release_cells}",
-        f"estimate: cells added {len(cell_lines) + len(new_lines)} and about {swept_buffers} repair and hold "
-        f"buffers, as many as the old cones had, cells removed {len(swept)}, "
-        f"nets rerouted {new_nets + len(leaf_nets | losing) + len(register_lines)} "
-        f"({new_nets} new, {len(leaf_nets | losing)} register and port nets that gain or lose loads, "
-        f"{len(register_lines)} register inputs)",
+        f"estimate: cells added {len(cell_lines) + len(new_lines)}, {len(read_nets)} buffers for the release "
+        f"nets that they read, and about {swept_buffers} repair and hold buffers, as many as the old cones "
+        f"had, cells removed {len(swept)}, "
+        f"nets rerouted {new_nets + len(read_nets) + len(leaf_nets | losing) + len(register_lines)} "
+        f"({new_nets} new, {len(read_nets)} behind the buffers, {len(leaf_nets | losing)} register and port "
+        f"nets that gain or lose loads, {len(register_lines)} register inputs)",
         "copied cells by kind: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())),
         f"registers renamed by synthesis: {len(renamed)}",
         "changed registers (release names): " + " ".join(matched[name] for name in changed),
