@@ -39,8 +39,11 @@ VIEWS_CHECK = $(PYTHON) $(VIEWS_SCRIPTS)/check_views.py --root $(CURDIR) \
 
 .PHONY: views views-base views-eco views-check views-compare views-negative views-eco-negative
 
-# Release 1.0, then the byte-strobe ECO of release 1.1
+# Release 1.0, then the byte-strobe ECO of release 1.1. make signoff runs
+# the own checks on the ECO's top only, so release 1.0's flat timing, which
+# its views are compared with, is run here.
 views:
+	$(MAKE) --no-print-directory own-flat-timing
 	$(MAKE) --no-print-directory views-base
 	$(MAKE) --no-print-directory views-eco
 
