@@ -39,7 +39,7 @@ srx_top_eco-synth: eco-src
 
 # The ECO on release 1.0's routed top, on the release's sign-off extraction.
 # The router's result depends on its thread count, so it is pinned.
-ECO_CORES = 8
+ECO_CORES = 12
 ECO_REPORTS = $(ECO_WORK)/reports
 RELEASE_SPEF = $(TOP_WORK)/so_full/parasitics
 ECO_PATCH_TCL = $(ECO_WORK)/eco_patch.tcl

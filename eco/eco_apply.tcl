@@ -478,7 +478,10 @@ foreach net $dead_nets {
   }
 }
 set_routing_layers -signal Metal2-TopMetal1
-detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1
+# The router gets the flow's seed: without it, the preview with buffers on
+# the read nets kept 7 markers from its twelfth to its sixteenth pass, as
+# the release's own routing once did without a seed.
+detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -or_seed 7 -verbose 1
 
 # What changed, for the run record and the sign-off configuration
 set added_names {}

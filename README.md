@@ -9,11 +9,11 @@ Each link lands in a hardened partition, `srx_link`, placed four times (`u_link0
 
 ![srx_top](runs/srx_top_route.png)
 
-The fifth full pass ran `make signoff` in a clean clone through both levels' sign-off and
-the project's own checks: `srx_link` and `srx_top` both end in **SIGNOFF PASS**, every own
-check passes and each own check's negative case fails as it must. `signoff run --release`
-on the same databases gave SIGNOFF PASS at both levels, so release 1.0 is declared (see
-Release). `signoff/pending` is empty.
+Two releases exist. Release 1.0 (commit 6a67fd1) is signed off at both levels. Release 1.1
+is release 1.0 with one functional change, made as an ECO on its routed top: AXI4-Lite
+writes honour `s_axi_wstrb`, so that a byte write to one field of a register (for example a
+link reset in `CTRL` byte 1) no longer rewrites the other bytes. Its state is given under
+Releases.
 
 ## Targets and results
 
@@ -71,19 +71,29 @@ Nothing is open in `signoff/pending`. Not judged by the sign-off command, or wea
 The RTL is frozen at commit 31a9c1e. Since the freeze, only the testbench, the
 constraints' comments and the flow have changed.
 
-## Release
+## Releases
 
-Release 1.0 is the design at commit 6a67fd1. On the clean build's databases
-`signoff run --release` gave `SIGNOFF PASS srx_link: 30 passed` and `SIGNOFF PASS srx_top: 31 passed` for the top
-(`runs/closure.rst`, "Fifth full pass: release runs"). What is closed: setup, hold,
-recovery and removal at both levels and flat; clock pin slew, capacitance, data slew and
-fanout; DRC (main rules at the top) and LVS; power, IR drop and idle power; the link stop
-and restart test on the final netlists of both levels; the hand-off views of both levels,
-read back within 0.00 ps of the sign-off slacks (`make views`: VIEWS PASS, 24 figures); the reset and clock-stop note (`doc/reset_and_clock_stop.rst`). What remains
-weak is listed under Status.
+**Release 1.0** is the design at commit 6a67fd1 (table above). On the clean build's databases
+`signoff run --release` gave `SIGNOFF PASS srx_link: 30 passed` and `SIGNOFF PASS srx_top: 31
+passed` (`runs/closure.rst`, "Fifth full pass: release runs"). Its AXI slave ignores the
+byte strobes: every write writes the whole register.
 
-To rebuild: `make signoff` from a clean clone (about 2 h 20 min on this machine beside
-other runs), then `make views`.
+**Release 1.1** makes writes honour the byte strobes. A driver that cleared one link's reset
+with a byte write to `CTRL` byte 1 blanked the panel on release 1.0, since the write also
+cleared `PANEL_EN` and every link clock enable from whatever byte 0 carried. The change is an
+ECO on release 1.0's routed top (`runs/srx_top_eco.rst`): `rtl/`, `tb/`, the constraints and
+the flow are those of release 1.0, and the RTL and bench changes are patches in `eco/`. The
+ECO copies the changed registers' new fan-in cones into the routed database, sweeps the old
+ones, places the new cells with every other cell held, and routes only what changed. The
+clock tree, ports, pins and outline are unchanged, and the partitions are release 1.0's.
+Its sign-off configuration is `signoff/srx_top_eco.toml`.
+
+To build release 1.0 alone: `make signoff-1.0` (its databases are the same from this commit
+as from 6a67fd1, since nothing that builds them has changed). To build release 1.1:
+`make signoff`, which builds release 1.0, then the ECO, signs off `srx_link`, `srx_top` and
+`srx_top_eco`, and runs the own checks on the ECO's database with their negative cases.
+`make views` then writes the hand-off views of both releases' tops (`build/views`,
+`build/views_eco`).
 
 ## Test
 
@@ -117,7 +127,8 @@ pytest and NumPy, and rumur (Debian package) for the models.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file (release 1.0) |
+| `eco/` | release 1.1: the RTL and bench patches, the ECO scripts and the ECO's design file |
 | `tb/` | the self-checking top-level testbench (`srx_tb`, twelve runs) |
 | `model/` | the Python reference model and the Murphi models |
 | `tests/` | the model's pytest and its vectors (`tests/cases/`), and the mutant proofs (`tests/proofs/`) |
