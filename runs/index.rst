@@ -280,5 +280,32 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (top: main rules)
      - 329,615, 165,729
      - ``closure.rst``
+   * - ``srx_link`` and ``srx_top``, release 1.0 rebuilt by the release 1.1 clean build
+     - final, SIGNOFF PASS at both levels, databases byte-identical to release 1.0's
+     - +0.898, +1.110
+     - 0
+     - +0.025, +0.181
+     - 0
+     - 0 (top: main rules)
+     - 329,615, 165,729
+     - ``srx_top_eco.rst``
+   * - ``srx_top_eco``, first full preview (sample-matched nets, no repairs)
+     - final, SIGNOFF FAIL (gatesim, equiv, rtl, slack, electrical, goals, record)
+     - -6.355
+     - ---
+     - +0.099
+     - 0
+     - 0 (main rules)
+     - 169,900
+     - ``srx_top_eco.rst``
+   * - ``srx_top_eco``, final method in the clean build
+     - detailed route, 7 markers left from the twelfth pass on; stopped
+     - +1.169 (estimate)
+     - ---
+     - +0.080 (estimate)
+     - ---
+     - 7
+     - ---
+     - ``srx_top_eco.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

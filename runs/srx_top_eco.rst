@@ -87,3 +87,48 @@ top is byte-identical to the clean build's.
   before the clean build's run, from the same estimate with the buffers of the final method
   and the router's factor measured on release 1.0's own post-route rounds (3.6), with 25%
   in hand. They are therefore not an independent prediction of the first method's result.
+
+The first full preview's sign-off
+---------------------------------
+
+The first preview that reached a full sign-off run had the cone copy with taken nets matched
+on random patterns alone, and no repairs (working build, ``signoff run
+signoff/srx_top_eco.toml``, 9 minutes 46 seconds):
+
+.. code-block:: text
+
+   SIGNOFF FAIL srx_top_eco (not signed off): 25 passed; failed: gatesim, equiv, rtl, slack, electrical, goals, record; not applicable: rebuilt, faults
+   FAIL  equiv        fail registers: 2 of 971 registers' next states differ from the synthesised netlist: u_regs.cfg_height[0], u_regs.cfg_width[0]
+   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 45 pins over; worst place3948/X 1365 fF (at most 300)
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -6.3554 ns (at least 0), s_axi_awaddr[5] to u_regs.trim_value[15]$_DFFE_PN0P_/D
+   PASS  frozen       7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  mutants      2 of 2 items passed (survivor 14, srx_link.sv:80)
+
+Its other figures: hold +0.099 ns, 37.40 mW (release 1.0: 37.28 mW), IR drop and routing
+passed, 662 cells added, 423 removed, none moved or resized, 3,407 nets rerouted. The
+``record`` check failed because ``runs/signoff.csv`` has no row for ``srx_top_eco`` yet. The
+faults that it showed are fixed as given above.
+
+Where it stands
+---------------
+
+The clean build for release 1.1 was started at 19:23 in a fresh clone of commit 7491c24 and
+fast-forwarded as the ECO stage was written; none of the later commits changes a file that
+release 1.0's flow reads. It rebuilt release 1.0 with ``make signoff``: ``SIGNOFF PASS
+srx_link: 29 passed`` and ``SIGNOFF PASS srx_top: 31 passed``, with final databases
+byte-identical to release 1.0's (top ``e968526c``, partition ``40791fce``), in 116 minutes.
+The partition's ``lock`` check was not applicable there, because the clone lay outside the
+folder that holds the locked limits until a link to them was made; the top's run passed it.
+
+Its ECO stage was stopped and started again as each fault above was found. With the final
+method (commit 8df6869: buffers on the read nets, repairs, seeded router), ``make
+srx_top_eco`` in the clean clone placed and repaired the ECO (454 cells copied, 4 strobe
+flops, 442 swept, 249 read-net buffers, 42 repair buffers, 130 hold buffers, none of the
+release resized; setup +1.169 ns and hold +0.080 ns on the estimate) and routed 1,575 nets.
+The detailed router came down to 7 markers by its twelfth pass and stayed there through
+its fourteenth, as it had in the working build without the seed. What the 7 markers are was
+not seen, since the router writes its report only at its end. So no database of the final
+method has been signed off, the ECO's own checks have not run on it, and release 1.1 is not
+declared.

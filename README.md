@@ -63,13 +63,23 @@ Nothing is open in `signoff/pending`. Not judged by the sign-off command, or wea
   near the pclk port congested global routing (`runs/closure.rst`); fast-corner hold is
   +0.025 ns flat, inside the partition, which was not rebuilt;
 - the partition's surviving mutants 14, 23 and 103 are proved equivalent
-  (`make mutant-proofs`); mutant 5 is not, and the specification does not fix which
-  answer is right, so no test can tell them apart;
+  (`make mutant-proofs`). Mutant 5 (a link cut in the lclk cycle after a trailer commits the
+  line good) is not: the interface now states that either outcome is allowed there, and why
+  ("Link state"), so it stays a survivor that no test can tell apart;
+- in release 1.1's bench, the top's mutant 104 (a setting reaching a frame start within the
+  crossing window) is killed by a port-level test of the rule that the interface now fixes
+  ("Trim and repack"). Mutant 14 (a deskew entry gate's test enable held at 0) survives the
+  test-mode run: a checker of the clock gates' test enable killed it in simulation, but it
+  reaches inside the design, which sign-off's design check rejects, and nothing at the
+  ports shows one gate. The netlists' scan shift check exercises every gate's test enable;
+- release 1.1's four strobe flops are plain flops on no scan chain, since the chains are
+  frozen, so scan does not reach them or the selects that they drive;
 - the Murphi models of the line handoff ran only to a depth bound (about 3 frames and 5
   lines), since the full state spaces did not finish in five minutes.
 
-The RTL is frozen at commit 31a9c1e. Since the freeze, only the testbench, the
-constraints' comments and the flow have changed.
+Release 1.0's RTL is frozen at commit 31a9c1e. Since the freeze, only the testbench, the
+constraints' comments and the flow have changed; release 1.1's changes are the patches in
+`eco/`.
 
 ## Releases
 
@@ -88,6 +98,16 @@ ones, places the new cells with every other cell held, and routes only what chan
 clock tree, ports, pins and outline are unchanged, and the partitions are release 1.0's.
 Its sign-off configuration is `signoff/srx_top_eco.toml`.
 
+Release 1.1 is not signed off and not declared. Its RTL and bench patches pass the bench
+(`signoff run signoff/srx_top_eco.toml --only lock,design,bench`: 20 of 20, in CI too), and
+a full sign-off of an earlier form of the ECO passed 25 checks, DRC, LVS, IR drop, frozen
+placement and clock tree among them, and failed on faults that were then fixed
+(`runs/srx_top_eco.rst`, "The first full preview's sign-off"). On the final form of the ECO,
+the clean build's detailed router stayed at 7 markers, so no database of it has been signed
+off and no own check has run on it (`runs/srx_top_eco.rst`, "Where it stands"). The same
+clean build rebuilt release 1.0 from this series of commits byte for byte, with both levels
+SIGNOFF PASS.
+
 To build release 1.0 alone: `make signoff-1.0` (its databases are the same from this commit
 as from 6a67fd1, since nothing that builds them has changed). To build release 1.1:
 `make signoff`, which builds release 1.0, then the ECO, signs off `srx_link`, `srx_top` and
@@ -102,15 +122,20 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the reference model's pytest, `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, the partition's flow through placement with the floorplan and scan checks
-(and their negative case), and `signoff run --early` on both levels. From a clean clone of commit 6a67fd1 with an empty HOME and a bare environment, `.ci/run` passed all 8 steps in 1,131 s on this machine, beside another clean `make signoff`; the commits after it change documents and records only.
+on both levels of release 1.0, `signoff run --only lock,design,bench` on release 1.1's ECO
+configuration (`srx_top_eco`, with the patched RTL and bench), the partition's flow through
+placement with the floorplan and scan checks (and their negative case), and `signoff run
+--early` on both levels.
 
-`make signoff` rebuilds both levels from the RTL to GDS, with post-route rounds on
-sign-off's own extraction (one for the partition, `make srx_link-eco`; two for the top,
-`make srx_top-eco`), runs the whole `signoff` on each, and then the project's own checks
-(`scripts/own/`, "Own sign-off checks" in `runs/own_checks.rst`) and their negative cases.
-On the fifth full pass it ran from a clean clone to both sign-offs (both SIGNOFF PASS) and the own checks and their negative cases (own checks 10 passed, 0 failed; negatives 10 shown; 138 minutes in all). After it, `make views` writes the hand-off views of both levels into
-`build/views/` and reads each one back (see "Hand-off views" in `doc/integration.rst`).
+`make signoff` rebuilds both levels of release 1.0 from the RTL to GDS, with post-route
+rounds on sign-off's own extraction (one for the partition, `make srx_link-eco`; two for the
+top, `make srx_top-eco`), and runs the whole `signoff` on each. It then applies the release
+1.1 ECO to the routed top (`make srx_top_eco`), runs the whole `signoff` on it, and runs the
+project's own checks (`scripts/own/`, "Own sign-off checks" in `runs/own_checks.rst`) on the
+ECO's database, writes the reset note's tables from them (`make reset-tables`) and runs the
+checks' negative cases. `make signoff-1.0` runs release 1.0's sequence with its own checks
+on release 1.0's top. After either, `make views` writes the hand-off views and reads each one
+back (see "Hand-off views" in `doc/integration.rst`).
 `make mutant-proofs` and `make mutant-proofs-negative` run the equivalence proofs of the
 partition's surviving mutants (`tests/proofs/`). `make model` runs the Murphi models of the
 line handoff outside CI ("Line handoff model" in `doc/handoff_model.rst`).
