@@ -92,7 +92,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORT_DIR)/eco_antenna_drc.rpt -or_seed 7 -verbose 1
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_antenna_drc.rpt -or_seed 7 -droute_end_iter 20 -verbose 1
 }
 if {[llength [eco_violations $::env(REPORT_DIR)/eco_antenna_final.txt]] > 0} {
   error "eco: antenna violations left after three rounds"

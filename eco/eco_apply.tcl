@@ -478,10 +478,39 @@ foreach net $dead_nets {
   }
 }
 set_routing_layers -signal Metal2-TopMetal1
-# The router gets the flow's seed: without it, the preview with buffers on
-# the read nets kept 7 markers from its twelfth to its sixteenth pass, as
-# the release's own routing once did without a seed.
-detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -or_seed 7 -verbose 1
+# The router gets the flow's seed and at most 20 passes. With buffers on the
+# read nets it kept 7 markers from its twelfth pass on, with the seed and
+# without. The nets that remaining markers name lose their wires and are
+# routed again, at most twice.
+set route_args [list -or_seed 7 -droute_end_iter 20 -verbose 1]
+detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt {*}$route_args
+proc eco_marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  foreach line [split [read [open $report]] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend nets $name
+    }
+  }
+  return [lsort -unique $nets]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  set names [eco_marker_nets $::env(REPORT_DIR)/eco_route_drc.rpt]
+  puts "eco: [llength $names] nets named by the router's markers: [lrange $names 0 19]"
+  if {[llength $names] == 0} break
+  file copy -force $::env(REPORT_DIR)/eco_route_drc.rpt $::env(REPORT_DIR)/eco_route_drc_$pass.rpt
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt {*}$route_args
+}
 
 # What changed, for the run record and the sign-off configuration
 set added_names {}
