@@ -132,3 +132,17 @@ its fourteenth, as it had in the working build without the seed. What the 7 mark
 not seen, since the router writes its report only at its end. So no database of the final
 method has been signed off, the ECO's own checks have not run on it, and release 1.1 is not
 declared.
+
+A last run of the final method in the working build (commit 35d311e, router bounded at 20
+passes, then the nets that the remaining markers name routed again) gave the same passes
+as the clean build: 16,983, 2,739, 2,271, 535, 134, 65, 41 markers, then 7 from the twelfth
+pass to the eighteenth, and 4 after the twentieth. The 4 markers named four nets: the data
+net ``_1885_``, the buffer net ``net3908`` and two clock trunks of release 1.0,
+``clknet_0_u_read_seq.u_wait_gate.gclk`` and ``clknet_1_0_0_pclk_regs``, so the new wires
+crowd the trunks near the bank. With those four nets' wires taken off, the router began at
+81 markers and stayed at 19 from its fourth pass. All four lay within 5 um of each other on Metal2, at
+x = 1,922 um, y = 58 to 63 um (two Metal2 spacing markers between ``net3908`` and the pclk
+trunk, two shorts between ``_1885_`` and the wait-gate trunk), so one crowded spot of pin
+access holds the route. The run was stopped there, at the end of the session. The next step
+is to see which new cell sits at that spot and keep new cells away from it, or leave room
+around it, before the route.

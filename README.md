@@ -103,8 +103,9 @@ Release 1.1 is not signed off and not declared. Its RTL and bench patches pass t
 a full sign-off of an earlier form of the ECO passed 25 checks, DRC, LVS, IR drop, frozen
 placement and clock tree among them, and failed on faults that were then fixed
 (`runs/srx_top_eco.rst`, "The first full preview's sign-off"). On the final form of the ECO,
-the clean build's detailed router stayed at 7 markers, so no database of it has been signed
-off and no own check has run on it (`runs/srx_top_eco.rst`, "Where it stands"). The same
+the detailed router stayed at 7 markers in the clean build and at 4, beside two clock
+trunks of release 1.0, in the working build, so no database of it has been signed off and no
+own check has run on it (`runs/srx_top_eco.rst`, "Where it stands"). The same
 clean build rebuilt release 1.0 from this series of commits byte for byte, with both levels
 SIGNOFF PASS.
 
