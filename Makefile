@@ -9,7 +9,6 @@ include flow/srx_link.mk
 include scripts/signoff.mk
 include scripts/views.mk
 include tests/proofs/proofs.mk
-include eco/eco.mk
 
 # Top flow
 TOP_CORES ?= 4
@@ -44,7 +43,7 @@ endif
 # TOP_WORK and LINK_VIEWS put them
 TOP_SO_VARS = -D top=$(TOP_RESULTS) -D link=$(TOP_LINK_VIEWS) -D link_gds=$(TOP_LINK_GDS)
 
-.PHONY: help test model model-faults synth place signoff signoff-1.0 \
+.PHONY: help test model model-faults synth place signoff \
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
   srx_top-clocks srx_top-tm2 srx_top-image srx_top-clock-image srx_top-eco srx_top-eco-round srx_top-wire-rc \
@@ -55,11 +54,11 @@ help:
 	@echo "make model    the Murphi models of the line handoff"
 	@echo "make synth    both levels to netlists"
 	@echo "make place    both levels to placed databases"
-	@echo "make signoff  release 1.0 of both levels to GDS, the release 1.1 ECO on its top, the signoff runs"
-	@echo "make signoff-1.0  release 1.0 alone, with its own checks"
+	@echo "make signoff  both levels to GDS, the signoff runs and the own checks"
+	@echo "make views    the hand-off views, after make signoff"
 
 # Every step runs, and the last line counts them
-TEST_STEPS = model-tests srx_link-bench srx_top-bench srx_top_eco-ci srx_link-place srx_link-check \
+TEST_STEPS = model-tests srx_link-bench srx_top-bench srx_link-place srx_link-check \
   srx_link-check-negative srx_link-early srx_top-early
 
 test:
@@ -95,24 +94,14 @@ synth: srx_link-synth srx_top-synth
 
 place: srx_link-place srx_top-place
 
-# Release 1.1: release 1.0 is built and signed off, then the byte-strobe ECO
-# on its routed top, and the own checks run on the ECO's database. Each
-# level is started afresh, so the top picks up the partition's final views.
+# Each level is started afresh, so the top picks up the partition's final
+# views. The reset note's tables come from this build's own reset check.
 signoff:
 	$(MAKE) srx_link-signoff
 	$(MAKE) srx_top-link-views
 	$(MAKE) srx_top-signoff
-	$(MAKE) srx_top_eco-signoff
-	$(MAKE) own-checks-eco
-	$(MAKE) reset-tables RESET_TABLES_FROM=$(OWN_ECO_BUILD)/reset_timing
-	$(MAKE) own-checks-eco-negative
-
-# Release 1.0 alone, with its own checks on its own top
-signoff-1.0:
-	$(MAKE) srx_link-signoff
-	$(MAKE) srx_top-link-views
-	$(MAKE) srx_top-signoff
 	$(MAKE) own-checks
+	$(MAKE) reset-tables
 	$(MAKE) own-checks-negative
 
 # ORFS copies the SDC only when it synthesizes. A changed SDC is copied in

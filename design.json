@@ -39,7 +39,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=link_stop", "+test=crc_errors", "+test=trim", "+test=skew",
                  "+test=resets,reset_in_flight +verilator+rand+reset+2 +verilator+seed+11",
-                 "+test=axi,test_mode", "+test=idle,saturation", "+test=panel_gate", "+test=drift",
+                 "+test=axi,strobes,strobe_traffic,test_mode", "+test=idle,saturation", "+test=panel_gate", "+test=drift",
                  "+test=cfg_change,cfg_handshake", "+test=link_faults"]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,8 @@
-# Release 1.1: the byte-strobe ECO on release 1.0's routed top
+# The byte-strobe ECO on release 1.0's routed top. The Makefile does not
+# include this file: the patches apply to release 1.0's sources, whose RTL
+# and bench now hold the byte strobes, and the stage runs at commit 26598d9,
+# where the Makefile includes it and the configuration is at
+# signoff/srx_top_eco.toml.
 
 ECO_WORK = $(CURDIR)/build/eco
 ECO_SRC = $(ECO_WORK)/src
@@ -23,10 +27,10 @@ eco-src:
 	@rm -rf $(ECO_WORK)/src_new
 
 srx_top_eco-ci: eco-src
-	signoff run signoff/srx_top_eco.toml --only lock,design,bench -j 4 --out $(ECO_WORK)/so_ci
+	signoff run eco/srx_top_eco.toml --only lock,design,bench -j 4 --out $(ECO_WORK)/so_ci
 
 srx_top_eco-bench: eco-src
-	signoff run signoff/srx_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_WORK)/so_bench
+	signoff run eco/srx_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ECO_WORK)/so_bench
 
 # Synthesis of the patched RTL, with the top's own synthesis settings
 ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/srx_top/eco
@@ -68,7 +72,7 @@ srx_top_eco: srx_top_eco-apply
 	$(ECO_ORFS) do-finish do-gds
 
 srx_top_eco-signoff: srx_top_eco
-	signoff run signoff/srx_top_eco.toml $(TOP_SO_VARS_ECO) --out $(TOP_WORK)/so_eco
+	signoff run eco/srx_top_eco.toml $(TOP_SO_VARS_ECO) --out $(TOP_WORK)/so_eco
 
 TOP_SO_VARS_ECO = -D top=$(ECO_RESULTS) -D release=$(TOP_RESULTS) -D link=$(TOP_LINK_VIEWS) -D link_gds=$(TOP_LINK_GDS)
 
@@ -81,4 +85,39 @@ srx_top_eco-image:
 # Run by hand after a change to the ECO; its output is committed.
 .PHONY: srx_top_eco-except
 srx_top_eco-except:
-	$(PYTHON) eco/frozen_except.py --changes $(ECO_REPORTS)/eco_changes.txt --config signoff/srx_top_eco.toml
+	$(PYTHON) eco/frozen_except.py --changes $(ECO_REPORTS)/eco_changes.txt --config eco/srx_top_eco.toml
+
+# Own checks and views of the ECO's top
+# The same checks on the byte-strobe ECO's database and its
+# sign-off run, with results apart. The partition is release 1.0's. The
+# negative cases of the timing and scan checks run on the ECO's top. The X
+# check and the idle power runs read the patched RTL and testbench that
+# eco-src writes.
+OWN_ECO_BUILD ?= build/own_eco
+OWN_ECO_TOP_OUT ?= build/top/so_eco
+OWN_ECO_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/eco/6_final.gds
+OWN_ECO_DESIGN ?= eco/srx_top_eco.json
+OWN_ECO_VARS = OWN_BUILD=$(OWN_ECO_BUILD) OWN_POWER_BUILD=$(OWN_ECO_BUILD) OWN_TOP_OUT=$(OWN_ECO_TOP_OUT) \
+  OWN_TOP_GDS=$(OWN_ECO_TOP_GDS) OWN_DESIGN=$(OWN_ECO_DESIGN) OWN_NEGATIVE_LEVEL=top
+
+own-checks-eco: eco-src
+	@$(MAKE) --no-print-directory own-checks $(OWN_ECO_VARS)
+
+own-checks-eco-negative: eco-src
+	@$(MAKE) --no-print-directory own-checks-negative $(OWN_ECO_VARS)
+
+
+# The ECO's top with the partition views of release 1.0, read
+# back against the ECO's sign-off run and its flat timing
+VIEWS_ECO_OUT ?= build/views_eco
+VIEWS_ECO_TOP_FINAL ?= $(TOP_WORK)/results/ihp-sg13g2/srx_top/eco
+VIEWS_ECO_TOP_SIGNOFF ?= $(TOP_WORK)/so_eco
+VIEWS_ECO_FLAT_TIMING ?= $(OWN_ECO_BUILD)/flat_timing
+VIEWS_ECO_VARS = VIEWS_OUT=$(VIEWS_ECO_OUT) VIEWS_TOP_FINAL=$(VIEWS_ECO_TOP_FINAL) \
+  VIEWS_TOP_SIGNOFF=$(VIEWS_ECO_TOP_SIGNOFF) VIEWS_FLAT_TIMING=$(VIEWS_ECO_FLAT_TIMING)
+
+views-eco:
+	$(MAKE) --no-print-directory views-base $(VIEWS_ECO_VARS)
+
+views-eco-negative:
+	$(MAKE) --no-print-directory views-negative $(VIEWS_ECO_VARS)

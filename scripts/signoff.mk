@@ -15,8 +15,7 @@ OWN_TIMEOUT = timeout 14400
 
 # Where the checks write, the sign-off runs and design that they read, and
 # whether the negative cases of the timing and scan checks run on the
-# partition alone (link) or on the whole top (top). The defaults are
-# release 1.0's.
+# partition alone (link) or on the whole top (top).
 OWN_BUILD ?= build/own
 OWN_POWER_BUILD ?= build/power
 OWN_TOP_OUT ?= build/top/so_full
@@ -29,7 +28,7 @@ OWN_CHECKS = own-flat-timing own-clock-tree own-reset-timing own-clock-slew own-
   own-scan-shift own-x-check own-idle-power own-tm2-spacing own-antenna-strict
 OWN_NEGATIVES = $(addsuffix -negative,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-negative own-checks-eco own-checks-eco-negative $(OWN_CHECKS) $(OWN_NEGATIVES)
+.PHONY: own-checks own-checks-negative $(OWN_CHECKS) $(OWN_NEGATIVES)
 
 # Every check runs, and the last line counts them
 own-checks:
@@ -58,24 +57,6 @@ own-checks-negative:
 	done; \
 	echo "own negatives: $$shown shown, $$missed not shown" | tee -a $(OWN_BUILD)/negatives.log; \
 	test $$missed -eq 0
-
-# Release 1.1: the same checks on the byte-strobe ECO's database and its
-# sign-off run, with results apart. The partition is release 1.0's. The
-# negative cases of the timing and scan checks run on the ECO's top. The X
-# check and the idle power runs read the patched RTL and testbench that
-# eco-src writes.
-OWN_ECO_BUILD ?= build/own_eco
-OWN_ECO_TOP_OUT ?= build/top/so_eco
-OWN_ECO_TOP_GDS ?= build/top/results/ihp-sg13g2/srx_top/eco/6_final.gds
-OWN_ECO_DESIGN ?= eco/srx_top_eco.json
-OWN_ECO_VARS = OWN_BUILD=$(OWN_ECO_BUILD) OWN_POWER_BUILD=$(OWN_ECO_BUILD) OWN_TOP_OUT=$(OWN_ECO_TOP_OUT) \
-  OWN_TOP_GDS=$(OWN_ECO_TOP_GDS) OWN_DESIGN=$(OWN_ECO_DESIGN) OWN_NEGATIVE_LEVEL=top
-
-own-checks-eco: eco-src
-	@$(MAKE) --no-print-directory own-checks $(OWN_ECO_VARS)
-
-own-checks-eco-negative: eco-src
-	@$(MAKE) --no-print-directory own-checks-negative $(OWN_ECO_VARS)
 
 # Flat timing, clock tree, resets and clock slew of srx_top with its four
 # partitions, both modes at both corners

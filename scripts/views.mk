@@ -37,15 +37,10 @@ VIEWS_CHECK = $(PYTHON) $(VIEWS_SCRIPTS)/check_views.py --root $(CURDIR) \
   --sram-lib $(VIEWS_SRAM_LIB) --tech-lef $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef \
   --threads $(VIEWS_THREADS) --jobs $(VIEWS_THREADS)
 
-.PHONY: views views-base views-eco views-check views-compare views-negative views-eco-negative
+.PHONY: views views-base views-check views-compare views-negative
 
-# Release 1.0, then the byte-strobe ECO of release 1.1. make signoff runs
-# the own checks on the ECO's top only, so release 1.0's flat timing, which
-# its views are compared with, is run here.
 views:
-	$(MAKE) --no-print-directory own-flat-timing
 	$(MAKE) --no-print-directory views-base
-	$(MAKE) --no-print-directory views-eco
 
 views-base:
 	rm -rf $(VIEWS_OUT)
@@ -160,18 +155,3 @@ views-negative:
 	  --replace srx_top_fast.spef=$(VIEWS_TOP)/srx_top_slow.spef \
 	  --out $(VIEWS_NEGATIVE)/swapped_spef.txt; test $$? -eq 1
 	grep -h "^FAIL\|^VIEWS" $(VIEWS_NEGATIVE)/doctored_sdc.txt $(VIEWS_NEGATIVE)/swapped_spef.txt
-
-# Release 1.1: the ECO's top with the partition views of release 1.0, read
-# back against the ECO's sign-off run and its flat timing
-VIEWS_ECO_OUT ?= build/views_eco
-VIEWS_ECO_TOP_FINAL ?= $(TOP_WORK)/results/ihp-sg13g2/srx_top/eco
-VIEWS_ECO_TOP_SIGNOFF ?= $(TOP_WORK)/so_eco
-VIEWS_ECO_FLAT_TIMING ?= $(OWN_ECO_BUILD)/flat_timing
-VIEWS_ECO_VARS = VIEWS_OUT=$(VIEWS_ECO_OUT) VIEWS_TOP_FINAL=$(VIEWS_ECO_TOP_FINAL) \
-  VIEWS_TOP_SIGNOFF=$(VIEWS_ECO_TOP_SIGNOFF) VIEWS_FLAT_TIMING=$(VIEWS_ECO_FLAT_TIMING)
-
-views-eco:
-	$(MAKE) --no-print-directory views-base $(VIEWS_ECO_VARS)
-
-views-eco-negative:
-	$(MAKE) --no-print-directory views-negative $(VIEWS_ECO_VARS)

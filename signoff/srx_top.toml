@@ -16,8 +16,8 @@ gds = "$top/6_final.gds"
 # Ports that the register bank does not use
 [[allow]]
 what = "unread_input"
-names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "the registers sit at word addresses, every write writes the whole register whatever wstrb says, and no register holds bits 31 and 30"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the registers sit at word addresses, and no register holds bits 31 and 30"
 
 # The kit's extra rules (minimum areas, front end, latch-up) are left out at
 # the top, as a release leaves them out over 10,000 cells. Each partition's
