@@ -1,9 +1,10 @@
 // Lane deskew. Every word that is not idle on all lanes, and the DEPTH words
 // after it, is written into the four lane FIFOs at one common write pointer,
 // while each lane has its own read pointer. In search a lane drops its head
-// until it shows an alignment marker and waits there for the others, and a
-// waiting lane whose FIFO is full drops its marker, so lanes DEPTH or more
-// words apart never align. Once aligned the lanes are read together, rows that
+// until it shows an alignment marker and waits there for the others. A
+// waiting lane whose FIFO is full drops its marker and every word behind it,
+// and starts again at the word being written, so lanes DEPTH or more words
+// apart never align and a lane that gave up never stays DEPTH words behind. Once aligned the lanes are read together, rows that
 // are idle on every lane are dropped, and two marker rows in a row that differ
 // between lanes report a lost alignment.
 module srx_deskew #(
@@ -50,6 +51,7 @@ module srx_deskew #(
   logic [3:0]              head_marker;
   logic [3:0]              head_idle;
   logic [3:0]              full_write;
+  logic [3:0]              give_up;
   logic [3:0]              pop;
   logic                    row_take;
   logic                    row_enable;
@@ -150,6 +152,7 @@ module srx_deskew #(
   // Pops. In search a full lane must drop its head to make room for the
   // write, because the write enable is common to all lanes.
   assign lanes_aligned = link_search & (&head_marker);
+  assign give_up = {4{link_search & ~lanes_aligned}} & head_marker & full_write;
   assign row_take = ~link_search & ~link_down & (&head_valid);
 
   always_comb begin
@@ -203,11 +206,17 @@ module srx_deskew #(
         marker_miss <= 1'b1;
       end
 
+      // A lane that gives up its marker keeps only the word written now
       for (int lane = 0; lane < 4; lane++) begin
-        if (pop[lane]) begin
-          read_pointer[lane] <= (read_pointer[lane] == LAST) ? '0 : read_pointer[lane] + 1'b1;
+        if (give_up[lane]) begin
+          read_pointer[lane] <= write_pointer;
+          fill[lane] <= FILL_BITS'(1);
+        end else begin
+          if (pop[lane]) begin
+            read_pointer[lane] <= (read_pointer[lane] == LAST) ? '0 : read_pointer[lane] + 1'b1;
+          end
+          fill[lane] <= fill[lane] + FILL_BITS'(in_valid) - FILL_BITS'(pop[lane]);
         end
-        fill[lane] <= fill[lane] + FILL_BITS'(in_valid) - FILL_BITS'(pop[lane]);
       end
     end
   end

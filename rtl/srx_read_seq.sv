@@ -18,6 +18,7 @@ module srx_read_seq (
   input  logic [23:0] frame_period,
   input  logic [3:0]  link_rst,
   input  logic [3:0]  clk_en,
+  input  logic [3:0]  st_lock,
   input  logic [3:0]  st_live,
   input  logic [3:0]  st_frame_ready,
 
@@ -38,6 +39,7 @@ module srx_read_seq (
 
   // link status
   logic [3:0] live;
+  logic [3:0] returning;
   logic [3:0] ready;
   logic [3:0] fresh;
   logic [3:0] ready_live;
@@ -48,9 +50,11 @@ module srx_read_seq (
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '0;
+      returning <= '0;
       ready <= '0;
     end else begin
       live <= st_live & ~link_rst & clk_en;
+      returning <= st_lock & ~st_live & ~link_rst & clk_en;
       ready <= st_frame_ready;
     end
   end
@@ -75,14 +79,21 @@ module srx_read_seq (
   logic [23:0] frame_count;
   logic [15:0] wait_count;
   logic        timer_done;
+  logic        timer_skip;
+  logic        timer_held;
   logic        wait_done;
   logic        frame_start_now;
   logic [3:0]  in_frame;
   logic        wait_clk;
 
+  // A link with lock that is not yet live is on its way to its own line 0, which the timer's
+  // phase knows nothing of. While one is, the timer lets one period pass without a frame
+  // start, so that the link's line 0 starts the second frame after its lock instead of
+  // arriving just after a timer frame start.
   assign timer_done      = frame_count >= frame_period;
+  assign timer_skip      = timer_done & (|returning) & ~timer_held;
   assign wait_done       = any_ready & (wait_count >= fsync_wait);
-  assign frame_start_now = any_live ? (all_ready | wait_done) : timer_done;
+  assign frame_start_now = any_live ? (all_ready | wait_done) : (timer_done & ~timer_skip);
 
   // The wait counter is clocked only while a link is ready or the count is not yet zero
   srx_clock_gate u_wait_gate (
@@ -105,6 +116,7 @@ module srx_read_seq (
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
+      timer_held <= 1'b0;
       fresh <= '0;
       in_frame <= '0;
       frame_sync <= 1'b0;
@@ -116,6 +128,10 @@ module srx_read_seq (
       // Both counters saturate, so a long stretch without a frame start never wraps them
       if (frame_start_now) begin
         frame_count <= 24'd1;
+        timer_held <= 1'b0;
+      end else if (timer_skip && !any_live) begin
+        frame_count <= 24'd1;
+        timer_held <= 1'b1;
       end else begin
         frame_count <= frame_count + {23'd0, ~&frame_count};
       end

@@ -176,6 +176,7 @@ module srx_top (
     .frame_period    (frame_period),
     .link_rst        (link_rst),
     .clk_en          (clk_en),
+    .st_lock         (st_lock),
     .st_live         (st_live),
     .st_frame_ready  (st_frame_ready),
     .frame_sync      (frame_sync),

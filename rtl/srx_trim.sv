@@ -3,8 +3,9 @@
 // by TRIM mod 4 pixels. The first stage keeps the newest two payload words and
 // the line's events, and the second stage shifts and drives the writer. A cut
 // line ends bad in the slot of the word that would have left with it, which
-// keeps line_end off the cycle of the next line_start, and a line cut before
-// its line_start has left is dropped whole.
+// keeps line_end off the cycle of the next line_start. A line cut before its
+// line_start has left, or cut by a header while it holds no word, is dropped
+// whole.
 module srx_trim (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,6 +39,7 @@ module srx_trim (
   logic         emit;
   logic         good_now;
   logic         abort;
+  logic         line_empty;
   logic         count_enable;
   logic         count_clk;
   logic         event_enable;
@@ -155,11 +157,15 @@ module srx_trim (
   end
 
   // Writer events. A cut drops the word in the first stage, which belongs to
-  // the bad line, and sends line_end in its place.
+  // the bad line, and sends line_end in its place. A line that a header cuts
+  // before any word of it arrived leaves no line_end, however many cycles
+  // without a word lay between the headers. The writer then only takes the
+  // new line's start over the old one.
   assign abort = cut | link_down;
+  assign line_empty = (payload_count == '0) & ~line_error;
   assign next_start = stage_start & ~abort;
   assign next_valid = stage_emit & ~abort;
-  assign next_end = abort ? (~stage_start & (line_open | stage_end)) : stage_end;
+  assign next_end = abort ? (~stage_start & (line_open | stage_end) & ~(header & line_empty)) : stage_end;
   assign next_good = ~abort & stage_good;
 
   always_ff @(posedge event_clk or negedge rst_n) begin
