@@ -8,7 +8,7 @@ SRX_LINK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(SRX_LINK_CORES)
 SRX_LINK_CHECK = openroad -python -no_init -exit scripts/check_floorplan.py \
   --odb $(SRX_LINK_RESULTS)/3_place.odb --netlist $(SRX_LINK_RESULTS)/1_2_yosys.v \
-  --config flow/srx_link/config.mk
+  --config flow/srx_link/config.mk --top-config flow/srx_top/config.mk --top-row flow/srx_top/link_row.tcl
 
 .PHONY: srx_link-synth srx_link-floorplan srx_link-place srx_link-cts srx_link-route \
   srx_link-final srx_link-check srx_link-check-negative srx_link-early srx_link-ci \

@@ -1,9 +1,12 @@
-# Floorplan and scan targets of srx_link, held against its placed database
-# openroad -python -no_init -exit scripts/check_floorplan.py --odb ODB --netlist V --config MK [--self-test]
+# Floorplan and scan targets of srx_link, held against its placed database,
+# and the channels of srx_top's row of partitions
+# openroad -python -no_init -exit scripts/check_floorplan.py --odb ODB --netlist V --config MK
+#   --top-config MK --top-row TCL [--top-odb ODB] [--self-test]
 
 import argparse
 import copy
 import re
+import subprocess
 import sys
 
 import odb
@@ -27,6 +30,8 @@ EXPECTED = {
     "first_stage": "*stage1*",
     "scan_enable": "scan_en",
     "clock_gate": "sg13g2_slgcp_1",
+    "top_channel_max_um": 25.0,
+    "track_grid_um": 0.48,
 }
 
 VERBOSE = [True]
@@ -41,7 +46,7 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 
 
 class Design:
-    def __init__(self, odb_path, netlist_path, config_path):
+    def __init__(self, odb_path, netlist_path, config_path, top=None):
         self.db = odb.dbDatabase.create()
         if odb.read_db(self.db, odb_path) is None:
             raise RuntimeError(f"can't read {odb_path}")
@@ -53,6 +58,7 @@ class Design:
         self.settings = read_config(config_path)
         with open(netlist_path) as handle:
             self.netlist = handle.read()
+        self.top = top
 
     def um(self, value):
         return value / self.dbu
@@ -149,6 +155,73 @@ def check_settings(design, expected):
                 faults.append(f"net {net.getName()} routed on {layer}")
                 break
     note(f"  {wired} signal nets carry wiring")
+    return faults
+
+
+# The top's row of partitions: from the top's placed database when one is
+# given, else from the top's floorplan settings and the origin rule of its
+# macro placement, with this partition's width
+def top_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def top_row(design):
+    top = design.top
+    if top.get("odb"):
+        db = odb.dbDatabase.create()
+        if odb.read_db(db, top["odb"]) is None:
+            raise RuntimeError(f"can't read {top['odb']}")
+        block = db.getChip().getBlock()
+        dbu = block.getDbUnitsPerMicron()
+        links = sorted((i for i in block.getInsts() if i.getMaster().getName() == "srx_link"),
+                       key=lambda inst: inst.getBBox().xMin())
+        spans = [(i.getBBox().xMin() / dbu, i.getBBox().xMax() / dbu) for i in links]
+        return spans, block.getDieArea().xMax() / dbu, f"placed in {top['odb']}"
+
+    settings = top_settings(top["config"])
+    width = design.um(design.die.xMax() - design.die.xMin())
+    values = {"SIDE_MARGIN": float(settings["SIDE_MARGIN"]), "LINK_SPACING": float(settings["LINK_SPACING"]),
+              "LINK_WIDTH": width}
+    formula = re.fullmatch(r'\$\(shell python3 -c "print\((.*)\)"\)', settings["DIE_WIDTH"])
+    if formula is None:
+        raise RuntimeError(f"DIE_WIDTH of {top['config']} is not a formula that this check reads")
+    expression = re.sub(r"\$\((\w+)\)", lambda m: repr(values[m.group(1)]), formula.group(1))
+    if not re.fullmatch(r"[0-9.+*/() e-]+", expression):
+        raise RuntimeError(f"DIE_WIDTH reads {expression}")
+    die_width = eval(expression)
+    script = f"source {top['row']}; puts [link_origins 4 {width} {values['SIDE_MARGIN']} {values['LINK_SPACING']} 0.48]"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    if result.returncode != 0:
+        raise RuntimeError(f"tclsh: {result.stderr.strip()}")
+    origins = [float(v) for v in result.stdout.split()]
+    return [(x, x + width) for x in origins], die_width, f"from {top['config']} and {top['row']}"
+
+
+def check_top_channels(design, expected):
+    if design.top is None:
+        return ["no top row given (--top-config and --top-row, or --top-odb)"]
+    spans, die_width, source = top_row(design)
+    if len(spans) != 4:
+        return [f"{len(spans)} partitions in the row, {source}"]
+    edges = [0.0] + [v for span in spans for v in span] + [die_width]
+    widths = [edges[2 * k + 1] - edges[2 * k] for k in range(5)]
+    note(f"  row {source}: origins {', '.join(f'{x:.2f}' for x, _ in spans)} um, "
+         f"margins and channels {', '.join(f'{w:.2f}' for w in widths)} um")
+    faults = []
+    for k, width in enumerate(widths):
+        name = "west margin" if k == 0 else "east margin" if k == 4 else f"channel {k}"
+        if width < 0.0 or width > expected["top_channel_max_um"] + 1e-6:
+            faults.append(f"{name} is {width:.3f} um, limit {expected['top_channel_max_um']} um")
+    grid = expected["track_grid_um"]
+    for x, _ in spans:
+        if abs(x / grid - round(x / grid)) > 1e-6:
+            faults.append(f"partition origin {x:.3f} um is off the {grid} um track grid")
     return faults
 
 
@@ -462,6 +535,7 @@ CHECKS = [
     ("pins", check_pins),
     ("chains", check_chains),
     ("clock gates", check_clock_gates),
+    ("top channels", check_top_channels),
 ]
 
 # One wrong expectation for each check, for --self-test
@@ -473,6 +547,7 @@ WRONG = {
     "pins": {"north_ports": ["rd_data*"]},
     "chains": {"chains": [("scan_in[0]", "scan_out[0]", "pclk")]},
     "clock gates": {"clock_gate": "sg13g2_lgcp_1"},
+    "top channels": {"top_channel_max_um": 24.5},
 }
 
 
@@ -499,10 +574,16 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--top-config")
+    parser.add_argument("--top-row")
+    parser.add_argument("--top-odb")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
-    design = Design(args.odb, args.netlist, args.config)
+    top = None
+    if args.top_odb or (args.top_config and args.top_row):
+        top = {"config": args.top_config, "row": args.top_row, "odb": args.top_odb}
+    design = Design(args.odb, args.netlist, args.config, top)
     failed = run(design, EXPECTED)
     if failed:
         print(f"check_floorplan: FAIL ({', '.join(failed)})")

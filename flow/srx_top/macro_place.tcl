@@ -8,7 +8,8 @@ set tech [[ord::get_db] getTech]
 
 # Partitions in a row along the north edge, west to east by name
 # Each origin is put on the 0.48 um track grid, so the partition pins line up
-# with the top's tracks. Rounding down keeps every channel within 25 um.
+# with the top's tracks.
+source [file join [file dirname [info script]] link_row.tcl]
 set links {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "srx_link"} {
@@ -24,16 +25,13 @@ set link_width [expr {[[[lindex $links 0 1] getMaster] getWidth] / double($units
 set link_height [expr {[[[lindex $links 0 1] getMaster] getHeight] / double($units)}]
 set link_bottom [expr {$die_top - $::env(NORTH_STRIP) - $link_height}]
 set link_bottom [expr {round($link_bottom / 0.005) * 0.005}]
-set index 0
-foreach entry $links {
+set origins [link_origins 4 $link_width $::env(SIDE_MARGIN) $::env(LINK_SPACING) 0.48]
+foreach entry $links x $origins {
   set inst [lindex $entry 1]
-  set x [expr {$::env(SIDE_MARGIN) + $index * ($link_width + $::env(LINK_SPACING))}]
-  set x [expr {floor($x / 0.48 + 1e-6) * 0.48}]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $units)}] [expr {round($link_bottom * $units)}]
   $inst setPlacementStatus FIRM
   puts "Placed [lindex $entry 0] at ($x, $link_bottom)"
-  incr index
 }
 set link_top [expr {$link_bottom + $link_height}]
 
