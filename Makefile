@@ -47,7 +47,7 @@ TOP_SO_VARS = -D top=$(TOP_RESULTS) -D link=$(TOP_LINK_VIEWS) -D link_gds=$(TOP_
   srx_top-synth srx_top-sdc srx_top-floorplan srx_top-place srx_top-cts srx_top-route \
   srx_top-final srx_top-early srx_top-bench srx_top-signoff srx_top-placed-abstract srx_top-place-timing srx_top-link-views \
   srx_top-clocks srx_top-tm2 srx_top-image srx_top-clock-image srx_top-eco srx_top-eco-round srx_top-wire-rc \
-  srx_link-bench model-tests
+  srx_link-bench model-tests srx_top-check
 
 help:
 	@echo "make test     what CI runs: benches, partition placement and its checks, early runs"
@@ -100,6 +100,7 @@ signoff:
 	$(MAKE) srx_link-signoff
 	$(MAKE) srx_top-link-views
 	$(MAKE) srx_top-signoff
+	$(MAKE) srx_top-check
 	$(MAKE) own-checks
 	$(MAKE) reset-tables
 	$(MAKE) own-checks-negative
@@ -234,6 +235,11 @@ srx_top-route: srx_top-cts
 
 srx_top-final: srx_top-route
 	$(TOP_ORFS) finish
+
+# The partition's floorplan checks, with the channels measured on the top's
+# final layout
+srx_top-check:
+	$(SRX_LINK_CHECK) --top-odb $(TOP_RESULTS)/6_final.odb
 
 srx_top-signoff: srx_top-eco
 	signoff run signoff/srx_top.toml $(TOP_SO_VARS) --out $(TOP_WORK)/so_full
