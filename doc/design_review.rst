@@ -295,8 +295,9 @@ the plan, and found the cases below.
      - When a write counts as accepted, and the first read that sees it, are not given for
        every order of the channels.
      - minor
-     - Left as in release 1.0: transfers are served in the order accepted, and a read
-       accepted after the write's response returns the new value.
+     - Left as in release 1.0: a read accepted after the write's response returns the new
+       value. The interface gives the exception of a counter read accepted before the response
+       of its clear.
      - ``+test=strobes`` reads in the first cycle after each write's response
    * - 6
      - The ``pclk`` cycle in which a clear acts against an event is not given.

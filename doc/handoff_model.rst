@@ -165,7 +165,8 @@ What the models leave out
   counters.
 * Lines of one word (a header inside a line right after a header) end faster than the
   ``pclk`` side settles. The messages model does not produce them; the pipeline model does
-  at its ``lclk`` rate.
+  at its ``lclk`` rate. The design drops such a line with no tag (interface, "Link state"),
+  so on the RTL they leave nothing for the reader to copy.
 * ``PANEL_EN`` and the ``pclk`` root gate are in the messages model source but switched
   off (``PANEL_GATE``) in the run, to keep the size.
 * Trim, repack, CRC, lane deskew and the link state machine beyond down, waiting for
@@ -181,9 +182,11 @@ The models needed these rules. The interface description states none of them.
 1. **Frame label.** A tag's frame is not given by its line number. The reader labels every
    copied tag with a frame label that steps at each line 0 tag, and looks up only tags with
    the label of the taken frame. A one-bit parity is not enough on its own (counterexample
-   CX-1): either the label has 2 bits, or the reader drops every tag older than the taken
-   frame's line 0 at ``px_frame_sync`` and drops tags of older frames while not taken. The
-   models use the parity and the drop.
+   CX-1): either the label has 2 bits, or held tags of older frames are dropped. The design
+   uses the parity, and when a line 0 arrives it drops held lines of frames before the
+   previous line 0, so the taken frame is served until ``px_frame_sync`` takes a newer one or
+   a second newer line 0 arrives. The models use the parity and drop, at every tag copy, the
+   tags of frames other than the taken one and the newest.
 2. **Ready is cleared at every** ``px_frame_sync``, in taken and untaken links alike, so a
    line 0 tag counts for one frame start only.
 3. **Skew and** ``FSYNC_WAIT``. The link skew must be below ``FSYNC_WAIT``, and
@@ -205,8 +208,8 @@ The models needed these rules. The interface description states none of them.
    that is not yet copied, even with lines of one word. Each count value is held for one
    ``lclk`` cycle, longer than a ``pclk`` cycle, so only one bit changes at each sample.
 8. **Down is seen.** A link stays down longer than the live synchronizer (lock low for at
-   least 72 ``lclk`` cycles, link reset for 8 ``aclk`` cycles), so the reader always sees a
-   link go down before it can come back.
+   least 72 ``lclk`` cycles, link reset set or clock enable clear for 8 ``aclk`` cycles), so
+   the reader always sees a link go down before it can come back.
 9. **Frame start during a line.** A ``px_frame_sync`` during a line does not change that
    line: its lookups are kept and it completes, and the next request is line 0.
 10. **Only the two newest good lines** are looked up. Bad lines and lost lines count as

@@ -91,9 +91,10 @@ and on Metal2 and Metal4 in turn. The north edge holds 139 pins and the south ed
        ``rd_req``, ``rd_line``, ``rd_go``, ``pclk``, ``rd_valid``, ``rd_fill``, ``rd_data``,
        ``st_*``, ``scan_out``
 
-The partition die is 1,495.20 x 1,137.78 um, and the top places the four copies R0 in a row,
-24.96 um apart. The top's die follows from the partition's LEF, as the specification derives
-in section "Floorplan".
+The partition die is 1,495.20 x 1,137.78 um. The top places the four copies R0 in a row at
+y = 150 um, with ``u_link0`` to ``u_link3`` at x = 22.08, 1,542.24, 3,062.40 and 4,582.56 um,
+24.96 um apart, so the partition pins lie on the top's 0.48 um tracks. The top's die follows
+from the partition's LEF, as the specification derives in section "Floorplan".
 
 Clocks
 ------
@@ -140,7 +141,8 @@ A single link is stopped and restarted by software or by the link itself:
 * ``CTRL`` link reset N, held for at least 8 ``aclk`` cycles and then cleared by another
   write, clears that link's datapath and fills its stripe,
 * ``CTRL`` link clock enable N, when cleared, takes the link down and closes its clock gate
-  8 link clock cycles later, and when set again is handled as lock rising,
+  8 link clock cycles later, and when set again, at least 8 ``aclk`` cycles later, is handled
+  as lock rising,
 * a falling ``link<N>_lock`` takes the link down, and the link's clock may then stop.
 
 In every case the other stripes are not disturbed, the stopped stripe is filled with
@@ -216,6 +218,9 @@ inside the window that the specification derives in section "Frame phase contrac
 cycle of ``px_line_req``. Requests must be at least ``WIDTH`` cycles apart. ``px_valid`` rises
 exactly 8 cycles after the request and stays high for ``WIDTH`` cycles. ``px_frame_sync`` keeps
 running while ``PANEL_EN`` is 0, and from the ``FRAME_PERIOD`` timer while no link is live.
+``FRAME_PERIOD`` is set to the source frame period (the reset value is that of 60 Hz), so that
+a link returning while no other link is live is back by the second ``px_frame_sync``
+(interface, "Frame start").
 
 Link transmitter
 ----------------
@@ -272,8 +277,12 @@ functional mode.
 Open items
 ----------
 
-* Both levels sign off (SIGNOFF PASS, and SIGNOFF PASS with ``--release``); nothing is
-  listed in ``signoff/pending``.
+* Both levels of the clean build of the fifth full pass sign off (SIGNOFF PASS, and SIGNOFF
+  PASS with ``--release``); nothing is listed in ``signoff/pending``.
+* The measured figures in these notes come from that build. They are to be refreshed by the
+  next full build, which is the first to contain the frame timer's skip, the drop of empty
+  lines, the deskew restart (interface, "Frame start" and "Link state") and the partition row
+  of section "Partition pins".
 * The top's sign-off DRC runs the kit's main rules, as a release of over 10,000 cells does.
   The runs with the extra rules at the top have not finished their latch-up deck (run record
   "Closure runs: one clean build of both levels"). The extra rules are checked inside each

@@ -208,26 +208,32 @@ Each link is in one of four states, kept in ``lclk``.
 Alignment is lost when two markers in a row arrive on some lanes and not on others. A
 single bad marker is ignored. Words outside a line are discarded, and so is a line whose
 header was lost: the next header starts a new line. Only in live are lines written to the
-line store.
+line store. The count of bad lines in a row starts at zero each time the link goes live.
 
-A header that arrives inside a line ends that line as bad. A header right after a header
-is the exception: the first line, which holds no word at all, is dropped with no tag, so
-that empty lines cannot end faster than the reader copies their tags. A line is good when its CRC
-matches and it has at least ``ceil((TRIM + WIDTH) / 4)`` payload words. Extra words are
-discarded. A line that is cut, by lost alignment, lock loss, a link reset or the clock
-enable falling, also ends as bad: it leaves a bad tag, moves the count and is counted in
-``LINE_ERR<N>``. Inside a line, a word that is neither payload (data on all four lanes) nor
-the trailer makes the line bad.
+A line is good when its CRC matches and it has at least ``ceil((TRIM + WIDTH) / 4)`` payload
+words. Extra words are discarded. Inside a line, a word that is neither payload (data on all
+four lanes) nor the trailer makes the line bad. A header that arrives inside a line ends that
+line as bad. The exception is a line that holds no word yet (no payload word and no word that
+made it bad since its header). A header drops such a line with no tag, no count in
+``LINE_ERR<N>`` and no bad line in a row, whatever cycles without a word lie between the two
+headers (``link<N>_valid`` low, or words idle on every lane, which are dropped after deskew).
+A line that is cut by lost alignment, lock loss, a link reset or the clock enable falling
+ends as bad even when it holds no word: it leaves a bad tag, moves the count and is counted
+in ``LINE_ERR<N>``.
 
 Lock, the link reset and the clock enable reach the link side through two-stage
-synchronizers, so the end of a line that meets a lock loss is decided to within one ``lclk``
-cycle. Take the ``lclk`` edge at which the trailer of the line's latest lane is taken at the
-pins. If lock falls before that edge, the line is cut and ends bad. If lock falls more than
-one ``lclk`` cycle after it, the line ends good or bad by its CRC and length alone. If lock
-falls within that one cycle, the line may end either way, and ``LINE_ERR<N>`` counts it or
-not. Both outcomes are allowed. The line has arrived whole and passed its checks, so storing it
-keeps correct pixels, and ending it bad only makes the stripe repeat the line before, as for
-any lost line. Lock is asynchronous, so no user can place its fall within a cycle of a
+synchronizers, so the start and the end of a line that meets a lock loss are decided to
+within one ``lclk`` cycle. Take the ``lclk`` edge at which the trailer of the line's latest
+lane is taken at the pins. If lock falls before that edge, the line is cut and ends bad. If
+lock falls more than one ``lclk`` cycle after it, the line ends good or bad by its CRC and
+length alone. If lock falls within that one cycle, the line may end either way, and
+``LINE_ERR<N>`` counts it or not. Both outcomes are allowed. The line has arrived whole and
+passed its checks, so storing it keeps correct pixels, and ending it bad only makes the
+stripe repeat the line before, as for any lost line. The header follows the same rule. Take
+the ``lclk`` edge at which the header of the latest lane is taken at the pins. If lock falls
+before that edge, no line starts. If it falls more than one ``lclk`` cycle after it, the line
+is cut, leaves a bad tag and is counted in ``LINE_ERR<N>``. Within that cycle, either may
+happen. Lock is asynchronous, so no user can place its fall within a cycle of a header or a
 trailer. For a link reset or the clock enable falling, the moment that counts is the ``aclk``
 edge at which the ``CTRL`` write is done, two ``aclk`` cycles before ``s_axi_bvalid`` rises.
 
@@ -238,7 +244,9 @@ lane is dropped after deskew. The marker may sit anywhere in the gap between two
 
 Lane skew of up to ``DESKEW_DEPTH - 2`` words is aligned. With a skew of ``DESKEW_DEPTH``
 words or more the link stays in search and never writes a line. Skew of
-``DESKEW_DEPTH - 1`` words is not specified.
+``DESKEW_DEPTH - 1`` words is not specified. A link in search aligns at the first marker row
+that reaches it whole after search begins and whose lanes lie within ``DESKEW_DEPTH - 2`` words
+of each other, whatever rows came before it.
 
 Trim and repack
 ~~~~~~~~~~~~~~~
@@ -282,9 +290,10 @@ A request whose line number has no tag, good or bad, among the last four tags of
 frame counts as a slip, while the link is in the frame.
 
 Each tag held on the reader side carries the parity of the link frame it belongs to. When a
-new line 0 arrives, held lines of an older frame are dropped, so a one-bit parity never takes a
-line from two frames back for one of the current frame. A line is looked up only among the
-tags of the frame that was taken.
+line 0 arrives, held lines of frames before the previous line 0 are dropped, so a one-bit
+parity never takes a line from two frames back for one of the current frame. A line is looked
+up only among the tags of the frame that was taken, and the taken frame is served until
+``px_frame_sync`` takes a newer one or a second newer line 0 arrives.
 
 Top behaviour
 -------------
@@ -298,10 +307,25 @@ line 0 tag, ``px_frame_sync`` is raised anyway. A link is then in the frame only
 tag had arrived, and the others are filled for the whole frame. A live link is one whose
 state is live, with its link reset clear and clock enable set, as seen in ``pclk``.
 
-With no live link, ``px_frame_sync`` comes from a timer every ``FRAME_PERIOD`` cycles, and
-every stripe is filled. When a link holds line 0 while the timer runs, ``px_frame_sync`` is
-raised at once and the timer restarts, so the frame in which the first link returns ends
-early.
+With no live link, ``px_frame_sync`` comes from the frame timer, and every stripe is filled.
+The timer counts ``pclk`` cycles from the last ``px_frame_sync``, whatever raised it, and
+raises the next one ``FRAME_PERIOD`` cycles after it. When the last live link goes, the next
+``px_frame_sync`` therefore comes ``FRAME_PERIOD`` cycles after the previous one, or at once if
+that time has passed.
+
+A link is on its way back while it has lock (``st_lock``), its link reset clear and its clock
+enable set, but is not yet live, all as seen in ``pclk``. While a link is on its way back, the
+timer lets one expiry pass without a frame start and counts ``FRAME_PERIOD`` cycles again from
+there. It skips at most once between two frame starts, so with the timer running throughout
+the next timer frame start comes 2 x ``FRAME_PERIOD`` cycles after the last ``px_frame_sync``.
+A link that goes live meanwhile raises ``px_frame_sync`` with its own line 0 tag as soon as the
+tag arrives, as every live link does, and the timer restarts. A link that returns while no
+other link is live therefore starts the frame with its own line 0. ``FRAME_PERIOD`` is set to
+the source frame period (the reset value is that of 60 Hz). "Reset and clock stop of
+goatsucker-srx", section "Lock rising and the stripe live again", derives the least value at
+which such a link is still live again by the second ``px_frame_sync`` ("Resets"). While a
+link keeps lock but never goes live (for example with lane skew of ``DESKEW_DEPTH`` words or
+more) and no link is live, ``px_frame_sync`` comes every 2 x ``FRAME_PERIOD`` cycles.
 
 A link that stops being live is filled from the next line served. It is taken back at the
 first ``px_frame_sync`` at which it holds line 0 of that frame.
@@ -315,13 +339,22 @@ shorter than one line period, so that a wait never spans two source frames.
 Line requests
 ~~~~~~~~~~~~~
 
-The first request after ``px_frame_sync`` is line 0, and each later request is the next
-line, up to ``HEIGHT - 1``. Later requests are ignored until the next ``px_frame_sync``.
+The first request in or after the cycle of ``px_frame_sync`` is line 0 of the new frame, and
+each later request is the next line, up to ``HEIGHT - 1``. Later requests are ignored until
+the next ``px_frame_sync``. A request in one of the three cycles before ``px_frame_sync``
+still belongs to the old frame and takes its next line number there, but each of its stripes
+may be looked up among the tags of either frame.
+
 A request is served with ``WIDTH`` words: the ``WIDTH / 4`` words of stripe 0, then stripe
 1, 2 and 3, with ``px_valid`` high throughout and no gap. ``px_valid`` rises exactly
 8 cycles after the cycle in which ``px_line_req`` was high. A request that arrives while
 a line is still being served, that is fewer than ``WIDTH`` cycles after the last accepted
 request, is ignored and the line number does not move.
+
+The sequencer and the readers use a new ``WIDTH`` from the next request, while each link
+takes it at its next frame start ("Trim and repack"). ``WIDTH`` is therefore written in the
+vertical blank, at least 250 ns before the links' line 0 headers. Lines served while the panel
+side and a link hold different values may show other pixels.
 
 While ``PANEL_EN`` is 0, ``px_data`` and the flags are 0, requests are ignored and
 ``px_frame_sync`` still runs. A line being served when ``PANEL_EN`` falls is completed.
@@ -438,13 +471,22 @@ release 1.0 returns the new data in bits ``[29:8]``, release 1.1 the old.
      - 0
      - ``[15:0]`` requests of link N with no tag of their line
 
-Counters saturate at 0xFFFF. A write to a counter clears it (WC), in release 1.1 only with a strobe set in ``[1:0]``. An event in the same cycle
-as the clear is counted, so the counter then reads 1. Counters count in ``pclk``, so every
-event is counted whatever its phase against ``aclk``. ``FRAME_PERIOD`` 0 acts as 1. Transfers are served in the order they are accepted,
-so a read accepted after a write's response returns the written value. Values written outside
-their range
-(``WIDTH`` 0 or over 1,440, ``HEIGHT`` 0 or over 1,080, ``TRIM`` over 32) are limited to the
-nearest legal value when they are used.
+Counters saturate at 0xFFFF. A write to a counter clears it (WC), in release 1.1 only with a
+strobe set in ``[1:0]``. An event in the same cycle as the clear is counted, so the counter
+then reads 1. Counters count in ``pclk``, so every event is counted whatever its phase against
+``aclk``. ``FRAME_PERIOD`` 0 acts as 1. Values written outside their range (``WIDTH`` 0 or
+over 1,440, ``HEIGHT`` 0 or over 1,080, ``TRIM`` over 32) are limited to the nearest legal
+value when they are used. A new ``SAFE_COLOR`` is used from the next word that leaves the
+output register, so one line can show both colours.
+
+A read accepted after a write returns the written value, with one exception: a read of a
+counter accepted before the response of the write that clears it may return the count from
+before the clear. The clear reaches the partition in ``pclk`` and the count comes back through
+the status stages, and the read channel does not wait for either. For example, with ``SLIP0``
+steady at 3, take a write to ``SLIP0`` with ``s_axi_wstrb`` = ``4'b0001`` that is done at
+``aclk`` edge e, so that ``s_axi_bvalid`` rises at e + 2. A read of ``SLIP0`` accepted at
+e + 1 or e + 2 returns 3, and one accepted at e + 3 returns 0. AXI4-Lite gives no order
+between the read and write channels, and the value returned is the count that was cleared.
 
 Resets
 ------
@@ -465,6 +507,10 @@ Resets
      - link N's ``lclk`` datapath, synchronously: the unfinished line is rewound and the link
        goes down; the count, tags and ring address keep their values
      - 8 ``aclk`` cycles set, then cleared by another write
+   * - link clock enable N low
+     - ``CTRL[4+N]``
+     - as the link reset, then link N's ``lclk`` root gate closes
+     - 8 ``aclk`` cycles low, then set by another write
 
 No port accepts a transfer while the logic behind it is in reset. During the chip reset and
 until each domain's release, the AXI ready signals are low, ``px_line_req`` is ignored, all
@@ -478,7 +524,8 @@ requests" (it is ignored, since no ``px_frame_sync`` has come yet).
 A link reset, lock loss or clock enable change of one link leaves the other stripes exactly
 as they would be without it. The stopped stripe is filled from the next line, and the link is
 live again by the second ``px_frame_sync`` after lock rises, the reset is cleared or the
-clock enable is set.
+clock enable is set. When no other link is live, this needs ``FRAME_PERIOD`` set as "Frame
+start" gives, and the link then starts the frame with its own line 0.
 
 Link partition ports
 --------------------
@@ -561,3 +608,8 @@ registers (``aclk`` is timed with ``pclk``). The partition synchronizes ``ctl_li
 ``rd_req`` at least 2 cycles before it. After ``rd_go`` in cycle t, the words
 of the stripe leave the read register in cycles t + 3 to t + 2 + ``cfg_width`` with
 ``rd_valid`` high, and ``rd_fill`` high where the stripe is filled.
+
+``ctl_frame`` follows every line 0 tag of a live link within ``FSYNC_WAIT`` cycles. A
+partition is in the frame from the ``ctl_frame`` at which it holds line 0, and leaves it when
+its link stops being live or when the second line 0 after the taken one arrives. Its stripe is
+then filled, and no slip is counted.

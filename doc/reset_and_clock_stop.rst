@@ -126,18 +126,21 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 The chip reset must be low for at least 200 ns (the specification's minimum, in "Reset
-lengths"). In silicon the asynchronous clear alone needs only the flop's ``RESET_B`` pulse
-width (0.85 ns at the slow corner) and the reset tree (about 5 ns). Two more things set the
-length, and both depend on the clock period of each domain.
+lengths"). The asynchronous clear alone needs only the flop's ``RESET_B`` pulse width
+(0.85 ns at the slow corner) and the reset tree (about 5 ns). Two more things set the length,
+and both depend on the clock period of each domain.
 
 * Every clock gate in front of a bank with a reset ORs its domain's reset into its enable, so
-  that the bank sees clock edges during reset. The gate's latch takes that enable only in a low phase of its
-  clock, which takes up to one period.
-* From a random start, a flop whose reset is already low sees no falling edge on its reset
-  pin and is cleared at its first clock edge in reset instead. The synchronizer may need the
-  first edge to clear its own stages, and a gated bank then needs the next edge, after its
-  gate has opened in the low phase between. Each domain thus needs two rising edges while
-  the reset is applied, which is two periods of its clock.
+  that the bank sees clock edges during reset. The gate's latch has no reset and takes that
+  enable only in a low phase of its clock, which takes up to one period, in silicon and in
+  simulation alike.
+* In silicon a low ``RESET_B`` clears its flop at once, clock or not. An RTL simulation
+  from random values acts only on the reset's falling edge, so there a flop whose reset net
+  starts low is cleared at its first clock edge in reset instead, and a link whose clock never
+  runs keeps its start values. The synchronizer may need that first edge to clear its own
+  stages, and a gated bank then needs the next edge, after its gate has opened in the low
+  phase between. In simulation each domain thus needs two rising edges while the reset is
+  applied, which is two periods of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +166,8 @@ length, and both depend on the clock period of each domain.
      - 7
      - ``rst_n`` low time plus 53.3 to 80.0 ns
 
-The slowest clock sets the need at 53.3 ns, so 200 ns leaves a factor of 3.7. The
+The slowest clock sets the simulation's need at 53.3 ns, so 200 ns leaves a factor of 3.7.
+Silicon needs less, one ``lclk`` period for the latches plus the pulse width and the tree. The
 testbench applies the chip reset at exactly 200 ns, from a random start and in mid-traffic
 (``+test=resets``), and the sign-off command's gate-level runs start every run from three
 random start states and from all ones.
@@ -306,27 +310,58 @@ Lock rising and the stripe live again
 
 The clock must run stable for 64 cycles before lock rises. Lock passes its synchronizer at
 edges 1 and 2, and the link goes from down to search at edge 3. From then on every word that
-is not idle is written into the lane FIFOs. The link is aligned once every lane shows the
-marker of a line gap at its FIFO head, which is at most one line slot later because every gap
-carries a marker. In aligned the link waits for a header with line number 0, goes live with
-it and writes that line. When the line's tag reaches the reader (two ``pclk`` stages on the
-Gray count, then the tag copy), the reader raises ``st_frame_ready``. The next
-``px_frame_sync`` takes the link into the frame, in the reader and in the sequencer at the
-same edge, and the stripe is served from the store from that frame's line 0.
+is not idle, and the ``DESKEW_DEPTH`` words after it, is written into the lane FIFOs. The link
+aligns at the first marker row that reaches the FIFOs whole after search begins and whose
+lanes lie within ``DESKEW_DEPTH - 2`` words of each other. That is the marker of the next gap,
+or of the gap after it when search begins while a marker row is arriving. A lane that waits at
+a marker whose row never completes gives up once its FIFO is full and starts again at the word
+being written (specification, "Lane skew and deskew FIFO"), so it is never left behind for the
+next row. In aligned the link waits for a header with line number 0, goes live with it and
+writes that line. When the line's tag reaches the reader (two ``pclk`` stages on the Gray
+count, then the tag copy), the reader raises ``st_frame_ready``. The next ``px_frame_sync``
+takes the link into the frame, in the reader and in the sequencer at the same edge, and the
+stripe is served from the store from that frame's line 0.
 
-The stripe is therefore live again by the second ``px_frame_sync`` after lock rises. Let
-``F1`` and ``F2`` be the first two frame starts after lock rises.
+Let L be the moment at which lock rises, the link reset is cleared or the clock enable is
+set, and let P be the link's frame period. The link goes live with the first line 0 whose gap
+marker reaches the FIFOs whole after search begins. In the worst case search begins just after
+the one marker of the gap before line 0, the link aligns at line 1's marker and goes live with
+the next frame's line 0. The link is therefore live at most P + B after L, where B is the gap
+before line 0 (the vertical blank and the last line's own gap), plus less than 1 us for the
+synchronizers, the lane skew and the live flag's way into ``pclk``.
+
+While another link is live, frame starts come from the live links' line 0 tags. Let ``F1``
+and ``F2`` be the first two frame starts after L.
 
 * If the link aligns before the transmitter's next line 0, it goes live with that line and
-  is taken at the frame start that the line belongs to. That is ``F1``, or ``F2`` when lock
-  rose after the other links' line 0 but before their frame start.
-* If lock rises too close to the next line 0 to align in time, that frame starts without the
+  is taken at the frame start that the line belongs to. That is ``F1``, or ``F2`` when L came
+  after the other links' line 0 but before their frame start.
+* If L comes too close to the next line 0 to align in time, that frame starts without the
   link (``F1``), and the link goes live with the line 0 of the frame after, which is taken at
   ``F2``.
 
 The other links' line 0 tags must arrive within ``FSYNC_WAIT`` of the returning link's, as
-for every frame. With no other link live, the frame timer runs, and the first link that holds
-a line 0 raises ``px_frame_sync`` at once.
+for every frame.
+
+While no other link is live, frame starts come from the frame timer until the returning link
+is live, and after that from the link's own line 0 tag, which raises ``px_frame_sync`` at once
+(interface, "Frame start").
+
+* If no timer frame start comes between L and the link's line 0 tag, the tag raises ``F1``
+  and the link is taken there.
+* Otherwise ``F1`` is a timer frame start, at or after L. At the timer's next expiry the
+  link is either live, and the timer has stopped, or still on its way back, and the timer
+  skips that expiry. No timer frame start comes before ``F1`` + 2 x ``FRAME_PERIOD``, and if
+  the link is live by then, its line 0 tag raises ``F2``, which takes it.
+
+The stripe is thus live again by ``F2`` when the link is live within 2 x ``FRAME_PERIOD``
+cycles of L, that is when 2 x ``FRAME_PERIOD`` x 10 ns is at least P + B + 1 us. At full size
+P is 16,667 us and B is 45 blank line periods plus the 4.95 us gap of the last line, 671.6 us,
+so ``FRAME_PERIOD`` must be at least about 867,000 cycles, a little over half the 1,666,667
+cycles of 60 Hz. With ``FRAME_PERIOD`` at the source frame period the condition becomes
+P >= B + 1 us, which every frame meets, since B is part of P. B as taken here is the worst
+case, a marker sent right after the last line. A transmitter that sends it just before the
+header brings B down to about one word.
 
 Link reset
 ~~~~~~~~~~
@@ -386,12 +421,13 @@ at the next ``pclk`` edge. On the link side the root gate closes after a fixed d
        is clocked
 
 The gate thus passes 8 edges after the synchronized enable falls, and the rewind needs the
-first 4 of them. When the bit is set again, the synchronized enable rises at edge 2, the gate's latch
-takes it in the following low phase and passes edge 3, and the link goes from down to search
-at the same edge if lock is high and the link reset is clear. From there it returns as after
-lock rising, and the stripe is live again by the second ``px_frame_sync`` after the write.
-While the gate is closed the datapath keeps its last values, and the down state clears them
-again at the first edge through the opened gate.
+first 4 of them. The bit must stay clear for at least 8 ``aclk`` cycles (160 ns) before a write
+sets it again, as for the link reset. When the bit is set again, the synchronized enable rises
+at edge 2, the gate's latch takes it in the following low phase and passes edge 3, and the link
+goes from down to search at the same edge if lock is high and the link reset is clear. From
+there it returns as after lock rising, and the stripe is live again by the second
+``px_frame_sync`` after the write. While the gate is closed the datapath keeps its last values,
+and the down state clears them again at the first edge through the opened gate.
 
 Test mode
 ~~~~~~~~~
@@ -735,3 +771,6 @@ levels, two netlists, four start states) printed the same lines and ``BENCH PASS
 
 The same run passes on the RTL in each whole run's testbench check. It does not read
 ``LINE_ERR`` or ``LOCK_LOSS``, so it does not check the counts of cut lines and lock losses.
+These results, like the recovery and removal results, are to be refreshed by the next full
+build, which is the first to contain the frame timer's skip, the drop of empty lines, the
+deskew restart and the top's partition row of the specification's "Floorplan".

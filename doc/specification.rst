@@ -126,10 +126,17 @@ the same way: it leaves a bad tag, moves the count and is counted in ``LINE_ERR<
 count, the tags and the ring address are cleared only by the chip reset, so they never move
 while the reader samples them.
 
+A line that a header cuts before it holds any word leaves nothing behind. Trim drops it whole,
+with no tag and no count, however long the headers were apart, so headers in a row can never
+end lines faster than the reader copies their tags. A line cut in any other way still ends bad
+with its tag, as above.
+
 The reader labels every tag that it copies with the parity of its link frame, which flips at
-each line 0 tag. When a new line 0 arrives, held lines of an older frame are dropped, and a
-lookup uses only tags of the frame that was taken, so the one-bit parity never takes a line
-from two frames back for one of the current frame.
+each line 0 tag. When a line 0 arrives, held lines of frames before the previous line 0 are
+dropped, and a lookup uses only tags of the frame that was taken, so the one-bit parity never
+takes a line from two frames back for one of the current frame. The taken frame is served
+until ``px_frame_sync`` takes a newer one or a second newer line 0 arrives, and the link then
+leaves the frame.
 
 Top
 ---
@@ -155,6 +162,15 @@ Top
    * - reset and clock control
      - ``pclk``, ``aclk``
      - chip reset synchronizers for ``pclk`` and ``aclk``, ``pclk`` root clock gate
+
+The sequencer raises ``px_frame_sync`` from the live links' line 0 tags, or from the frame
+timer while no link is live. A link with lock, its link reset clear and its clock enable set
+that is not yet live is on its way to its own line 0, of whose phase the timer knows nothing. While such a link exists the timer lets one
+period pass without a frame start, so that a link returning alone starts the frame with its
+own line 0 and is not overtaken by two timer frame starts first. The rule is given in
+"Interface of goatsucker-srx", section "Frame start", and the bound on ``FRAME_PERIOD`` that it
+needs in "Reset and clock stop of goatsucker-srx", section "Lock rising and the stripe live
+again".
 
 Panel line n is served by number from every stripe: line n where it is stored and good, else
 the newest good line before it in the frame, else the safe color. The partition's reader
@@ -209,11 +225,16 @@ Lane skew and deskew FIFO
 
 A lane FIFO of ``DESKEW_DEPTH`` words aligns up to ``DESKEW_DEPTH - 2`` words of lane skew. One
 entry covers the cycle between a marker's write and its appearance at the head, and one keeps
-the earliest lane from overrunning in the cycle in which alignment is detected. A lane that
-waits at its marker while its FIFO is full drops the marker, so lanes ``DESKEW_DEPTH`` or more
-words apart never align and the link stays in search. Each FIFO row holds 4 lanes of 34 bits,
-so the data flops are 136 x ``DESKEW_DEPTH``. The write pointer is common to the four lanes and
-each lane has its own read pointer and fill count.
+the earliest lane from overrunning in the cycle in which alignment is detected. In search, a
+lane that waits at its marker and whose FIFO is full when a word is written drops the marker
+and every word behind it, and starts again at the word being written (its read pointer takes
+the write pointer). Lanes ``DESKEW_DEPTH`` or more words apart therefore never align and the
+link stays in search. A lane that gave up is never left ``DESKEW_DEPTH`` words behind the
+writes, so a marker row that was cut short, for example because search began in its middle,
+costs only that row, and the link aligns at the next row whose lanes lie within
+``DESKEW_DEPTH - 2`` words. Each FIFO row holds 4 lanes of 34 bits, so the data flops are
+136 x ``DESKEW_DEPTH``. The write pointer is common to the four lanes and each lane has its own
+read pointer and fill count.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +390,10 @@ The model check of the line handoff ("Line handoff model", sections "Rules the s
 must state" and "Counterexamples") showed that the window alone is not enough. The design is
 built to these rules, and the counterexamples named here are given there step by step:
 
-* Held tags carry the parity of their link frame, and held lines of an older frame are dropped
-  when a new line 0 arrives, as described under "Link partition". Without the drop, a frame
-  whose line 0 is bad and whose line 1 is lost serves line 0 of two frames back, which has the
-  same parity (CX-1).
+* Held tags carry the parity of their link frame, and when a line 0 arrives, held lines of
+  frames before the previous line 0 are dropped, as described under "Link partition". Without
+  the drop, a frame whose line 0 is bad and whose line 1 is lost serves line 0 of two frames
+  back, which has the same parity (CX-1).
 * Every link's line 0 flag (``st_frame_ready``) is cleared at every ``px_frame_sync``, whether
   the link was taken or not, so a line 0 tag can start one frame only.
 * The links' line 0 tags must arrive within ``FSYNC_WAIT`` of each other, and ``FSYNC_WAIT``
@@ -622,9 +643,11 @@ clears the link datapath synchronously.
    * - total
      - 126.8 ns
 
-The specification's minimum is 8 ``aclk`` cycles (160 ns), which leaves 33 ns. The reader sees
-``ctl_link_rst`` in ``pclk`` at once and fills the stripe from the next line. The Gray count,
-tags and ring address are untouched, so nothing that the reader samples moves.
+The specification's minimum is 8 ``aclk`` cycles (160 ns), which leaves 33 ns. The clock enable
+takes the link down through the same kind of synchronizer, so it stays low for the same 8
+``aclk`` cycles before it is set again. The reader sees ``ctl_link_rst`` in ``pclk`` at once
+and fills the stripe from the next line. The Gray count, tags and ring address are untouched,
+so nothing that the reader samples moves.
 
 Clocks
 ------
@@ -755,7 +778,7 @@ through its synchronizer (3 cycles at most) and rewinds the unfinished line befo
 can stop. The reader stops trusting a link when its synchronized live flag falls or its link
 reset bit is set, fills that stripe from the next line, and takes the link back at a
 ``px_frame_sync`` at which it holds line 0. The stripe is live again by the second frame start
-after lock rises.
+after lock rises, with ``FRAME_PERIOD`` at the source frame period when no other link is live.
 
 In test mode lock is forced high, and the chip reset is forced inactive at the input and the
 output of every reset synchronizer, so nothing in the chains can reset a domain while they
@@ -829,16 +852,48 @@ rows and put the free rows at 73%, which is why the spine edges get only 10 um.
      - 51.5%
      - 65.1%
      - "Own sign-off checks"
+   * - final layout of the fifth full pass, measured by the utilization check
+     - 329,615
+     - 52.4%
+     - 66.3%
+     - "Own sign-off checks"
 
-No routed partition exists yet, so the 52% on the final layout is not measured.
+The top's die follows from the partition abstract. Across, it is four partition widths of
+1,495.20 um, three channels of 25 um and two margins of 22.5 um, which is 6,100.8 um. Up, it is
+a 150 um south band for the top logic, the partition height and a 25 um north strip of rows for
+the link port buffers, which is 6,100.8 x 1,312.78 um with the partition of 1,137.78 um. The
+first top placement (run record "First placement of srx_top") read a placed partition
+1,054.62 um high and got a die of 6,100.8 x 1,229.62 um, with 114,850 um2 of standard cells at
+its second placement.
 
-The top's die follows from the partition abstract. Across, it is four partition widths, three
-channels of 24.96 um (25 um on the track grid) and margins of 22.08 and 22.56 um, which is
-6,100.8 um. Up, it is a 150 um south band for the top logic, the partition height and a 25 um
-north strip of rows for the link port buffers. The first top placement (run record "First
-placement of srx_top") read a placed partition 1,054.62 um high and got a die of
-6,100.8 x 1,229.62 um, with 114,850 um2 of standard cells at its second placement. The
-partition as now built gives 6,100.8 x 1,312.78 um, which has not been placed yet.
+The partition origins lie on the 0.48 um track grid, so that the partition pins line up with
+the top's tracks. The west margin of 22.5 um is rounded down to the grid, and each further
+origin is the one before plus a partition width and a 25 um channel, again rounded down. The
+partition width is a whole number of tracks (3,115), so every channel comes out at 24.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - origin x (um)
+     - west of it (um)
+   * - ``u_link0``
+     - 22.08
+     - 22.08, west margin
+   * - ``u_link1``
+     - 1,542.24
+     - 24.96, channel
+   * - ``u_link2``
+     - 3,062.40
+     - 24.96, channel
+   * - ``u_link3``
+     - 4,582.56
+     - 24.96, channel
+
+Every partition is placed R0 with its origin at y = 150 um, the top of the south band. The east margin is
+6,100.8 - 4,582.56 - 1,495.20 = 23.04 um, and 22.08 + 4 x 1,495.20 + 3 x 24.96 + 23.04 =
+6,100.8 um. The partition's floorplan check in CI computes the same row from the top's
+settings and fails on a channel or margin over 25 um or an origin off the grid.
 
 The partitions sit in a row along the north edge, ``u_link0`` to ``u_link3`` from west to east,
 with their link pins under the top's link ports. In the south band each link's reader control

@@ -320,14 +320,19 @@ class LinkSide:
                     raise RuntimeError("lane %d FIFO over DESKEW_DEPTH" % k)
 
     def search(self, written):
-        # A lane drops every head but a marker, and a waiting marker when its full
-        # FIFO takes a write, so lanes DESKEW_DEPTH apart never align.
+        # A lane drops every head but a marker. A lane that waits at its marker and whose
+        # FIFO is full when a word is written gives up the marker and every word behind it,
+        # and keeps only the word being written. Lanes DESKEW_DEPTH apart never align, and a
+        # lane that gave up meets the next marker row in step with the others.
         heads = [f[0][0] if f else None for f in self.fifos]
         aligned = all(h == MARKER for h in heads)
         for k, fifo in enumerate(self.fifos):
-            full = written and len(fifo) == self.deskew_depth
-            if fifo and (heads[k] != MARKER or aligned or full):
+            if not fifo:
+                continue
+            if heads[k] != MARKER or aligned:
                 fifo.popleft()
+            elif written and len(fifo) == self.deskew_depth:
+                fifo.clear()
         if aligned:
             self.state = ALIGNED
             self.marker_miss = False
@@ -370,8 +375,8 @@ class LinkSide:
 
     def header(self, word, line):
         accepted = self.state == LIVE or (self.state == ALIGNED and line == 0)
+        # A line that holds no word is dropped with no tag, whatever lay between the headers
         if self.in_line and not self.line_buffer and not self.line_corrupt:
-            # a header right after a header: the empty line leaves no tag
             self.in_line = False
         if self.in_line:
             self.end_line(False)
@@ -443,7 +448,8 @@ class PanelSide:
     """The pclk side: tag tracking, frame start, line requests, repeat and fill.
 
     Commits are given as (pclk cycle at which the tag is seen, link, tag). Each link's
-    live flag is given as a list of (cycle, live) changes.
+    live flag is given as a list of (cycle, live) changes, and so is its up flag (lock
+    high, link reset clear and clock enable set), which the frame timer reads.
     """
 
     def __init__(self, width=1440, height=1080, safe_color=0, fsync_wait=300, frame_period=1666667):
@@ -454,7 +460,7 @@ class PanelSide:
         self.frame_period = frame_period
         self.line_errors = [0] * 4
 
-    def run(self, cycles, commits, live_changes, requests):
+    def run(self, cycles, commits, live_changes, requests, up_changes=None):
         commits_at = {}
         for cycle, link, tag in commits:
             commits_at.setdefault(cycle, []).append((link, tag))
@@ -462,7 +468,12 @@ class PanelSide:
         for link in range(4):
             for cycle, value in live_changes[link]:
                 live_at.setdefault(cycle, []).append((link, value))
+        up_at = {}
+        for link, changes in enumerate(up_changes or [[]] * 4):
+            for cycle, value in changes:
+                up_at.setdefault(cycle, []).append((link, value))
         request_set = set(requests)
+        up = [False] * 4
         live = [False] * 4
         held = [[] for _ in range(4)]
         ready = [False] * 4
@@ -471,6 +482,7 @@ class PanelSide:
         taken = [None] * 4
         wait_start = None
         timer = 0
+        timer_skipped = False
         have_frame = False
         next_line = 0
         last_accept = None
@@ -479,6 +491,8 @@ class PanelSide:
         slips = [0] * 4
         self.line_errors = [0] * 4
         for cycle in range(cycles):
+            for link, value in up_at.get(cycle, []):
+                up[link] = value
             for link, value in live_at.get(cycle, []):
                 live[link] = value
                 if not value:
@@ -503,6 +517,7 @@ class PanelSide:
 
             # Frame start
             sync = False
+            timer += 1
             live_links = [k for k in range(4) if live[k]]
             any_ready = any(ready[k] for k in live_links)
             if not any_ready:
@@ -510,17 +525,24 @@ class PanelSide:
             elif wait_start is None:
                 wait_start = cycle
             if live_links:
-                timer = 0
                 if all(ready[k] for k in live_links):
                     sync = True
                 elif any_ready and cycle - wait_start >= self.fsync_wait:
                     sync = True
-            else:
-                timer += 1
-                if any(ready) or timer >= max(self.frame_period, 1):
+            elif any(ready):
+                sync = True
+            elif timer >= max(self.frame_period, 1):
+                # A link that is up but not yet live is on its way to its own line 0, so the
+                # timer lets one period pass rather than start a frame just ahead of it.
+                returning = any(up[k] and not live[k] for k in range(4))
+                if returning and not timer_skipped:
+                    timer = 0
+                    timer_skipped = True
+                else:
                     sync = True
             if sync:
                 timer = 0
+                timer_skipped = False
                 syncs.append(cycle)
                 for k in range(4):
                     in_frame[k] = ready[k] and live[k]
@@ -752,30 +774,37 @@ def workload_expected(case=WORKLOAD):
     streams = workload_streams(case)
     commits = []
     live_changes = []
+    up_changes = []
     for link in range(4):
         side = LinkSide(case["trim"], case["width"])
         period = case["lclk_ns"] * (1 + case["lclk_ppm"][link] * 1e-6)
         changes = []
+        ups = []
         was_live = False
+        was_up = False
         for t, word in enumerate(streams[link]):
             count = len(side.tags)
             side.step(True, word)
-            now_ns = (t + 4) * period
+            cycle = int((t + 4) * period / 10) + 4
             if (side.state == LIVE) != was_live:
                 was_live = side.state == LIVE
-                changes.append((int(now_ns / 10) + 4, was_live))
+                changes.append((cycle, was_live))
+            if (side.state != DOWN) != was_up:
+                was_up = side.state != DOWN
+                ups.append((cycle, was_up))
             for tag in side.tags[count:]:
-                commits.append((int(now_ns / 10) + 4, link, tag))
+                commits.append((cycle, link, tag))
         live_changes.append(changes)
+        up_changes.append(ups)
     frame_ns = (case["height"] * case["slot_words"] + case["blank_words"]) * case["lclk_ns"]
     cycles = int((max(case["preamble"]) * case["lclk_ns"] + case["frames"] * frame_ns) / 10) + 2000
     panel = PanelSide(case["width"], case["height"])
     requests = []
-    syncs, _, _ = panel.run(cycles, commits, live_changes, [])
+    syncs, _, _ = panel.run(cycles, commits, live_changes, [], up_changes)
     for frame, sync in enumerate(syncs[:case["frames"]]):
         for line in range(case["height"]):
             requests.append(sync + case["frame_offset_cycles"][frame] + line * case["line_period_cycles"])
-    syncs, served, slips = panel.run(cycles, commits, live_changes, requests)
+    syncs, served, slips = panel.run(cycles, commits, live_changes, requests, up_changes)
     return streams, served, slips
 
 

@@ -1,5 +1,6 @@
 # Tests of the reference model
 import os
+import random
 import subprocess
 import sys
 
@@ -153,6 +154,47 @@ def test_header_inside_line_ends_it_bad():
     assert committed(side) == [(0, True), (1, False), (2, True), (3, True)]
 
 
+def header_again(idle_words):
+    def edit(body):
+        return [body[0]] + [ref.IDLE_WORD] * idle_words + body
+
+    return edit
+
+
+# A header, words idle on every lane or cycles with valid low, then the header of the same line
+# again. The first line holds no word and leaves no tag.
+@pytest.mark.parametrize("filler", ["idle", "valid_low"])
+@pytest.mark.parametrize("length", [0, 1, 2, 5, 13, 20])
+@pytest.mark.parametrize("delays", [[0, 0, 0, 0], [0, 10, 4, 0]])
+def test_empty_line_leaves_no_tag(filler, length, delays):
+    if filler == "idle":
+        words = ref.skew_lanes(frame_stream(height=4, slot=80, corrupt={0: {2: header_again(length)}}), delays)
+        valid = [True] * len(words)
+    else:
+        stream = ref.skew_lanes(frame_stream(height=4, slot=80, corrupt={0: {2: header_again(0)}}), delays)
+        header_lane0 = ref.header_word(2).lane(0)
+        at = [t for t, w in enumerate(stream) if w.lane(0) == header_lane0][0] + max(delays) + 1
+        words = stream[:at] + [ref.payload_word([1, 2, 3, 4])] * length + stream[at:]
+        valid = [True] * at + [False] * length + [True] * (len(stream) - at)
+    side = ref.run_link(words, trim=0, width=80, valid=valid)
+    assert committed(side) == [(n, True) for n in range(4)]
+    assert side.tags[2].words == expected_words(0, 0, 2, 0, 80)
+
+
+def test_empty_line_is_not_a_bad_line_in_a_row():
+    def corrupt(body):
+        body[-1] = ref.trailer_word(body[-1].lane(1)[1] ^ 0x80)
+        return body
+
+    def empty_then_corrupt(body):
+        return header_again(3)(corrupt(body))
+
+    edits = {1: corrupt, 2: corrupt, 3: empty_then_corrupt}
+    side = ref.run_link(frame_stream(height=6, slot=60, corrupt={0: edits}), trim=0, width=80)
+    assert committed(side) == [(0, True), (1, False), (2, False), (3, False), (4, True), (5, True)]
+    assert ref.SEARCH not in side.states[side.states.index(ref.LIVE):]
+
+
 def test_four_bad_lines_lose_the_link():
     def corrupt(body):
         body[-1] = ref.trailer_word(body[-1].lane(1)[1] ^ 0x80)
@@ -248,6 +290,58 @@ def test_idle_words_are_dropped_after_deskew():
     assert side.hold == 0
 
 
+def test_lane_that_gives_up_its_marker_keeps_only_the_word_written():
+    side = ref.LinkSide(trim=0, width=80, deskew_depth=12)
+    side.step(True, ref.Word(ref.MARKER, 0))
+    words = [ref.uniform_word(ref.DATA, [t] * 4) for t in range(1, 13)]
+    for word in words[:-1]:
+        side.step(True, word)
+    assert len(side.fifos[0]) == 12 and side.fifos[0][0][0] == ref.MARKER
+
+    side.step(True, words[-1])
+    assert list(side.fifos[0]) == [words[-1].lane(0)]
+    assert [len(f) for f in side.fifos[1:]] == [1, 1, 1]
+
+
+# The link comes up just after lane 2's marker of the gap before line 3, so the lanes behind
+# it wait at markers of that gap that lane 2 has passed, until their FIFOs are full. With no
+# blanking the next marker row is the one before line 0 of the next frame.
+@pytest.mark.parametrize("up_after", [3, 4, 5, 6])
+def test_lanes_that_gave_up_align_at_the_next_marker_row(up_after):
+    delays = [4, 8, 0, 4]
+    stream = ref.skew_lanes(frame_stream(height=4, blank=0, frames=2) + [ref.IDLE_WORD] * 16, delays)
+    lane2_markers = [t for t, w in enumerate(stream) if w.lane(2)[0] == ref.MARKER]
+    side = ref.LinkSide(trim=0, width=80, deskew_depth=12)
+    side.lock(False)
+    for t, word in enumerate(stream):
+        if t == lane2_markers[3] + up_after:
+            side.lock(True)
+        side.step(True, word)
+        side.states.append(side.state)
+    assert side.states.index(ref.ALIGNED) == lane2_markers[4] + max(delays) + 1
+    assert committed(side) == [(n, True) for n in range(4)]
+    assert side.tags[2].words == expected_words(0, 1, 2, 0, 80)
+
+
+def test_link_coming_up_anywhere_aligns_at_the_first_whole_marker_row():
+    generator = random.Random(0x5EED)
+    for trial in range(200):
+        delays = [generator.randint(0, 10) for _ in range(4)]
+        lead = generator.randint(0, 17)
+        up_at = generator.randint(0, 120)
+        stream = ref.skew_lanes(frame_stream(height=4, blank=0, frames=2, marker_lead=lead), delays)
+        markers = [[t for t, w in enumerate(stream) if w.lane(k)[0] == ref.MARKER] for k in range(4)]
+        gap = next(g for g in range(8) if all(lane[g] >= up_at for lane in markers))
+        side = ref.LinkSide(trim=0, width=80, deskew_depth=12)
+        side.lock(False)
+        for t, word in enumerate(stream):
+            if t == up_at:
+                side.lock(True)
+            side.step(True, word)
+            side.states.append(side.state)
+        assert side.states.index(ref.ALIGNED) == max(lane[gap] for lane in markers) + 1, trial
+
+
 # Lines cut by lost alignment, lock loss, link reset or the clock enable end bad
 def test_lanes_that_move_in_a_line_cut_it_bad():
     stream = frame_stream(height=4, frames=2)
@@ -317,15 +411,18 @@ def test_ring_wraps():
 
 
 def panel_run(corrupt=None, requests_offset=60, request_period=150, height=4, lock_drop=None,
-              preambles=(5, 9, 14, 7), width=64, cycles=6000, control="lock"):
+              preambles=(5, 9, 14, 7), width=64, cycles=6000, control="lock", frame_period=1666667):
     commits = []
     live = []
+    up = []
     for link in range(4):
         tx = ref.Transmitter(SEED, link, height, 32 + width, 50, 30, preambles[link])
         stream = tx.stream(2, (corrupt or {}).get(link))
         side = ref.LinkSide(trim=16, width=width)
         changes = []
+        up_changes = []
         was_live = False
+        was_up = False
         for t, word in enumerate(stream):
             count = len(side.tags)
             if lock_drop and lock_drop[0] == link and t == lock_drop[1]:
@@ -337,13 +434,18 @@ def panel_run(corrupt=None, requests_offset=60, request_period=150, height=4, lo
             if (side.state == ref.LIVE) != was_live:
                 was_live = side.state == ref.LIVE
                 changes.append((cycle, was_live))
+            if (side.state != ref.DOWN) != was_up:
+                was_up = side.state != ref.DOWN
+                up_changes.append((cycle, was_up))
             for tag in side.tags[count:]:
                 commits.append((cycle, link, tag))
         live.append(changes)
-    panel = ref.PanelSide(width=width, height=height, safe_color=0x2AAAAAAA, fsync_wait=400)
-    syncs, _, _ = panel.run(cycles, commits, live, [])
+        up.append(up_changes)
+    panel = ref.PanelSide(width=width, height=height, safe_color=0x2AAAAAAA, fsync_wait=400,
+                          frame_period=frame_period)
+    syncs, _, _ = panel.run(cycles, commits, live, [], up)
     requests = [s + requests_offset + n * request_period for s in syncs for n in range(height)]
-    syncs, served, slips = panel.run(cycles, commits, live, requests)
+    syncs, served, slips = panel.run(cycles, commits, live, requests, up)
     panel_run.line_errors = panel.line_errors
     return syncs, served, slips
 
@@ -408,6 +510,52 @@ def test_frame_timer_without_live_link():
     syncs, served, _ = panel.run(2100, [], [[], [], [], []], [600, 700, 800])
     assert syncs == [499, 999, 1499, 1999]
     assert all(words == [[5] * 4] * 64 for _, _, _, words in served)
+
+
+# Link 0 is up (lock high, link reset clear, clock enable set) over the given cycles and never
+# live. A timer expiry that finds it up is let pass once between two frame starts.
+@pytest.mark.parametrize("up, syncs", [
+    ([(0, True)], [999, 1999]),
+    ([(400, True)], [999, 1999]),
+    ([(400, True), (1200, False)], [999, 1499, 1999]),
+    ([(600, True)], [499, 1499]),
+    ([(100, True), (300, False)], [499, 999, 1499, 1999]),
+    ([(499, True), (500, False)], [999, 1499, 1999]),
+])
+def test_frame_timer_lets_one_period_pass_for_a_link_coming_up(up, syncs):
+    panel = ref.PanelSide(width=64, height=4, frame_period=500)
+    assert panel.run(2100, [], [[], [], [], []], [], [up, [], [], []])[0] == syncs
+
+
+# Link 2 takes lock at cycle 600. Its line 0 tag starts the frame at once, also in the period
+# that the timer lets pass.
+@pytest.mark.parametrize("live_at, syncs", [(1100, [499, 1200]), (1550, [499, 1499, 1650])])
+def test_line_zero_of_a_link_coming_up_starts_the_frame(live_at, syncs):
+    commits = [(live_at + 100, 2, tag(0, True, 1))]
+    live = [[], [], [(live_at, True)], []]
+    up = [[], [], [(600, True)], []]
+    panel = ref.PanelSide(width=4, height=2, frame_period=500)
+    assert panel.run(1700, commits, live, [], up)[0] == syncs
+
+
+# The timer counts from the last frame start, also while a link is live. Link 1 is live from
+# the start with no line 0 and is lost at cycle 700, with or without its lock.
+@pytest.mark.parametrize("lock_kept, syncs", [(False, [700, 1200, 1700]), (True, [1200])])
+def test_frame_timer_counts_from_the_last_frame_start(lock_kept, syncs):
+    live = [[], [(0, True), (700, False)], [], []]
+    up = [[], [(0, True)] if lock_kept else [(0, True), (700, False)], [], []]
+    panel = ref.PanelSide(width=4, height=2, frame_period=500)
+    assert panel.run(1800, [], live, [], up)[0] == syncs
+
+
+def test_links_coming_up_take_the_first_frame():
+    # every link is up from its first word and the timer expires before any is live
+    syncs, served, slips = panel_run(frame_period=60, cycles=1200)
+    assert len(syncs) == 2 and slips == [0, 0, 0, 0]
+    assert all(source is not None for s in served for source in s[2])
+    for _, line, _, words in served[:4]:
+        for link in range(4):
+            assert stripe(words, link, 64) == expected_words(link, 0, line, 16, 64)
 
 
 def test_fsync_wait_limits_the_wait():
