@@ -246,7 +246,10 @@ Lane skew of up to ``DESKEW_DEPTH - 2`` words is aligned. With a skew of ``DESKE
 words or more the link stays in search and never writes a line. Skew of
 ``DESKEW_DEPTH - 1`` words is not specified. A link in search aligns at the first marker row
 that reaches it whole after search begins and whose lanes lie within ``DESKEW_DEPTH - 2`` words
-of each other, whatever rows came before it.
+of each other, whatever rows came before it. This needs the markers of two gaps to lie at
+least ``2 x DESKEW_DEPTH - 2`` written words apart, or a lane may wait at one gap's marker
+while the others reach the next and the link aligns with its lanes a line apart. Every line of
+``2 x DESKEW_DEPTH - 5`` payload words or more (19 at ``DESKEW_DEPTH`` 12) gives that spacing.
 
 Trim and repack
 ~~~~~~~~~~~~~~~
@@ -311,21 +314,22 @@ With no live link, ``px_frame_sync`` comes from the frame timer, and every strip
 The timer counts ``pclk`` cycles from the last ``px_frame_sync``, whatever raised it, and
 raises the next one ``FRAME_PERIOD`` cycles after it. When the last live link goes, the next
 ``px_frame_sync`` therefore comes ``FRAME_PERIOD`` cycles after the previous one, or at once if
-that time has passed.
+that time has passed, unless a link is on its way back (below).
 
 A link is on its way back while it has lock (``st_lock``), its link reset clear and its clock
-enable set, but is not yet live, all as seen in ``pclk``. While a link is on its way back, the
-timer lets one expiry pass without a frame start and counts ``FRAME_PERIOD`` cycles again from
-there. It skips at most once between two frame starts, so with the timer running throughout
-the next timer frame start comes 2 x ``FRAME_PERIOD`` cycles after the last ``px_frame_sync``.
+enable set, but is not yet live, all as seen in ``pclk``. The first timer expiry that finds a
+link on its way back passes without a frame start, and the timer counts ``FRAME_PERIOD`` cycles
+again from there, so that timer frame start comes 2 x ``FRAME_PERIOD`` cycles after the last
+``px_frame_sync``. Each return of a link skips one expiry: the link's skip is spent until it
+stops being on its way back, by going live or by losing lock, its reset or its clock enable.
 A link that goes live meanwhile raises ``px_frame_sync`` with its own line 0 tag as soon as the
 tag arrives, as every live link does, and the timer restarts. A link that returns while no
 other link is live therefore starts the frame with its own line 0. ``FRAME_PERIOD`` is set to
 the source frame period (the reset value is that of 60 Hz). "Reset and clock stop of
 goatsucker-srx", section "Lock rising and the stripe live again", derives the least value at
-which such a link is still live again by the second ``px_frame_sync`` ("Resets"). While a
-link keeps lock but never goes live (for example with lane skew of ``DESKEW_DEPTH`` words or
-more) and no link is live, ``px_frame_sync`` comes every 2 x ``FRAME_PERIOD`` cycles.
+which such a link is still live again by the second ``px_frame_sync`` ("Resets"). A link that
+keeps lock but never goes live (for example one that sends only idle words) delays the timer
+by one period once, and ``px_frame_sync`` then comes every ``FRAME_PERIOD`` cycles.
 
 A link that stops being live is filled from the next line served. It is taken back at the
 first ``px_frame_sync`` at which it holds line 0 of that frame.

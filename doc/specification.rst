@@ -165,9 +165,11 @@ Top
 
 The sequencer raises ``px_frame_sync`` from the live links' line 0 tags, or from the frame
 timer while no link is live. A link with lock, its link reset clear and its clock enable set
-that is not yet live is on its way to its own line 0, of whose phase the timer knows nothing. While such a link exists the timer lets one
-period pass without a frame start, so that a link returning alone starts the frame with its
-own line 0 and is not overtaken by two timer frame starts first. The rule is given in
+that is not yet live is on its way to its own line 0, of whose phase the timer knows nothing.
+The first timer expiry that finds such a link passes without a frame start, once for each
+return of the link, so that a link returning alone starts the frame with its own line 0 and is
+not overtaken by two timer frame starts first, while a link that keeps lock and never goes
+live costs the panel only one longer frame. The rule is given in
 "Interface of goatsucker-srx", section "Frame start", and the bound on ``FRAME_PERIOD`` that it
 needs in "Reset and clock stop of goatsucker-srx", section "Lock rising and the stripe live
 again".
@@ -232,7 +234,10 @@ the write pointer). Lanes ``DESKEW_DEPTH`` or more words apart therefore never a
 link stays in search. A lane that gave up is never left ``DESKEW_DEPTH`` words behind the
 writes, so a marker row that was cut short, for example because search began in its middle,
 costs only that row, and the link aligns at the next row whose lanes lie within
-``DESKEW_DEPTH - 2`` words. Each FIFO row holds 4 lanes of 34 bits, so the data flops are
+``DESKEW_DEPTH - 2`` words. That holds while markers lie at least ``2 x DESKEW_DEPTH - 2``
+written words apart ("Interface of goatsucker-srx", section "Link state"). Closer markers let a
+waiting lane pair one gap's marker with the next gap's on the other lanes, since a marker is
+all that the deskew compares. Each FIFO row holds 4 lanes of 34 bits, so the data flops are
 136 x ``DESKEW_DEPTH``. The write pointer is common to the four lanes and each lane has its own
 read pointer and fill count.
 

@@ -482,7 +482,7 @@ class PanelSide:
         taken = [None] * 4
         wait_start = None
         timer = 0
-        timer_skipped = False
+        skipped = [False] * 4
         have_frame = False
         next_line = 0
         last_accept = None
@@ -515,6 +515,11 @@ class PanelSide:
                     if since_zero[link] == 4:
                         ready[link] = False
 
+            # A link's skip is spent until it stops returning
+            for k in range(4):
+                if not up[k] or live[k]:
+                    skipped[k] = False
+
             # Frame start
             sync = False
             timer += 1
@@ -533,16 +538,16 @@ class PanelSide:
                 sync = True
             elif timer >= max(self.frame_period, 1):
                 # A link that is up but not yet live is on its way to its own line 0, so the
-                # timer lets one period pass rather than start a frame just ahead of it.
-                returning = any(up[k] and not live[k] for k in range(4))
-                if returning and not timer_skipped:
+                # timer lets one period pass rather than start a frame just ahead of it,
+                # once for each return.
+                returning = [up[k] and not live[k] for k in range(4)]
+                if any(r and not d for r, d in zip(returning, skipped)):
                     timer = 0
-                    timer_skipped = True
+                    skipped = returning
                 else:
                     sync = True
             if sync:
                 timer = 0
-                timer_skipped = False
                 syncs.append(cycle)
                 for k in range(4):
                     in_frame[k] = ready[k] and live[k]

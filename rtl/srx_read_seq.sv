@@ -80,18 +80,19 @@ module srx_read_seq (
   logic [15:0] wait_count;
   logic        timer_done;
   logic        timer_skip;
-  logic        timer_held;
+  logic [3:0]  skipped;
   logic        wait_done;
   logic        frame_start_now;
   logic [3:0]  in_frame;
   logic        wait_clk;
 
   // A link with lock that is not yet live is on its way to its own line 0, which the timer's
-  // phase knows nothing of. While one is, the timer lets one period pass without a frame
-  // start, so that the link's line 0 starts the second frame after its lock instead of
-  // arriving just after a timer frame start.
+  // phase knows nothing of. The timer lets one period pass without a frame start for each
+  // such return, so that the link's line 0 starts the second frame after its lock instead of
+  // arriving just after a timer frame start. Only one skip a return keeps the frame rate of
+  // a link that keeps lock and never goes live.
   assign timer_done      = frame_count >= frame_period;
-  assign timer_skip      = timer_done & (|returning) & ~timer_held;
+  assign timer_skip      = timer_done & |(returning & ~skipped);
   assign wait_done       = any_ready & (wait_count >= fsync_wait);
   assign frame_start_now = any_live ? (all_ready | wait_done) : (timer_done & ~timer_skip);
 
@@ -116,7 +117,7 @@ module srx_read_seq (
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-      timer_held <= 1'b0;
+      skipped <= '0;
       fresh <= '0;
       in_frame <= '0;
       frame_sync <= 1'b0;
@@ -128,12 +129,16 @@ module srx_read_seq (
       // Both counters saturate, so a long stretch without a frame start never wraps them
       if (frame_start_now) begin
         frame_count <= 24'd1;
-        timer_held <= 1'b0;
       end else if (timer_skip && !any_live) begin
         frame_count <= 24'd1;
-        timer_held <= 1'b1;
       end else begin
         frame_count <= frame_count + {23'd0, ~&frame_count};
+      end
+
+      if (timer_skip && !any_live) begin
+        skipped <= returning;
+      end else begin
+        skipped <= skipped & returning;
       end
 
       if (frame_start_now) begin

@@ -513,12 +513,13 @@ def test_frame_timer_without_live_link():
 
 
 # Link 0 is up (lock high, link reset clear, clock enable set) over the given cycles and never
-# live. A timer expiry that finds it up is let pass once between two frame starts.
+# live. The first timer expiry that finds it up is let pass, once for each time it comes up.
 @pytest.mark.parametrize("up, syncs", [
-    ([(0, True)], [999, 1999]),
-    ([(400, True)], [999, 1999]),
+    ([(0, True)], [999, 1499, 1999]),
+    ([(400, True)], [999, 1499, 1999]),
     ([(400, True), (1200, False)], [999, 1499, 1999]),
-    ([(600, True)], [499, 1499]),
+    ([(400, True), (1200, False), (1300, True)], [999, 1999]),
+    ([(600, True)], [499, 1499, 1999]),
     ([(100, True), (300, False)], [499, 999, 1499, 1999]),
     ([(499, True), (500, False)], [999, 1499, 1999]),
 ])
@@ -540,7 +541,7 @@ def test_line_zero_of_a_link_coming_up_starts_the_frame(live_at, syncs):
 
 # The timer counts from the last frame start, also while a link is live. Link 1 is live from
 # the start with no line 0 and is lost at cycle 700, with or without its lock.
-@pytest.mark.parametrize("lock_kept, syncs", [(False, [700, 1200, 1700]), (True, [1200])])
+@pytest.mark.parametrize("lock_kept, syncs", [(False, [700, 1200, 1700]), (True, [1200, 1700])])
 def test_frame_timer_counts_from_the_last_frame_start(lock_kept, syncs):
     live = [[], [(0, True), (700, False)], [], []]
     up = [[], [(0, True)] if lock_kept else [(0, True), (700, False)], [], []]
