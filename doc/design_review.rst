@@ -245,7 +245,7 @@ answered in the specification and the interface, and each covering run passes.
 Review of release 1.1
 ---------------------
 
-Release 1.1 makes AXI writes honour the byte strobes, as an ECO on release 1.0's routed top.
+Release 1.1 makes AXI writes honour the byte strobes.
 Its plan (the byte strobe paragraphs of the interface's "Registers" section and the
 specification's paragraph on the register bank's gate) was reviewed the same way, from the
 requirements and the plan alone, before the ECO's sign-off run. The review worked every
@@ -321,10 +321,59 @@ the plan, and found the cases below.
      - minor
      - The specification places each flop beside a leaf with room, and has the tree measured
        again and hold on the new inputs repaired.
-     - sign-off of the ECO's layout and the own clock-tree check on it
+     - sign-off of release 1.1's layout and the own clock-tree check on it
    * - 10
      - The counter rule was stated twice, and "keeps the tree" read against "joins its
        leaves".
      - editorial
      - One statement of each, and the tree sentence reworded.
      - ---
+
+Review of the frame timer, empty line and deskew changes
+--------------------------------------------------------
+
+Release 1.1 also changes three rules of the link side and the top: the frame timer skips an
+expiry for a link on its way back, a line that a header cuts before any word of it arrived is
+dropped, and a deskew lane that gives up its marker starts again at the word being written.
+These changes were reviewed from the requirements, the documents and the RTL by a reviewer
+who had no part in them. The review worked through several links returning at different
+times, a link lost again while returning, lock rising at a timer expiry, ``FRAME_PERIOD`` 0
+and 1, dropped empty lines against the writer's ring address, tags and frame start, and the
+deskew pointer jump against the common write enable, at ``DESKEW_DEPTH`` 4, 8 and 12 (2,100
+random scratch runs with a checker of the marker row that each lane aligned on). It found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The timer skipped an expiry at every frame start while a link kept lock without going
+       live, for example a head unit sending only idle words: ``px_frame_sync`` every
+       2 x ``FRAME_PERIOD``, a 30 Hz panel.
+     - serious
+     - One skip for each return of a link: a link's skip is spent until it stops being on
+       its way back. The return bound is unchanged.
+     - ``+test=timer_return``; the model's timer cases (``tests/``)
+   * - 2
+     - Markers fewer than ``2 x DESKEW_DEPTH - 2`` written words apart (lines of fewer than
+       19 payload words at ``DESKEW_DEPTH`` 12) let a lane wait at one gap's marker while the
+       others reach the next, and the link aligns with its lanes a line apart, again after
+       every return to search. The same happens without the deskew change.
+     - minor
+     - Not changed in the RTL: a deskew that compares only markers cannot tell two gaps
+       apart inside its own window. The interface ("Link state") and the specification
+       state the minimum marker spacing.
+     - not tested
+   * - 3
+     - The interface said that the next ``px_frame_sync`` comes at once when the last live link
+       goes and its time has passed, which a link on its way back prevents.
+     - editorial
+     - The sentence names the exception.
+     - ---
+

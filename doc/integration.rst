@@ -13,18 +13,15 @@ Hand-off views
 --------------
 
 Every view is built from the repository's own checkout with the installed tools. ``make
-signoff`` builds both levels of release 1.0 to GDS in order, writes the partition's abstract for
-the top and runs the sign-off of each level, then applies the release 1.1 ECO to the routed top
-(``eco/``), signs it off as ``srx_top_eco`` and runs the project's own checks and their
-negative cases on the ECO's database. ``make views`` then writes the hand-off of release 1.0's
-levels into ``build/views/srx_link`` and ``build/views/srx_top``, and of the ECO's top into
-``build/views_eco/srx_top``, and reads every view back in the same target, so that a broken
-view fails the build. The partition is the same in both releases.
+signoff`` builds both levels to GDS in order, writes the partition's abstract for the top, runs
+the sign-off of each level and then the project's own checks and their negative cases. ``make
+views`` then writes the hand-off of both levels into ``build/views/srx_link`` and
+``build/views/srx_top``, and reads every view back in the same target, so that a broken view
+fails the build.
 
 Release 1.1 writes a register byte only where ``s_axi_wstrb`` is set (interface,
 "Registers"). An integration that tied the strobes low, which release 1.0 allowed, must drive
-them, or every register write is lost while still answered OKAY. The ECO keeps every port, pin,
-the outline and the clock tree, so the top's LEF and pin placement are those of release 1.0.
+them, or every register write is lost while still answered OKAY.
 
 .. list-table::
    :header-rows: 1

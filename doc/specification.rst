@@ -701,17 +701,10 @@ on ``aclk`` writes and reads, its status stages on a change of their input, its 
 the sequencer's command path and wait counter, and its read datapath (sequencer stripe starts,
 mux control, mux and output register) behind the root gate in ``srx_rst_ctrl``.
 
-The register bank has one gate for all its flops, opened by every write. Release 1.1 keeps
-that gate and every cell and place of the clock tree as they are: a byte whose strobe is low
-is held by a multiplexer in each flop's data path, which feeds the flop its own value, rather
-than by a gate for each byte. The strobes are captured with the write data in four more flops
-behind the AXI capture gate. Each is placed beside a leaf of that gate's tree with fewer than
-eight sinks and joins it, so the leaves gain sinks and wire but no cell, and the tree's skew,
-insertion and slew are measured again on the ECO's layout. The four ``s_axi_wstrb`` inputs
-are new paths on the frozen layout, with the AXI budget of 10 ns and hold repaired as for
-``s_axi_wdata``. The strobe flops are plain flops on no scan chain, since the chains are
-routed and frozen, so chain 13 keeps its 249 flops and the four flops and the selects that
-they drive are not reached by scan in release 1.1.
+The register bank has one gate for all its flops, opened by every write. A byte whose strobe
+is low is held by a multiplexer in each flop's data path, which feeds the flop its own value,
+rather than by a gate for each byte, so the bank keeps its single gate. The strobes are
+captured with the write data in four flops behind the AXI capture gate.
 
 The sequencer opens the root gate and every partition's ``ctl_rd_en`` at a request's accept and
 closes them two cycles after the line's last ``px_valid``, so they act only between lines with
