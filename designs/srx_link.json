@@ -60,9 +60,9 @@
     "plusargs": [
       "+test=workload",
       "+test=link_stop",
-      "+test=crc_errors",
+      "+test=crc_errors,empty_line",
       "+test=trim",
-      "+test=skew",
+      "+test=skew,deskew_gap",
       "+test=resets,reset_in_flight +verilator+rand+reset+2 +verilator+seed+11",
       "+test=axi,test_mode",
       "+test=idle,saturation",

@@ -35,6 +35,11 @@ module srx_tb;
   localparam int FAULT_PAUSE  = 5;
   localparam int FAULT_MARKER = 6;
   localparam int FAULT_STRAY  = 7;
+  localparam int FAULT_EMPTY  = 8;
+
+  // what lies between the two headers of an empty line
+  localparam int EMPTY_VALID_LOW = 0;
+  localparam int EMPTY_IDLE      = 1;
 
   // stripe check modes
   localparam int MODE_STRICT = 0;
@@ -266,7 +271,8 @@ module srx_tb;
   // clock, so that a netlist without delays sees no race at the rising edge.
   // Every line sits at the end of a slot of tx_slot words: idle
   // words, one marker, header, payload, trailer. A frame is tx_height slots and
-  // tx_blank idle words. Lanes are delayed by tx_skew words.
+  // tx_blank idle words. Lanes are delayed by tx_skew words. With tx_blank_marker, the
+  // marker of the gap between frames follows the last trailer and line 0's slot has none.
 
   bit  tx_on [4];
   int  tx_height [4];
@@ -279,7 +285,9 @@ module srx_tb;
   int  tx_gap_rate [4];
   int  tx_debt [4];
   int  tx_pause [4];
+  int  tx_hold [4];
   bit  tx_marker_bad [4];
+  bit  tx_blank_marker [4];
   logic [31:0] tx_crc [4];
   logic [135:0] tx_history [4][16];
   bit  tx_file_mode = 0;
@@ -298,7 +306,9 @@ module srx_tb;
   real tx_line0_time [4];
   real tx_line0_header_time [4];
 
-  // injected faults: frame, line, kind, lane, position, symbol (for a pause, its length in words)
+  // injected faults: frame, line, kind, lane, position, symbol (for a pause, its length in words).
+  // An empty line ahead of a line has its header's line number in lane, and what lies between
+  // the two headers in symbol, as many cycles or words as position.
   int  fault_count [4];
   int  fault_frame [4][32];
   int  fault_line [4][32];
@@ -308,6 +318,7 @@ module srx_tb;
   int  fault_symbol [4][32];
   int  line_fault [4];
   int  line_fault_index [4];
+  int  line_empty [4];
 
   // payload throughput of the workload
   longint payload_words = 0;
@@ -369,6 +380,17 @@ module srx_tb;
     return payload_word(i, 0, (q - 2) / 2, 0, 4);
   endfunction
 
+  // Slot position of the marker ahead of a line of link i. An empty line ahead of the line
+  // moves it forward, to make room for the empty line's header and idle words.
+  function automatic int marker_position(input int i, input int gap);
+    int n = line_empty[i];
+    if (n < 0)
+      return gap - 1;
+    if (fault_symbol[i][n] == EMPTY_IDLE)
+      return gap - 2 - fault_position[i][n];
+    return gap - 2;
+  endfunction
+
   // one word of link i at its current position; advances the position
   function automatic logic [135:0] tx_next_word(input int i);
     logic [135:0] word;
@@ -376,6 +398,7 @@ module srx_tb;
     int gap;
     int line;
     int q;
+    int marker_at;
     int frame_words;
     int slot_index;
     real period;
@@ -410,7 +433,7 @@ module srx_tb;
       return word;
 
     // a debt of words from valid-low cycles is paid back by skipping gap words
-    if (line < tx_height[i] && q > 0 && q < gap - 2 && tx_debt[i] > 0) begin
+    if (line < tx_height[i] && q > 0 && q < marker_position(i, gap) - 1 && tx_debt[i] > 0) begin
       tx_debt[i]--;
       tx_pos[i]++;
       q++;
@@ -419,10 +442,15 @@ module srx_tb;
     if (line < tx_height[i]) begin
       if (q == 0) begin
         line_fault[i] = 0;
+        line_empty[i] = -1;
         for (int n = 0; n < fault_count[i]; n++)
           if (fault_frame[i][n] == tx_frame[i] && fault_line[i][n] == line) begin
-            line_fault[i] = fault_kind[i][n];
-            line_fault_index[i] = n;
+            if (fault_kind[i][n] == FAULT_EMPTY) begin
+              line_empty[i] = n;
+            end else begin
+              line_fault[i] = fault_kind[i][n];
+              line_fault_index[i] = n;
+            end
           end
         tx_pause[i] = (line_fault[i] == FAULT_PAUSE || line_fault[i] == FAULT_STRAY)
                       ? fault_symbol[i][line_fault_index[i]] : 0;
@@ -439,11 +467,13 @@ module srx_tb;
         end
         return word;
       end
-      if (q < gap - 1) begin
+      marker_at = marker_position(i, gap);
+      if (q < marker_at) begin
         if (line_fault[i] == FAULT_IDLE && gap - 1 - q == fault_position[i][line_fault_index[i]])
           word = set_lane_symbol(word, fault_lane[i][line_fault_index[i]], fault_symbol[i][line_fault_index[i]]);
-      end else if (q == gap - 1) begin
-        word = uniform_word(SYM_MARKER, 32'd0, 32'd0, 32'd0, 32'd0);
+      end else if (q == marker_at) begin
+        if (!(tx_blank_marker[i] && line == 0))
+          word = uniform_word(SYM_MARKER, 32'd0, 32'd0, 32'd0, 32'd0);
         // The second marker in a row that one lane misses loses the alignment, so the link
         // leaves live there and its stripe is filled until it is back.
         if (line_fault[i] == FAULT_MARKER) begin
@@ -455,6 +485,13 @@ module srx_tb;
           end
         end
         tx_marker_bad[i] = (line_fault[i] == FAULT_MARKER);
+      end else if (q < gap) begin
+        // empty line: its header, then idle words or cycles with valid low
+        if (q == marker_at + 1) begin
+          word = header_word(fault_lane[i][line_empty[i]]);
+          if (fault_symbol[i][line_empty[i]] == EMPTY_VALID_LOW)
+            tx_hold[i] = fault_position[i][line_empty[i]];
+        end
       end else if (q == gap) begin
         word = header_word(line);
         tx_crc[i] = crc_word(32'hFFFFFFFF, word[127:0]);
@@ -507,6 +544,8 @@ module srx_tb;
                          i, tx_frame[i], line, q - gap, word, expected));
         word = expected;
       end
+    end else if (tx_blank_marker[i] && tx_pos[i] == tx_height[i] * tx_slot[i]) begin
+      word = uniform_word(SYM_MARKER, 32'd0, 32'd0, 32'd0, 32'd0);
     end
 
     tx_pos[i]++;
@@ -526,8 +565,14 @@ module srx_tb;
       tx_cycle[i] = tx_cycle[i] + 1;
       payload = (tx_columns[i] + 3) / 4;
       q = (tx_pos[i] >= 0) ? tx_pos[i] % tx_slot[i] : 0;
-      // valid drops only inside a line's payload
-      if (tx_on[i] && tx_gap_rate[i] != 0 && tx_pos[i] >= 0 && tx_pos[i] / tx_slot[i] < tx_height[i]
+      // valid drops after an empty line's header, or at random inside a line's payload
+      if (tx_hold[i] > 0) begin
+        tx_hold[i]--;
+        tx_debt[i]++;
+        tx_out_valid[i] = 1'b0;
+        tx_out_data[i] = {$urandom, $urandom, $urandom, $urandom};
+        tx_out_ctrl[i] = 8'($urandom);
+      end else if (tx_on[i] && tx_gap_rate[i] != 0 && tx_pos[i] >= 0 && tx_pos[i] / tx_slot[i] < tx_height[i]
           && q > tx_slot[i] - payload - 1 && q < tx_slot[i] - 1 && ($urandom % tx_gap_rate[i]) == 0) begin
         tx_debt[i]++;
         tx_out_valid[i] = 1'b0;
@@ -1530,7 +1575,8 @@ module srx_tb;
   endtask
 
   // chip reset, registers, then lock and traffic
-  task automatic start(input int height, input int width, input int trim, input bit panel = 1);
+  task automatic start(input int height, input int width, input int trim, input bit panel = 1,
+                       input logic [3:0] locked = 4'hF);
     rst_n = 1'b0;
     #(250.0);
     rst_n = 1'b1;
@@ -1547,8 +1593,8 @@ module srx_tb;
     if (panel)
       set_panel(1);
     for (int s = 0; s < 4; s++) begin
-      link_lock[s] = 1'b1;
-      mode[s] = MODE_STRICT;
+      link_lock[s] = locked[s];
+      mode[s] = locked[s] ? MODE_STRICT : MODE_FILLED;
       release_fs[s] = -1;
       tx_on[s] = 1'b1;
     end
@@ -3347,6 +3393,289 @@ module srx_tb;
     expect_counters(REG_SLIP, none, "SLIP after test mode");
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // A link returning alone while the frame timer runs. Only link 0 sends: 16 lines and a
+  // 4-slot blank in 3.2 us slots, as long as FRAME_PERIOD, with its blank's only marker right
+  // after line 15. It returns 0.5 to 2 us before a timer frame start, after that marker, and
+  // its line 0 follows 2.5 us after the frame start, so it can only go live with the line 0
+  // after. The timer lets one period pass while link 0 has lock but is not live, so that
+  // line 0 raises the second frame start after the return (interface, "Frame start" and
+  // "Resets").
+
+  localparam int TIMER_PERIOD  = 6400;
+  localparam int RETURN_LOCK   = 0;
+  localparam int RETURN_RESET  = 1;
+  localparam int RETURN_ENABLE = 2;
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  function automatic longint last_frame_period();
+    int n = fsync_edge.size();
+    return (n < 2) ? 0 : fsync_edge[n - 1] - fsync_edge[n - 2];
+  endfunction
+
+  // the falling edge of lclk_run after which link i's transmitter makes the word at this position
+  task automatic wait_position(input int link, input int position);
+    do
+      @(negedge lclk_run[link]);
+    while (tx_pos[link] != position);
+  endtask
+
+  function automatic real next_aclk_edge(input real after);
+    real period = 2.0 * pclk_period;
+    return 1.0 + period * $ceil((after - 1.0) / period);
+  endfunction
+
+  // every line of stripe 0 served since the frame start that took link 0 back is exact
+  task automatic returned_exact(input string what, input int exact, input int served);
+    $display("%s: stripe 0 exact in %0d of %0d lines", what, exact, served);
+    if (exact != served || served < 12)
+      fail($sformatf("%s: stripe 0 exact in %0d of %0d lines of the frame that took link 0 back", what, exact,
+                     served));
+  endtask
+
+  // link 0 down by its lock, its link reset or its clock enable
+  task automatic link0_hold(input int how);
+    case (how)
+      RETURN_LOCK:  link_lock[0] = 1'b0;
+      RETURN_RESET: write_ctrl(ctrl_value | 32'h100);
+      default:      write_ctrl(ctrl_value & ~32'h10);
+    endcase
+  endtask
+
+  task automatic link0_return(input int how);
+    case (how)
+      RETURN_LOCK:  link_lock[0] = 1'b1;
+      RETURN_RESET: write_ctrl(ctrl_value & ~32'h100);
+      default:      write_ctrl(ctrl_value | 32'h10);
+    endcase
+  endtask
+
+  // Move the transmitter of a link so that the slot of a line 0 starts at the given time.
+  // Further ahead than a frame, it sends idle words and then a whole frame.
+  task automatic tx_phase(input int link, input real slot_start);
+    int frame_words;
+    int words;
+    @(negedge lclk_run[link]);
+    frame_words = tx_height[link] * tx_slot[link] + tx_blank[link];
+    words = int'((slot_start - $realtime - lclk_period[link] / 2.0) / lclk_period[link]);
+    if (words > frame_words)
+      tx_frame[link]++;
+    tx_pos[link] = frame_words - words;
+  endtask
+
+  task automatic run_timer_return();
+    real lead [5] = '{500.0, 1000.0, 1250.0, 1600.0, 2000.0};
+    int how [5] = '{RETURN_LOCK, RETURN_RESET, RETURN_LOCK, RETURN_ENABLE, RETURN_LOCK};
+    string names [3] = '{"lock", "link reset", "clock enable"};
+    string returned = "";
+    real timer_time;
+    real return_time;
+    longint last_edge;
+    int first_line = 0;
+    int first_exact = 0;
+    int expected_frame;
+    int lines_before = lines_served;
+    set_links(16, 288, 120, 480);
+    tx_blank_marker[0] = 1'b1;
+    fsync_wait = 100;
+    pg_lines = 16;
+    pg_period = 320;
+    pg_offset = 150;
+    start(16, 256, 16, 1, 4'b0000);
+    for (int s = 1; s < 4; s++)
+      tx_on[s] = 1'b0;
+
+    // a short first period, then FRAME_PERIOD, which the timer keeps with no live link
+    axi_write(REG_FRAME_PERIOD, 32'd1000);
+    wait_fs(1);
+    axi_write(REG_FRAME_PERIOD, 32'(TIMER_PERIOD));
+    wait_fs(1);
+    if (last_frame_period() != TIMER_PERIOD)
+      wait_fs(1);
+    if (last_frame_period() != TIMER_PERIOD)
+      fail($sformatf("frame timer period %0d cycles with no live link, FRAME_PERIOD %0d", last_frame_period(),
+                     TIMER_PERIOD));
+
+    for (int c = 0; c < 5; c++) begin
+      // The frame that took link 0 is exact throughout. Link 0 then goes down in its blank, and
+      // its transmitter moves so that its blank's marker passes before the return.
+      if (c > 0) begin
+        while (lines_served < first_line + 16)
+          @(posedge pclk);
+        returned_exact(returned, exact_lines[0] - first_exact, 16);
+      end
+      timer_time = fsync_time_last + TIMER_PERIOD * pclk_period;
+      last_edge = fsync_edge[fsync_edge.size() - 1];
+      if (c > 0) begin
+        link0_hold(how[c]);
+        mode[0] = MODE_FILLED;
+        wait_until(timer_time - 10000.0);
+      end
+      tx_phase(0, timer_time + 2500.0);
+
+      // back before the timer frame start
+      wait_until(timer_time - lead[c] - ((how[c] == RETURN_LOCK) ? 0.0 : 3.0 * pclk_period));
+      link0_return(how[c]);
+      return_time = (how[c] == RETURN_LOCK) ? $realtime : write_done_time;
+      returned = $sformatf("link 0 back by its %s %0.0f ns before a timer frame start", names[how[c]],
+                           timer_time - return_time);
+      expected_frame = tx_frame[0] + 2;
+
+      // no frame start for one period, since link 0 has lock but is not live
+      wait_fs(1);
+      if (fsync_edge[fsync_edge.size() - 1] - last_edge != 2 * TIMER_PERIOD)
+        fail($sformatf("%s: the next frame start came %0d cycles after the last, expected %0d", returned,
+                       fsync_edge[fsync_edge.size() - 1] - last_edge, 2 * TIMER_PERIOD));
+
+      // The second frame start is link 0's next line 0, and takes it. It comes while line 1
+      // of the timer's frame is served, which stays filled.
+      wait_fs(1);
+      if (exp_frame[0] != expected_frame || $realtime - tx_line0_time[0] > 1000.0)
+        fail($sformatf("%s: the second frame start came %0.1f ns after its line 0 of frame %0d, expected frame %0d",
+                       returned, $realtime - tx_line0_time[0], exp_frame[0], expected_frame));
+      while (in_line)
+        @(posedge pclk);
+      mode[0] = MODE_STRICT;
+      first_line = lines_served;
+      first_exact = exact_lines[0];
+    end
+    while (lines_served < first_line + 16)
+      @(posedge pclk);
+    returned_exact(returned, exact_lines[0] - first_exact, 16);
+    for (int s = 1; s < 4; s++)
+      if (filled_lines[s] != lines_served - lines_before)
+        fail($sformatf("stripe %0d filled in %0d of %0d lines with its lock low", s, filled_lines[s],
+                       lines_served - lines_before));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Empty lines with cycles between their two headers. The first header starts a line that
+  // holds no word, which is dropped with no tag, no count and no bad line in a row, whether
+  // valid is low or every lane idle between the headers (interface, "Link state").
+
+  task automatic wait_link_frame(input int link, input int frame);
+    while (exp_frame[link] < frame)
+      wait_fs(1);
+  endtask
+
+  task automatic run_empty_line();
+    int f;
+    int none [4] = '{0, 0, 0, 0};
+    int bad_lines [4] = '{3, 0, 3, 0};
+    preset_frame16();
+    start(16, 256, 16);
+    wait_fs(1);
+    f = tx_frame[0] + 1;
+
+    // valid low for 1 to 5 cycles, or 1 to 4 idle words, after the first header
+    add_fault(0, f, 2, FAULT_EMPTY, 2, 1, EMPTY_VALID_LOW);
+    add_fault(0, f, 5, FAULT_EMPTY, 11, 3, EMPTY_VALID_LOW);
+    add_fault(0, f, 9, FAULT_EMPTY, 9, 1, EMPTY_IDLE);
+    add_fault(0, f, 12, FAULT_EMPTY, 3, 4, EMPTY_IDLE);
+    add_fault(1, f, 7, FAULT_EMPTY, 7, 2, EMPTY_IDLE);
+    add_fault(2, f, 1, FAULT_EMPTY, 14, 5, EMPTY_VALID_LOW);
+    add_fault(3, f, 15, FAULT_EMPTY, 15, 2, EMPTY_VALID_LOW);
+
+    // three bad lines in a row with pairs among them and after them
+    add_fault(0, f + 1, 5, FAULT_CRC);
+    add_fault(0, f + 1, 6, FAULT_CRC);
+    add_fault(0, f + 1, 6, FAULT_EMPTY, 6, 2, EMPTY_VALID_LOW);
+    add_fault(0, f + 1, 7, FAULT_CRC);
+    add_fault(0, f + 1, 7, FAULT_EMPTY, 12, 2, EMPTY_IDLE);
+    add_fault(0, f + 1, 8, FAULT_EMPTY, 8, 1, EMPTY_VALID_LOW);
+    add_fault(2, f + 1, 10, FAULT_CRC);
+    add_fault(2, f + 1, 10, FAULT_EMPTY, 10, 1, EMPTY_IDLE);
+    add_fault(2, f + 1, 11, FAULT_CRC);
+    add_fault(2, f + 1, 11, FAULT_EMPTY, 4, 3, EMPTY_IDLE);
+    add_fault(2, f + 1, 12, FAULT_CRC);
+    add_fault(2, f + 1, 12, FAULT_EMPTY, 12, 4, EMPTY_VALID_LOW);
+
+    wait_link_frame(0, f + 1);
+    expect_counters(REG_LINE_ERR, none, "LINE_ERR after empty lines");
+    wait_link_frame(0, f + 2);
+    expect_counters(REG_LINE_ERR, bad_lines, "LINE_ERR after three bad lines with empty lines among them");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Deskew after a split marker row. Link 0's lanes arrive 4, 8, 0 and 4 words late, and its
+  // blank's marker follows line 15's trailer. Link 0 returns so that its first word taken
+  // comes 3 to 6 words after lane 2's marker of the gap before line 15, while lanes 0, 3 and
+  // 1 still bring theirs. It must align at the blank's marker row and go live with the line 0
+  // behind it, so the next frame start takes it (interface, "Link state").
+
+  task automatic run_deskew_gap();
+    int lanes [4] = '{4, 8, 0, 4};
+    int slot;
+    int marker;
+    int first_line = -1;
+    int first_exact = 0;
+    int expected_frame;
+    string returned = "";
+    preset_frame16();
+    for (int k = 0; k < 4; k++)
+      tx_skew[0][k] = lanes[k];
+    tx_blank_marker[0] = 1'b1;
+    start(16, 256, 16);
+    // no marker ahead of link 0's first line 0, so it joins at the second frame start
+    mode[0] = MODE_FILLED;
+    release_fs[0] = 2;
+    wait_fs(2);
+    slot = tx_slot[0];
+    marker = 16 * slot - (tx_columns[0] + 3) / 4 - 3;
+
+    for (int c = 0; c < 8; c++) begin
+      int offset = 3 + c / 2;
+      bit by_reset = c % 2;
+
+      // down once every lane has brought line 14's trailer
+      wait_position(0, 15 * slot + 10);
+      if (first_line >= 0)
+        returned_exact(returned, exact_lines[0] - first_exact, lines_served - first_line);
+      if (by_reset)
+        write_ctrl(ctrl_value | 32'h100);
+      else
+        link_lock[0] = 1'b0;
+      disturb_begin(0);
+
+      // Lock rises, or the reset clear is done, between the lclk edges that take the words
+      // offset - 4 and offset - 3 after lane 2's marker at the pins. Two synchronizer stages
+      // and leaving down follow, so the first word taken is offset words after the marker.
+      if (by_reset) begin
+        real edge_time;
+        real done;
+        wait_position(0, marker - 4);
+        edge_time = $realtime + lclk_period[0] / 2.0 + (offset + 1) * lclk_period[0];
+        done = next_aclk_edge(edge_time + 1.0);
+        wait_until(done - 1.5 * pclk_period);
+        write_ctrl(ctrl_value & ~32'h100);
+        if (write_done_time != done)
+          fail($sformatf("link reset clear done at %0.1f ns, planned at %0.1f ns", write_done_time, done));
+      end else begin
+        wait_position(0, marker + offset - 2);
+        link_lock[0] = 1'b1;
+      end
+      returned = $sformatf("link 0 back by its lock, first word %0d words after lane 2's marker", offset);
+      if (by_reset)
+        returned = $sformatf("link 0 back by its link reset, first word %0d words after lane 2's marker", offset);
+      release_fs[0] = 1;
+      expected_frame = tx_frame[0] + 1;
+      wait_fs(1);
+      if (exp_frame[0] != expected_frame)
+        fail($sformatf("%s: frame start of its frame %0d, expected %0d", returned, exp_frame[0], expected_frame));
+      first_line = lines_served;
+      first_exact = exact_lines[0];
+    end
+    while (lines_served < first_line + 16)
+      @(posedge pclk);
+    returned_exact(returned, exact_lines[0] - first_exact, 16);
+    expect_register(REG_LINE_ERR, 32'd0, "LINE_ERR0 after link 0 returned in line gaps");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Start-up and the end of a run
 
@@ -3402,7 +3731,9 @@ module srx_tb;
       tx_gap_rate[i] = 0;
       tx_debt[i] = 0;
       tx_pause[i] = 0;
+      tx_hold[i] = 0;
       tx_marker_bad[i] = 0;
+      tx_blank_marker[i] = 0;
       tx_crc[i] = '0;
       tx_cycle[i] = 0;
       payload_first[i] = 0;
@@ -3412,6 +3743,7 @@ module srx_tb;
       fault_count[i] = 0;
       line_fault[i] = 0;
       line_fault_index[i] = 0;
+      line_empty[i] = -1;
       for (int d = 0; d < 16; d++)
         tx_history[i][d] = uniform_word(SYM_IDLE, 32'd0, 32'd0, 32'd0, 32'd0);
       for (int k = 0; k < 4; k++)
@@ -3521,6 +3853,9 @@ module srx_tb;
       "reset_in_flight": run_reset_in_flight();
       "cfg_handshake":   run_cfg_handshake();
       "test_mode":       run_test_mode();
+      "timer_return":    run_timer_return();
+      "empty_line":      run_empty_line();
+      "deskew_gap":      run_deskew_gap();
       default:           fail($sformatf("unknown test %s", name));
     endcase
     for (int n = 0; n < 2000 && in_line; n++)
