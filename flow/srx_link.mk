@@ -138,7 +138,11 @@ srx_link-clocks:
 # capacitance scale: slow 1.12, typical 1.0, fast 0.88), not from the flow's
 # nominal SPEF. The SPEF of each corner is handed off beside its view, and
 # the netlist keeps the antenna diodes, as the layout and sign-off have them.
+# A view is copied to the stable path only when its content changes, so
+# that the top's stages, which depend on the partition's LEF, are not run
+# again for views written afresh from the same layout.
 SRX_LINK_VIEWS = $(SRX_LINK_WORK)/views
+SRX_VIEWS_NEW = $(SRX_LINK_WORK)/views_new
 SRX_VIEWS_WORK = $(SRX_LINK_WORK)/views_work
 SRX_VIEWS_RESULTS = $(SRX_VIEWS_WORK)/results/ihp-sg13g2/srx_link/base
 SRX_VIEWS_PARASITICS = $(SRX_VIEWS_WORK)/so_parasitics/parasitics
@@ -149,8 +153,8 @@ SRX_VIEWS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SRX_VIEW_CORNERS = fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C
 
 srx_link-views: srx_link-eco
-	rm -rf $(SRX_VIEWS_WORK) $(SRX_LINK_VIEWS)
-	mkdir -p $(SRX_VIEWS_RESULTS) $(SRX_LINK_VIEWS)
+	rm -rf $(SRX_VIEWS_WORK) $(SRX_VIEWS_NEW)
+	mkdir -p $(SRX_VIEWS_RESULTS) $(SRX_VIEWS_NEW) $(SRX_LINK_VIEWS)
 	signoff run signoff/srx_link.toml --only parasitics -D final=$(SRX_LINK_FINAL) --out $(SRX_VIEWS_WORK)/so_parasitics
 	cp $(SRX_LINK_FINAL)/6_final.odb $(SRX_VIEWS_RESULTS)/
 	cp flow/srx_link/views.sdc $(SRX_VIEWS_RESULTS)/6_final.sdc
@@ -160,11 +164,14 @@ srx_link-views: srx_link-eco
 	  cp $(SRX_VIEWS_PARASITICS)/$$name.spef $(SRX_VIEWS_RESULTS)/6_final.spef; \
 	  $(SRX_VIEWS_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  grep -q "read_spef .*6_final.spef" $(SRX_VIEWS_WORK)/logs/ihp-sg13g2/srx_link/base/generate_abstract.log || exit 1; \
-	  cp $(SRX_VIEWS_PARASITICS)/$$name.spef $(SRX_LINK_VIEWS)/srx_link_$$corner.spef; \
+	  cp $(SRX_VIEWS_PARASITICS)/$$name.spef $(SRX_VIEWS_NEW)/srx_link_$$corner.spef; \
 	done
 	cp $(SRX_VIEWS_RESULTS)/srx_link.lef $(SRX_VIEWS_RESULTS)/srx_link_fast.lib \
-	  $(SRX_VIEWS_RESULTS)/srx_link_typ.lib $(SRX_VIEWS_RESULTS)/srx_link_slow.lib $(SRX_LINK_VIEWS)/
-	cp $(SRX_LINK_FINAL)/6_final.gds $(SRX_LINK_VIEWS)/srx_link.gds
-	VIEW_ODB=$(SRX_LINK_FINAL)/6_final.odb VIEW_OUT=$(SRX_LINK_VIEWS)/srx_link.v \
+	  $(SRX_VIEWS_RESULTS)/srx_link_typ.lib $(SRX_VIEWS_RESULTS)/srx_link_slow.lib $(SRX_VIEWS_NEW)/
+	cp $(SRX_LINK_FINAL)/6_final.gds $(SRX_VIEWS_NEW)/srx_link.gds
+	VIEW_ODB=$(SRX_LINK_FINAL)/6_final.odb VIEW_OUT=$(SRX_VIEWS_NEW)/srx_link.v \
 	  openroad -no_init -exit flow/scripts/views/write_netlist.tcl > $(SRX_VIEWS_WORK)/netlist.log
+	for name in $$(ls $(SRX_VIEWS_NEW)); do \
+	  cmp -s $(SRX_VIEWS_NEW)/$$name $(SRX_LINK_VIEWS)/$$name || cp $(SRX_VIEWS_NEW)/$$name $(SRX_LINK_VIEWS)/$$name || exit 1; \
+	done
 	ls -l $(SRX_LINK_VIEWS)
