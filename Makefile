@@ -78,10 +78,10 @@ model-tests:
 	$(PYTHON) -m pytest -q tests
 
 srx_link-bench:
-	signoff run signoff/srx_link.toml --only lock,design,bench,coverage,mutants -j 4 --out build/link/so_bench
+	signoff run signoff/srx_link.toml --only lock,design,bench,coverage,mutants -j 8 --out build/link/so_bench
 
 srx_top-bench:
-	signoff run signoff/srx_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(TOP_WORK)/so_bench
+	signoff run signoff/srx_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(TOP_WORK)/so_bench
 
 # The line handoff models, outside CI (Debian package rumur)
 model:

@@ -858,8 +858,12 @@ rows and put the free rows at 73%, which is why the spine edges get only 10 um.
 
 The top's die follows from the partition abstract. Across, it is four partition widths of
 1,495.20 um, three channels of 25 um and two margins of 22.5 um, which is 6,100.8 um. Up, it is
-a 150 um south band for the top logic, the partition height and a 25 um north strip of rows for
-the link port buffers, which is 6,100.8 x 1,312.78 um with the partition of 1,137.78 um. The
+a 170 um south band for the top logic, the partition height and a 25 um north strip of rows for
+the link port buffers, which is 6,100.8 x 1,332.78 um with the partition of 1,137.78 um. The
+band's height is set by its horizontal tracks rather than its area. The read data of the four
+partitions, the status stages and the register buses all run along it on Metal3 and Metal5,
+and at 150 um the global router ran short of Metal3 at the band's centre and detoured band
+nets up the channels. The
 first top placement (run record "First placement of srx_top") read a placed partition
 1,054.62 um high and got a die of 6,100.8 x 1,229.62 um, with 114,850 um2 of standard cells at
 its second placement.
@@ -888,7 +892,7 @@ partition width is a whole number of tracks (3,115), so every channel comes out 
      - 4,582.56
      - 24.96, channel
 
-Every partition is placed R0 with its origin at y = 150 um, the top of the south band. The east margin is
+Every partition is placed R0 with its origin at y = 170 um, the top of the south band. The east margin is
 6,100.8 - 4,582.56 - 1,495.20 = 23.04 um, and 22.08 + 4 x 1,495.20 + 3 x 24.96 + 23.04 =
 6,100.8 um. The partition's floorplan check in CI computes the same row from the top's
 settings and fails on a channel or margin over 25 um or an origin off the grid.

@@ -16,12 +16,10 @@ source $::env(TOP_ROOT)/flow/srx_top/channels.tcl
 if {[info procs ::repair_design_helper] ne "" && [info procs ::srx_flow_repair_design_helper] eq ""} {
   rename ::repair_design_helper ::srx_flow_repair_design_helper
   proc ::repair_design_helper {} {
-    ::srx_flow_repair_design_helper
-    srx_leave_channels
+    srx_repair_outside_channels ::srx_flow_repair_design_helper
   }
   rename ::repair_timing_helper ::srx_flow_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::srx_flow_repair_timing_helper {*}$args
-    srx_leave_channels
+    srx_repair_outside_channels ::srx_flow_repair_timing_helper {*}$args
   }
 }
