@@ -89,7 +89,7 @@ and on Metal2 and Metal4 in turn. The north edge holds 139 pins and the south ed
        ``st_*``, ``scan_out``
 
 The partition die is 1,495.20 x 1,137.78 um. The top places the four copies R0 in a row at
-y = 168 um, with ``u_link0`` to ``u_link3`` at x = 22.08, 1,542.24, 3,062.40 and 4,582.56 um,
+y = 166 um, with ``u_link0`` to ``u_link3`` at x = 22.08, 1,542.24, 3,062.40 and 4,582.56 um,
 24.96 um apart, so the partition pins lie on the top's 0.48 um tracks. The top's die follows
 from the partition's LEF, as the specification derives in section "Floorplan".
 

@@ -450,9 +450,9 @@ Recovery and removal results
 ----------------------------
 
 The figures come from the project's own reset timing check, ``make own-reset-timing``
-(``scripts/own/flat_sta.py reset_timing``), as it ran inside the clean ``make signoff`` of the
-fifth full pass (run record "Closure runs: one clean build of both levels", section "Fifth full
-pass: the clean run"). That run read the final netlists and sign-off's extracted SPEF of both
+(``scripts/own/flat_sta.py reset_timing``), as it ran inside the clean ``make signoff`` build
+of release 1.1 (run record "Release 1.1: repairs, byte strobes and a clean build of both
+levels", section "The clean build"). That run read the final netlists and sign-off's extracted SPEF of both
 levels from the whole sign-off runs of the same build, both ending SIGNOFF PASS. The check times the design flat, the top with its four
 partitions and each partition's SPEF read into its copy, at the slow corner (1.08 V, 125 C)
 and the fast corner (1.32 V, -40 C), in both modes. The tables give the functional mode. In the
@@ -729,11 +729,11 @@ three random start states and from all ones. In the partition's whole run the fo
 are its final netlist and the top is RTL, and in the top's whole run the top is its final
 netlist and the partitions are RTL. No run simulates both final netlists together.
 
-The results below are from the whole runs of the clean ``make signoff`` of the fifth full
-pass, the same runs whose databases the recovery and removal results read (``signoff run
+The results below are from the whole runs of the clean ``make signoff`` build of release
+1.1, the same runs whose databases the recovery and removal results read (``signoff run
 signoff/srx_link.toml -j 8 --out build/link/so_full`` and ``signoff run signoff/srx_top.toml
---out build/top/so_full``, run record "Closure runs: one clean build of both levels"). Their
-gate-level checks passed 24 of 24 items each.
+--out build/top/so_full``, run record "Release 1.1: repairs, byte strobes and a clean build of
+both levels"). Their gate-level checks passed 24 of 24 items each.
 All 16 runs of ``+test=link_stop`` on the final netlists and on the synthesized ones (two
 levels, two netlists, four start states) printed the same lines and ``BENCH PASS``:
 
@@ -772,6 +772,5 @@ levels, two netlists, four start states) printed the same lines and ``BENCH PASS
 
 The same run passes on the RTL in each whole run's testbench check. It does not read
 ``LINE_ERR`` or ``LOCK_LOSS``, so it does not check the counts of cut lines and lock losses.
-These results, like the recovery and removal results, are to be refreshed by the next full
-build, which is the first to contain the frame timer's skip, the drop of empty lines, the
-deskew restart and the top's partition row of the specification's "Floorplan".
+A link that returns while no other link is live is tested by ``+test=timer_return``, on the
+register-set frame, in the same runs.

@@ -858,10 +858,10 @@ rows and put the free rows at 73%, which is why the spine edges get only 10 um.
 
 The top's die follows from the partition abstract. Across, it is four partition widths of
 1,495.20 um, three channels of 25 um and two margins of 22.5 um, which is 6,100.8 um. Up, it is
-a 168 um south band for the top logic, the partition height and a 20 um north strip of rows for
+a 166 um south band for the top logic, the partition height and a 22 um north strip of rows for
 the link port buffers, which is 6,100.8 x 1,325.78 um (8,088,318 um2, within the outline goal
 of 8,089,000 um2) with the partition of 1,137.78 um. The 552 port buffers fill 4 rows of the
-strip. The
+strip, and its TopMetal2 pair needs its 22 um. The
 band's height is set by its horizontal tracks rather than its area. The read data of the four
 partitions, the status stages and the register buses all run along it on Metal3 and Metal5,
 and at 150 um the global router ran short of Metal3 at the band's centre and detoured band
@@ -894,7 +894,7 @@ partition width is a whole number of tracks (3,115), so every channel comes out 
      - 4,582.56
      - 24.96, channel
 
-Every partition is placed R0 with its origin at y = 168 um, the top of the south band. The east margin is
+Every partition is placed R0 with its origin at y = 166 um, the top of the south band. The east margin is
 6,100.8 - 4,582.56 - 1,495.20 = 23.04 um, and 22.08 + 4 x 1,495.20 + 3 x 24.96 + 23.04 =
 6,100.8 um. The partition's floorplan check in CI computes the same row from the top's
 settings and fails on a channel or margin over 25 um or an origin off the grid.
@@ -905,7 +905,7 @@ sits under its partition, the mux tree and output register at the centre next to
 pins, and the registers at the west end beside the ``s_axi_*`` pins. Signals go up to
 TopMetal1. TopMetal2 carries power only and joins the partitions' TopMetal1 pins. Its straps are
 4 um wide, in pairs 5 um apart at a 50 um pitch over the band and the partitions. The pair in
-the north strip, which is only about 12 um high above the partition halo, is 2.5 um apart.
+the north strip, which is only about 15 um high above the partition halo, is 2.5 um apart.
 Since no TopMetal2 line is wider than 5 um, the kit's TM2.bR does not apply to them, and the
 project's own check measures it on the GDS.
 

@@ -42,18 +42,19 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The die is derived from the partition abstract: four partitions in a row
 # 25 um apart, a strip of rows along the north edge for the link port
-# buffers and a band of top logic along the south. The band is 168 um tall:
+# buffers and a band of top logic along the south. The band is 166 um tall:
 # at 150 um the read and status buses at the band's centre left the global
 # router short of Metal3 tracks there, and it detoured band nets up the
 # channels and across the north strip. The strip's port buffers fill 4 rows
-# of its 20 um, and the die stays within the outline goal of 8,089,000 um2.
+# of its 22 um, which still holds the grid's TopMetal2 pair (pdn.tcl), and
+# the die stays within the outline goal of 8,089,000 um2.
 LINK_SIZE := $(shell awk '/^MACRO srx_link/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(LINK_LEF) 2>/dev/null)
 export LINK_WIDTH = $(or $(word 1,$(LINK_SIZE)),1480)
 export LINK_HEIGHT = $(or $(word 2,$(LINK_SIZE)),1170)
 export LINK_SPACING = 25
 export SIDE_MARGIN = 22.5
-export NORTH_STRIP = 20
-export SOUTH_BAND = 168
+export NORTH_STRIP = 22
+export SOUTH_BAND = 166
 DIE_WIDTH := $(shell python3 -c "print(2 * $(SIDE_MARGIN) + 4 * $(LINK_WIDTH) + 3 * $(LINK_SPACING))")
 DIE_HEIGHT := $(shell python3 -c "print($(NORTH_STRIP) + $(LINK_HEIGHT) + $(SOUTH_BAND))")
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)

@@ -33,7 +33,7 @@ set pair [expr {2 * $strap_width + $strap_spacing}]
 set pitch 50.0
 set count [expr {int(($link_top - $core_bottom - $pair) / $pitch) + 1}]
 
-# The north strip is only about 12 um high above the partition halo, so its
+# The north strip is only about 15 um high above the partition halo, so its
 # own pair sits 2.5 um apart. TM2.b asks for 2 um between lines of up to 5 um.
 set strip_spacing 2.5
 set strip_offset [expr {$link_top + 4.6 - $core_bottom}]
