@@ -307,5 +307,50 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 7
      - ---
      - ``srx_top_eco.rst``
+   * - ``srx_link``, release 1.1 clean build, before the new bench tests (450c79b)
+     - final, SIGNOFF FAIL (mutants 80%, record)
+     - +0.842
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 325,295
+     - ``release_1_1.rst``
+   * - ``srx_top``, release 1.1 clean build, 150 um band
+     - global route, GRT-0116 (overflow 1 on Metal3)
+     - ---
+     - ---
+     - ---
+     - 1
+     - ---
+     - ---
+     - ``release_1_1.rst``
+   * - ``srx_link``, release 1.1 clean build with the bench tests (bc41df7)
+     - final, SIGNOFF PASS
+     - +0.842
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 325,295
+     - ``release_1_1.rst``
+   * - ``srx_top``, release 1.1, 150 um band, Metal3 at 0.2 for the router
+     - global route repair, DPL-0036 (buffers up two channels)
+     - ---
+     - ---
+     - ---
+     - 0
+     - ---
+     - ---
+     - ``release_1_1.rst``
+   * - ``srx_top``, release 1.1, 170 um band (17ee307)
+     - final, SIGNOFF FAIL (goals: die area 8.131e+06 over 8.089e+06)
+     - +1.448
+     - 0
+     - +0.235
+     - 0
+     - 0 (main rules)
+     - 163,400
+     - ``release_1_1.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

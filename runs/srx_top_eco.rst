@@ -1,7 +1,13 @@
 Release 1.1: the byte-strobe ECO on the routed top
 ===================================================
 
-Release 1.1 makes AXI4-Lite writes honour ``s_axi_wstrb`` (interface, "Registers"). It is a
+This record is of the byte-strobe ECO on release 1.0's routed top, whose scripts and patches
+run at commit 26598d9 (where its configuration was ``signoff/srx_top_eco.toml``). No database
+of it was signed off, and release 1.1 was then laid out afresh with the strobes and four
+repairs in its sources (``release_1_1.rst``). The ECO's files stay in ``eco/``, outside the
+build and CI.
+
+The ECO makes AXI4-Lite writes honour ``s_axi_wstrb`` (interface, "Registers"). It is a
 functional ECO on release 1.0's routed top: ``rtl/``, ``tb/``, the constraints and the flow
 stay as they are, so ``make`` still builds release 1.0's databases, and the RTL and bench
 changes are the patches ``eco/srx_regs.patch`` and ``eco/srx_tb.patch``, which ``make

@@ -1,0 +1,139 @@
+Release 1.1: repairs, byte strobes and a clean build of both levels
+===================================================================
+
+Release 1.1 is both levels laid out again from RTL that holds four repairs and the byte
+strobes. The strobes were first written as an ECO on release 1.0's routed top
+(``srx_top_eco.rst``); the repairs change the partition as well, so both levels were built
+afresh instead, with the strobe patches applied to ``rtl/`` and ``tb/``. This record gives
+each repair with its test, then the clean build and what failed on the way.
+
+The repairs
+-----------
+
+Frame timer (``srx_read_seq``). With no live link the timer raised ``px_frame_sync`` every
+``FRAME_PERIOD`` cycles whatever a link that had aligned and waited for its line 0 was doing.
+A link that returned alone, with its line 0 2.5 us after a timer frame start, missed that line
+0 while it aligned, the timer's next frame start came 2.5 us before the next one, and the
+stripe was served from the third ``px_frame_sync`` after lock. The sequencer now reads each
+partition's ``st_lock``: the first timer expiry that finds a link with lock, reset clear and
+clock enable set but not live passes without a frame start, once for each return, so the
+link's own line 0 starts the second frame. The first form skipped at every frame start while
+such a link existed. A review of the change showed that a link that keeps lock and never goes
+live (a head unit sending idle words) then halved the frame rate, and the skip became one for
+each return.
+
+Empty line (``srx_trim``). A line that a header cut was dropped with no tag only while its
+start was still in the first stage, so a cycle with ``link<N>_valid`` low, or an all-idle word,
+between two headers made the empty line end bad: a ``LINE_ERR`` count and a bad line in a row.
+A cut by a header now drops any line that holds no payload or error word.
+
+Deskew (``srx_deskew``). In search, a waiting lane whose FIFO was full popped its marker and
+then one entry a write, so it stayed ``DESKEW_DEPTH`` words behind as long as words were
+written and could miss whole marker rows. It now keeps only the word being written (read
+pointer to the write pointer, fill 1).
+
+Top channels (``flow/srx_top/macro_place.tcl``). Each partition origin, 22.5 + i x 1,520.2 um,
+was rounded down to the 0.48 um grid on its own, which gave channels of 24.96, 25.44 and
+24.96 um against the 25 um limit. The west margin and each step are now rounded down
+(``flow/srx_top/link_row.tcl``): origins 22.08, 1,542.24, 3,062.40 and 4,582.56 um, every channel
+24.96 um.
+
+Tests
+-----
+
+Each test was run on the sources before and after its repair (the four changed files of the
+earlier commit laid over the repaired tree, for the bench), and fails before and passes after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - before the repair
+     - after
+   * - ``+test=timer_return`` (top)
+     - BENCH FAIL, 25 errors, for example "the second frame start came 58302.8 ns after its
+       line 0 of frame 3, expected frame 4" and "line 0 stripe 0: fill, expected exact"
+     - BENCH PASS
+   * - ``+test=empty_line`` (both levels)
+     - BENCH FAIL, 23 errors, for example "register 0x30 reads 0x00000004, expected
+       0x00000000", then the link in search
+     - BENCH PASS
+   * - ``+test=deskew_gap`` (both levels)
+     - BENCH FAIL, 115 errors, for example "stripe 0 exact in 0 of 13 lines"
+     - BENCH PASS
+   * - floorplan check, ``top channels`` (CI)
+     - "channel 2 is 25.440 um, limit 25.0 um" (the former rule in a scratch copy)
+     - PASS, margins and channels 22.08, 24.96, 24.96, 24.96, 23.04 um; the self-test's
+       wrong limit of 24.5 um fails it
+   * - reference model (``tests/``)
+     - 16 of the new cases fail (6 deskew, 10 timer); the empty-line cases pass, since the
+       model already dropped any line with no word
+     - 234 passed
+
+The review of the changes (``doc/design_review.rst``, "Review of the frame timer, empty line
+and deskew changes") also found that markers fewer than ``2 x DESKEW_DEPTH - 2`` written
+words apart let the link align with its lanes a line apart, with or without the deskew
+change. The interface now states that spacing. It is not tested.
+
+The clean build
+---------------
+
+``make signoff`` was started at 11:42 in a fresh clone of commit 450c79b
+(``/var/cache/clean12``, empty ``build/``). Its partition was built from the repaired RTL of
+that commit, and no later commit changes an input of the partition's flow. What happened:
+
+#. At 12:12 the clone was fast-forwarded to 1264845, before the top's synthesis, to take the
+   timer's skip for each return (above).
+#. The partition's sign-off failed on ``mutants`` (80%, 24 of 30 caught, against 85%) and
+   ``record``, and ``make`` stopped. The three bench tests were not yet written, so the
+   mutants on the repaired lines (trim's ``line_empty`` and ``next_end``, deskew's
+   ``give_up``) survived, and ``synth_cells`` had moved from 10,594 to 10,352 (2.3%, over the
+   2% of ``record``). The figures were recorded (``signoff run --record``) and the rest of
+   the sequence was started by hand.
+#. The top's global route stopped with one overflow (GRT-0116: Metal3, capacity 25, usage 26,
+   at x 2,506 um, y 7 um). Two trials on that build's ``4_cts.odb``: 100 rounds cleared it in
+   37 with 2.29 mm of wire against 2.15, and Metal3 held back by a fifth instead of a quarter
+   cleared it in the 30 rounds with 2.13 mm. The router now gets the fifth, in the global
+   route's hook only, since placement reads the adjustment that the floorplan stored.
+#. ``make signoff`` was run again in the clone at bc41df7, with the tests in: ``SIGNOFF PASS
+   srx_link: 30 passed``. Its view step no longer rewrites views whose content is the same,
+   since a new date on the partition's LEF had sent the top back to synthesis.
+#. The top's global route then routed with no overflow, but the repair after it stopped in
+   its own legalization on two buffers that it had put on routes detoured up the channels
+   (DPL-0036: ``wire6971`` 907 um up the channel between ``u_link0`` and ``u_link1``, on a net
+   whose pins both lie in the band 860 um to the east). With the buffers moved out and the
+   repair run again, the repair's own incremental route stopped (GRT-0232, congestion too
+   high). The top's netlist has only 49 cells more than release 1.0's, so the band had been at
+   its limit: its centre carries the partitions' read data, the status stages and the
+   register buses on Metal3 and Metal5. The south band went from 150 to 170 um (13% more
+   horizontal tracks), a repair that stops on a buffer up a channel moves it out and runs
+   again, and a stray cell leaves a channel on the side of its nets' pins. The clone was
+   fast-forwarded to 17ee307 and the top built again from synthesis.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - ``srx_link`` sign-off
+     - PASS, 30 passed
+     - PASS, 30 passed
+   * - partition setup, hold (sign-off)
+     - +0.898 ns, +0.025 ns
+     - +0.842 ns, +0.063 ns
+   * - partition cells (synthesized, placed)
+     - 10,594, 15,323
+     - 10,352, 15,009
+   * - partition power (sign-off's workload), IR drop
+     - ---
+     - 8.10 mW, 0.073%
+   * - partition clock slew (worst clock pin, typical)
+     - 95.9 ps
+     - 147.9 ps, against 150 ps
+   * - partition mutants caught
+     - ---
+     - 86.7% (26 of 30); survivors 5, 14, 20, 23, 104 and 106
