@@ -109,6 +109,14 @@ that commit, and no later commit changes an input of the partition's flow. What 
    horizontal tracks), a repair that stops on a buffer up a channel moves it out and runs
    again, and a stray cell leaves a channel on the side of its nets' pins. The clone was
    fast-forwarded to 17ee307 and the top built again from synthesis.
+#. That top routed with no overflow and no cell up a channel, and its sign-off passed every
+   check but ``goals``: ``die_area_um2`` 8.131e+06 against at most 8.089e+06, the outline
+   goal that the specification fixed at RTL freeze. The band was cut to 168 um and the north
+   strip to 20 um, whose 552 port buffers filled 4 rows of the 170 um build's 25 um. That
+   floorplan stopped at the grid (PDN-0185): the strip's TopMetal2 pair of 10.5 um ended at
+   1,317.1 um, over the rows' 1,315.44 um. With a 22 um strip and a 166 um band the pair ends
+   at 1,315.1 um and the die is 6,100.8 x 1,325.78 um (8,088,318 um2). The clone was
+   fast-forwarded to 72e5657 and the top built again from synthesis.
 
 Results
 -------
