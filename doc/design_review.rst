@@ -319,8 +319,8 @@ the plan, and found the cases below.
      - New clock pins on the capture gate's leaves and new ``s_axi_wstrb`` input paths on a
        frozen layout are not planned for.
      - minor
-     - The specification places each flop beside a leaf with room, and has the tree measured
-       again and hold on the new inputs repaired.
+     - Release 1.1 is laid out afresh, so the flow places the strobe flops, builds their tree,
+       stitches them into the scan chains and repairs the new inputs like any other.
      - sign-off of release 1.1's layout and the own clock-tree check on it
    * - 10
      - The counter rule was stated twice, and "keeps the tree" read against "joins its
