@@ -150,10 +150,10 @@ accepted line, so they stay closed while ``PANEL_EN`` is 0, and output starts ag
 after the next ``px_frame_sync``.
 
 Recovery and removal were measured flat on the final layouts of both levels, with sign-off's
-own extraction, at the slow and fast corners (run record "Own sign-off checks", section
-"Final run (fifth full pass, clean build)"). Every asynchronous reset pin is timed against its
-own domain's clock, and the worst margins are +3.087 ns of recovery (``pclk``, slow) and
-+0.442 ns of removal (``lclk``, fast). The synchronizers' own first stages are bounded by
+own extraction, at the slow and fast corners (run record "Release 1.1: repairs, byte strobes
+and a clean build of both levels"). Every asynchronous reset pin is timed against its own
+domain's clock, and the worst margins are +3.454 ns of recovery (``pclk``, slow) and +0.438 ns
+of removal (``lclk``, fast). The synchronizers' own first stages are bounded by
 ``set_max_delay`` on ``rst_n``. "Reset and clock stop of goatsucker-srx" gives the figures of
 every domain and corner.
 
@@ -162,8 +162,11 @@ Timing through the partition views
 
 The top's sign-off times each ``srx_link`` copy through its Liberty view and so stops at the
 partition pins. The project's flat timing check reads the final netlists and SPEF of both
-levels and times the paths inside the four copies too. On the clean build of the fifth full
-pass they compare as follows (``build/views/compare.txt``, written by ``make views``).
+levels and times the paths inside the four copies too. On release 1.0's clean build (the fifth
+full pass) they compared as follows (``build/views/compare.txt``, written by ``make views``).
+``make views`` has not been run on release 1.1's databases. Its flat timing check gave setup
++1.258 ns and hold +0.062 ns over both modes and corners, against +1.590 ns and +0.095 ns
+through the views in the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +244,7 @@ Test mode and scan
 
 The block has 14 scan chains on ``scan_in[13:0]`` and ``scan_out[13:0]``, with ``scan_en`` and
 ``test_mode``. Each chain stays in one clock domain, so no chain has a lockup latch. The
-lengths are those of the placed levels.
+lengths are those of the final netlists of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +260,10 @@ lengths are those of the placed levels.
      - 395
    * - 12
      - ``pclk`` in the top
-     - 718
+     - 726
    * - 13
      - ``aclk`` in the top
-     - 249
+     - 253
 
 ``test_mode`` forces lock high and holds the chip reset inactive at the input and output of
 every reset synchronizer, so nothing shifting through the chains can reset a domain. The clock
@@ -274,17 +277,13 @@ functional mode.
 Open items
 ----------
 
-* Both levels of the clean build of the fifth full pass sign off (SIGNOFF PASS, and SIGNOFF
-  PASS with ``--release``); nothing is listed in ``signoff/pending``.
-* The measured figures in these notes come from that build. They are to be refreshed by the
-  next full build, which is the first to contain the frame timer's skip, the drop of empty
-  lines, the deskew restart (interface, "Frame start" and "Link state") and the partition row
-  of section "Partition pins".
+* Both levels of release 1.1's clean build sign off (SIGNOFF PASS); nothing is listed in
+  ``signoff/pending``. The ``--release`` runs were not made on release 1.1's databases.
 * The top's sign-off DRC runs the kit's main rules, as a release of over 10,000 cells does.
   The runs with the extra rules at the top have not finished their latch-up deck (run record
   "Closure runs: one clean build of both levels"). The extra rules are checked inside each
   partition by the partition's own run.
 * Idle standard-cell power is 14.4% of full load against the 15% limit, and ``pclk`` skew
   0.686 ns against 0.8 ns.
-* The partition has 15,323 placed cells (9,788 logic cells) against the estimate of 14,000,
-  and the top 10,402 (4,762 logic cells) against 10,000.
+* The partition has 15,009 placed cells (9,559 logic cells) against the estimate of 14,000,
+  and the top 10,297 (4,811 logic cells) against 10,000.

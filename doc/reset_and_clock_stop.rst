@@ -56,7 +56,7 @@ its ``lclk`` synchronizer. The reset nets are ordinary signal nets, buffered by 
 design repair like any other long net, and their timing is checked as described under
 "Release in one cycle". Reset pins are counted as the flat check counts them, over the top and
 its four partitions. The CRC state, the deskew FIFO entries and other data registers have no
-reset, and their ``RESET_B`` pins are tied high (10,120 of the 13,239 reset pins).
+reset, and their ``RESET_B`` pins are tied high (10,120 of the 13,251 reset pins).
 
 In test mode (``test_mode`` high) each synchronizer ORs ``test_mode`` into its reset input
 and into its output, so ``rst_n`` cannot reset any domain while the chains shift. The same pin
@@ -456,7 +456,7 @@ levels", section "The clean build"). That run read the final netlists and sign-o
 levels from the whole sign-off runs of the same build, both ending SIGNOFF PASS. The check times the design flat, the top with its four
 partitions and each partition's SPEF read into its copy, at the slow corner (1.08 V, 125 C)
 and the fast corner (1.32 V, -40 C), in both modes. The tables give the functional mode. In the
-shift mode ``test_mode`` holds all 13,239 reset pins, so there is nothing to time there. In the
+shift mode ``test_mode`` holds all 13,251 reset pins, so there is nothing to time there. In the
 functional mode 10,120 pins are tied (the flops without a reset) and none is left untimed.
 
 The tables below are written by ``make reset-tables`` (``scripts/own/reset_table.py``) between

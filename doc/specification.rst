@@ -918,8 +918,9 @@ Scan
 Every flop is replaced by its scan twin before the grid is built, and the chains are
 stitched by location after global placement. Chains never mix clock domains, so no lockup
 latch is needed. Synchronizer first stages are placed at the head of their chains, so no chain
-ends on one. The lengths below are those of the placed partition and the placed top (run
-records "Placement of srx_link" and "First placement of srx_top").
+ends on one. The lengths below are those that the own scan shift check traced on the final
+netlists of release 1.1's clean build (run record "Release 1.1: repairs, byte strobes and a
+clean build of both levels").
 
 .. list-table::
    :header-rows: 1
@@ -939,11 +940,11 @@ records "Placement of srx_link" and "First placement of srx_top").
    * - 12
      - ``pclk``
      - top
-     - 718
+     - 726
    * - 13
      - ``aclk``
      - top
-     - 249
+     - 253
 
 In the shift mode every clock pin runs at 25 MHz. The clock gates are held open by their test
 enable, and lock and the resets are held by ``test_mode`` as above.

@@ -118,6 +118,21 @@ that commit, and no later commit changes an input of the partition's flow. What 
    at 1,315.1 um and the die is 6,100.8 x 1,325.78 um (8,088,318 um2). The clone was
    fast-forwarded to 72e5657 and the top built again from synthesis.
 
+That top routed with no overflow, no cell up a channel and no marker of the detailed router,
+and ``SIGNOFF PASS srx_top: 31 passed``. Its figures were recorded in ``runs/signoff.csv`` by
+a ``--record`` run of the figure checks on the same databases while the whole run was still
+going, so that the whole run's ``record`` check compared against them. The own checks and
+their negative cases then ran in the same clone (``make srx_top-check``, ``make own-checks``,
+``make reset-tables``, ``make own-checks-negative``), as ``make signoff`` runs them.
+
+.. code-block:: text
+
+   SIGNOFF PASS srx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
+   row placed in .../srx_top/base/6_final.odb: origins 22.08, 1542.24, 3062.40, 4582.56 um,
+     margins and channels 22.08, 24.96, 24.96, 24.96, 23.04 um
+   func   slow    pclk   2322   0.779 / 0.8      3.391 / 5.1 from the block pin      pass
+
 Results
 -------
 
@@ -145,3 +160,39 @@ Results
    * - partition mutants caught
      - ---
      - 86.7% (26 of 30); survivors 5, 14, 20, 23, 104 and 106
+   * - ``srx_top`` sign-off
+     - PASS, 31 passed
+     - PASS, 31 passed
+   * - top setup, hold (sign-off, through the partition views)
+     - +1.110 ns, +0.181 ns
+     - +1.590 ns, +0.095 ns
+   * - flat setup, hold (own check, both modes and corners)
+     - +1.110 ns, +0.025 ns
+     - +1.258 ns, +0.062 ns
+   * - top die
+     - 6,100.8 x 1,312.78 um
+     - 6,100.8 x 1,325.78 um
+   * - top cells (synthesized, placed, logic)
+     - 5,125, 10,402, 4,762
+     - 5,170, 10,297, 4,811
+   * - top power (sign-off's workload), IR drop
+     - 37.28 mW, 0.10%
+     - 37.15 mW, 0.086%
+   * - top clock slew (worst clock pin, typical)
+     - 56.0 ps
+     - 76.5 ps
+   * - top mutants caught
+     - ---
+     - 93.3%; survivors 14 and 27
+   * - skew, insertion, slow (own check): aclk, lclk, pclk
+     - 0.233 and 1.924, 0.447 and 2.524, 0.686 and 3.722 ns
+     - 0.498 and 2.334, 0.429 and 2.349, 0.779 and 3.391 ns
+   * - worst recovery, removal (own check)
+     - +3.087 ns (pclk, slow), +0.442 ns (lclk, fast)
+     - +3.454 ns (pclk, slow), +0.438 ns (lclk, fast)
+   * - scan chains (top pclk, top aclk)
+     - 718, 249
+     - 726, 253
+   * - partition utilization (own check)
+     - 52.4%
+     - 51.7%
