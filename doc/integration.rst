@@ -277,13 +277,17 @@ functional mode.
 Open items
 ----------
 
-* Both levels of release 1.1's clean build sign off (SIGNOFF PASS); nothing is listed in
-  ``signoff/pending``. The ``--release`` runs were not made on release 1.1's databases.
+* Both levels of release 1.1's clean build pass the sign-off command (SIGNOFF PASS). The
+  ``--release`` runs were not made on release 1.1's databases.
 * The top's sign-off DRC runs the kit's main rules, as a release of over 10,000 cells does.
   The runs with the extra rules at the top have not finished their latch-up deck (run record
   "Closure runs: one clean build of both levels"). The extra rules are checked inside each
   partition by the partition's own run.
-* Idle standard-cell power is 14.4% of full load against the 15% limit, and ``pclk`` skew
-  0.686 ns against 0.8 ns.
+* Idle standard-cell power is 14.5% of full load against the 15% limit, ``pclk`` skew 0.779 ns
+  against 0.8 ns and ``aclk`` skew 0.498 ns against 0.6 ns.
+* The strict antenna deck (the partitions' diodes not credited across their edge) finds 154
+  markers over the ratio of 200 in release 1.1's GDS, 56 of them over 220, worst 257.0, the
+  worst inside the partition at its SRAMs. The project's own check fails on it, so release
+  1.1 is not signed off.
 * The partition has 15,009 placed cells (9,559 logic cells) against the estimate of 14,000,
   and the top 10,297 (4,811 logic cells) against 10,000.

@@ -855,6 +855,11 @@ rows and put the free rows at 73%, which is why the spine edges get only 10 um.
      - 52.4%
      - 66.3%
      - "Own sign-off checks"
+   * - final layout of release 1.1, measured by the utilization check
+     - 325,295
+     - 51.7%
+     - 65.4%
+     - "Release 1.1: repairs, byte strobes and a clean build of both levels"
 
 The top's die follows from the partition abstract. Across, it is four partition widths of
 1,495.20 um, three channels of 25 um and two margins of 22.5 um, which is 6,100.8 um. Up, it is

@@ -352,5 +352,14 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 163,400
      - ``release_1_1.rst``
+   * - ``srx_top``, release 1.1 clean build, 166 um band and 22 um strip (72e5657)
+     - final, SIGNOFF PASS; own strict antenna check FAIL
+     - +1.590
+     - 0
+     - +0.095
+     - 0
+     - 0 (main rules)
+     - 163,056
+     - ``release_1_1.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

@@ -75,6 +75,53 @@ Skew is the spread of the late arrivals at one corner, and insertion the
 latest arrival less the arrival at the block pin, or for lclk at the first
 pin inside the partition.
 
+Final run (release 1.1, clean build)
+------------------------------------
+
+``make own-checks`` ran on the final databases of release 1.1's clean build (both levels
+SIGNOFF PASS, run record "Release 1.1: repairs, byte strobes and a clean build of both
+levels") and ended ``own checks: 9 passed, 1 failed``. ``make own-checks-negative``, run beside
+its last check, ended ``own negatives: 10 shown, 0 not shown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - flat timing
+     - setup +1.258 ns (func slow), hold +0.062 ns (shift fast), +0.063 ns (func fast)
+     - pass
+   * - clock tree, slow
+     - aclk 0.498 and 2.334 ns, lclk 0.429 and 2.350 ns, pclk 0.779 and 3.391 ns (skew and
+       insertion)
+     - pass
+   * - reset timing
+     - worst recovery +3.454 ns (pclk, slow), removal +0.438 ns (lclk, fast); 10,120 of
+       13,251 reset pins tied in func, all held in shift, none untimed
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization
+     - 51.7% over the core less SRAMs, 65.4% over the free rows
+     - pass
+   * - scan shift
+     - chains of 1,337, 1,336 and 395 flops in each partition, 726 (top pclk) and 253 (top aclk)
+     - pass
+   * - x check
+     - no unknown in 425 samples on the RTL and on the netlists
+     - pass
+   * - idle power
+     - 14.5% of full load (3.848 of 26.605 mW; top 33.7%, partitions 10.2 to 10.3%)
+     - pass
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+   * - strict antenna
+     - 154 markers over 200, 56 over 220, worst 257.0 in the partition cell at its SRAMs
+     - FAIL (``signoff/pending``)
+
 Final run (fifth full pass, clean build)
 ----------------------------------------
 

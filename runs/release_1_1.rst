@@ -123,7 +123,24 @@ and ``SIGNOFF PASS srx_top: 31 passed``. Its figures were recorded in ``runs/sig
 a ``--record`` run of the figure checks on the same databases while the whole run was still
 going, so that the whole run's ``record`` check compared against them. The own checks and
 their negative cases then ran in the same clone (``make srx_top-check``, ``make own-checks``,
-``make reset-tables``, ``make own-checks-negative``), as ``make signoff`` runs them.
+``make reset-tables``, ``make own-checks-negative``), as ``make signoff`` runs them. The
+negative cases ran beside the last own check rather than after it. Nine of the ten own checks
+passed, and all ten negative cases failed as they must (``own negatives: 10 shown, 0 not
+shown``). The strict antenna check failed:
+
+.. code-block:: text
+
+   strict antenna deck on build/top/results/ihp-sg13g2/srx_top/base/6_final.gds: 154 markers,
+     154 over the kit's 200, 56 over 220; worst ratio 257.0
+   Ant.b_Metal4     srx_link  257.0  1175.97,341.3
+   own checks: 9 passed, 1 failed
+
+The worst markers lie in the partition cell, at its SRAMs (x 372.65 and 1,175.97 um in the
+partition, 16 markers at each of six places), and others in the top at ``u_link3``'s west
+edge (x 4,583 um). Release 1.0's partition had none over 220 (worst 208.3). The cause was
+not analysed. Since the worst markers are inside the partition, a fix would go into the
+partition's antenna repair and mean building both levels again. The check stands in
+``signoff/pending``.
 
 .. code-block:: text
 
