@@ -74,13 +74,13 @@ Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30
   (`make mutant-proofs`, run on this commit's RTL: 3 passed). Mutant 5 (a link cut in the lclk
   cycle after a trailer commits the line good) is a survivor that the interface allows ("Link
   state"). Mutants 20 and 106 hold the deskew's all-idle decode off, so that every valid word
-  is written to the lane FIFOs: the extra rows are idle on every lane and dropped after
-  deskew, so nothing at the ports shows them, and no proof was written;
+  is written to the lane FIFOs: by reasoning, the extra rows are idle on every lane and
+  dropped after deskew, so nothing at the ports shows them; no proof was written;
 - in the top's bench, mutant 14 (a deskew entry gate's test enable held at 0) survives the
   test-mode run, since nothing at the ports shows one gate; the netlists' scan shift check
   exercises every gate's test enable. Mutant 27 (the deskew's give-up held on for lane 1
-  whenever its FIFO is full at a write) survives: with lane skew within the specified
-  `DESKEW_DEPTH - 2` words no lane is full outside a wait at a marker;
+  whenever its FIFO is full at a write) survives: by reasoning, not proved, with lane skew
+  within the specified `DESKEW_DEPTH - 2` words no lane is full outside a wait at a marker;
 - markers closer than `2 x DESKEW_DEPTH - 2` written words (lines of fewer than 19 payload
   words) can make the link align with its lanes a line apart; the interface states the
   spacing, and no test covers it;
