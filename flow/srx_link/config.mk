@@ -87,6 +87,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(SRX_FLOW)/pre_global_route.tcl
 
 # Finishing
 # Decap cells in the fill break the kit's M1.b beside routed wires, so only
