@@ -91,3 +91,21 @@ puts "Added $::srx_diodes antenna diodes: $sram_pins at SRAM inputs, $port_gates
 global_connect
 detailed_placement
 check_placement -verbose
+
+# With the diodes beside the SRAM pins, the incremental route after the
+# flow's timing repair once left an overflow (GRT-0116) where routing every
+# net again found none. An incremental route that fails is followed by a
+# route of every net, which must then succeed.
+if {[info commands ::srx_global_route_builtin] eq ""} {
+  rename ::global_route ::srx_global_route_builtin
+  proc ::global_route {args} {
+    if {"-end_incremental" ni $args} {
+      return [::srx_global_route_builtin {*}$args]
+    }
+    if {![catch {::srx_global_route_builtin {*}$args} result]} {
+      return $result
+    }
+    puts "srx: the incremental global route failed ($result); routing every net again"
+    return [::srx_global_route_builtin {*}[lsearch -all -inline -not -exact $args -end_incremental]]
+  }
+}
