@@ -93,10 +93,15 @@ srx_link-eco: srx_link-final
 
 SRX_ECO_PARASITICS = $(SRX_LINK_WORK)/so_route/parasitics
 
-$(SRX_LINK_FINAL)/6_final.gds: $(SRX_LINK_RESULTS)/5_route.odb flow/srx_link/eco.tcl
+$(SRX_LINK_FINAL)/6_final.gds: $(SRX_LINK_RESULTS)/5_route.odb flow/srx_link/eco.tcl flow/srx_link/eco_clock_slew.tcl
 	rm -rf $(SRX_LINK_FINAL)
 	mkdir -p $(SRX_LINK_FINAL) $(SRX_ECO_REPORTS)
 	signoff run signoff/srx_link.toml --only parasitics -D final=$(SRX_LINK_RESULTS) --out $(SRX_LINK_WORK)/so_route
+	SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_MODE=flow SRX_SDC=$(CURDIR)/constraints/srx_link.sdc \
+	TYP_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRX_LINK_SRAM_LIB)_typ_1p20V_25C.lib" \
+	SRX_ECO_IN=$(SRX_LINK_RESULTS)/5_route.odb SRX_ECO_SPEF_TYP=$(SRX_ECO_PARASITICS)/typ_1p20V_25C.spef \
+	SRX_ECO_CLOCK_SLEW=0.140 SRX_ECO_UPSIZE=$(SRX_ECO_REPORTS)/clock_upsize.txt \
+	openroad -no_init -threads $(SRX_LINK_CORES) -exit flow/srx_link/eco_clock_slew.tcl > $(SRX_ECO_REPORTS)/eco_clock_slew.log
 	SRX_SCRIPTS=$(CURDIR)/flow/scripts SRX_FLOW=$(CURDIR)/flow/srx_link SRX_MODE=flow \
 	SRX_SDC=$(CURDIR)/constraints/srx_link.sdc PLATFORM_DIR=$(SRX_LINK_PLATFORM) \
 	SLOW_LIB_FILES="$(SRX_LINK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRX_LINK_SRAM_LIB)_slow_1p08V_125C.lib" \
@@ -104,6 +109,7 @@ $(SRX_LINK_FINAL)/6_final.gds: $(SRX_LINK_RESULTS)/5_route.odb flow/srx_link/eco
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	SRX_ECO_IN=$(SRX_LINK_RESULTS)/5_route.odb SRX_ECO_OUT=$(SRX_LINK_FINAL)/5_route.odb SRX_ECO_REPORTS=$(SRX_ECO_REPORTS) \
 	SRX_ECO_SPEF_SLOW=$(SRX_ECO_PARASITICS)/slow_1p08V_125C.spef SRX_ECO_SPEF_FAST=$(SRX_ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	SRX_ECO_UPSIZE=$(SRX_ECO_REPORTS)/clock_upsize.txt \
 	openroad -no_init -threads $(SRX_LINK_CORES) -exit flow/srx_link/eco.tcl > $(SRX_ECO_REPORTS)/eco.log
 	cp $(SRX_LINK_RESULTS)/5_route.sdc $(SRX_LINK_FINAL)/5_route.sdc
 	$(SRX_LINK_ORFS) FLOW_VARIANT=eco do-finish

@@ -40,6 +40,27 @@ proc eco_net_pins {} {
 }
 set before [eco_net_pins]
 
+# Clock leaves near the clock pin slew limit, found at typical by
+# eco_clock_slew.tcl, get a driver one size up (a leaf of 790 um read 151.4 ps
+# with sg13g2_buf_8 and 117.4 ps with sg13g2_buf_16, its registers' clock
+# 21 ps earlier; the hold repair below follows the change)
+set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsize [open $::env(SRX_ECO_UPSIZE)]
+foreach name [split [string trim [read $upsize]] "\n"] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name to size up"
+  }
+  set master [[$inst getMaster] getName]
+  if {![dict exists $next_size $master]} {
+    error "eco: no larger clock buffer than $master for $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+  puts "eco: $name sized up from $master to [dict get $next_size $master]"
+}
+close $upsize
+
 # Slew and hold
 # The flow repairs both on its own estimates. What sign-off's extraction
 # still shows, such as the SRAM write data hold of 14 ps at the fast corner
