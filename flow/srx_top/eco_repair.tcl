@@ -257,6 +257,90 @@ foreach name $over {
   puts "eco: clock pin $name has no nearer leaf, its leaf $own $master is now $stronger"
 }
 
+# Late clock branches
+# The register bank's gated aclk branch spans the band, and in the second
+# build of release 1.1 its tree fed leaves up to 2 mm apart from one buffer
+# (894 and 389 ps of slew at the buffers that two such nets feed): eleven
+# aclk port registers came up to 0.608 ns after the mean at the slow corner,
+# over sign-off's 0.6 ns. For each clock, every register more than 0.45 ns
+# after the mean arrival of the clock's registers is traced up its tree, and
+# each buffer on the way whose net brings over 0.3 ns of slew to the
+# buffers that it feeds is made one size stronger (two such drivers of the
+# register bank to sg13g2_buf_16 took its latest register from 0.638 to
+# 0.512 ns after the mean on that build's extraction).
+proc eco_feed_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc eco_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set by_clock [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match "*lgcp*" [get_property $cell ref_name]]} continue
+  set clocks [lmap item [get_property $pin clocks] {get_property $item full_name}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[llength $clocks] != 1 || $arrival eq ""} continue
+  dict lappend by_clock [lindex $clocks 0] [list $arrival $pin]
+}
+set stronger_feeds {}
+dict for {clock entries} $by_clock {
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
+  set late 0
+  foreach entry $entries {
+    lassign $entry arrival pin
+    if {$arrival - $mean <= 0.45} continue
+    incr late
+    set inst [eco_net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    for {set depth 0} {$depth < 40 && $inst ne ""} {incr depth} {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+      set feed [[$inst findITerm A] getNet]
+      set driver [eco_net_driver $feed]
+      if {$driver eq ""} break
+      if {[eco_feed_slew $feed] > 0.3 && [lsearch -exact $stronger_feeds [$driver getName]] < 0 && \
+          [regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName]]} {
+        lappend stronger_feeds [$driver getName]
+      }
+      set inst $driver
+    }
+  }
+  puts [format "eco: %s: %d of %d registers over 0.45 ns after the mean of %.3f ns" $clock $late \
+    [llength $entries] $mean]
+}
+foreach name $stronger_feeds {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  regexp {^sg13g2_buf_([0-9]+)$} $master -> drive
+  set stronger ""
+  foreach size {2 4 8 16} {
+    if {$size > $drive} {
+      set stronger sg13g2_buf_$size
+      break
+    }
+  }
+  if {$stronger eq ""} {
+    puts "eco: clock buffer $name feeds late registers and is $master already"
+    continue
+  }
+  replace_cell $cell $stronger
+  puts "eco: clock buffer $name feeds late registers, $master is now $stronger"
+}
+
 # Setup misses on extracted wires, such as the AXI read address into the
 # read data registers along the band
 # A changed cell leaves its nets without parasitics (the worst setup slack
