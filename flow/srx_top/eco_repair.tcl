@@ -341,6 +341,64 @@ foreach name $stronger_feeds {
   puts "eco: clock buffer $name feeds late registers, $master is now $stronger"
 }
 
+# Early gated branches
+# In the same build the stage-2 status gate of g_status[2], whose clock
+# input the slew repair above had made stronger, clocked its 50 registers
+# at 2.466 ns against the top's pclk mean of 2.828 ns, and the flat pclk skew
+# over top and partitions read 0.909 ns against the specification's 0.8 ns.
+# Each clock gate whose registers' mean arrival lies over 0.3 ns before the
+# mean of its clock's registers gets delay cells ahead of its clock pin,
+# each chosen as for the partition pins, until its registers' mean is within
+# 0.1 ns of the clock's mean (four cells at most).
+proc eco_branch_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+dict for {clock entries} $by_clock {
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
+  set gates [dict create]
+  foreach entry $entries {
+    set pin [lindex $entry 1]
+    set inst [eco_net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    for {set depth 0} {$depth < 40 && $inst ne ""} {incr depth} {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+      set inst [eco_net_driver [[$inst findITerm A] getNet]]
+    }
+    if {$inst eq "" || ![string match "*lgcp*" [[$inst getMaster] getName]]} continue
+    dict lappend gates [$inst getName] $pin
+  }
+  dict for {gate pins} $gates {
+    if {[eco_branch_mean $pins] > $mean - 0.3} continue
+    set inst [$block findInst $gate]
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} $gate]/CLK]
+    lassign [$inst getLocation] x y
+    set before_mean [eco_branch_mean $pins]
+    set cells {}
+    while {$mean - [eco_branch_mean $pins] > 0.1 && [llength $cells] < 4} {
+      set name eco_gate_[llength $cells]_[regsub -all {[^A-Za-z0-9_]} $gate _]
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+      set cell [eco_net_driver [[$inst findITerm CLK] getNet]]
+      set best ""
+      foreach master $delay_cells {
+        replace_cell [get_cells [$cell getName]] $master
+        set error [expr {abs($mean - [eco_branch_mean $pins])}]
+        if {$best eq "" || $error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      replace_cell [get_cells [$cell getName]] $best
+      lappend cells $best
+    }
+    puts [format "eco: %s: %d %s registers from %.3f to %.3f ns (mean %.3f) after %s" $gate \
+      [llength $pins] $clock $before_mean [eco_branch_mean $pins] $mean $cells]
+  }
+}
+
 # Setup misses on extracted wires, such as the AXI read address into the
 # read data registers along the band
 # A changed cell leaves its nets without parasitics (the worst setup slack
