@@ -361,5 +361,59 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 163,056
      - ``release_1_1.rst``
+   * - ``srx_link``, diodes at SRAM inputs and port gates, from the first build's clock tree
+     - final; strict antenna deck on the partition GDS: worst 201.5, none over 220
+     - ---
+     - ---
+     - ---
+     - 0
+     - ---
+     - ---
+     - ``release_1_1.rst``
+   * - ``srx_link``, release 1.1 second build (207dd24)
+     - final, SIGNOFF FAIL (clocks: 151.38 ps at 4 clock pins, typical)
+     - ---
+     - ---
+     - ---
+     - 0
+     - 0
+     - ---
+     - ``release_1_1.rst``
+   * - ``srx_link``, release 1.1 second build, clock leaf sized up in the ECO (d793990)
+     - final, SIGNOFF PASS
+     - +0.955
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 326,423
+     - ``release_1_1.rst``
+   * - ``srx_top``, release 1.1 second build (d793990)
+     - final, SIGNOFF FAIL (clocks: aclk port skew 0.6078 ns against 0.6, slow; record)
+     - +1.262
+     - 0
+     - +0.263
+     - 0
+     - 0 (main rules)
+     - 165,343
+     - ``release_1_1.rst``
+   * - ``srx_top``, second build, late aclk feeds sized up in the rounds (544b1da)
+     - final, SIGNOFF FAIL (record only); own clock-tree check FAIL (flat pclk skew 0.909 ns)
+     - +1.294
+     - 0
+     - +0.284
+     - 0
+     - 0 (main rules)
+     - 165,408
+     - ``release_1_1.rst``
+   * - ``srx_top``, second build, delay ahead of an early clock gate (7c2e0da)
+     - final, SIGNOFF PASS
+     - +1.294
+     - 0
+     - +0.285
+     - 0
+     - 0 (main rules)
+     - 165,388
+     - ``release_1_1.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

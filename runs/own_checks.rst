@@ -75,7 +75,58 @@ Skew is the spread of the late arrivals at one corner, and insertion the
 latest arrival less the arrival at the block pin, or for lclk at the first
 pin inside the partition.
 
-Final run (release 1.1, clean build)
+Final run (release 1.1, second build)
+-------------------------------------
+
+``make srx_top-check``, ``make own-checks`` and ``make own-checks-negative`` ran by hand on the
+final databases of release 1.1's second build (both levels SIGNOFF PASS, run record "Release
+1.1: repairs, byte strobes and a clean build of both levels", section "The second build:
+antenna diodes"), in the same clone, with the negative cases beside the checks. The checks
+ended ``own checks: 10 passed, 0 failed``, and the negative cases ``own negatives: 10 shown, 0 not shown``. An
+earlier run of the clock-tree check on the top before its early-gate delay failed (pclk 0.909
+ns against 0.8 ns); that run's other checks were stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - flat timing
+     - setup +1.254 ns (func slow), hold +0.060 ns (fast, both modes)
+     - pass
+   * - clock tree, slow
+     - aclk 0.570 and 2.465 ns, lclk 0.430 and 2.328 ns, pclk 0.665 and 3.378 ns (skew and
+       insertion)
+     - pass
+   * - reset timing
+     - worst recovery +3.312 ns (pclk, slow), removal +0.456 ns (pclk, fast); 10,120 of
+       13,251 reset pins tied in func, all held in shift, none untimed
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization
+     - 51.9% over the core less SRAMs, 65.6% over the free rows
+     - pass
+   * - scan shift
+     - chains of 1,337, 1,336 and 395 flops in each partition, 726 (top pclk) and 253 (top aclk)
+     - pass
+   * - x check
+     - no unknown in 425 samples on the RTL and on the netlists
+     - pass
+   * - idle power
+     - 14.5% of full load (3.871 of 26.689 mW; top 33.2%, partitions 10.3%)
+     - pass
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+   * - strict antenna
+     - 32 markers over 200, none over 220, worst 201.5, all in the partition cell at two places
+       in each SRAM
+     - pass
+
+Final run (release 1.1, first build)
 ------------------------------------
 
 ``make own-checks`` ran on the final databases of release 1.1's clean build (both levels

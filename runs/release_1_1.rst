@@ -5,7 +5,7 @@ Release 1.1 is both levels laid out again from RTL that holds four repairs and t
 strobes. The strobes were first written as an ECO on release 1.0's routed top
 (``srx_top_eco.rst``); the repairs change the partition as well, so both levels were built
 afresh instead, with the strobe patches applied to ``rtl/`` and ``tb/``. This record gives
-each repair with its test, then the clean build and what failed on the way.
+each repair with its test, then the two builds of both levels and what failed on the way.
 
 The repairs
 -----------
@@ -75,7 +75,7 @@ and deskew changes") also found that markers fewer than ``2 x DESKEW_DEPTH - 2``
 words apart let the link align with its lanes a line apart, with or without the deskew
 change. The interface now states that spacing. It is not tested.
 
-The clean build
+The first build
 ---------------
 
 ``make signoff`` was started at 11:42 in a fresh clone of commit 450c79b
@@ -150,6 +150,103 @@ partition's antenna repair and mean building both levels again. The check stands
      margins and channels 22.08, 24.96, 24.96, 24.96, 23.04 um
    func   slow    pclk   2322   0.779 / 0.8      3.391 / 5.1 from the block pin      pass
 
+The second build: antenna diodes
+--------------------------------
+
+The strict antenna markers of the first build were traced on its partition database. The
+twelve worst (ratios 247 to 257) sit on SRAM input inverters whose gate area is the LEF's
+0.20085 um2 of an address pin, under address pins such as ``A_ADDR[3]`` of ``u_sram0`` and
+``u_sram2`` and ``B_ADDR[5]``. On those two nets the Metal4 wire from the pin reaches the
+driver only through Metal5 (249 and 23.5 um of it), so while Metal4 is made the gate has no
+driver or diode. ``check_antennas`` read
+these nets at a cumulative ratio of 180 on Metal4 (180.02 and 180.26 against 200) and
+repaired nothing: it leaves the SRAM pin's own metal out of the ratio, which the SRAM's LEF
+gives as up to 17 um2 (``ANTENNAPARTIALMETALAREA``, 85 times an address pin's gate area), and
+which the kit's deck adds. The strict deck on the SRAM's own GDS alone found no marker. A
+further marker at the top (221.4, ``u_link2``) sits on the buffer of the partition input
+``pclk_rst_n``, 166 um from its pin, whose Metal2 the top's diode at the pin joins only
+higher up. ``repair_antennas -ratio_margin`` of 45 and of 80 on the routed partition found
+no violation, so a margin could not serve.
+
+The partition now puts an ``sg13g2_antennanp`` beside every SRAM input and every gate on an
+input port's net, unless the net's pins lie within 60 um, before global routing
+(``flow/srx_link/pre_global_route.tcl``): 316 diodes, 169 at SRAM inputs and 147 at port
+gates. A trial on the first build's clock-tree database (``/var/cache/ant_trial``) showed
+two further steps:
+
+#. The flow's incremental route after its timing repair stopped with GRT-0116, while a
+   route of every net on the same database had no overflow. An incremental route that fails
+   is now followed by a route of every net, which must then succeed; it did, in the trial and
+   in the build.
+#. The strict deck on the trial's partition GDS found 32 markers over 200, none over 220,
+   worst 201.5, at two places in each SRAM (x 329.3 and 1,135.17 um in the partition). The
+   first build had the same two places at 201.5 and 201.9; their nets were not traced.
+
+``make signoff`` was started at 18:15 in a fresh clone of 207dd24 (``/var/cache/clean13``,
+empty ``build/``). The partition's layout matched the trial's to the micron of wire, and its
+sign-off failed on ``clocks``: 151.38 ps at four clock pins at the typical corner, against
+150 ps (``u_deskew.in_data[10]``), on a leaf that an ``sg13g2_buf_8`` drives over 790 um from
+about 400 um across and 330 um up. The first build's worst pin was 147.9 ps on the same leaf,
+routed on other layers. The partition's ECO now sizes up the driver of any clock leaf with a
+clock pin over 140 ps at typical, found by a session at the typical corner alone on sign-off's
+typical extraction of the base route (``flow/srx_link/eco_clock_slew.tcl``): one driver, to
+``sg13g2_buf_16``. The clone was fast-forwarded to d793990, and ``make signoff`` was run again
+in it; only the partition's ECO and what follows it ran again. ``SIGNOFF PASS srx_link: 30
+passed``, worst clock pin 138.3 ps. Its figures were recorded in ``runs/signoff.csv`` by a
+``--record`` run of the figure checks on the same databases while the whole run was going, so
+that the whole run's ``record`` check compared against them. The strict deck on the new
+partition GDS alone found 32 markers over 200, none over 220, worst 201.5, as in the trial.
+
+The top was then built from synthesis in the same clone with the new partition views. Its
+sign-off failed on ``clocks``: 0.6078 ns of aclk port skew at the slow corner, against
+0.6 ns (11 of 252 port registers; ``u_regs.safe_color[27]``). The register bank's gated aclk
+branch spans the band, and its tree fed leaves up to 2 mm apart from single buffers, with
+894 and 389 ps of slew at the buffers that two such nets feed. The first build's port skew
+was 0.328 ns. Each post-route round of the top now traces every register more than 0.45 ns
+after its clock's mean arrival up its tree and makes each buffer one size stronger whose net
+brings over 0.3 ns of slew to the buffers that it feeds (three buffers to ``sg13g2_buf_16``
+here). The clone was fast-forwarded to 544b1da, the flow's routed top restored, and the two
+rounds and the top's sign-off run again (``make srx_top-signoff``); a ``make -n`` on the way
+stamped the rounds as done without running them, which was found from the log and undone.
+That top passed ``clocks`` (aclk port skew 0.403 ns) and failed only ``record`` against the
+first build's figures, and the own clock-tree check then failed on pclk: a flat skew of
+0.909 ns over top and partitions against 0.8 ns. The earliest top registers were the 50 under
+the stage-2 status gate of ``g_status[2]``, at 2.466 ns against the top's mean of 2.828 ns,
+after the slew repair of the first round had made that gate's clock driver stronger; the
+latest sinks were inside ``u_link3`` (3.374 ns), whose pin arrives about 0.2 ns after the other
+partitions' with no delay cell ahead of it to take out. Each round now also gives a clock
+gate whose registers come over 0.3 ns before its clock's mean delay cells ahead of its clock
+pin, chosen as for the partition pins, until they lie within 0.1 ns of the mean. The own
+checks of that top were stopped, the clone fast-forwarded to 7c2e0da, and the rounds and the
+sign-off run again on the restored routed top.
+
+In that run the first round put one ``sg13g2_buf_2`` ahead of the gate (its registers from
+2.461 to 2.816 ns against the mean of 2.824 ns), and the second round found no register or
+gate outside its bounds. ``SIGNOFF PASS srx_top: 31 passed``; its figures were recorded by a
+``--record`` run of the figure checks on the same databases while the whole run was going, as
+for the partition. ``make srx_top-check``, ``make own-checks``, ``make reset-tables`` and ``make
+own-checks-negative`` then ran in the same clone, the negative cases beside the checks, and
+``make views`` and ``make views-negative`` after them. The partition's ``SIGNOFF PASS`` above
+stands for this build: the top's changes do not touch the partition's databases.
+
+.. code-block:: text
+
+   SIGNOFF PASS srx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
+   row placed in .../srx_top/base/6_final.odb: origins 22.08, 1542.24, 3062.40, 4582.56 um,
+     margins and channels 22.08, 24.96, 24.96, 24.96, 23.04 um
+   func   slow    pclk   2322   0.665 / 0.8      3.378 / 5.1 from the block pin      pass
+   func   slow    aclk   253    0.570 / 0.6      2.465 / 2.7 from the block pin      pass
+   strict antenna deck on build/top/results/ihp-sg13g2/srx_top/base/6_final.gds: 32 markers,
+     32 over the kit's 200, 0 over 220; worst ratio 201.5
+   own checks: 10 passed, 0 failed
+   own negatives: 10 shown, 0 not shown
+   VIEWS PASS: 24 figures, 0 failures
+
+The top's ``timed_endpoints`` went from 6,700 to 6,698 and ``excepted_endpoints`` from 94 to 90
+against the first build, with the same 5,170 synthesized cells and 979 registers; the cause
+was not traced. The ``exceptions`` check passed on both.
+
 Results
 -------
 
@@ -158,58 +255,89 @@ Results
 
    * - figure
      - release 1.0
-     - release 1.1
+     - release 1.1, first build
+     - release 1.1, second build
    * - ``srx_link`` sign-off
+     - PASS, 30 passed
      - PASS, 30 passed
      - PASS, 30 passed
    * - partition setup, hold (sign-off)
      - +0.898 ns, +0.025 ns
      - +0.842 ns, +0.063 ns
+     - +0.955 ns, +0.060 ns
    * - partition cells (synthesized, placed)
      - 10,594, 15,323
      - 10,352, 15,009
+     - 10,352, 15,205
+   * - partition antenna diodes before global routing
+     - ---
+     - none
+     - 316 (169 SRAM inputs, 147 port gates)
    * - partition power (sign-off's workload), IR drop
      - ---
      - 8.10 mW, 0.073%
+     - 8.09 mW, 0.072%
    * - partition clock slew (worst clock pin, typical)
      - 95.9 ps
      - 147.9 ps, against 150 ps
+     - 138.3 ps
    * - partition mutants caught
      - ---
      - 86.7% (26 of 30); survivors 5, 14, 20, 23, 104 and 106
+     - 86.7% (26 of 30); the same survivors
    * - ``srx_top`` sign-off
+     - PASS, 31 passed
      - PASS, 31 passed
      - PASS, 31 passed
    * - top setup, hold (sign-off, through the partition views)
      - +1.110 ns, +0.181 ns
      - +1.590 ns, +0.095 ns
+     - +1.294 ns, +0.285 ns
+   * - aclk port skew (sign-off, slow)
+     - ---
+     - 0.328 ns
+     - 0.403 ns
    * - flat setup, hold (own check, both modes and corners)
      - +1.110 ns, +0.025 ns
      - +1.258 ns, +0.062 ns
+     - +1.254 ns, +0.060 ns
    * - top die
      - 6,100.8 x 1,312.78 um
+     - 6,100.8 x 1,325.78 um
      - 6,100.8 x 1,325.78 um
    * - top cells (synthesized, placed, logic)
      - 5,125, 10,402, 4,762
      - 5,170, 10,297, 4,811
+     - 5,170, 10,344, 4,811
    * - top power (sign-off's workload), IR drop
      - 37.28 mW, 0.10%
      - 37.15 mW, 0.086%
+     - 37.26 mW, 0.078%
    * - top clock slew (worst clock pin, typical)
      - 56.0 ps
      - 76.5 ps
+     - 64.7 ps
    * - top mutants caught
      - ---
+     - 93.3%; survivors 14 and 27
      - 93.3%; survivors 14 and 27
    * - skew, insertion, slow (own check): aclk, lclk, pclk
      - 0.233 and 1.924, 0.447 and 2.524, 0.686 and 3.722 ns
      - 0.498 and 2.334, 0.429 and 2.349, 0.779 and 3.391 ns
+     - 0.570 and 2.465, 0.430 and 2.328, 0.665 and 3.378 ns
    * - worst recovery, removal (own check)
      - +3.087 ns (pclk, slow), +0.442 ns (lclk, fast)
      - +3.454 ns (pclk, slow), +0.438 ns (lclk, fast)
+     - +3.312 ns (pclk, slow), +0.456 ns (pclk, fast)
    * - scan chains (top pclk, top aclk)
      - 718, 249
+     - 726, 253
      - 726, 253
    * - partition utilization (own check)
      - 52.4%
      - 51.7%
+     - 51.9%
+   * - strict antenna deck (own check)
+     - worst 208.3 in the partition
+     - FAIL: 56 markers over 220, worst 257.0
+     - 32 markers over 200, none over 220, worst 201.5
