@@ -151,9 +151,9 @@ after the next ``px_frame_sync``.
 
 Recovery and removal were measured flat on the final layouts of both levels, with sign-off's
 own extraction, at the slow and fast corners (run record "Release 1.1: repairs, byte strobes
-and a clean build of both levels"). Every asynchronous reset pin is timed against its own
-domain's clock, and the worst margins are +3.454 ns of recovery (``pclk``, slow) and +0.438 ns
-of removal (``lclk``, fast). The synchronizers' own first stages are bounded by
+and a clean build of both levels", section "The second build: antenna diodes"). Every
+asynchronous reset pin is timed against its own domain's clock, and the worst margins are
++3.312 ns of recovery (``pclk``, slow) and +0.456 ns of removal (``pclk``, fast). The synchronizers' own first stages are bounded by
 ``set_max_delay`` on ``rst_n``. "Reset and clock stop of goatsucker-srx" gives the figures of
 every domain and corner.
 
@@ -162,11 +162,9 @@ Timing through the partition views
 
 The top's sign-off times each ``srx_link`` copy through its Liberty view and so stops at the
 partition pins. The project's flat timing check reads the final netlists and SPEF of both
-levels and times the paths inside the four copies too. On release 1.0's clean build (the fifth
-full pass) they compared as follows (``build/views/compare.txt``, written by ``make views``).
-``make views`` has not been run on release 1.1's databases. Its flat timing check gave setup
-+1.258 ns and hold +0.062 ns over both modes and corners, against +1.590 ns and +0.095 ns
-through the views in the top's sign-off.
+levels and times the paths inside the four copies too. On release 1.1's second build they
+compared as follows (``build/views/compare.txt``, written by ``make views``, which also read
+every hand-off view back: ``VIEWS PASS: 24 figures, 0 failures``).
 
 .. list-table::
    :header-rows: 1
@@ -179,34 +177,36 @@ through the views in the top's sign-off.
      - hold flat
    * - func
      - slow
-     - +1.110 ns
-     - +1.110 ns
-     - +0.397 ns
-     - +0.093 ns
+     - +1.294 ns
+     - +1.254 ns
+     - +0.418 ns
+     - +0.205 ns
    * - func
      - fast
-     - +3.708 ns
-     - +3.618 ns
-     - +0.181 ns
-     - +0.025 ns
+     - +3.683 ns
+     - +3.619 ns
+     - +0.285 ns
+     - +0.060 ns
    * - shift
      - slow
-     - +6.607 ns
-     - +4.369 ns
-     - +0.397 ns
-     - +0.093 ns
+     - +7.319 ns
+     - +5.113 ns
+     - +0.418 ns
+     - +0.205 ns
    * - shift
      - fast
-     - +8.828 ns
-     - +7.908 ns
-     - +0.181 ns
-     - +0.025 ns
+     - +8.966 ns
+     - +8.123 ns
+     - +0.285 ns
+     - +0.060 ns
 
-The flat hold figures are paths inside ``u_link0`` (its write data into an SRAM), which the
-views do not show and the partition's own sign-off covers. The flat shift-mode setup figures
-are ``u_regs.link_rst[0]`` into the first stage of ``u_link0``'s link reset synchronizer,
-a bound that ignores clock latency, where the view gives the partition pin a setup arc. In the
-functional mode at the slow corner both give the same top path.
+The flat hold figures are paths inside ``u_link0`` (its write data into an SRAM at the slow
+corner, deskew scan shift data at the fast corner), which the views do not show and the
+partition's own sign-off covers. The flat setup figure at the slow corner is an SRAM read
+inside ``u_link0``, 40 ps under the views' top path from ``s_axi_araddr[3]``. The flat
+shift-mode setup figures are ``u_regs.link_rst[3]`` into the first stage of ``u_link3``'s
+link reset synchronizer, a bound that ignores clock latency, where the view gives the
+partition pin a setup arc.
 
 Timing generator
 ----------------
@@ -277,17 +277,16 @@ functional mode.
 Open items
 ----------
 
-* Both levels of release 1.1's clean build pass the sign-off command (SIGNOFF PASS). The
+* Both levels of release 1.1's second build pass the sign-off command (SIGNOFF PASS). The
   ``--release`` runs were not made on release 1.1's databases.
 * The top's sign-off DRC runs the kit's main rules, as a release of over 10,000 cells does.
   The runs with the extra rules at the top have not finished their latch-up deck (run record
   "Closure runs: one clean build of both levels"). The extra rules are checked inside each
   partition by the partition's own run.
-* Idle standard-cell power is 14.5% of full load against the 15% limit, ``pclk`` skew 0.779 ns
-  against 0.8 ns and ``aclk`` skew 0.498 ns against 0.6 ns.
-* The strict antenna deck (the partitions' diodes not credited across their edge) finds 154
-  markers over the ratio of 200 in release 1.1's GDS, 56 of them over 220, worst 257.0, the
-  worst inside the partition at its SRAMs. The project's own check fails on it, so release
-  1.1 is not signed off.
-* The partition has 15,009 placed cells (9,559 logic cells) against the estimate of 14,000,
-  and the top 10,297 (4,811 logic cells) against 10,000.
+* Idle standard-cell power is 14.5% of full load against the 15% limit, and the flat ``aclk``
+  skew 0.570 ns against 0.6 ns (``pclk`` 0.665 ns against 0.8 ns).
+* The strict antenna deck (the partitions' diodes not credited across their edge) finds 32
+  markers over the ratio of 200 in release 1.1's GDS, none over the 220 that may stand, worst
+  201.5, all inside the partition at two places in each SRAM; their nets were not traced.
+* The partition has 15,205 placed cells (9,559 logic cells, 316 antenna diodes) against the
+  estimate of 14,000, and the top 10,344 (4,811 logic cells) against 10,000.

@@ -804,6 +804,15 @@ middle of the north edge and the panel-side pins in the middle of the south edge
 and Metal4 in turn. Signals use Metal2 to Metal5. The grid is Metal5 straps crossing the SRAMs'
 Metal4 supply pins, with TopMetal1 straps as the partition's supply pins.
 
+Before global routing, every SRAM input on a net whose pins span 60 um or more, and every gate
+on such an input port's net, gets an ``sg13g2_antennanp`` beside it (316 diodes: 169 at SRAM
+inputs, 147 at port gates). The router's antenna check leaves an SRAM pin's own metal, up to
+85 times an address pin's gate area, out of the cumulative ratio, and the top joins the
+partition pins above the partition's own wiring to the port gates, so neither the partition's
+repair nor the top's diodes at the pins protect those gates during the lower metal steps. The
+top puts a diode beside every partition input and beside every gate that a partition output
+drives, unless the net's pins lie within 60 um.
+
 Utilization is standard-cell area, without fill or decap, over the core less the SRAM
 footprints. The target is 52% on the final layout.
 
@@ -856,9 +865,9 @@ rows and put the free rows at 73%, which is why the spine edges get only 10 um.
      - 66.3%
      - "Own sign-off checks"
    * - final layout of release 1.1, measured by the utilization check
-     - 325,295
-     - 51.7%
-     - 65.4%
+     - 326,423
+     - 51.9%
+     - 65.6%
      - "Release 1.1: repairs, byte strobes and a clean build of both levels"
 
 The top's die follows from the partition abstract. Across, it is four partition widths of
@@ -924,8 +933,8 @@ Every flop is replaced by its scan twin before the grid is built, and the chains
 stitched by location after global placement. Chains never mix clock domains, so no lockup
 latch is needed. Synchronizer first stages are placed at the head of their chains, so no chain
 ends on one. The lengths below are those that the own scan shift check traced on the final
-netlists of release 1.1's clean build (run record "Release 1.1: repairs, byte strobes and a
-clean build of both levels").
+netlists of release 1.1's second build (run record "Release 1.1: repairs, byte strobes and a
+clean build of both levels", section "The second build: antenna diodes").
 
 .. list-table::
    :header-rows: 1

@@ -21,55 +21,64 @@ with both levels laid out again (`runs/release_1_1.rst`):
 - a deskew lane that gives up its marker for room keeps only the word being written, so it is
   never left `DESKEW_DEPTH` words behind the next marker row;
 - the top's three channels are 24.96 um (one was 25.44 um, over the 25 um limit), and the
-  south band is 166 um tall.
+  south band is 166 um tall;
+- the partition puts an antenna diode beside every SRAM input and every input port gate on
+  a net whose pins span 60 um or more, since the strict antenna deck read ratios up to 257 at
+  SRAM address inputs that the router's check passed;
+- the post-route rounds size up a partition clock leaf near the clock pin slew limit, size up
+  the top's clock buffers that feed late registers over slow nets, and put delay ahead of a
+  top clock gate whose registers come early.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` build in a clean clone (`runs/release_1_1.rst`,
-"The clean build"): the partition built from commit 450c79b and signed off at commit bc41df7,
-and the top built from synthesis at commit 72e5657, with its sign-off, own checks and their
-negative cases, in the same clone. No commit between them changes an input of the
-partition's flow, and the commits after 72e5657 change records and documents only. The
-build was not one uninterrupted `make signoff`: after each fault the sequence was taken up
-again by hand from the step that failed. `runs/index.rst` is the table of
-all runs, and release 1.0's figures are in `runs/closure.rst`.
+Every figure below comes from the second build of release 1.1 (`runs/release_1_1.rst`, "The
+second build: antenna diodes"): `make signoff` in a clean clone of commit 207dd24, which built
+the partition to its routed database and the top from synthesis to its routed database
+once. After faults, the clone was fast-forwarded to d793990 (the partition's ECO), 544b1da and
+7c2e0da (the top's post-route rounds), and the steps from the one that changed were run again
+by hand: the partition's ECO and sign-off, then the top's rounds on its restored routed
+database, its sign-off, the channel check, the own checks and their negative cases. The
+commits after 7c2e0da change records and documents only. The build was not one
+uninterrupted `make signoff`. `runs/index.rst` is the table of all runs, and release 1.0's
+figures are in `runs/closure.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 4 pixels per pclk while a line is served | 4.0 | testbench `+test=workload`, both sign-off runs |
 | 4 pixels per lclk during a line's payload | 4.0 | the same runs |
-| setup and hold clean in both modes, slow and fast | partition: setup +0.842 ns, hold +0.063 ns; top: setup +1.590 ns, hold +0.095 ns (timed with the partition's Liberty); flat over both levels: setup +1.258 ns, hold +0.062 ns (shift, fast; +0.063 ns in func) | sign-off runs, own flat timing check |
-| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.429 ns, 2.350 ns (slow, flat) | own clock-tree check |
-| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.779 ns, 3.391 ns (slow, flat) | own clock-tree check |
-| aclk skew 0.6 ns, insertion 2.7 ns | 0.498 ns, 2.334 ns (slow, flat) | own clock-tree check |
-| recovery and removal on every asynchronous reset pin, by domain | worst recovery +3.454 ns (pclk, slow), worst removal +0.438 ns (lclk, fast), flat, 3,131 timed pins and 10,120 tied of 13,251 | `doc/reset_and_clock_stop.rst`, own reset check |
-| idle standard-cell power at most 15% of full load | 14.5% (top 33.7%, partitions 10.2 to 10.3%) | own idle power check |
-| static IR drop 1.5% per level | partition 0.073%, top 0.086% | sign-off runs |
-| partition utilization 52% | 51.7% (65.4% of the free rows outside the halos) | own utilization check |
+| setup and hold clean in both modes, slow and fast | partition: setup +0.955 ns, hold +0.060 ns; top: setup +1.294 ns, hold +0.285 ns (timed with the partition's Liberty); flat over both levels: setup +1.254 ns, hold +0.060 ns (fast, both modes) | sign-off runs, own flat timing check |
+| lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.430 ns, 2.328 ns (slow, flat) | own clock-tree check |
+| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.665 ns, 3.378 ns (slow, flat) | own clock-tree check |
+| aclk skew 0.6 ns, insertion 2.7 ns | 0.570 ns, 2.465 ns (slow, flat; sign-off's port skew 0.403 ns against its 0.6 ns) | own clock-tree check |
+| recovery and removal on every asynchronous reset pin, by domain | worst recovery +3.312 ns (pclk, slow), worst removal +0.456 ns (pclk, fast), flat, 3,131 timed pins and 10,120 tied of 13,251 | `doc/reset_and_clock_stop.rst`, own reset check |
+| idle standard-cell power at most 15% of full load | 14.5% (3.871 of 26.689 mW; top 33.2%, partitions 10.3%) | own idle power check |
+| static IR drop 1.5% per level | partition 0.072%, top 0.078% | sign-off runs |
+| partition utilization 52% | 51.9% (65.6% of the free rows outside the halos) | own utilization check |
 | top channels at most 25 um | 24.96 um each, margins 22.08 and 23.04 um, measured on the top's final layout | `make srx_top-check` |
 | link stop and restart at any point | passes on the RTL and on the synthesized and final netlists of both levels (gatesim), and `+test=timer_return` for a link returning alone | testbench `+test=link_stop`, sign-off runs |
 | DRC and LVS with no waiver | partition: both pass, extra rules included; top: LVS passes, DRC passes with the kit's main rules (the extra rules are left out at the top, see Status) | sign-off runs |
-| clock pin slew 150 ps at typical (sign-off limit) | partition: 147.9 ps; top: 76.5 ps | sign-off runs |
-| antenna ratios with the partitions' diodes not credited across their edge | FAIL: 154 markers over 200, 56 over 220, worst 257.0, the worst in the partition cell at its SRAMs (release 1.0: none over 220, worst 208.3); listed in `signoff/pending` | own strict antenna check |
-| partition 14,000 cells, top 10,000 of its own (estimates) | placed cells: partition 15,009 (9,559 logic cells), top 10,297 (4,811 logic cells), 70,333 placed cells over the die | sign-off's figures |
+| clock pin slew 150 ps at typical (sign-off limit) | partition: 138.3 ps; top: 64.7 ps | sign-off runs |
+| antenna ratios with the partitions' diodes not credited across their edge | 32 markers over 200, none over the 220 that may stand, worst 201.5, all inside the partition cell at two places in each SRAM (first build: 56 over 220, worst 257.0) | own strict antenna check |
+| partition 14,000 cells, top 10,000 of its own (estimates) | placed cells: partition 15,205 (9,559 logic cells), top 10,344 (4,811 logic cells), 71,164 placed cells over the die | sign-off's figures |
 
 ## Status
 
-Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), and nine of the ten own checks pass, each of the ten negative cases failing as it must. Release 1.1 is not signed off: the strict antenna check fails (targets table), and `signoff/pending` lists it. Not judged by the sign-off command, or weak, besides:
+Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), all ten own checks pass (`own checks: 10 passed, 0 failed`), and each of the ten negative cases fails as it must. `signoff/pending` is empty. The build was taken up by hand after faults (Targets and results), not one uninterrupted `make signoff`. Not judged by the sign-off command, or weak, besides:
 
 - the top's DRC in the sign-off runs uses the kit's main rules only. The kit's extra rules
   were not run on release 1.1's top. On release 1.0's top two runs found no marker in every
   deck that finished but never finished the latch-up deck (`runs/closure.rst`). The
   partition's own run checks the extra rules on its GDS;
-- the partition's worst clock pin slew at the typical corner is 147.9 ps against the
-  sign-off limit of 150 ps (95.9 ps in release 1.0);
-- pclk skew is 0.779 ns of the 0.8 ns limit and aclk skew 0.498 ns of 0.6 ns (0.686 and
-  0.233 ns in release 1.0); the cause of the rise was not analysed;
+- the flat aclk skew is 0.570 ns of the 0.6 ns limit (0.233 ns in release 1.0): the register
+  bank's gated branch spans the band, and its registers at the west end hang from a buffer
+  about 1.1 mm away;
+- the strict antenna deck still reads 32 markers between 200 and 201.5 at two places in each
+  SRAM (x 329.3 and 1,135.17 um in the partition), within the ratio of 220 that may stand;
+  their nets were not traced;
 - `signoff run --release` was not run on release 1.1's databases;
 - the sign-off figures in `runs/signoff.csv` were recorded by `--record` runs of the figure
-  checks on the clean build's databases: the partition's before its passing whole run, the
-  top's while its whole run was going, so that run's `record` check compared against them
-  (`runs/release_1_1.rst`);
+  checks on the second build's final databases while each level's passing whole run was
+  going, so that run's `record` check compared against them (`runs/release_1_1.rst`);
 - the partition's surviving mutants 14, 23 and 104 are proved equivalent
   (`make mutant-proofs`, run on this commit's RTL: 3 passed). Mutant 5 (a link cut in the lclk
   cycle after a trailer commits the line good) is a survivor that the interface allows ("Link
@@ -84,8 +93,9 @@ Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30
 - markers closer than `2 x DESKEW_DEPTH - 2` written words (lines of fewer than 19 payload
   words) can make the link align with its lanes a line apart; the interface states the
   spacing, and no test covers it;
-- the hand-off views (`make views`) were not written from release 1.1's databases in the
-  clean build, so the views comparison in the integration notes is release 1.0's;
+- the hand-off views were written and read back by `make views` on the second build's
+  databases (`VIEWS PASS: 24 figures, 0 failures`), and `make views-negative` showed the read-back
+  failing on a doctored SDC (1 failure) and a swapped SPEF (6 failures); these views are not committed;
 - the Murphi models of the line handoff ran only to a depth bound (about 3 frames and 5
   lines), since the full state spaces did not finish in five minutes, and they do not follow
   the design's rule for dropping held lines (`doc/handoff_model.rst`).
@@ -96,7 +106,7 @@ Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30
 slave ignores the byte strobes: every write writes the whole register. Its layout predates
 the repairs above, and its middle channel is 25.44 um wide.
 
-**Release 1.1** is this series of commits, not signed off (Status). The byte strobes were first built as an ECO on
+**Release 1.1** is this series of commits: both levels pass the sign-off command and the own checks (Status). The byte strobes were first built as an ECO on
 release 1.0's routed top (`runs/srx_top_eco.rst`), which never reached a signed-off
 database. Since the repairs change the partition too, both levels were laid out again with
 the strobes in `rtl/` and `tb/`. The ECO's scripts, patches and configuration stay in `eco/`,
