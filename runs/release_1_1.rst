@@ -164,8 +164,9 @@ repaired nothing: it leaves the SRAM pin's own metal out of the ratio, which the
 gives as up to 17 um2 (``ANTENNAPARTIALMETALAREA``, 85 times an address pin's gate area), and
 which the kit's deck adds. The strict deck on the SRAM's own GDS alone found no marker. A
 further marker at the top (221.4, ``u_link2``) sits on the buffer of the partition input
-``pclk_rst_n``, 166 um from its pin, whose Metal2 the top's diode at the pin joins only
-higher up. ``repair_antennas -ratio_margin`` of 45 and of 80 on the routed partition found
+``pclk_rst_n``, 166 um from its pin, whose Metal2 wire reached no diode in the strict deck
+(195.8 of the ratio on Metal2 alone); the top's diode beside the partition pin did not count
+there. ``repair_antennas -ratio_margin`` of 45 and of 80 on the routed partition found
 no violation, so a margin could not serve.
 
 The partition now puts an ``sg13g2_antennanp`` beside every SRAM input and every gate on an
@@ -186,8 +187,8 @@ two further steps:
 empty ``build/``). The partition's layout matched the trial's to the micron of wire, and its
 sign-off failed on ``clocks``: 151.38 ps at four clock pins at the typical corner, against
 150 ps (``u_deskew.in_data[10]``), on a leaf that an ``sg13g2_buf_8`` drives over 790 um from
-about 400 um across and 330 um up. The first build's worst pin was 147.9 ps on the same leaf,
-routed on other layers. The partition's ECO now sizes up the driver of any clock leaf with a
+about 400 um across and 330 um up. The first build's worst pin was 147.9 ps, on a leaf of the same
+kind (``u_deskew.in_data[6]``). The partition's ECO now sizes up the driver of any clock leaf with a
 clock pin over 140 ps at typical, found by a session at the typical corner alone on sign-off's
 typical extraction of the base route (``flow/srx_link/eco_clock_slew.tcl``): one driver, to
 ``sg13g2_buf_16``. The clone was fast-forwarded to d793990, and ``make signoff`` was run again
@@ -213,8 +214,11 @@ first build's figures, and the own clock-tree check then failed on pclk: a flat 
 0.909 ns over top and partitions against 0.8 ns. The earliest top registers were the 50 under
 the stage-2 status gate of ``g_status[2]``, at 2.466 ns against the top's mean of 2.828 ns,
 after the slew repair of the first round had made that gate's clock driver stronger; the
-latest sinks were inside ``u_link3`` (3.374 ns), whose pin arrives about 0.2 ns after the other
-partitions' with no delay cell ahead of it to take out. Each round now also gives a clock
+latest sinks were inside ``u_link3`` (3.374 ns), whose pin arrived about 0.2 ns after the
+other partitions'. The first round had put an ``sg13g2_dlygate4sd2_1`` ahead of that pin on
+timing that read 2.875 ns for its leaves, where the extraction read again no longer fitted
+the nets that the round had changed there (STA-1651 on ``clock_delay_u_link3_0_5070``); the
+second round, which only adds delay, read 3.103 ns for them in the final run below. Each round now also gives a clock
 gate whose registers come over 0.3 ns before its clock's mean delay cells ahead of its clock
 pin, chosen as for the partition pins, until they lie within 0.1 ns of the mean. The own
 checks of that top were stopped, the clone fast-forwarded to 7c2e0da, and the rounds and the

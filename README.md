@@ -72,6 +72,10 @@ Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30
 - the flat aclk skew is 0.570 ns of the 0.6 ns limit (0.233 ns in release 1.0): the register
   bank's gated branch spans the band, and its registers at the west end hang from a buffer
   about 1.1 mm away;
+- the top's rounds balance each partition's pclk pin by adding delay only, on timing whose
+  extraction no longer fits the nets that the round has changed: the first round put a delay
+  cell ahead of `u_link3` that the second round read 0.2 ns late (its leaves at 3.103 ns
+  against 2.87 to 2.92 ns for the others), and flat pclk skew is 0.665 ns of 0.8 ns with it;
 - the strict antenna deck still reads 32 markers between 200 and 201.5 at two places in each
   SRAM (x 329.3 and 1,135.17 um in the partition), within the ratio of 220 that may stand;
   their nets were not traced;
