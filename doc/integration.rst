@@ -277,8 +277,8 @@ functional mode.
 Open items
 ----------
 
-* Both levels of release 1.1's second build pass the sign-off command (SIGNOFF PASS). The
-  ``--release`` runs were not made on release 1.1's databases.
+* Both levels of release 1.1's second build pass the sign-off command (SIGNOFF PASS), also
+  with the release bars (``signoff run --release``).
 * The top's sign-off DRC runs the kit's main rules, as a release of over 10,000 cells does.
   The runs with the extra rules at the top have not finished their latch-up deck (run record
   "Closure runs: one clean build of both levels"). The extra rules are checked inside each

@@ -230,7 +230,10 @@ gate outside its bounds. ``SIGNOFF PASS srx_top: 31 passed``; its figures were r
 ``--record`` run of the figure checks on the same databases while the whole run was going, as
 for the partition. ``make srx_top-check``, ``make own-checks``, ``make reset-tables`` and ``make
 own-checks-negative`` then ran in the same clone, the negative cases beside the checks, and
-``make views`` and ``make views-negative`` after them. The partition's ``SIGNOFF PASS`` above
+``make views`` and ``make views-negative`` after them. With the pending list empty, ``signoff
+run --release`` then ran at both levels on the same databases (the clone fast-forwarded to
+0733c32, whose commits after 7c2e0da change records and documents only) and passed:
+``SIGNOFF PASS srx_link: 30 passed`` and ``SIGNOFF PASS srx_top: 31 passed``. The partition's ``SIGNOFF PASS`` above
 stands for this build: the top's changes do not touch the partition's databases.
 
 .. code-block:: text

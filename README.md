@@ -63,7 +63,7 @@ figures are in `runs/closure.rst`.
 
 ## Status
 
-Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), all ten own checks pass (`own checks: 10 passed, 0 failed`), and each of the ten negative cases fails as it must. `signoff/pending` is empty. The build was taken up by hand after faults (Targets and results), not one uninterrupted `make signoff`. Not judged by the sign-off command, or weak, besides:
+Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), all ten own checks pass (`own checks: 10 passed, 0 failed`), and each of the ten negative cases fails as it must. `signoff/pending` is empty, and `signoff run --release` passes at both levels on the same databases. The build was taken up by hand after faults (Targets and results), not one uninterrupted `make signoff`. Not judged by the sign-off command, or weak, besides:
 
 - the top's DRC in the sign-off runs uses the kit's main rules only. The kit's extra rules
   were not run on release 1.1's top. On release 1.0's top two runs found no marker in every
@@ -79,7 +79,6 @@ Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30
 - the strict antenna deck still reads 32 markers between 200 and 201.5 at two places in each
   SRAM (x 329.3 and 1,135.17 um in the partition), within the ratio of 220 that may stand;
   their nets were not traced;
-- `signoff run --release` was not run on release 1.1's databases;
 - the sign-off figures in `runs/signoff.csv` were recorded by `--record` runs of the figure
   checks on the second build's final databases while each level's passing whole run was
   going, so that run's `record` check compared against them (`runs/release_1_1.rst`);
