@@ -32,15 +32,15 @@ with both levels laid out again (`runs/release_1_1.rst`):
 ## Targets and results
 
 Every figure below comes from the second build of release 1.1 (`runs/release_1_1.rst`, "The
-second build: antenna diodes"): `make signoff` in a clean clone of commit 207dd24, which built
-the partition to its routed database and the top from synthesis to its routed database
-once. After faults, the clone was fast-forwarded to d793990 (the partition's ECO), 544b1da and
-7c2e0da (the top's post-route rounds), and the steps from the one that changed were run again
-by hand: the partition's ECO and sign-off, then the top's rounds on its restored routed
-database, its sign-off, the channel check, the own checks and their negative cases. The
-commits after 7c2e0da change records and documents only. The build was not one
-uninterrupted `make signoff`. `runs/index.rst` is the table of all runs, and release 1.0's
-figures are in `runs/closure.rst`.
+second build: antenna diodes"), in one clean clone. `make signoff` at commit 207dd24 built the
+partition to its routed database and stopped at its sign-off (a clock pin's slew). At d793990
+`make signoff` ran the partition's ECO and sign-off again and built the top from synthesis to
+its routed database and post-route rounds; its sign-off stopped (aclk port skew). The top's
+rounds were then run again by hand on its restored routed database at 544b1da and at 7c2e0da
+(after the own clock-tree check failed on pclk skew), followed by its sign-off, the channel
+check, the own checks and their negative cases. The commits after 7c2e0da change records and
+documents only. The build was not one uninterrupted `make signoff`. `runs/index.rst` is the
+table of all runs, and release 1.0's figures are in `runs/closure.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
