@@ -250,6 +250,14 @@ stands for this build: the top's changes do not touch the partition's databases.
    own negatives: 10 shown, 0 not shown
    VIEWS PASS: 24 figures, 0 failures
 
+A further ``make signoff``, uninterrupted, was started at 21:43 in a fresh clone of c15bc68
+(``/var/cache/clean14``, empty ``build/``), whose flow inputs are those of 7c2e0da. By 23:20 it
+had given ``SIGNOFF PASS srx_link: 30 passed`` and ``SIGNOFF PASS srx_top: 31 passed``, each
+with ``record`` passing 17 of 17 against the figures recorded from the second build, the top's
+channel check, and the own flat timing and clock-tree checks with the same figures (pclk
+0.665 ns, aclk 0.570 ns). Its other own checks were still running when the runs were stopped
+for the landing.
+
 The top's ``timed_endpoints`` went from 6,700 to 6,698 and ``excepted_endpoints`` from 94 to 90
 against the first build, with the same 5,170 synthesized cells and 979 registers; the cause
 was not traced. The ``exceptions`` check passed on both.

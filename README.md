@@ -39,7 +39,10 @@ its routed database and post-route rounds; its sign-off stopped (aclk port skew)
 rounds were then run again by hand on its restored routed database at 544b1da and at 7c2e0da
 (after the own clock-tree check failed on pclk skew), followed by its sign-off, the channel
 check, the own checks and their negative cases. The commits after 7c2e0da change records and
-documents only. The build was not one uninterrupted `make signoff`. `runs/index.rst` is the
+documents only. The build was not one uninterrupted `make signoff`. A later uninterrupted `make signoff` from a
+clean clone of c15bc68 reproduced both levels' `SIGNOFF PASS` with `record` passing against
+these figures, the channel check and the own flat timing and clock-tree checks; it was stopped
+before its other own checks ended (`runs/release_1_1.rst`). `runs/index.rst` is the
 table of all runs, and release 1.0's figures are in `runs/closure.rst`.
 
 | target (specification) | measured | run |
