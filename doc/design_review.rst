@@ -288,9 +288,9 @@ the plan, and found the cases below.
    * - 4
      - The four strobe flops have no scan decision.
      - serious
-     - They are plain flops on no chain, since the chains are frozen; the specification says
-       so, and chain 13 keeps 249 flops.
-     - own scan shift check on the ECO's database, which lists flops on no chain
+     - Release 1.1 is laid out afresh, and the four flops are stitched into chain 13
+       (253 flops).
+     - own scan shift check on release 1.1's final netlist
    * - 5
      - When a write counts as accepted, and the first read that sees it, are not given for
        every order of the channels.
