@@ -322,7 +322,10 @@ link on its way back passes without a frame start, and the timer counts ``FRAME_
 again from there, so that timer frame start comes 2 x ``FRAME_PERIOD`` cycles after the last
 ``px_frame_sync``. Each return of a link skips one expiry: the link's skip is spent until it
 stops being on its way back, by going live or by losing lock, its reset or its clock enable.
-A link that goes live meanwhile raises ``px_frame_sync`` with its own line 0 tag as soon as the
+No two expiries in a row pass, however often links come and go. An expiry that follows a
+passed one always raises ``px_frame_sync``, and a link that finds its skip refused there
+skips the expiry after it instead. With no link live, the gap between two ``px_frame_sync``
+is therefore never longer than 2 x ``FRAME_PERIOD`` cycles. A link that goes live meanwhile raises ``px_frame_sync`` with its own line 0 tag as soon as the
 tag arrives, as every live link does, and the timer restarts. A link that returns while no
 other link is live therefore starts the frame with its own line 0. ``FRAME_PERIOD`` is set to
 the source frame period (the reset value is that of 60 Hz). "Reset and clock stop of
@@ -529,7 +532,9 @@ A link reset, lock loss or clock enable change of one link leaves the other stri
 as they would be without it. The stopped stripe is filled from the next line, and the link is
 live again by the second ``px_frame_sync`` after lock rises, the reset is cleared or the
 clock enable is set. When no other link is live, this needs ``FRAME_PERIOD`` set as "Frame
-start" gives, and the link then starts the frame with its own line 0.
+start" gives, and the link then starts the frame with its own line 0. Lock, link resets and
+clock enables that keep changing never hold off the timer's ``px_frame_sync`` by more than
+the one expiry that "Frame start" allows.
 
 Link partition ports
 --------------------

@@ -349,11 +349,13 @@ is live, and after that from the link's own line 0 tag, which raises ``px_frame_
 
 * If no timer frame start comes between L and the link's line 0 tag, the tag raises ``F1``
   and the link is taken there.
-* Otherwise ``F1`` is a timer frame start, at or after L. The first expiry after L that finds
-  the link on its way back passes without a frame start. Either that expiry comes before
-  ``F1``, and ``F1`` is the expiry after it, or it is the one after ``F1``. Both ways, no timer
-  frame start after ``F1`` comes before L + 2 x ``FRAME_PERIOD``, and if the link is live by
-  then, its line 0 tag raises ``F2``, which takes it.
+* Otherwise ``F1`` is a timer frame start, at or after L. The link's skip is unspent at the
+  first expiry after L, since no expiry has passed while it was on its way back. That expiry
+  passes unless the expiry before it passed. If it passes, ``F1`` is the expiry after it. If
+  not, it is ``F1`` itself, and the expiry after ``F1`` passes, since the link's skip is still
+  unspent and the expiry before was a frame start. Both ways, no timer frame start after
+  ``F1`` comes before L + 2 x ``FRAME_PERIOD``, and if the link is live by then, its line 0
+  tag raises ``F2``, which takes it.
 
 The stripe is thus live again by ``F2`` when the link is live within 2 x ``FRAME_PERIOD``
 cycles of L, that is when 2 x ``FRAME_PERIOD`` x 10 ns is at least P + B + 1 us. At full size

@@ -169,7 +169,10 @@ that is not yet live is on its way to its own line 0, of whose phase the timer k
 The first timer expiry that finds such a link passes without a frame start, once for each
 return of the link, so that a link returning alone starts the frame with its own line 0 and is
 not overtaken by two timer frame starts first, while a link that keeps lock and never goes
-live costs the panel only one longer frame. The rule is given in
+live costs the panel only one longer frame. An expiry right after a passed one always starts
+a frame (one flag, cleared at every ``px_frame_sync``), so that a lock that keeps bouncing
+around the expiries cannot stop the frame starts, and the panel never waits more than
+2 x ``FRAME_PERIOD``. The rule is given in
 "Interface of goatsucker-srx", section "Frame start", and the bound on ``FRAME_PERIOD`` that it
 needs in "Reset and clock stop of goatsucker-srx", section "Lock rising and the stripe live
 again".

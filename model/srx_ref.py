@@ -483,6 +483,7 @@ class PanelSide:
         wait_start = None
         timer = 0
         skipped = [False] * 4
+        passed = False
         have_frame = False
         next_line = 0
         last_accept = None
@@ -539,15 +540,17 @@ class PanelSide:
             elif timer >= max(self.frame_period, 1):
                 # A link that is up but not yet live is on its way to its own line 0, so the
                 # timer lets one period pass rather than start a frame just ahead of it,
-                # once for each return.
+                # once for each return, and never two periods in a row.
                 returning = [up[k] and not live[k] for k in range(4)]
-                if any(r and not d for r, d in zip(returning, skipped)):
+                if not passed and any(r and not d for r, d in zip(returning, skipped)):
                     timer = 0
                     skipped = returning
+                    passed = True
                 else:
                     sync = True
             if sync:
                 timer = 0
+                passed = False
                 syncs.append(cycle)
                 for k in range(4):
                     in_frame[k] = ready[k] and live[k]

@@ -81,6 +81,7 @@ module srx_read_seq (
   logic        timer_done;
   logic        timer_skip;
   logic [3:0]  skipped;
+  logic        timer_passed;
   logic        wait_done;
   logic        frame_start_now;
   logic [3:0]  in_frame;
@@ -90,9 +91,11 @@ module srx_read_seq (
   // phase knows nothing of. The timer lets one period pass without a frame start for each
   // such return, so that the link's line 0 starts the second frame after its lock instead of
   // arriving just after a timer frame start. Only one skip a return keeps the frame rate of
-  // a link that keeps lock and never goes live.
+  // a link that keeps lock and never goes live. An expiry right after a passed one always
+  // starts a frame, so that a link whose lock keeps coming back cannot hold off every
+  // frame start; its skip then falls on the expiry after.
   assign timer_done      = frame_count >= frame_period;
-  assign timer_skip      = timer_done & |(returning & ~skipped);
+  assign timer_skip      = timer_done & ~timer_passed & |(returning & ~skipped);
   assign wait_done       = any_ready & (wait_count >= fsync_wait);
   assign frame_start_now = any_live ? (all_ready | wait_done) : (timer_done & ~timer_skip);
 
@@ -118,6 +121,7 @@ module srx_read_seq (
     if (!rst_n) begin
       frame_count <= '0;
       skipped <= '0;
+      timer_passed <= 1'b0;
       fresh <= '0;
       in_frame <= '0;
       frame_sync <= 1'b0;
@@ -139,6 +143,12 @@ module srx_read_seq (
         skipped <= returning;
       end else begin
         skipped <= skipped & returning;
+      end
+
+      if (frame_start_now) begin
+        timer_passed <= 1'b0;
+      end else if (timer_skip && !any_live) begin
+        timer_passed <= 1'b1;
       end
 
       if (frame_start_now) begin

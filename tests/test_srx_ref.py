@@ -528,6 +528,38 @@ def test_frame_timer_lets_one_period_pass_for_a_link_coming_up(up, syncs):
     assert panel.run(2100, [], [[], [], [], []], [], [up, [], [], []])[0] == syncs
 
 
+# Links that come up just before each expiry and go down just after it, so that every expiry
+# finds one on its way back with its skip unspent. No two expiries in a row pass.
+@pytest.mark.parametrize("up, syncs", [
+    ([[(450, True), (550, False), (950, True), (1050, False), (1450, True), (1550, False), (1950, True),
+       (2050, False)], [], [], []], [999, 1999]),
+    ([[(450, True), (550, False)], [(950, True), (1050, False)], [(1450, True), (1550, False)],
+      [(1950, True), (2050, False)]], [999, 1999]),
+])
+def test_frame_timer_never_lets_two_periods_pass_in_a_row(up, syncs):
+    panel = ref.PanelSide(width=64, height=4, frame_period=500)
+    assert panel.run(2100, [], [[], [], [], []], [], up)[0] == syncs
+
+
+# Links going up and down at random, none ever live: a frame start at least every two periods
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_frame_timer_gap_with_links_bouncing(seed):
+    rng = random.Random(seed)
+    up = []
+    for _ in range(4):
+        changes, cycle, value = [], rng.randrange(0, 300), True
+        while cycle < 20000:
+            changes.append((cycle, value))
+            cycle += rng.randrange(100, 300)
+            value = not value
+        up.append(changes)
+    panel = ref.PanelSide(width=64, height=4, frame_period=500)
+    syncs = panel.run(20000, [], [[], [], [], []], [], up)[0]
+    assert syncs[0] <= 999
+    assert max(b - a for a, b in zip(syncs, syncs[1:])) <= 1000
+    assert 20000 - syncs[-1] <= 1000
+
+
 # Link 2 takes lock at cycle 600. Its line 0 tag starts the frame at once, also in the period
 # that the timer lets pass.
 @pytest.mark.parametrize("live_at, syncs", [(1100, [499, 1200]), (1550, [499, 1499, 1650])])

@@ -15,7 +15,8 @@ with both levels laid out again (`runs/release_1_1.rst`):
 
 - a link that returns while no other link is live is served from the second `px_frame_sync`
   after its lock rises, its reset is cleared or its clock enable is set: the frame timer lets
-  one expiry pass for each return of a link that has lock but is not yet live;
+  one expiry pass for each return of a link that has lock but is not yet live, and never two
+  expiries in a row, so a lock that keeps bouncing cannot stop `px_frame_sync`;
 - a line that a header cuts before any word of it arrived is dropped with no tag and no
   count, whatever cycles without a word lie between the two headers;
 - a deskew lane that gives up its marker for room keeps only the word being written, so it is
