@@ -3554,6 +3554,147 @@ module srx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // A link that keeps coming back without going live while the frame timer runs. Only link 0
+  // sends, with its line 0 slot half a period away from every timer expiry. Its lock rises
+  // 2 to 4 us before each of eight expiries in a row and falls 2 to 4 us after it, so link 0
+  // is on its way back at every one of them and never reaches a line 0 with lock. The same
+  // follows by its link reset and by its clock enable, each part ending with an expiry that
+  // finds link 0 down, and last its lock at random while it sends only idle words. Each
+  // return may let one expiry pass, but never two in a row, and every line is served filled
+  // (interface, "Frame start", "Line requests" and "Resets").
+
+  localparam int BOUNCE_FRAMES = 20;
+
+  bit bounce_watch = 0;
+
+  // every frame start while link 0 bounces is followed by the whole frame's lines
+  task automatic watch_frame_lines();
+    int seen = fsync_count;
+    int lines_at = lines_served;
+    while (bounce_watch) begin
+      @(posedge pclk);
+      if (fsync_count != seen) begin
+        if (lines_served - lines_at != pg_lines)
+          fail($sformatf("%0d lines served between two px_frame_sync, expected %0d", lines_served - lines_at,
+                         pg_lines));
+        seen = fsync_count;
+        lines_at = lines_served;
+      end
+    end
+  endtask
+
+  // longest gap between two px_frame_sync from the given one on, the open one included
+  function automatic longint longest_gap(input int first);
+    longint longest = edge_count - fsync_edge[fsync_edge.size() - 1];
+    for (int n = first + 1; n < fsync_edge.size(); n++)
+      if (fsync_edge[n] - fsync_edge[n - 1] > longest)
+        longest = fsync_edge[n] - fsync_edge[n - 1];
+    return longest;
+  endfunction
+
+  task automatic bounce_gap(input string what, input int first);
+    longint gap = longest_gap(first);
+    $display("%s: %0d px_frame_sync, longest gap %0d cycles", what, fsync_count - 1 - first, gap);
+    if (gap > 2 * TIMER_PERIOD)
+      fail($sformatf("%s: no px_frame_sync for %0d cycles, at most %0d", what, gap, 2 * TIMER_PERIOD));
+    else if (gap < 2 * TIMER_PERIOD)
+      fail($sformatf("%s: no expiry passed with link 0 on its way back, longest gap %0d cycles", what, gap));
+  endtask
+
+  // link 0 held down by one control and let back by the other two
+  task automatic link0_only_held(input int how);
+    link0_hold(how);
+    for (int k = RETURN_LOCK; k <= RETURN_ENABLE; k++)
+      if (k != how)
+        link0_return(k);
+  endtask
+
+  task automatic run_timer_bounce();
+    real lead [8] = '{2100.0, 3900.0, 3000.0, 2500.0, 3500.0, 2200.0, 3700.0, 2800.0};
+    real lag [8] = '{3900.0, 2100.0, 2500.0, 3500.0, 2200.0, 3700.0, 3000.0, 2800.0};
+    int how [3] = '{RETURN_LOCK, RETURN_RESET, RETURN_ENABLE};
+    int returns [3] = '{8, 4, 4};
+    string names [3] = '{"lock", "link reset", "clock enable"};
+    real period_ns = TIMER_PERIOD * pclk_period;
+    real expiry_zero;
+    real expiry;
+    real write_lead;
+    real random_end;
+    int expiry_index = 0;
+    int first;
+    int lines_before = lines_served;
+    int last_line;
+    set_links(16, 288, 120, 480);
+    fsync_wait = 100;
+    pg_lines = 16;
+    pg_period = 320;
+    pg_offset = 150;
+    start(16, 256, 16, 1, 4'b0000);
+    for (int s = 1; s < 4; s++)
+      tx_on[s] = 1'b0;
+
+    // a short first period, then FRAME_PERIOD
+    axi_write(REG_FRAME_PERIOD, 32'd1000);
+    wait_fs(1);
+    axi_write(REG_FRAME_PERIOD, 32'(TIMER_PERIOD));
+    wait_fs(2);
+    if (last_frame_period() != TIMER_PERIOD)
+      fail($sformatf("frame timer period %0d cycles with no live link, FRAME_PERIOD %0d", last_frame_period(),
+                     TIMER_PERIOD));
+
+    // Expiries fall on one grid from here, whether they start a frame or pass.
+    expiry_zero = fsync_time_last;
+    tx_phase(0, expiry_zero + 0.5 * period_ns);
+    bounce_watch = 1;
+    fork
+      watch_frame_lines();
+    join_none
+
+    // link 0 back around every expiry, then down across one
+    for (int p = 0; p < 3; p++) begin
+      first = fsync_count - 1;
+      link0_only_held(how[p]);
+      write_lead = (how[p] == RETURN_LOCK) ? 0.0 : 3.0 * pclk_period;
+      for (int b = 0; b < returns[p]; b++) begin
+        expiry_index++;
+        expiry = expiry_zero + expiry_index * period_ns;
+        wait_until(expiry - lead[b] - write_lead);
+        link0_return(how[p]);
+        wait_until(expiry + lag[b] - write_lead);
+        link0_hold(how[p]);
+      end
+      expiry_index++;
+      wait_until(expiry_zero + expiry_index * period_ns + 1000.0);
+      bounce_gap($sformatf("link 0 back by its %s at %0d expiries in a row", names[p], returns[p]), first);
+    end
+
+    // Random lock with only idle words, so that link 0 never goes live whatever the phase.
+    link0_only_held(RETURN_LOCK);
+    tx_on[0] = 1'b0;
+    void'($urandom(seed));
+    first = fsync_count - 1;
+    random_end = $realtime + 2 * BOUNCE_FRAMES * period_ns;
+    while (fsync_count - 1 - first < BOUNCE_FRAMES && $realtime < random_end) begin
+      link_lock[0] = 1'b1;
+      wait_ns(real'($urandom_range(30000, 10000)));
+      link_lock[0] = 1'b0;
+      wait_ns(real'($urandom_range(30000, 10000)));
+    end
+    wait_fs(1);
+    bounce_gap($sformatf("link 0 back by its lock at random, seed %0d", seed), first);
+
+    // the last frame's lines
+    bounce_watch = 0;
+    last_line = lines_served + pg_lines;
+    while (lines_served < last_line)
+      @(posedge pclk);
+    for (int s = 0; s < 4; s++)
+      if (filled_lines[s] != lines_served - lines_before)
+        fail($sformatf("stripe %0d filled in %0d of %0d lines with no link live", s, filled_lines[s],
+                       lines_served - lines_before));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Empty lines with cycles between their two headers. The first header starts a line that
   // holds no word, which is dropped with no tag, no count and no bad line in a row, whether
   // valid is low or every lane idle between the headers (interface, "Link state").
@@ -3829,6 +3970,8 @@ module srx_tb;
   function automatic real test_budget(input string name);
     if (name == "saturation")
       return 7000000.0;
+    if (name == "timer_bounce")
+      return 5000000.0;
     return 3000000.0;
   endfunction
 
@@ -3854,6 +3997,7 @@ module srx_tb;
       "cfg_handshake":   run_cfg_handshake();
       "test_mode":       run_test_mode();
       "timer_return":    run_timer_return();
+      "timer_bounce":    run_timer_bounce();
       "empty_line":      run_empty_line();
       "deskew_gap":      run_deskew_gap();
       default:           fail($sformatf("unknown test %s", name));
