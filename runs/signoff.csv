@@ -16,16 +16,16 @@ srx_link,timed_endpoints,13939
 srx_link,wire_length_um,1.22422e+06
 srx_top,bench_link_pixels_per_lclk,4
 srx_top,bench_pixels_per_pclk,4
-srx_top,cell_area_um2,165388
+srx_top,cell_area_um2,163557
 srx_top,core_area_um2,8.01892e+06
 srx_top,die_area_um2,8.08832e+06
 srx_top,excepted_endpoints,90
 srx_top,exceptions,10
-srx_top,hold_slack_ns,0.285433
+srx_top,hold_slack_ns,0.088875
 srx_top,max_delays_ns,10
 srx_top,period_ns,10
-srx_top,power_mw,37.2623
-srx_top,setup_slack_ns,1.29359
-srx_top,synth_cells,5170
-srx_top,timed_endpoints,6698
-srx_top,wire_length_um,1.87776e+06
+srx_top,power_mw,37.2612
+srx_top,setup_slack_ns,0.490328
+srx_top,synth_cells,5221
+srx_top,timed_endpoints,6703
+srx_top,wire_length_um,1.86902e+06
