@@ -151,9 +151,9 @@ after the next ``px_frame_sync``.
 
 Recovery and removal were measured flat on the final layouts of both levels, with sign-off's
 own extraction, at the slow and fast corners (run record "Release 1.1: repairs, byte strobes
-and a clean build of both levels", section "The second build: antenna diodes"). Every
+and a clean build of both levels", section "The third build: frame timer bound"). Every
 asynchronous reset pin is timed against its own domain's clock, and the worst margins are
-+3.312 ns of recovery (``pclk``, slow) and +0.456 ns of removal (``pclk``, fast). The synchronizers' own first stages are bounded by
++3.140 ns of recovery (``pclk``, slow) and +0.479 ns of removal (``lclk``, fast). The synchronizers' own first stages are bounded by
 ``set_max_delay`` on ``rst_n``. "Reset and clock stop of goatsucker-srx" gives the figures of
 every domain and corner.
 
@@ -260,7 +260,7 @@ lengths are those of the final netlists of release 1.1.
      - 395
    * - 12
      - ``pclk`` in the top
-     - 726
+     - 727
    * - 13
      - ``aclk`` in the top
      - 253
@@ -277,16 +277,17 @@ functional mode.
 Open items
 ----------
 
-* Both levels of release 1.1's second build pass the sign-off command (SIGNOFF PASS), also
+* Both levels of release 1.1's third build pass the sign-off command (SIGNOFF PASS), also
   with the release bars (``signoff run --release``).
 * The top's sign-off DRC runs the kit's main rules, as a release of over 10,000 cells does.
   The runs with the extra rules at the top have not finished their latch-up deck (run record
   "Closure runs: one clean build of both levels"). The extra rules are checked inside each
   partition by the partition's own run.
-* Idle standard-cell power is 14.5% of full load against the 15% limit, and the flat ``aclk``
-  skew 0.570 ns against 0.6 ns (``pclk`` 0.665 ns against 0.8 ns).
-* The strict antenna deck (the partitions' diodes not credited across their edge) finds 32
-  markers over the ratio of 200 in release 1.1's GDS, none over the 220 that may stand, worst
-  201.5, all inside the partition at two places in each SRAM; their nets were not traced.
+* Idle standard-cell power is 14.4% of full load against the 15% limit, and the flat ``aclk``
+  skew 0.578 ns against 0.6 ns (``pclk`` 0.673 ns against 0.8 ns).
+* The strict antenna deck (the partitions' diodes not credited across their edge) finds 40
+  markers over the ratio of 200 in release 1.1's GDS, none over the 220 that may stand: 8 at
+  210.6 in the top (x 2,283.4 um) and 32 at 201.5 inside the partition at two places in each
+  SRAM; their nets were not traced.
 * The partition has 15,205 placed cells (9,559 logic cells, 316 antenna diodes) against the
-  estimate of 14,000, and the top 10,344 (4,811 logic cells) against 10,000.
+  estimate of 14,000, and the top 10,262 (4,858 logic cells) against 10,000.

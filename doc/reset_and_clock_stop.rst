@@ -56,7 +56,7 @@ its ``lclk`` synchronizer. The reset nets are ordinary signal nets, buffered by 
 design repair like any other long net, and their timing is checked as described under
 "Release in one cycle". Reset pins are counted as the flat check counts them, over the top and
 its four partitions. The CRC state, the deskew FIFO entries and other data registers have no
-reset, and their ``RESET_B`` pins are tied high (10,120 of the 13,251 reset pins).
+reset, and their ``RESET_B`` pins are tied high (10,120 of the 13,252 reset pins).
 
 In test mode (``test_mode`` high) each synchronizer ORs ``test_mode`` into its reset input
 and into its output, so ``rst_n`` cannot reset any domain while the chains shift. The same pin
@@ -452,13 +452,13 @@ Recovery and removal results
 ----------------------------
 
 The figures come from the project's own reset timing check, ``make own-reset-timing``
-(``scripts/own/flat_sta.py reset_timing``), as it ran on the second build of release 1.1 (run
+(``scripts/own/flat_sta.py reset_timing``), as it ran on the third build of release 1.1 (run
 record "Release 1.1: repairs, byte strobes and a clean build of both levels", section "The
-second build: antenna diodes"). That run read the final netlists and sign-off's extracted SPEF of both
+third build: frame timer bound"). That run read the final netlists and sign-off's extracted SPEF of both
 levels from the whole sign-off runs of the same build, both ending SIGNOFF PASS. The check times the design flat, the top with its four
 partitions and each partition's SPEF read into its copy, at the slow corner (1.08 V, 125 C)
 and the fast corner (1.32 V, -40 C), in both modes. The tables give the functional mode. In the
-shift mode ``test_mode`` holds all 13,251 reset pins, so there is nothing to time there. In the
+shift mode ``test_mode`` holds all 13,252 reset pins, so there is nothing to time there. In the
 functional mode 10,120 pins are tied (the flops without a reset) and none is left untimed.
 
 The tables below are written by ``make reset-tables`` (``scripts/own/reset_table.py``) between
@@ -733,7 +733,7 @@ three random start states and from all ones. In the partition's whole run the fo
 are its final netlist and the top is RTL, and in the top's whole run the top is its final
 netlist and the partitions are RTL. No run simulates both final netlists together.
 
-The results below are from the whole runs of the second build of release 1.1, the same runs whose databases the recovery and removal results read (``signoff run
+The results below are from the whole runs of the third build of release 1.1, the same runs whose databases the recovery and removal results read (``signoff run
 signoff/srx_link.toml -j 8 --out build/link/so_full`` and ``signoff run signoff/srx_top.toml
 --out build/top/so_full``, run record "Release 1.1: repairs, byte strobes and a clean build of
 both levels"). Their gate-level checks passed 24 of 24 items each.
@@ -776,4 +776,6 @@ levels, two netlists, four start states) printed the same lines and ``BENCH PASS
 The same run passes on the RTL in each whole run's testbench check. It does not read
 ``LINE_ERR`` or ``LOCK_LOSS``, so it does not check the counts of cut lines and lock losses.
 A link that returns while no other link is live is tested by ``+test=timer_return``, on the
-register-set frame, in the same runs.
+register-set frame, in the same runs, and a link whose lock, link reset or clock enable comes
+back just before each timer expiry and goes again just after it by ``+test=timer_bounce``,
+which checks that ``px_frame_sync`` never stays away longer than 2 x ``FRAME_PERIOD``.

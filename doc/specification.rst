@@ -936,8 +936,8 @@ Every flop is replaced by its scan twin before the grid is built, and the chains
 stitched by location after global placement. Chains never mix clock domains, so no lockup
 latch is needed. Synchronizer first stages are placed at the head of their chains, so no chain
 ends on one. The lengths below are those that the own scan shift check traced on the final
-netlists of release 1.1's second build (run record "Release 1.1: repairs, byte strobes and a
-clean build of both levels", section "The second build: antenna diodes").
+netlists of release 1.1's third build (run record "Release 1.1: repairs, byte strobes and a
+clean build of both levels", section "The third build: frame timer bound").
 
 .. list-table::
    :header-rows: 1
@@ -957,7 +957,7 @@ clean build of both levels", section "The second build: antenna diodes").
    * - 12
      - ``pclk``
      - top
-     - 726
+     - 727
    * - 13
      - ``aclk``
      - top

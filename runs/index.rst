@@ -415,5 +415,32 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 165,388
      - ``release_1_1.rst``
+   * - ``srx_top``, third build, preview with the frame-timer bound (61d4cbe)
+     - final, SIGNOFF FAIL (levels only: partition report copied from the second build)
+     - +0.490
+     - 0
+     - +0.089
+     - 0
+     - 0 (main rules)
+     - 163,557
+     - ``release_1_1.rst``
+   * - ``srx_link``, third build, uninterrupted ``make signoff`` (e338be4)
+     - final, SIGNOFF PASS
+     - +0.955
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 326,423
+     - ``release_1_1.rst``
+   * - ``srx_top``, third build, uninterrupted ``make signoff`` (e338be4)
+     - final, SIGNOFF PASS
+     - +0.490
+     - 0
+     - +0.089
+     - 0
+     - 0 (main rules)
+     - 163,557
+     - ``release_1_1.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

@@ -75,6 +75,56 @@ Skew is the spread of the late arrivals at one corner, and insertion the
 latest arrival less the arrival at the block pin, or for lclk at the first
 pin inside the partition.
 
+Final run (release 1.1, third build)
+------------------------------------
+
+``make signoff`` ran the own checks, the reset note's tables and the negative cases on the
+final databases of release 1.1's third build, in the same uninterrupted run from a clean clone
+of e338be4 (both levels SIGNOFF PASS, run record "Release 1.1: repairs, byte strobes and a
+clean build of both levels", section "The third build: frame timer bound"). The checks ended
+``own checks: 10 passed, 0 failed``, and the negative cases ``own negatives: 10 shown, 0 not
+shown``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - flat timing
+     - setup +0.490 ns (func slow), hold +0.060 ns (fast, both modes)
+     - pass
+   * - clock tree, slow
+     - aclk 0.578 and 2.381 ns, lclk 0.430 and 2.328 ns, pclk 0.673 and 3.470 ns (skew and
+       insertion)
+     - pass
+   * - reset timing
+     - worst recovery +3.140 ns (pclk, slow), removal +0.479 ns (lclk, fast); 10,120 of
+       13,252 reset pins tied in func, all held in shift, none untimed
+     - pass
+   * - clock slew
+     - no SDC sets ``set_max_transition -clock_path``
+     - pass, nothing to measure
+   * - utilization
+     - 51.9% over the core less SRAMs, 65.6% over the free rows
+     - pass
+   * - scan shift
+     - chains of 1,337, 1,336 and 395 flops in each partition, 727 (top pclk) and 253 (top aclk)
+     - pass
+   * - x check
+     - no unknown in 425 samples on the RTL and on the netlists
+     - pass
+   * - idle power
+     - 14.4% of full load (3.842 of 26.676 mW; top 32.6%, partitions 10.3%)
+     - pass
+   * - TopMetal2 spacing
+     - 54 shapes, none wider than 5 um
+     - pass
+   * - strict antenna
+     - 40 markers over 200, none over 220, worst 210.6: 8 in the top cell at x 2,283.4 um,
+       32 at 201.5 in the partition cell at two places in each SRAM
+     - pass
+
 Final run (release 1.1, second build)
 -------------------------------------
 

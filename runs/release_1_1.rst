@@ -5,7 +5,7 @@ Release 1.1 is both levels laid out again from RTL that holds four repairs and t
 strobes. The strobes were first written as an ECO on release 1.0's routed top
 (``srx_top_eco.rst``); the repairs change the partition as well, so both levels were built
 afresh instead, with the strobe patches applied to ``rtl/`` and ``tb/``. This record gives
-each repair with its test, then the two builds of both levels and what failed on the way.
+each repair with its test, then the three builds of both levels and what failed on the way.
 
 The repairs
 -----------
@@ -20,7 +20,13 @@ clock enable set but not live passes without a frame start, once for each return
 link's own line 0 starts the second frame. The first form skipped at every frame start while
 such a link existed. A review of the change showed that a link that keeps lock and never goes
 live (a head unit sending idle words) then halved the frame rate, and the skip became one for
-each return.
+each return. That rule had no bound: a link whose lock came back before each expiry and went
+again after it got a new skip at every expiry, and with no link live ``px_frame_sync``
+stopped for as long as the lock bounced (57,600 cycles over eight expiries in the test
+below), so the panel got no frame and no safe colour. A flag set by a passed expiry and
+cleared at every frame start now makes the expiry after a passed one always start a frame,
+whatever way the link came back, so no more than one expiry passes between two
+``px_frame_sync``.
 
 Empty line (``srx_trim``). A line that a header cut was dropped with no tag only while its
 start was still in the first stage, so a cycle with ``link<N>_valid`` low, or an all-idle word,
@@ -54,6 +60,10 @@ earlier commit laid over the repaired tree, for the bench), and fails before and
      - BENCH FAIL, 25 errors, for example "the second frame start came 58302.8 ns after its
        line 0 of frame 3, expected frame 4" and "line 0 stripe 0: fill, expected exact"
      - BENCH PASS
+   * - ``+test=timer_bounce`` (top), added with the bound
+     - BENCH FAIL, 4 errors: "no px_frame_sync for 57600 cycles, at most 12800" (lock, eight
+       expiries), 32,000 cycles by link reset, by clock enable and with lock at random
+     - BENCH PASS, longest gap 12,800 cycles in every part
    * - ``+test=empty_line`` (both levels)
      - BENCH FAIL, 23 errors, for example "register 0x30 reads 0x00000004, expected
        0x00000000", then the link in search
@@ -69,6 +79,10 @@ earlier commit laid over the repaired tree, for the bench), and fails before and
      - 16 of the new cases fail (6 deskew, 10 timer); the empty-line cases pass, since the
        model already dropped any line with no word
      - 234 passed
+   * - reference model, timer bound (``tests/``)
+     - 5 of the 5 new cases fail (a link bouncing around each expiry, links taking turns, and
+       three seeds of random bouncing, each checking the longest gap)
+     - 239 passed
 
 The review of the changes (``doc/design_review.rst``, "Review of the frame timer, empty line
 and deskew changes") also found that markers fewer than ``2 x DESKEW_DEPTH - 2`` written
@@ -262,6 +276,36 @@ The top's ``timed_endpoints`` went from 6,700 to 6,698 and ``excepted_endpoints`
 against the first build, with the same 5,170 synthesized cells and 979 registers; the cause
 was not traced. The ``exceptions`` check passed on both.
 
+The third build: frame timer bound
+----------------------------------
+
+The bound on the timer's skips (above) changes the top's RTL only: one flop more in
+``srx_read_seq``. No input of the partition's flow changed. The top was first built from
+synthesis in a preview clone at the RTL of 61d4cbe (``/var/cache/prev15``), with the partition
+databases and views of the second build's uninterrupted run copied in. Its sign-off passed every
+check but ``levels``, which found the copied partition report older than the changed
+``rtl/srx_read_seq.sv``, and all ten own checks passed on it. Its figures were recorded by a
+``--record`` run of the figure checks and committed (e338be4).
+
+``make signoff`` then ran from a fresh clone of e338be4 (``/var/cache/clean15``, empty
+``build/``) from @START@ to @END@, to its end and with no change to the checkout. The
+partition was built and signed off afresh, with the same figures as the second build, and
+the top's placed and clock-tree databases were byte-identical to the preview's.
+
+.. code-block:: text
+
+@BLOCK@
+
+The top's worst setup path went from +1.294 to +0.490 ns: ``u_read_seq.busy_count[0]`` to
+``line_width[1]`` at the slow corner, which carries four hold delay cells of the flow's hold
+repair (3.6 ns of ``sg13g2_dlygate4sd3_1``), since its launch through the command gate comes
+0.35 ns after the capture clock of ``line_width``. The top's rounds again read ``u_link3``'s
+pclk leaves late in the second round (3.195 ns against 2.949 to 2.962 ns for the others),
+after the first round had put an ``sg13g2_buf_1`` and an ``sg13g2_dlygate4sd2_1`` ahead of its
+pin on timing that read 2.900 ns. The strict antenna deck now finds eight markers at 210.6 in
+the top cell (x 2,283.4 um, y 118 to 119 um), besides the partition's 32 at 201.5; that net
+was not traced.
+
 Results
 -------
 
@@ -272,7 +316,9 @@ Results
      - release 1.0
      - release 1.1, first build
      - release 1.1, second build
+     - release 1.1, third build
    * - ``srx_link`` sign-off
+     - PASS, 30 passed
      - PASS, 30 passed
      - PASS, 30 passed
      - PASS, 30 passed
@@ -280,27 +326,34 @@ Results
      - +0.898 ns, +0.025 ns
      - +0.842 ns, +0.063 ns
      - +0.955 ns, +0.060 ns
+     - +0.955 ns, +0.060 ns
    * - partition cells (synthesized, placed)
      - 10,594, 15,323
      - 10,352, 15,009
+     - 10,352, 15,205
      - 10,352, 15,205
    * - partition antenna diodes before global routing
      - ---
      - none
      - 316 (169 SRAM inputs, 147 port gates)
+     - 316 (169 SRAM inputs, 147 port gates)
    * - partition power (sign-off's workload), IR drop
      - ---
      - 8.10 mW, 0.073%
+     - 8.09 mW, 0.072%
      - 8.09 mW, 0.072%
    * - partition clock slew (worst clock pin, typical)
      - 95.9 ps
      - 147.9 ps, against 150 ps
      - 138.3 ps
+     - 138.3 ps
    * - partition mutants caught
      - ---
      - 86.7% (26 of 30); survivors 5, 14, 20, 23, 104 and 106
      - 86.7% (26 of 30); the same survivors
+     - 86.7% (26 of 30); the same survivors
    * - ``srx_top`` sign-off
+     - PASS, 31 passed
      - PASS, 31 passed
      - PASS, 31 passed
      - PASS, 31 passed
@@ -308,51 +361,64 @@ Results
      - +1.110 ns, +0.181 ns
      - +1.590 ns, +0.095 ns
      - +1.294 ns, +0.285 ns
+     - +0.490 ns, +0.089 ns
    * - aclk port skew (sign-off, slow)
      - ---
      - 0.328 ns
      - 0.403 ns
+     - 0.404 ns
    * - flat setup, hold (own check, both modes and corners)
      - +1.110 ns, +0.025 ns
      - +1.258 ns, +0.062 ns
      - +1.254 ns, +0.060 ns
+     - +0.490 ns, +0.060 ns
    * - top die
      - 6,100.8 x 1,312.78 um
+     - 6,100.8 x 1,325.78 um
      - 6,100.8 x 1,325.78 um
      - 6,100.8 x 1,325.78 um
    * - top cells (synthesized, placed, logic)
      - 5,125, 10,402, 4,762
      - 5,170, 10,297, 4,811
      - 5,170, 10,344, 4,811
+     - 5,221, 10,262, 4,858
    * - top power (sign-off's workload), IR drop
      - 37.28 mW, 0.10%
      - 37.15 mW, 0.086%
      - 37.26 mW, 0.078%
+     - 37.26 mW, 0.071%
    * - top clock slew (worst clock pin, typical)
      - 56.0 ps
      - 76.5 ps
      - 64.7 ps
+     - 70.4 ps
    * - top mutants caught
      - ---
+     - 93.3%; survivors 14 and 27
      - 93.3%; survivors 14 and 27
      - 93.3%; survivors 14 and 27
    * - skew, insertion, slow (own check): aclk, lclk, pclk
      - 0.233 and 1.924, 0.447 and 2.524, 0.686 and 3.722 ns
      - 0.498 and 2.334, 0.429 and 2.349, 0.779 and 3.391 ns
      - 0.570 and 2.465, 0.430 and 2.328, 0.665 and 3.378 ns
+     - 0.578 and 2.381, 0.430 and 2.328, 0.673 and 3.470 ns
    * - worst recovery, removal (own check)
      - +3.087 ns (pclk, slow), +0.442 ns (lclk, fast)
      - +3.454 ns (pclk, slow), +0.438 ns (lclk, fast)
      - +3.312 ns (pclk, slow), +0.456 ns (pclk, fast)
+     - +3.140 ns (pclk, slow), +0.479 ns (lclk, fast)
    * - scan chains (top pclk, top aclk)
      - 718, 249
      - 726, 253
      - 726, 253
+     - 727, 253
    * - partition utilization (own check)
      - 52.4%
      - 51.7%
+     - 51.9%
      - 51.9%
    * - strict antenna deck (own check)
      - worst 208.3 in the partition
      - FAIL: 56 markers over 220, worst 257.0
      - 32 markers over 200, none over 220, worst 201.5
+     - 40 markers over 200, none over 220, worst 210.6 (in the top)

@@ -32,60 +32,54 @@ with both levels laid out again (`runs/release_1_1.rst`):
 
 ## Targets and results
 
-Every figure below comes from the second build of release 1.1 (`runs/release_1_1.rst`, "The
-second build: antenna diodes"), in one clean clone. `make signoff` at commit 207dd24 built the
-partition to its routed database and stopped at its sign-off (a clock pin's slew). At d793990
-`make signoff` ran the partition's ECO and sign-off again and built the top from synthesis to
-its routed database and post-route rounds; its sign-off stopped (aclk port skew). The top's
-rounds were then run again by hand on its restored routed database at 544b1da and at 7c2e0da
-(after the own clock-tree check failed on pclk skew), followed by its sign-off, the channel
-check, the own checks and their negative cases. The commits after 7c2e0da change records and
-documents only. The build was not one uninterrupted `make signoff`. A later uninterrupted `make signoff` from a
-clean clone of c15bc68 reproduced both levels' `SIGNOFF PASS` with `record` passing against
-these figures, the channel check and the own flat timing and clock-tree checks; it was stopped
-before its other own checks ended (`runs/release_1_1.rst`). `runs/index.rst` is the
+Every figure below comes from the third build of release 1.1 (`runs/release_1_1.rst`, "The
+third build: frame timer bound"): one uninterrupted `make signoff` from a clean clone of commit
+e338be4, run to its end with no change to the checkout, which built both levels from RTL, signed
+them off and ran the channel check, the own checks and their negative cases. The commits after
+e338be4 change records and documents only. `runs/index.rst` is the
 table of all runs, and release 1.0's figures are in `runs/closure.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 4 pixels per pclk while a line is served | 4.0 | testbench `+test=workload`, both sign-off runs |
 | 4 pixels per lclk during a line's payload | 4.0 | the same runs |
-| setup and hold clean in both modes, slow and fast | partition: setup +0.955 ns, hold +0.060 ns; top: setup +1.294 ns, hold +0.285 ns (timed with the partition's Liberty); flat over both levels: setup +1.254 ns, hold +0.060 ns (fast, both modes) | sign-off runs, own flat timing check |
+| setup and hold clean in both modes, slow and fast | partition: setup +0.955 ns, hold +0.060 ns; top: setup +0.490 ns, hold +0.089 ns (timed with the partition's Liberty); flat over both levels: setup +0.490 ns, hold +0.060 ns (fast, both modes) | sign-off runs, own flat timing check |
 | lclk skew 0.6 ns, insertion 2.7 ns from the partition pin | 0.430 ns, 2.328 ns (slow, flat) | own clock-tree check |
-| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.665 ns, 3.378 ns (slow, flat) | own clock-tree check |
-| aclk skew 0.6 ns, insertion 2.7 ns | 0.570 ns, 2.465 ns (slow, flat; sign-off's port skew 0.403 ns against its 0.6 ns) | own clock-tree check |
-| recovery and removal on every asynchronous reset pin, by domain | worst recovery +3.312 ns (pclk, slow), worst removal +0.456 ns (pclk, fast), flat, 3,131 timed pins and 10,120 tied of 13,251 | `doc/reset_and_clock_stop.rst`, own reset check |
-| idle standard-cell power at most 15% of full load | 14.5% (3.871 of 26.689 mW; top 33.2%, partitions 10.3%) | own idle power check |
-| static IR drop 1.5% per level | partition 0.072%, top 0.078% | sign-off runs |
+| pclk skew 0.8 ns over top and partitions, insertion 5.1 ns | 0.673 ns, 3.470 ns (slow, flat) | own clock-tree check |
+| aclk skew 0.6 ns, insertion 2.7 ns | 0.578 ns, 2.381 ns (slow, flat; sign-off's port skew 0.404 ns against its 0.6 ns) | own clock-tree check |
+| recovery and removal on every asynchronous reset pin, by domain | worst recovery +3.140 ns (pclk, slow), worst removal +0.479 ns (lclk, fast), flat, 3,132 timed pins and 10,120 tied of 13,252 | `doc/reset_and_clock_stop.rst`, own reset check |
+| idle standard-cell power at most 15% of full load | 14.4% (3.842 of 26.676 mW; top 32.6%, partitions 10.3%) | own idle power check |
+| static IR drop 1.5% per level | partition 0.072%, top 0.071% | sign-off runs |
 | partition utilization 52% | 51.9% (65.6% of the free rows outside the halos) | own utilization check |
 | top channels at most 25 um | 24.96 um each, margins 22.08 and 23.04 um, measured on the top's final layout | `make srx_top-check` |
-| link stop and restart at any point | passes on the RTL and on the synthesized and final netlists of both levels (gatesim), and `+test=timer_return` for a link returning alone | testbench `+test=link_stop`, sign-off runs |
+| link stop and restart at any point | passes on the RTL and on the synthesized and final netlists of both levels (gatesim), `+test=timer_return` for a link returning alone, and `+test=timer_bounce` for a link whose lock, reset or clock enable keeps coming back with no link live (longest gap between frame starts 2 x `FRAME_PERIOD`) | testbench `+test=link_stop`, sign-off runs |
 | DRC and LVS with no waiver | partition: both pass, extra rules included; top: LVS passes, DRC passes with the kit's main rules (the extra rules are left out at the top, see Status) | sign-off runs |
-| clock pin slew 150 ps at typical (sign-off limit) | partition: 138.3 ps; top: 64.7 ps | sign-off runs |
-| antenna ratios with the partitions' diodes not credited across their edge | 32 markers over 200, none over the 220 that may stand, worst 201.5, all inside the partition cell at two places in each SRAM (first build: 56 over 220, worst 257.0) | own strict antenna check |
-| partition 14,000 cells, top 10,000 of its own (estimates) | placed cells: partition 15,205 (9,559 logic cells), top 10,344 (4,811 logic cells), 71,164 placed cells over the die | sign-off's figures |
+| clock pin slew 150 ps at typical (sign-off limit) | partition: 138.3 ps; top: 70.4 ps | sign-off runs |
+| antenna ratios with the partitions' diodes not credited across their edge | 40 markers over 200, none over the 220 that may stand, worst 210.6 at one place in the top (x 2,283.4 um), the others 201.5 inside the partition cell at two places in each SRAM (first build: 56 over 220, worst 257.0) | own strict antenna check |
+| partition 14,000 cells, top 10,000 of its own (estimates) | placed cells: partition 15,205 (9,559 logic cells), top 10,262 (4,858 logic cells), 71,082 placed cells over the die | sign-off's figures |
 
 ## Status
 
-Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), all ten own checks pass (`own checks: 10 passed, 0 failed`), and each of the ten negative cases fails as it must. `signoff/pending` is empty, and `signoff run --release` passes at both levels on the same databases. The build was taken up by hand after faults (Targets and results), not one uninterrupted `make signoff`. Not judged by the sign-off command, or weak, besides:
+Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), all ten own checks pass (`own checks: 10 passed, 0 failed`), and each of the ten negative cases fails as it must, all in one uninterrupted `make signoff` (Targets and results). `signoff/pending` is empty, and `signoff run --release` passes at both levels on the same databases. Not judged by the sign-off command, or weak, besides:
 
 - the top's DRC in the sign-off runs uses the kit's main rules only. The kit's extra rules
   were not run on release 1.1's top. On release 1.0's top two runs found no marker in every
   deck that finished but never finished the latch-up deck (`runs/closure.rst`). The
   partition's own run checks the extra rules on its GDS;
-- the flat aclk skew is 0.570 ns of the 0.6 ns limit (0.233 ns in release 1.0): the register
+- the flat aclk skew is 0.578 ns of the 0.6 ns limit (0.233 ns in release 1.0): the register
   bank's gated branch spans the band, and its registers at the west end hang from a buffer
   about 1.1 mm away;
 - the top's rounds balance each partition's pclk pin by adding delay only, on timing whose
-  extraction no longer fits the nets that the round has changed: the first round put a delay
-  cell ahead of `u_link3` that the second round read 0.2 ns late (its leaves at 3.103 ns
-  against 2.87 to 2.92 ns for the others), and flat pclk skew is 0.665 ns of 0.8 ns with it;
-- the strict antenna deck still reads 32 markers between 200 and 201.5 at two places in each
-  SRAM (x 329.3 and 1,135.17 um in the partition), within the ratio of 220 that may stand;
-  their nets were not traced;
+  extraction no longer fits the nets that the round has changed: the first round put delay
+  cells ahead of `u_link3` that the second round read 0.24 ns late (its leaves at 3.195 ns
+  against 2.949 to 2.962 ns for the others), and flat pclk skew is 0.673 ns of 0.8 ns with it;
+- the strict antenna deck still reads 40 markers over 200, within the ratio of 220 that may
+  stand: 32 at 201.5 at two places in each SRAM (x 329.3 and 1,135.17 um in the partition) and
+  8 at 210.6 in the top (x 2,283.4 um, at a read mux gate); their nets were not traced;
 - the sign-off figures in `runs/signoff.csv` were recorded by `--record` runs of the figure
-  checks on the second build's final databases while each level's passing whole run was
-  going, so that run's `record` check compared against them (`runs/release_1_1.rst`);
+  checks: the partition's on the second build, whose partition the third build reproduced,
+  and the top's on a preview of the third build's top at the same RTL and flow inputs, which
+  the uninterrupted run then reproduced (`record` 17 of 17 at both levels);
 - the partition's surviving mutants 14, 23 and 104 are proved equivalent
   (`make mutant-proofs`, run on this commit's RTL: 3 passed). Mutant 5 (a link cut in the lclk
   cycle after a trailer commits the line good) is a survivor that the interface allows ("Link
