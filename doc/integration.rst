@@ -162,7 +162,7 @@ Timing through the partition views
 
 The top's sign-off times each ``srx_link`` copy through its Liberty view and so stops at the
 partition pins. The project's flat timing check reads the final netlists and SPEF of both
-levels and times the paths inside the four copies too. On release 1.1's second build they
+levels and times the paths inside the four copies too. On release 1.1's third build they
 compared as follows (``build/views/compare.txt``, written by ``make views``, which also read
 every hand-off view back: ``VIEWS PASS: 24 figures, 0 failures``).
 
@@ -177,36 +177,35 @@ every hand-off view back: ``VIEWS PASS: 24 figures, 0 failures``).
      - hold flat
    * - func
      - slow
-     - +1.294 ns
-     - +1.254 ns
-     - +0.418 ns
+     - +0.490 ns
+     - +0.490 ns
+     - +0.424 ns
      - +0.205 ns
    * - func
      - fast
-     - +3.683 ns
-     - +3.619 ns
-     - +0.285 ns
+     - +3.710 ns
+     - +3.639 ns
+     - +0.089 ns
      - +0.060 ns
    * - shift
      - slow
-     - +7.319 ns
-     - +5.113 ns
-     - +0.418 ns
+     - +7.059 ns
+     - +4.881 ns
+     - +0.424 ns
      - +0.205 ns
    * - shift
      - fast
-     - +8.966 ns
-     - +8.123 ns
-     - +0.285 ns
+     - +8.932 ns
+     - +8.112 ns
+     - +0.089 ns
      - +0.060 ns
 
 The flat hold figures are paths inside ``u_link0`` (its write data into an SRAM at the slow
 corner, deskew scan shift data at the fast corner), which the views do not show and the
-partition's own sign-off covers. The flat setup figure at the slow corner is an SRAM read
-inside ``u_link0``, 40 ps under the views' top path from ``s_axi_araddr[3]``. The flat
-shift-mode setup figures are ``u_regs.link_rst[3]`` into the first stage of ``u_link3``'s
-link reset synchronizer, a bound that ignores clock latency, where the view gives the
-partition pin a setup arc.
+partition's own sign-off covers. The flat setup figure at the slow corner is the views' own
+top path, ``u_read_seq.busy_count[0]`` to ``line_width[1]``. The flat shift-mode setup figures
+are ``u_regs.clk_en[3]`` into the first stage of ``u_link3``'s clock enable synchronizer, a
+bound that ignores clock latency, where the view gives the partition pin a setup arc.
 
 Timing generator
 ----------------

@@ -288,13 +288,25 @@ check but ``levels``, which found the copied partition report older than the cha
 ``--record`` run of the figure checks and committed (e338be4).
 
 ``make signoff`` then ran from a fresh clone of e338be4 (``/var/cache/clean15``, empty
-``build/``) from @START@ to @END@, to its end and with no change to the checkout. The
-partition was built and signed off afresh, with the same figures as the second build, and
-the top's placed and clock-tree databases were byte-identical to the preview's.
+``build/``) from 01:05 to 03:04 UTC (119 min, exit 0), to its end and with no change to the checkout. The
+partition was built and signed off afresh, with the same figures as the second build (its
+final database byte-identical to that of the second build's later uninterrupted run), and the
+top's placed, clock-tree and final databases were byte-identical to the preview's.
 
 .. code-block:: text
 
-@BLOCK@
+   SIGNOFF PASS srx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
+   row placed in .../srx_top/base/6_final.odb: origins 22.08, 1542.24, 3062.40, 4582.56 um,
+     margins and channels 22.08, 24.96, 24.96, 24.96, 23.04 um
+   func   slow    pclk   2323   0.673 / 0.8      3.470 / 5.1 from the block pin      pass
+   func   slow    aclk   253    0.578 / 0.6      2.381 / 2.7 from the block pin      pass
+   strict antenna deck on build/top/results/ihp-sg13g2/srx_top/base/6_final.gds: 40 markers,
+     40 over the kit's 200, 0 over 220; worst ratio 210.6
+   own checks: 10 passed, 0 failed
+   own negatives: 10 shown, 0 not shown
+   real    119m11.973s
+   EXIT 0
 
 The top's worst setup path went from +1.294 to +0.490 ns: ``u_read_seq.busy_count[0]`` to
 ``line_width[1]`` at the slow corner, which carries four hold delay cells of the flow's hold
@@ -303,8 +315,15 @@ repair (3.6 ns of ``sg13g2_dlygate4sd3_1``), since its launch through the comman
 pclk leaves late in the second round (3.195 ns against 2.949 to 2.962 ns for the others),
 after the first round had put an ``sg13g2_buf_1`` and an ``sg13g2_dlygate4sd2_1`` ahead of its
 pin on timing that read 2.900 ns. The strict antenna deck now finds eight markers at 210.6 in
-the top cell (x 2,283.4 um, y 118 to 119 um), besides the partition's 32 at 201.5; that net
-was not traced.
+the top cell (x 2,283.4 um, y 118 to 119 um, beside a read mux gate), besides the partition's
+32 at 201.5; that net was not traced.
+
+After the run, in the same clone: ``signoff run --release`` passed at both levels on its
+databases (``SIGNOFF PASS srx_link: 30 passed``, ``SIGNOFF PASS srx_top: 31 passed``),
+``make views`` wrote and read back the hand-off views (``VIEWS PASS: 24 figures, 0 failures``),
+and ``make views-negative`` showed the read-back failing on a doctored SDC (1 failure) and a
+swapped SPEF (6 failures). The reset note's tables are those that the run's ``make
+reset-tables`` wrote.
 
 Results
 -------

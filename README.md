@@ -94,7 +94,7 @@ Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30
 - markers closer than `2 x DESKEW_DEPTH - 2` written words (lines of fewer than 19 payload
   words) can make the link align with its lanes a line apart; the interface states the
   spacing, and no test covers it;
-- the hand-off views were written and read back by `make views` on the second build's
+- the hand-off views were written and read back by `make views` on the third build's
   databases (`VIEWS PASS: 24 figures, 0 failures`), and `make views-negative` showed the read-back
   failing on a doctored SDC (1 failure) and a swapped SPEF (6 failures); these views are not committed;
 - the Murphi models of the line handoff ran only to a depth bound (about 3 frames and 5
