@@ -325,8 +325,9 @@ stops being on its way back, by going live or by losing lock, its reset or its c
 No two expiries in a row pass, however often links come and go. An expiry that follows a
 passed one always raises ``px_frame_sync``, and a link that finds its skip refused there
 skips the expiry after it instead. With no link live, the gap between two ``px_frame_sync``
-is therefore never longer than 2 x ``FRAME_PERIOD`` cycles. A link that goes live meanwhile raises ``px_frame_sync`` with its own line 0 tag as soon as the
-tag arrives, as every live link does, and the timer restarts. A link that returns while no
+is therefore never longer than 2 x ``FRAME_PERIOD`` cycles. A link that goes live meanwhile
+raises ``px_frame_sync`` with its own line 0 tag as soon as the tag arrives, as every live
+link does, and the timer restarts. A link that returns while no
 other link is live therefore starts the frame with its own line 0. ``FRAME_PERIOD`` is set to
 the source frame period (the reset value is that of 60 Hz). "Reset and clock stop of
 goatsucker-srx", section "Lock rising and the stripe live again", derives the least value at
