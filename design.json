@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=link_stop", "+test=crc_errors,empty_line", "+test=trim",
+    "plusargs": ["+test=workload", "+test=link_stop", "+test=crc_errors,empty_line,bad_lines", "+test=trim",
                  "+test=skew,deskew_gap", "+test=resets,reset_in_flight +verilator+rand+reset+2 +verilator+seed+11",
                  "+test=axi,strobes,strobe_traffic,test_mode", "+test=idle,saturation", "+test=panel_gate",
                  "+test=drift,timer_return,timer_bounce", "+test=cfg_change,cfg_handshake", "+test=link_faults"]

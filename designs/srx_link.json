@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=link_stop",
-      "+test=crc_errors,empty_line",
+      "+test=crc_errors,empty_line,bad_lines",
       "+test=trim",
       "+test=skew,deskew_gap",
       "+test=resets,reset_in_flight +verilator+rand+reset+2 +verilator+seed+11",

@@ -482,6 +482,7 @@ module srx_tb;
             mode[i] = MODE_DOWN;
             down_time[i] = $realtime + (1 + max_skew(i)) * period;
             release_fs[i] = 2;
+            bad_run[i] = 0;
           end
         end
         tx_marker_bad[i] = (line_fault[i] == FAULT_MARKER);
@@ -496,8 +497,10 @@ module srx_tb;
         word = header_word(line);
         tx_crc[i] = crc_word(32'hFFFFFFFF, word[127:0]);
         tx_header_time[i][slot_index][line] = $realtime + (1 + max_skew(i)) * period;
-        if (line == 0)
+        if (line == 0) begin
           tx_line0_header_time[i] = tx_header_time[i][slot_index][line];
+          tx_search[i] = 0;
+        end
         if (line_fault[i] == FAULT_HEADER) begin
           word[135:128] = 8'h00;
           tx_notag[i][slot_index][line] = 1'b1;
@@ -524,6 +527,18 @@ module srx_tb;
       end else begin
         word = trailer_word(tx_crc[i] ^ 32'hFFFFFFFF);
         tx_trailer_time[i][slot_index][line] = $realtime + (1 + max_skew(i)) * period;
+
+        // A line whose header was lost never started, so it leaves the count as it was.
+        if (!tx_search[i] && !tx_notag[i][slot_index][line]) begin
+          bad_run[i] = tx_bad[i][slot_index][line] ? bad_run[i] + 1 : 0;
+          if (bad_run[i] == 4) begin
+            bad_run[i] = 0;
+            tx_search[i] = 1;
+            live_lost[i] = tx_trailer_time[i][slot_index][line];
+            live_back[i] = 1.0e18;
+            live_lost_frame[i] = tx_frame[i];
+          end
+        end
         if (line == 0) begin
           tx_line0_frame[i] = tx_frame[i];
           tx_line0_time[i] = tx_trailer_time[i][slot_index][line];
@@ -1049,6 +1064,14 @@ module srx_tb;
   int  release_fs [4];
   real down_time [4];
   int  budget [4];
+
+  // Link out of live after four bad lines in a row, from the last one's trailer at the pins
+  // to the frame start that takes it back (live_back, far ahead until then)
+  int  bad_run [4];
+  bit  tx_search [4];
+  real live_lost [4];
+  real live_back [4];
+  int  live_lost_frame [4];
   int  frame_trim [4][2];
   int  frame_trim_seen [4];
   int  slip_sure [4];
@@ -1081,6 +1104,10 @@ module srx_tb;
     mode[link] = MODE_DOWN;
     down_time[link] = $realtime;
     release_fs[link] = -1;
+    bad_run[link] = 0;
+    tx_search[link] = 0;
+    live_lost[link] = -1.0;
+    live_back[link] = -1.0;
   endtask
 
   task automatic disturb_end(input int link);
@@ -1138,16 +1165,26 @@ module srx_tb;
   endfunction
 
   // Lines that a strict stripe may show: the newest good line at or before n that was
-  // surely committed at the request, or a newer good one that may have been.
+  // surely committed at the request, or a newer good one that may have been. A link out of
+  // live is filled with no slip, and may already be within the commit latency of leaving.
   task automatic strict_expect(input int link, input int line, input real request_time,
-                               output int sure, output int maybe, output bit slip, output bit slip_possible);
+                               output int sure, output int maybe, output bit slip, output bit slip_possible,
+                               output bit fill_possible);
     int slot;
     real sent;
+    bit leaving;
     slot = line_frame[link] % 4;
     sure = -1;
     maybe = -2;
     slip = 0;
     slip_possible = 0;
+    fill_possible = 0;
+    leaving = 0;
+    if (live_lost[link] >= 0.0 && request_time >= live_lost[link] && request_time < live_back[link]) begin
+      if (request_time - live_lost[link] >= LATENCY_MAX_NS)
+        return;
+      leaving = 1;
+    end
     if (tx_slot_frame[link][slot] != line_frame[link]) begin
       slip = 1;
       return;
@@ -1167,6 +1204,11 @@ module srx_tb;
       end
       if (maybe == -2)
         maybe = m;
+    end
+    if (leaving) begin
+      fill_possible = 1;
+      slip_possible = slip || slip_possible;
+      slip = 0;
     end
   endtask
 
@@ -1213,6 +1255,7 @@ module srx_tb;
       int maybe;
       bit slip;
       bit slip_possible;
+      bit fill_possible;
       bit good;
       string seen;
       found = classify(s, line_number, s * words_per_stripe, check_words, source, trim_used);
@@ -1231,14 +1274,14 @@ module srx_tb;
       end
       case (mode[s])
         MODE_STRICT: begin
-          strict_expect(s, line_number, line_request_time, sure, maybe, slip, slip_possible);
+          strict_expect(s, line_number, line_request_time, sure, maybe, slip, slip_possible, fill_possible);
           slip_sure[s] += slip;
           slip_maybe[s] += slip_possible;
           good = 0;
           if (found == CLASS_EXACT || found == CLASS_REPEAT)
             good = (source == sure) || (source == maybe);
           else if (found == CLASS_FILL)
-            good = (sure == -1);
+            good = (sure == -1) || fill_possible;
           if (!good && budget[s] > 0 && found != CLASS_OTHER && found != CLASS_STALE) begin
             budget[s]--;
             good = 1;
@@ -1279,6 +1322,9 @@ module srx_tb;
       panel_state = PANEL_ON;
     for (int s = 0; s < 4; s++) begin
       exp_frame[s] = tx_line0_frame[s];
+      // a link out of live is taken back with the line 0 of a later frame
+      if (live_back[s] > $realtime && tx_line0_frame[s] > live_lost_frame[s])
+        live_back[s] = $realtime;
       if (release_fs[s] > 0) begin
         release_fs[s]--;
         if (release_fs[s] == 0) begin
@@ -3743,6 +3789,108 @@ module srx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Bad lines in a row (interface, "Link state"). Four take a live link to search, and it is
+  // live again from the next line 0. A good line starts the count again, and so does going
+  // live, while a frame start does not.
+
+  // STATUS with every lock and the given live bits
+  task automatic expect_live(input logic [3:0] live, input string what);
+    logic [31:0] status;
+    axi_read(REG_STATUS, status);
+    if (status[7:0] != {live, 4'hF})
+      fail($sformatf("STATUS lock %b live %b %s, expected lock 1111 live %b", status[3:0], status[7:4],
+                     what, live));
+  endtask
+
+  // Link 3 is the latest link, so at word 60 of its slot of line n every link has ended
+  // line n - 1 at least 35 words ago and none has ended line n.
+  task automatic wait_after_line(input int frame, input int line);
+    while (tx_frame[3] < frame)
+      @(posedge lclk_run[3]);
+    wait_tx(3, line + 1, 60);
+  endtask
+
+  task automatic run_bad_lines();
+    int f;
+    int filled_before [4];
+    int filled [4] = '{16, 8, 0, 4};
+    int link_errors [4] = '{0, 4, 6, 4};
+    int bad_lines [4] = '{4, 4, 6, 7};
+    preset_frame16();
+    start(16, 256, 16);
+    wait_fs(1);
+    f = tx_frame[0] + 1;
+    for (int s = 0; s < 4; s++)
+      filled_before[s] = filled_lines[s];
+
+    // four on link 1
+    for (int n = 5; n <= 8; n++)
+      add_fault(1, f, n, FAULT_CRC);
+
+    // three, a good line and three on link 2
+    for (int n = 3; n <= 9; n++)
+      if (n != 6)
+        add_fault(2, f, n, FAULT_CRC);
+
+    // the last four of a frame on link 3, then three as soon as it is back
+    for (int n = 12; n <= 15; n++)
+      add_fault(3, f, n, FAULT_CRC);
+    for (int n = 0; n <= 2; n++)
+      add_fault(3, f + 1, n, FAULT_CRC);
+
+    // four across a frame start on link 0
+    add_fault(0, f + 1, 14, FAULT_CRC);
+    add_fault(0, f + 1, 15, FAULT_CRC);
+    add_fault(0, f + 2, 0, FAULT_CRC);
+    add_fault(0, f + 2, 1, FAULT_CRC);
+
+    wait_after_line(f, 5);
+    expect_live(4'b1111, "after three bad lines of link 2");
+    wait_after_line(f, 7);
+    expect_live(4'b1111, "after three bad lines of link 1");
+    wait_after_line(f, 8);
+    expect_live(4'b1101, "after four bad lines of link 1");
+    wait_after_line(f, 9);
+    expect_live(4'b1101, "after three more bad lines of link 2 behind a good one");
+    wait_after_line(f, 14);
+    expect_live(4'b1101, "after three bad lines of link 3");
+    wait_after_line(f, 15);
+    expect_live(4'b0101, "after four bad lines of link 3 at the end of a frame");
+    expect_counters(REG_LINE_ERR, link_errors, "LINE_ERR after the first faulted frame");
+
+    // links 1 and 3 back from line 0, link 3 with three bad lines at once
+    wait_link_frame(1, f + 1);
+    wait_link_frame(3, f + 1);
+    wait_after_line(f + 1, 0);
+    expect_live(4'b1111, "after links 1 and 3 went live at line 0");
+    wait_after_line(f + 1, 2);
+    expect_live(4'b1111, "after three bad lines of link 3 from going live");
+
+    wait_after_line(f + 2, 0);
+    expect_live(4'b1111, "after three bad lines of link 0 across a frame start");
+    wait_after_line(f + 2, 1);
+    expect_live(4'b1110, "after four bad lines of link 0 across a frame start");
+
+    wait_link_frame(0, f + 3);
+    wait_after_line(f + 3, 0);
+    expect_live(4'b1111, "after link 0 went live at line 0");
+    wait_fs(1);
+
+    for (int s = 0; s < 4; s++)
+      if (filled_lines[s] - filled_before[s] != filled[s])
+        fail($sformatf("stripe %0d filled in %0d lines, expected %0d", s, filled_lines[s] - filled_before[s],
+                       filled[s]));
+    expect_counters(REG_LINE_ERR, bad_lines, "LINE_ERR");
+    for (int s = 0; s < 4; s++) begin
+      int value;
+      read_counter(REG_SLIP, s, value);
+      if (value < slip_sure[s] || value > slip_sure[s] + slip_maybe[s])
+        fail($sformatf("SLIP%0d counts %0d, expected %0d to %0d", s, value, slip_sure[s],
+                       slip_sure[s] + slip_maybe[s]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Deskew after a split marker row. Link 0's lanes arrive 4, 8, 0 and 4 words late, and its
   // blank's marker follows line 15's trailer. Link 0 returns so that its first word taken
   // comes 3 to 6 words after lane 2's marker of the gap before line 15, while lanes 0, 3 and
@@ -3907,6 +4055,11 @@ module srx_tb;
       release_fs[i] = -1;
       down_time[i] = 0.0;
       budget[i] = 0;
+      bad_run[i] = 0;
+      tx_search[i] = 0;
+      live_lost[i] = -1.0;
+      live_back[i] = -1.0;
+      live_lost_frame[i] = -1;
       frame_trim[i][0] = 16;
       frame_trim[i][1] = 16;
       frame_trim_seen[i] = -1;
@@ -3999,6 +4152,7 @@ module srx_tb;
       "timer_return":    run_timer_return();
       "timer_bounce":    run_timer_bounce();
       "empty_line":      run_empty_line();
+      "bad_lines":       run_bad_lines();
       "deskew_gap":      run_deskew_gap();
       default:           fail($sformatf("unknown test %s", name));
     endcase
