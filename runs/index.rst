@@ -442,5 +442,41 @@ extraction. Each row's record gives the tool's lines, the cause and the fix.
      - 0 (main rules)
      - 163,557
      - ``release_1_1.rst``
+   * - ``srx_link``, uninterrupted ``make signoff`` of 614a345 on the replaced machine
+     - final, SIGNOFF PASS
+     - +0.955
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 326,423
+     - ``release_1_1.rst``
+   * - ``srx_top``, uninterrupted ``make signoff`` of 614a345 on the replaced machine
+     - final, SIGNOFF PASS
+     - +0.490
+     - 0
+     - +0.089
+     - 0
+     - 0 (main rules)
+     - 163,557
+     - ``release_1_1.rst``
+   * - ``srx_link``, sign-off again on those databases with ``+test=bad_lines`` (6d0beb1)
+     - final, SIGNOFF PASS
+     - +0.955
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 326,423
+     - ``release_1_1.rst``
+   * - ``srx_top``, sign-off again on those databases with ``+test=bad_lines`` (6d0beb1)
+     - final, SIGNOFF PASS
+     - +0.490
+     - 0
+     - +0.089
+     - 0
+     - 0 (main rules)
+     - 163,557
+     - ``release_1_1.rst``
 
 The project's own checks and the idle power figure are in ``own_checks.rst``.

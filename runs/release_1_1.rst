@@ -5,7 +5,8 @@ Release 1.1 is both levels laid out again from RTL that holds four repairs and t
 strobes. The strobes were first written as an ECO on release 1.0's routed top
 (``srx_top_eco.rst``); the repairs change the partition as well, so both levels were built
 afresh instead, with the strobe patches applied to ``rtl/`` and ``tb/``. This record gives
-each repair with its test, then the three builds of both levels and what failed on the way.
+each repair with its test, then the three builds of both levels and what failed on the way,
+then the test of bad lines in a row that was added after them.
 
 The repairs
 -----------
@@ -324,6 +325,89 @@ databases (``SIGNOFF PASS srx_link: 30 passed``, ``SIGNOFF PASS srx_top: 31 pass
 and ``make views-negative`` showed the read-back failing on a doctored SDC (1 failure) and a
 swapped SPEF (6 failures). The reset note's tables are those that the run's ``make
 reset-tables`` wrote.
+
+Bad lines in a row
+------------------
+
+A framer fault passed every test of both levels: with the clear condition of the count of bad
+lines in a row inverted in ``rtl/srx_framer.sv`` (``!(line_end & line_good)`` for ``line_end &
+line_good``), the count is cleared at every cycle but a good line end, never reaches three, and
+four bad lines in a row never take a live link to search (interface, "Link state"). No run had
+more than three bad lines in a row on one link. Commit 6d0beb1 adds ``+test=bad_lines`` to the
+run with ``crc_errors`` and ``empty_line`` at both levels; the RTL is unchanged. It puts CRC
+faults on the links of a 16-line frame and reads ``STATUS`` live after each line end that
+decides something: four bad lines on link 1 leave live, and it is live again from line 0 of the
+next frame; three bad, one good and three bad on link 2 stay live; the last four lines of a
+frame on link 3 leave live, and three bad lines just after it is live again do not; four bad
+lines across a frame start on link 0 leave live. The scoreboard fills a link's stripe from the
+line served after it leaves live until a later line 0 takes it back, and the test also checks
+the filled lines per stripe, ``LINE_ERR`` and ``SLIP``.
+
+``signoff run --only lock,design,bench`` (own ``--out``) at both levels, with the fault laid
+into a scratch clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``srx_top`` bench
+     - ``srx_link`` bench
+   * - as committed
+     - PASS, 20 of 20
+     - PASS, 16 of 16
+   * - clear condition inverted
+     - FAIL, 31 errors in the run, the first "STATUS lock 1111 live 1111 after four bad
+       lines of link 1, expected lock 1111 live 1101"
+     - FAIL, 31 errors
+   * - clear condition held at 0
+     - FAIL, 100 errors
+     - FAIL, 100 errors
+   * - limit compared with 2 instead of 3
+     - FAIL, 79 errors
+     - FAIL, 79 errors
+
+The sign-off runs were then repeated with this testbench. The machine had been replaced, so
+``make signoff`` first ran uninterrupted from a fresh clone of 614a345 (``/var/cache/clean16``,
+empty ``build/``; its build inputs are those of e338be4) from 09:30 to 12:20 UTC on
+2026-12-28, beside the bench runs above. It gave ``SIGNOFF PASS`` at both levels (30 and 31
+passed), ``own checks: 10 passed, 0 failed`` and ``own negatives: 10 shown, 0 not shown``,
+with the third build's figures: setup and hold +0.955 and +0.060 ns (partition), +0.490 and
++0.089 ns (top), flat aclk, lclk and pclk skew 0.578, 0.430 and 0.673 ns, worst recovery
++3.140 ns, idle power 14.4%, partition utilization 51.9%, 40 strict antenna markers with the
+worst at 210.6, channels 24.96 um; its reset tables differ from the committed ones only in the
+time that they were written. The clone was then fast-forwarded to 6d0beb1, and on its
+databases:
+
+.. code-block:: text
+
+   signoff run signoff/srx_link.toml -j 8 --out build/link/so_full
+   SIGNOFF PASS srx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/srx_top.toml -D top=... -D link=... -D link_gds=... --out build/top/so_full
+   SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every item of both reports reads as in the runs of 614a345 but the renamed bench and gatesim
+runs (gatesim passes from seed1, seed2, seed3 and ones on the synthesized and final netlists
+with ``bad_lines``), and every figure is the same but the bench's time. The survivors are the
+same: partition 5, 14, 20, 23, 104 and 106 (86.7%, 26 of 30), top 14 and 27 (93.3%).
+
+In the same clone, after those runs:
+
+.. code-block:: text
+
+   signoff run signoff/srx_link.toml --release -j 4 --out build/link/so_release
+   SIGNOFF PASS srx_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/srx_top.toml --release -D top=... -D link=... -D link_gds=... -j 4 --out build/top/so_release
+   SIGNOFF PASS srx_top: 31 passed; not applicable: frozen, rebuilt, faults
+   make own-checks
+   own checks: 10 passed, 0 failed
+   make own-checks-negative
+   own negatives: 10 shown, 0 not shown
+
+The own checks read the new ``so_full`` runs and build the idle power bench from the testbench
+of 6d0beb1; their figures are those above (idle power 14.4%, 3.842 of 26.676 mW; 40 strict
+antenna markers, worst 210.6). A CI rehearsal, ``.ci/run`` with an empty environment in a fresh
+clone of 6d0beb1, passed (``8 passed, 0 failed``) in 1,427 s while the release runs shared the
+machine.
 
 Results
 -------

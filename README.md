@@ -36,7 +36,12 @@ Every figure below comes from the third build of release 1.1 (`runs/release_1_1.
 third build: frame timer bound"): one uninterrupted `make signoff` from a clean clone of commit
 e338be4, run to its end with no change to the checkout, which built both levels from RTL, signed
 them off and ran the channel check, the own checks and their negative cases. The commits after
-e338be4 change records and documents only. `runs/index.rst` is the
+e338be4 change records and documents, and one changes the testbench: 6d0beb1 adds `+test=bad_lines`,
+four bad lines in a row taking a live link to search. On the replaced machine an uninterrupted
+`make signoff` of 614a345, whose build inputs are those of e338be4, gave the same figures, and on
+its databases the sign-off runs, `signoff run --release` and the own checks of both levels ran
+again with the testbench of 6d0beb1 and passed (`runs/release_1_1.rst`, "Bad lines in a row").
+`runs/index.rst` is the
 table of all runs, and release 1.0's figures are in `runs/closure.rst`.
 
 | target (specification) | measured | run |
@@ -60,7 +65,7 @@ table of all runs, and release 1.0's figures are in `runs/closure.rst`.
 
 ## Status
 
-Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), all ten own checks pass (`own checks: 10 passed, 0 failed`), and each of the ten negative cases fails as it must, all in one uninterrupted `make signoff` (Targets and results). `signoff/pending` is empty, and `signoff run --release` passes at both levels on the same databases. Not judged by the sign-off command, or weak, besides:
+Both levels of release 1.1 pass the sign-off command (`SIGNOFF PASS srx_link: 30 passed`, `SIGNOFF PASS srx_top: 31 passed`), all ten own checks pass (`own checks: 10 passed, 0 failed`), and each of the ten negative cases fails as it must, all in one uninterrupted `make signoff` (Targets and results). `signoff/pending` is empty, and `signoff run --release` passes at both levels on the same databases. With `+test=bad_lines` the sign-off runs, the release runs and the own checks passed again at both levels, and the negative cases failed as they must, on the databases of a later uninterrupted build of 614a345 with the same figures. Not judged by the sign-off command, or weak, besides:
 
 - the top's DRC in the sign-off runs uses the kit's main rules only. The kit's extra rules
   were not run on release 1.1's top. On release 1.0's top two runs found no marker in every
