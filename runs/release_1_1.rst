@@ -406,8 +406,8 @@ In the same clone, after those runs:
 The own checks read the new ``so_full`` runs and build the idle power bench from the testbench
 of 6d0beb1; their figures are those above (idle power 14.4%, 3.842 of 26.676 mW; 40 strict
 antenna markers, worst 210.6). A CI rehearsal, ``.ci/run`` with an empty environment in a fresh
-clone of 6d0beb1, passed (``8 passed, 0 failed``) in 1,427 s while the release runs shared the
-machine.
+clone of 6d0beb1, passed (``8 passed, 0 failed``) in 1,427 s while the release runs were running
+beside it.
 
 Results
 -------
