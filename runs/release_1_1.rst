@@ -329,22 +329,19 @@ reset-tables`` wrote.
 Bad lines in a row
 ------------------
 
-A framer fault passed every test of both levels: with the clear condition of the count of bad
-lines in a row inverted in ``rtl/srx_framer.sv`` (``!(line_end & line_good)`` for ``line_end &
-line_good``), the count is cleared at every cycle but a good line end, never reaches three, and
-four bad lines in a row never take a live link to search (interface, "Link state"). No run had
-more than three bad lines in a row on one link. Commit 6d0beb1 adds ``+test=bad_lines`` to the
-run with ``crc_errors`` and ``empty_line`` at both levels; the RTL is unchanged. It puts CRC
-faults on the links of a 16-line frame and reads ``STATUS`` live after each line end that
-decides something: four bad lines on link 1 leave live, and it is live again from line 0 of the
-next frame; three bad, one good and three bad on link 2 stay live; the last four lines of a
-frame on link 3 leave live, and three bad lines just after it is live again do not; four bad
-lines across a frame start on link 0 leave live. The scoreboard fills a link's stripe from the
-line served after it leaves live until a later line 0 takes it back, and the test also checks
-the filled lines per stripe, ``LINE_ERR`` and ``SLIP``.
+``+test=bad_lines`` (commit 6d0beb1), in the run with ``crc_errors`` and ``empty_line`` at both
+levels, checks that four bad lines in a row take a live link to search and that the count
+starts at zero each time the link goes live (interface, "Link state"); the RTL is unchanged. It
+puts CRC faults on the links of a 16-line frame and reads ``STATUS`` live after each line end
+that decides something: four bad lines on link 1 leave live, and it is live again from line 0
+of the next frame; three bad, one good and three bad on link 2 stay live; the last four lines
+of a frame on link 3 leave live, and three bad lines just after it is live again do not; four
+bad lines across a frame start on link 0 leave live. The scoreboard fills a link's stripe from
+the line served after it leaves live until a later line 0 takes it back, and the test also
+checks the filled lines per stripe, ``LINE_ERR`` and ``SLIP``.
 
-``signoff run --only lock,design,bench`` (own ``--out``) at both levels, with the fault laid
-into a scratch clone:
+``signoff run --only lock,design,bench`` (own ``--out``) at both levels, on the RTL and on three
+faults in ``rtl/srx_framer.sv``, each laid into a scratch clone:
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +352,7 @@ into a scratch clone:
    * - as committed
      - PASS, 20 of 20
      - PASS, 16 of 16
-   * - clear condition inverted
+   * - clear condition inverted (``!(line_end & line_good)`` for ``line_end & line_good``)
      - FAIL, 31 errors in the run, the first "STATUS lock 1111 live 1111 after four bad
        lines of link 1, expected lock 1111 live 1101"
      - FAIL, 31 errors
